@@ -1,0 +1,446 @@
+levelgen interface
+==================
+
+levelgen takes a row batch of nested list data on a 512-bit AXI4-Stream, walks its lists depth first, and sends one
+repetition and definition level pair for every leaf slot, null list and empty list on a 64-bit stream. The non-null
+leaf values leave, compacted, on a 512-bit stream. This page gives what is seen at the ports and registers, fully
+enough to build a testbench from. The plan gives the design behind it.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 1.0625 GHz
+   * - ``cfg_phase``
+     - in
+     - 1
+     - ``clk``
+     - high in every second core cycle, from the chip's clock controller
+   * - ``rst_n``
+     - in
+     - 1
+     - ``clk``
+     - synchronous reset, active low, for the whole block
+   * - ``irq``
+     - out
+     - 1
+     - ``clk_cfg``
+     - level interrupt, ``ERROR & IRQ_ENABLE`` not zero
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1 each
+     - ``clk``
+     - scan test; both 0 in functional use
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16 each
+     - ``clk``
+     - scan chains; ``scan_out`` is 0 in the RTL
+   * - ``s_ingest_tdata``, ``tuser``, ``tlast``, ``tvalid``, ``tready``
+     - in (``tready`` out)
+     - 512, 4, 1, 1, 1
+     - ``clk``
+     - ingest stream
+   * - ``m_level_tdata``, ``tkeep``, ``tlast``, ``tvalid``, ``tready``
+     - out (``tready`` in)
+     - 64, 8, 1, 1, 1
+     - ``clk``
+     - level stream
+   * - ``m_value_tdata``, ``tkeep``, ``tlast``, ``tvalid``, ``tready``
+     - out (``tready`` in)
+     - 512, 64, 1, 1, 1
+     - ``clk``
+     - value stream
+   * - ``s_axil_*``
+     - in, out
+     - 106 in all
+     - ``clk_cfg``
+     - AXI4-Lite register port, 12-bit address, 32-bit data, no ``prot``
+
+Clocks
+------
+
+``clk_cfg`` is ``clk`` divided by two inside the block. ``cfg_phase`` is sampled on each rising edge of ``clk`` and
+``clk_cfg`` rises on the next edge of ``clk`` when the sample was 1. The chip's clock controller drives ``cfg_phase``
+so that these edges are the edges of its own 531.25 MHz register clock, so the register port's phase is fixed at the
+boundary and does not depend on when a reset ends. The two clocks are synchronous, and nothing in the block is
+asynchronous. ``cfg_phase`` must alternate in every cycle, including during reset. The divider itself has no reset.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Started by
+     - Minimum length
+     - Clears
+     - Keeps
+   * - ``rst_n``
+     - port, low
+     - 8 cycles of ``clk`` (4 of ``clk_cfg``)
+     - every register, both clock domains
+     - memory contents (never read before written)
+   * - soft reset
+     - writing 1 to ``CTRL.soft_reset``
+     - set by the block, at least 4 cycles
+     - stager, windows, walker, evaluator, packer and compactor
+     - registers, counters, ``ERROR``, port guards
+
+During ``rst_n`` and until the block's reset pipeline releases, at most 3 cycles after ``rst_n`` rises,
+``s_ingest_tready``, ``m_level_tvalid``, ``m_value_tvalid``, ``irq``, ``s_axil_awready``, ``s_axil_wready``,
+``s_axil_arready``, ``s_axil_bvalid`` and ``s_axil_rvalid`` are 0. A transfer offered from the first cycle after
+``rst_n`` rises is taken once the ready rises, and a register access in the first ``clk_cfg`` cycle after that is
+served normally.
+
+The soft reset clears the datapath without breaking either AXI4-Stream rule or the pairing of batches across the two
+outputs:
+
+1. The datapath is held in reset at once. Beats held inside it are lost.
+2. A beat that an output is offering stays, unchanged, until it is accepted.
+3. Each output then sends a beat with ``tkeep`` zero and ``tlast`` set for each batch that has begun and that the
+   output has not yet ended, so both outputs end the same number of batches.
+4. If a batch is open at the ingest port (a beat of it was accepted and its ``tlast`` beat was not), the port accepts
+   and discards beats up to and including that batch's ``tlast`` beat. It does not accept the next batch's header
+   while the soft reset lasts.
+5. When all three ports are done and at least 4 cycles have passed, the datapath leaves reset and
+   ``CTRL.soft_reset`` reads 0.
+
+So every batch accepted before a soft reset appears on the outputs in full, or as a truncated batch (a prefix of its
+level pairs and a prefix of its values, then ``tlast`` on both), or not at all, and batches are never reordered. A
+soft reset also ends a halt (see Errors) and a write of ``CTRL.soft_reset`` while one is running has no further
+effect.
+
+Ingest stream
+-------------
+
+A row batch is a header beat followed by segments. ``s_ingest_tlast`` marks the batch's last beat, and
+``s_ingest_tuser`` gives the kind of every beat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``tuser``
+     - Kind
+     - Present when
+     - Beats
+   * - 0
+     - header
+     - always, first beat of the batch
+     - 1
+   * - 1 to 4
+     - offsets of list depth 0 to 3
+     - depth ``d < D``
+     - ceil((n\ :sub:`d` + 1) / 16)
+   * - 5 to 8
+     - validity of list depth 0 to 3
+     - ``d < D`` and depth ``d`` nullable
+     - ceil(n\ :sub:`d` / 512)
+   * - 9
+     - leaf validity
+     - leaf nullable
+     - ceil(L / 512)
+   * - 10
+     - leaf values
+     - always
+     - ceil(L / 16)
+   * - 11 to 15
+     - none
+     - never
+     - error
+
+Each segment starts on a new beat. Offsets and values are 32-bit words, entry k in bits 32k+31:32k of its beat; a
+validity bit k is bit k of its beat. Bits past the end of a segment's last beat are ignored. After the header the
+beats of different segments may come in any order, but the beats of one segment come in order. Every segment must be
+complete when the ``tlast`` beat arrives. A segment with no entries has no beats.
+
+The header beat holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Field
+     - Meaning
+   * - 0
+     - ``rows``
+     - number of depth-0 lists R, 0 to 1,023
+   * - 1, bits 3:0
+     - ``first_repetition``
+     - repetition level of the batch's first pair, 0 for a batch that starts a row, otherwise 1 to D
+   * - 2 + 2d
+     - ``first_offset[d]``
+     - offset 0 of depth ``d``
+   * - 3 + 2d
+     - ``last_offset[d]``
+     - offset n\ :sub:`d` of depth ``d``
+   * - others
+     -
+     - ignored, as are the words of depths ``d >= D``
+
+The list counts are n\ :sub:`0` = R and n\ :sub:`d+1` = ``last_offset[d] - first_offset[d]``, and the leaf count is
+L = n\ :sub:`D`. A batch may hold at most 1,023 lists at any depth and 1,024 leaves. The offsets are Arrow offsets:
+list k of depth d has the children ``offset[k]`` to ``offset[k+1] - 1`` of depth d + 1 (or leaves), counted from
+``first_offset[d]``. ``offset[0]`` must equal ``first_offset[d]`` and ``offset[n]`` must equal ``last_offset[d]``.
+
+``first_repetition`` lets the DMA split a row that does not fit in one batch. The first batch carries the row's
+first part with ``first_repetition`` 0. The next batch describes the rest as ordinary lists, the enclosing lists
+that continue from the previous batch included, and gives in ``first_repetition`` the level at which its first pair
+continues the row. Only the first pair's repetition level changes; definition levels are those of the lists as
+described.
+
+The column schema comes from ``SCHEMA`` and is sampled when the header beat is accepted, so a change applies from the
+next batch on.
+
+``s_ingest_tready`` is registered. It is 1 while the port's two-beat skid register has a free entry, the block is not
+halted and not in reset, no BIST run is active and ``CTRL.enable`` is 1. The value window writes one row of 8 values
+a cycle, which equals the full rate, so long batches reach the full rate only when the DMA interleaves the segments so
+that value beats are not held back behind a long run of other beats. The rate figures are measured with value beats
+no more than two cycles apart.
+
+Levels
+------
+
+D is the number of list depths (1 to 4), n\ :sub:`d` is 1 if list depth d is nullable, and n\ :sub:`leaf` is 1 if the
+leaf is nullable. The walker visits every row depth first in index order. A null list's children are skipped, even
+when its child range is not empty. Each of these gives one pair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item at depth d
+     - Definition level
+   * - null list (nullable and its validity bit 0)
+     - sum over j < d of (1 + n\ :sub:`j`)
+   * - empty list (not null, no children)
+     - sum over j < d of (1 + n\ :sub:`j`) + n\ :sub:`d`
+   * - null leaf (leaf nullable, validity bit 0)
+     - sum over j < D of (1 + n\ :sub:`j`)
+   * - leaf
+     - sum over j < D of (1 + n\ :sub:`j`) + n\ :sub:`leaf`
+
+The maximum definition level is therefore at most 9 and the maximum repetition level is D. The repetition level of
+a pair is 0 for the first pair of a row, d for the first pair inside a list of depth d that is not the first child of
+its parent list (depth d - 1), and D for a leaf that is not the first leaf of its innermost list. The first pair of a
+batch takes ``first_repetition`` instead.
+
+Example, D = 2, both lists and the leaf nullable (maximum definition 5), rows ``[[1, null], null, [], [[]], [null]]``
+where the last row holds a null inner list::
+
+    row 0  [ [1, null] ]   pairs (0,5) (2,4)
+    row 1  null            pair  (0,0)
+    row 2  []              pair  (0,1)
+    row 3  [ [] ]          pair  (0,3)
+    row 4  [ null ]        pair  (0,2)
+
+Level stream
+------------
+
+Byte k of ``m_level_tdata`` holds pair k, repetition in bits 3:0 and definition in bits 7:4. Pairs fill a beat from
+byte 0 and ``tkeep`` marks them (``tkeep`` is 2\ :sup:`n` - 1). Every beat of a batch but its last holds 8 pairs.
+The batch's last beat has ``tlast`` and holds 1 to 8 pairs, or none (``tkeep`` zero) when the batch has no rows.
+Bytes outside ``tkeep`` are zero.
+
+Value stream
+------------
+
+Lane k of ``m_value_tdata`` (bits 32k+31:32k) holds a 32-bit value, and ``tkeep`` marks lanes in groups of four bytes,
+filled from lane 0. The values are the leaf values whose leaf is present (validity bit 1, or leaf not nullable) and
+whose enclosing lists are all walked, in walk order. A beat before the batch's last may hold fewer than 16 values,
+because a value must reach the port within 6 cycles of its read from the value window (cycles in which the port holds
+a beat with ``m_value_tready`` low are not counted). The batch's last beat has ``tlast`` and holds 0 to 16 values.
+Every batch ends the value stream with a ``tlast`` beat, so both outputs carry the same number of batches. Lanes
+outside ``tkeep`` are zero.
+
+Both outputs are registered at the pin. ``tvalid`` and the data of an offered beat do not change until it is
+accepted.
+
+Rate
+----
+
+One walker cycle is spent on each null list, each empty list, and each descent into a non-empty list that is not
+innermost; an innermost list of n leaves takes ceil(n / 8) cycles, its descent folded into the first. Pops are free.
+The model's cycle count of a batch is the sum of these. A batch also takes a fixed start-up of a few cycles that
+overlaps the previous batch when the batches come back to back. The level port carries at most 8 pairs a beat, so the
+rate inside innermost lists is 8 leaf slots a cycle.
+
+Errors
+------
+
+An error sets its bit in ``ERROR`` and halts the block: ``s_ingest_tready`` falls, the walker stops, and the outputs
+finish only a beat that they are offering. A soft reset ends the halt.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Set when
+   * - 0
+     - ``kind``
+     - a beat has ``tuser`` 11 to 15
+   * - 1
+     - ``header``
+     - a batch's first beat is not a header, or a header comes inside a batch
+   * - 2
+     - ``length``
+     - a segment gets more beats than its length, a beat comes for a segment that the schema leaves out, or
+       ``tlast`` comes before every segment is complete
+   * - 3
+     - ``capacity``
+     - a header's counts exceed 1,023 lists at a depth or 1,024 leaves, or a ``last_offset`` is below its
+       ``first_offset``
+   * - 4
+     - ``offsets``
+     - a walked list's end offset is below its start offset, or its range leaves the header's first and last
+       offsets; offsets inside a range skipped by a null list are not read and not checked
+   * - 5
+     - ``schema``
+     - ``SCHEMA.depth`` is 0 or above 4 when a header is accepted
+   * - 8
+     - ``bist_done``
+     - a BIST run ended (an event, not an error: it does not halt)
+   * - 9
+     - ``bist_refused``
+     - ``BIST_CTRL.start`` was written while the datapath was not idle (does not halt)
+
+Registers
+---------
+
+All registers are 32 bits at 4-byte aligned addresses. Unmapped addresses read 0 and ignore writes, and every
+response is OKAY. Write strobes select bytes. The port handles one write and one read at a time and raises
+``awready`` and ``wready`` once both the address and the data have arrived. A read and a write to the same register
+in the same cycle return the value before the write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4C47_0100
+     - identification
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0
+     - bit 0 ``enable`` (ingest allowed); bit 1 ``soft_reset``, write 1 to start, reads 1 until done
+   * - 0x008
+     - ``SCHEMA``
+     - RW
+     - 0x0000_0001
+     - bits 2:0 ``depth`` D; bits 7:4 ``list_nullable``, bit 4 for depth 0; bit 8 ``leaf_nullable``
+   * - 0x00C
+     - ``STATUS``
+     - RO
+     - 0x0000_0001
+     - bit 0 ``idle`` (no batch or beat anywhere in the block); bit 1 ``halted``; bit 2 ``soft_reset``; bit 3
+       ``bist_running``; bit 4 ``bist_done``
+   * - 0x010
+     - ``ERROR``
+     - W1C
+     - 0
+     - the bits of the error table
+   * - 0x014
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - one enable for each ``ERROR`` bit
+   * - 0x020
+     - ``BATCHES_IN``
+     - RO
+     - 0
+     - ingest ``tlast`` beats accepted, wrapping
+   * - 0x024
+     - ``BATCHES_OUT``
+     - RO
+     - 0
+     - level ``tlast`` beats accepted, wrapping
+   * - 0x028
+     - ``LEVEL_PAIRS``
+     - RO
+     - 0
+     - pairs accepted at the level port, wrapping
+   * - 0x02C
+     - ``VALUES_OUT``
+     - RO
+     - 0
+     - values accepted at the value port, wrapping
+   * - 0x040
+     - ``BIST_CTRL``
+     - W
+     - 0
+     - bit 0 ``start``, write 1 to start a run; reads 0
+   * - 0x044
+     - ``BIST_STATUS``
+     - RO
+     - 0
+     - bit 0 ``running``; bit 1 ``done``; bit 2 ``pass``, every macro passed
+   * - 0x048
+     - ``BIST_PASS``
+     - RO
+     - 0
+     - bits 16:0, 1 for each macro that passed the last run (valid with ``done``)
+   * - 0x04C
+     - ``BIST_FAIL``
+     - RO
+     - 0
+     - bits 16:0, 1 for each macro that failed the last run
+
+Counters count every accepted beat, the closing beats of a soft reset included, and are cleared by ``rst_n`` only.
+
+Memory BIST
+-----------
+
+Writing 1 to ``BIST_CTRL.start`` while ``STATUS.idle`` is 1 starts a March C- run on all 17 macros at core speed,
+with a solid and a checkerboard background. ``s_ingest_tready`` is 0 while it runs. The run takes 5,120 cycles plus a
+few of pipeline, then sets ``BIST_STATUS.done``, ``BIST_PASS``, ``BIST_FAIL`` and ``ERROR.bist_done``, and resets the
+datapath, whose memory contents it has overwritten. A start written while the datapath is not idle is ignored and
+sets ``ERROR.bist_refused``. A start written during a run is ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Macro
+     - Instance
+   * - 0, 1
+     - offsets depth 0, even and odd words
+     - ``u_offset_window_0.u_even``, ``u_odd``
+   * - 2, 3
+     - offsets depth 1
+     - ``u_offset_window_1.u_even``, ``u_odd``
+   * - 4, 5
+     - offsets depth 2
+     - ``u_offset_window_2.u_even``, ``u_odd``
+   * - 6, 7
+     - offsets depth 3
+     - ``u_offset_window_3.u_even``, ``u_odd``
+   * - 8 to 11
+     - validity depth 0 to 3
+     - ``u_bitmap_window_0`` to ``_3``, ``u_sram``
+   * - 12
+     - leaf validity
+     - ``u_bitmap_window_4.u_sram``
+   * - 13 to 16
+     - values, lanes 0-1, 2-3, 4-5, 6-7 of each row
+     - ``u_value_window.u_lane_0`` to ``_3``
+
+Each SRAM wrapper holds its kit macro as ``u_macro``.
