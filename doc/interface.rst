@@ -143,11 +143,11 @@ A row batch is a header beat followed by segments. ``s_ingest_tlast`` marks the 
    * - 1 to 4
      - offsets of list depth 0 to 3
      - depth ``d < D``
-     - ceil((n\ :sub:`d` + 1) / 16)
+     - ceil((m\ :sub:`d` + 1) / 16)
    * - 5 to 8
      - validity of list depth 0 to 3
      - ``d < D`` and depth ``d`` nullable
-     - ceil(n\ :sub:`d` / 512)
+     - ceil(m\ :sub:`d` / 512)
    * - 9
      - leaf validity
      - leaf nullable
@@ -185,15 +185,15 @@ The header beat holds:
      - offset 0 of depth ``d``
    * - 3 + 2d
      - ``last_offset[d]``
-     - offset n\ :sub:`d` of depth ``d``
+     - offset m\ :sub:`d` of depth ``d``
    * - others
      -
      - ignored, as are the words of depths ``d >= D``
 
-The list counts are n\ :sub:`0` = R and n\ :sub:`d+1` = ``last_offset[d] - first_offset[d]``, and the leaf count is
-L = n\ :sub:`D`. A batch may hold at most 1,023 lists at any depth and 1,024 leaves. The offsets are Arrow offsets:
+The list counts are m\ :sub:`0` = R and m\ :sub:`d+1` = ``last_offset[d] - first_offset[d]``, and the leaf count is
+L = m\ :sub:`D`. A batch may hold at most 1,023 lists at any depth and 1,024 leaves. The offsets are Arrow offsets:
 list k of depth d has the children ``offset[k]`` to ``offset[k+1] - 1`` of depth d + 1 (or leaves), counted from
-``first_offset[d]``. ``offset[0]`` must equal ``first_offset[d]`` and ``offset[n]`` must equal ``last_offset[d]``.
+``first_offset[d]``. ``offset[0]`` must equal ``first_offset[d]`` and ``offset[m]`` must equal ``last_offset[d]``.
 
 ``first_repetition`` lets the DMA split a row that does not fit in one batch. The first batch carries the row's
 first part with ``first_repetition`` 0. The next batch describes the rest as ordinary lists, the enclosing lists
@@ -205,7 +205,8 @@ The column schema comes from ``SCHEMA`` and is sampled when the header beat is a
 next batch on.
 
 ``s_ingest_tready`` is registered. It is 1 while the port's two-beat skid register has a free entry, the block is not
-halted and not in reset, no BIST run is active and ``CTRL.enable`` is 1. The value window writes one row of 8 values
+halted and not in reset, no BIST run is active and ``CTRL.enable`` is 1, except that it also accepts the beats that a
+soft reset discards (see Resets). The value window writes one row of 8 values
 a cycle, which equals the full rate, so long batches reach the full rate only when the DMA interleaves the segments so
 that value beats are not held back behind a long run of other beats. The rate figures are measured with value beats
 no more than two cycles apart.
@@ -236,7 +237,7 @@ a pair is 0 for the first pair of a row, d for the first pair inside a list of d
 its parent list (depth d - 1), and D for a leaf that is not the first leaf of its innermost list. The first pair of a
 batch takes ``first_repetition`` instead.
 
-Example, D = 2, both lists and the leaf nullable (maximum definition 5), rows ``[[1, null], null, [], [[]], [null]]``
+Example, D = 2, both lists and the leaf nullable (maximum definition 5), rows ``[[[1, null]], null, [], [[]], [null]]``
 where the last row holds a null inner list::
 
     row 0  [ [1, null] ]   pairs (0,5) (2,4)
@@ -271,10 +272,10 @@ Rate
 ----
 
 One walker cycle is spent on each null list, each empty list, and each descent into a non-empty list that is not
-innermost; an innermost list of n leaves takes ceil(n / 8) cycles, its descent folded into the first. Pops are free.
+innermost; an innermost list of n leaves takes ceil(n / ``SLOTS``) cycles, its descent folded into the first. Pops are free.
 The model's cycle count of a batch is the sum of these. A batch also takes a fixed start-up of a few cycles that
-overlaps the previous batch when the batches come back to back. The level port carries at most 8 pairs a beat, so the
-rate inside innermost lists is 8 leaf slots a cycle.
+overlaps the previous batch when the batches come back to back. ``SLOTS`` is 8 (``levelgen_pkg``). The level port carries at most 8 pairs a beat, so the rate inside
+innermost lists is min(``SLOTS``, 8) leaf slots a cycle.
 
 Errors
 ------

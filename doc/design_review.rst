@@ -1,0 +1,152 @@
+levelgen design review
+======================
+
+The plan was reviewed before design work, from the requirements and the plan alone. Each review hunted one kind of
+failure across the whole design: ordinary operation, then limits, errors and mode changes, then the budgets. Only
+faults shown by a concrete case were kept. R1 to R11 came from that review. R12 to R16 came from the same kind of
+review of the changes made after it. The fixes are in levelgen plan and levelgen interface.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - With ``tready`` registered at an output pin, the page encoder drops ``tready`` for one cycle while beat A is
+       offered. The output register loads beat B on the stale ready and A is lost, and when ready returns A is sent
+       twice.
+     - high
+     - The pin's ``tready`` drives the output register's load enable and skid select directly (about 600 loads,
+       516 ps left). Only the stall sent upstream is registered.
+     - ``+test=random``, seeds 1 and 2, with random ``tready`` on both outputs, single-cycle drops included. The
+       scoreboard checks every beat exactly once.
+   * - R2
+     - One ingest register, with ``s_ingest_tready`` registered from an empty staging register. Two value beats
+       come back to back, and the second is taken while the first one's second row still holds the register. A
+       row is lost.
+     - high
+     - A skid buffer at the port, with ``s_ingest_tready`` registered as "an entry is free".
+     - ``+test=random``, seeds 1 and 2, with ``s_ingest_tvalid`` held high across segment kinds and windows stalled
+       by output back-pressure. The scoreboard checks every value.
+   * - R3
+     - All windows written through one path. At D = 1 with 128 lists of 8 leaves the model gives 128 cycles, but
+       ingest needs 166 (4 write cycles an offset beat, 2 a value beat), and ``model_cycles_pct`` reads 130.
+     - high
+     - Each window has its own staging and the windows are written in parallel. The port takes a beat a cycle, and
+       the value write port (8 values a cycle) equals the full rate.
+     - ``+test=workload``, ``model_cycles_pct`` and ``inner_rate``, with back-to-back batches of short and long
+       lists.
+   * - R4
+     - An offset pair read as two words on every step. At D = 1 with batches of 1,023 single-value lists both
+       depth-0 macros are read in every cycle, the next batch's offsets cannot be written, and a batch takes about
+       1,288 cycles against 1,023.
+     - high
+     - The reader streams one word a read from alternate macros and reads both only to re-seek. Each macro has a
+       free cycle at least every other cycle.
+     - ``+test=workload``, back-to-back single-element batches, held to the model within 5%.
+   * - R5
+     - A 24-leaf list starting at lane 3, with separate alignment and compaction stages. The first row's values wait
+       in the packer until the next group fills the beat and reach the port 7 cycles after their read. At
+       ``SLOTS`` = 6 even aligned lists take 7, and sparse values wait without bound.
+     - high
+     - One select does alignment and compaction, and the packer sends a partial beat before its oldest value passes
+       the bound.
+     - The value-age assertion in every run, and ``+test=directed`` with sparse values, unaligned starts and long
+       null runs.
+   * - R6
+     - The chip's reset path to ``rst_n`` has one flop more than its own divider's. ``clk_cfg`` then rises on the
+       other core edges, and an AXI4-Lite input launched by the chip with 940 ps of delay is captured 941 ps later,
+       1 ps after it arrives.
+     - high
+     - ``cfg_phase`` comes from the chip's clock controller and is registered into the divider gate's enable, so
+       the phase is given at the boundary.
+     - ``+test=phase``, with ``cfg_phase`` started on either parity and ``rst_n`` released on either parity, and
+       register reads and writes checked.
+   * - R7
+     - The divider's toggle sits in the soft-reset domain. A soft reset either stops ``clk_cfg``, and
+       ``CTRL.soft_reset`` can never be cleared, or runs ``clk_cfg`` at the core rate while the registers are live.
+     - high
+     - The divider, the reset pipeline and the registers take ``rst_n`` only. The soft reset clears the datapath.
+     - ``+test=resets``, a soft reset in mid-traffic followed by register accesses in the first cycles after it
+       ends.
+   * - R8
+     - D = 2, list 0 null over inner lists 0 to 39, and list 1 holding 8 leaves from leaf 600. The readers learn
+       leaf 600 only in cycle 3, and the two lists cost 4 cycles instead of 3. At D = 4 each depth adds a read.
+     - medium
+     - The readers look ahead and re-seek during earlier steps (extended by R16). A cost left for skips over
+       several depths is listed below as a deviation.
+     - ``+test=directed``, nulls over non-empty ranges at each depth, held to the cost rule. A gap is listed in
+       ``tb/pending``.
+   * - R9
+     - A batch of 0 rows ends the value stream with a zero-``tkeep`` ``tlast`` beat and sends no level beat. Every
+       later batch's levels then pair with the previous batch's values.
+     - medium
+     - Every batch ends both streams with a ``tlast`` beat, with ``tkeep`` zero where the stream has nothing.
+     - ``+test=empty``, with empty batches, all-null batches and batches without a present value between normal
+       ones, and the batch count checked on both streams.
+   * - R10
+     - Bitmap channels of 16 um. Each macro puts about 790 flops and 1,700 gates into its channel, a facing pair
+       needs about 870 um2 against the 608 um2 between its halos, and the spill drags about 1,000 pin nets over the
+       macros.
+     - medium
+     - Bitmap pair channels of 32 um, which makes the north row about 255 of 309 um.
+     - The floorplan run's utilization map of each channel and the global-route congestion map.
+   * - R11
+     - The locked ``cells = 100000`` lets a netlist of 149,000 cells pass the size check.
+     - medium
+     - None to the locked limit. It is a ceiling against synthesis settings alone, which move the count by half.
+       The planned size of about 50,000 cells is held by the cell count at every synthesis and by ``SLOTS``, and
+       the README reports it.
+     - The cell count recorded in ``runs/`` at each synthesis.
+   * - R12
+     - A row with more than 1,024 leaves, or more than 1,023 lists at a depth, fits in no batch and cannot be sent.
+     - high
+     - Fixed in the specification. The DMA splits the row across batches, and the header's ``first_repetition``
+       gives the repetition level of each later batch's first pair.
+     - ``+test=directed``, rows split across batches, and ``+test=malformed``, a header over the capacity.
+   * - R13
+     - D = 1 with single-leaf lists, one leaf step a cycle. A value row read once and used over eight cycles holds
+       its last value about 8 cycles before the select, past the six-cycle bound.
+     - high
+     - The value read is issued for every leaf step, and the row that holds the next leaf is reread in cycles
+       without one. Every value is read at most one cycle before it is selected.
+     - The value-age assertion, and the directed single-leaf cases of ``+test=directed``.
+   * - R14
+     - A soft reset in mid-traffic. An output withdraws a beat that it was offering, the two outputs end different
+       numbers of batches, and the rest of an open ingest batch arrives as a batch without a header.
+     - high
+     - The soft-reset sequence. Offered beats complete, each open batch is closed on both outputs with a
+       zero-``tkeep`` ``tlast`` beat, and ingest is discarded through the open batch's ``tlast``.
+     - ``+test=resets``.
+   * - R15
+     - D = 1 batches of 128 lists of 8 leaves with serial segments. The 9 offset beats take about 36 cycles to write
+       while the value beats wait behind them, and the value write port idles about 30 cycles a batch, about 6.4
+       leaves a cycle.
+     - medium
+     - Segments may interleave at beat granularity. Each beat goes to the staging of its window, and the value
+       staging holds at least two beats.
+     - ``+test=workload``, ``inner_rate`` and ``model_cycles_pct``.
+   * - R16
+     - D = 4, null lists over nested children. Finding the next non-null list's leaves needs chained offset reads,
+       one for each depth, and with one-list look-ahead each read adds to the one cycle that the requirement
+       allows for a null list.
+     - medium
+     - Each depth's reader runs several lists ahead and passes the child ranges of non-null lists to the next depth
+       through a queue, so the dependent reads overlap earlier steps. A cost that remains is listed below as a
+       deviation.
+     - ``+test=directed``, cycle counts at D = 4.
+
+The reviews also worked through the level values and depth-first order at D = 1, 2 and 4, free pops, the window
+capacities at the largest batch, the handover between batches, the walker step's timing, the port timing at the pins,
+the BIST cycle count, the scan chain length, the macro area and core size, the south pin count and pitch, and the
+locked clocks, uncertainties, port budgets and modes. They found no fault there.
+
+Deviations
+----------
+
+No cost beyond the requirement's rule is known. A cost that the directed cycle counts at D = 4 find is listed here,
+with its case and the cycles it adds.

@@ -1,0 +1,593 @@
+levelgen plan
+=============
+
+levelgen is the repetition and definition level generator of one Parquet column-writer lane. The storage offload chip
+has eight such lanes, and each sits beside its page encoder, which takes both of our outputs. The chip's DMA sends a
+lane row batches of nested list data on a 512-bit AXI4-Stream. We walk every row depth first and send one level pair
+for every leaf slot, null list and empty list on a 64-bit stream, and the present leaf values, compacted, on a 512-bit
+stream. The block is flat, built in ASAP7 with about 50,000 standard cells and 17 SRAM macros, and runs at 1.0625 GHz
+(941 ps) at SS with memory BIST and full scan.
+
+The ports, registers, stream format, level rules, resets and errors are given in levelgen interface, and this plan
+does not repeat them. It explains how the block meets them, and derives the sizes and margins of the floorplan,
+clocking, power grid and timing. These figures come from the kit's LEF and Liberty and from planning estimates, and
+are marked as estimates until the first synthesis and layout replace them.
+
+Data flow
+---------
+
+A beat enters the ingest stager, which decodes its segment kind and offers it to the window that stores that segment.
+Each list depth has an offset window, each list depth and the leaf have a bitmap window for validity, and the leaf
+values go to the value window. The depth walker steps through the lists of a batch using the readers of these windows.
+The slot evaluator turns each walker step into level pairs and value selects, the level packer packs the pairs into
+8-pair beats, and the value compactor reads the values, drops the null ones and packs the rest into 16-value beats.
+
+::
+
+                          +--> offset windows 0 to 3 --+
+   s_ingest --> stager ---+--> bitmap windows 0 to 4 --+--> depth walker --> slot evaluator --> level packer --> m_level
+                          +--> value window                                     |
+                                   |                                            | value selects
+                                   +--> value reads, one a leaf step --> value compactor --> m_value
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 22 40
+
+   * - Unit
+     - Module
+     - Memories
+     - Why these memories
+   * - ingest stager
+     - ``ingest_stager``
+     -
+     - Takes a beat a cycle into a buffer at the pins and passes it to its window through one broadcast register. A
+       window that is busy writing holds up only its own beats.
+   * - offset windows
+     - ``offset_window`` x4
+     - 2 x ``fakeram_256x64`` each
+     - A 64-bit word holds two offsets, and 512 words hold the 1,024 offsets of a depth. Even words sit in one macro
+       and odd words in the other. The reader streams one word a read from alternate macros. Each macro is then read
+       at most every other cycle and the stager writes in the free cycles. A re-seek reads both macros at once and
+       gets any offset pair in one cycle.
+   * - bitmap windows
+     - ``bitmap_window`` x5
+     - 1 x ``fakeram7_64x256`` each
+     - 16,384 validity bits a level. The reader holds the current and the next 256-bit word in registers at the macro.
+       Eight slots that straddle a word boundary are served in one cycle, and at full rate the macro is read about
+       once every 32 cycles.
+   * - value window
+     - ``value_window``
+     - 4 x ``fakeregfile_128x64``
+     - One row of eight values spans the four macros, and 128 rows hold 1,024 values. The two-port macros let the
+       stager write a row and the compactor read a row in the same cycle, which the full rate needs.
+   * - depth walker
+     - ``depth_walker``
+     -
+     - A stack of position and end for each depth, one step a cycle.
+   * - slot evaluator
+     - ``slot_evaluator``
+     -
+     - Up to ``SLOTS`` leaf slots a cycle into level pairs and value selects.
+   * - level packer, value compactor
+     - ``level_packer``, ``value_compactor``
+     -
+     - Pack pairs into 8-pair beats and values into 16-value beats, each with its output register.
+   * - registers
+     - ``axil_regs``
+     -
+     - AXI4-Lite slave on ``clk_cfg``.
+   * - memory BIST
+     - ``mbist_controller``
+     -
+     - March C- on all 17 macros at once. The collars sit in the SRAM wrappers (``sram_256x64``, ``sram_64x256``,
+       ``sram_128x64_2p``).
+   * - clock and reset
+     - ``cfg_clock_divider``, ``clock_gate``, ``reset_pipeline``
+     -
+     - The divided register clock through a kit clock-gate cell, and the reset fan-out.
+
+``SLOTS`` in ``levelgen_pkg`` sets the slots evaluated a cycle. It is planned at 8 and may be set from 6 to 10 after
+the first synthesis. Because the level port carries 8 pairs a beat and the value window gives 8 values a cycle, the
+rate inside innermost lists is min(``SLOTS``, 8) leaf slots a cycle. A value above 8 adds cells and no rate.
+
+The walk
+--------
+
+The walker visits each row depth first, in index order, and skips the children of a null list even when its child
+range is not empty. The level values follow the tables of levelgen interface, section Levels. Take that section's
+example (D = 2, both lists and the leaf nullable). The walker descends into row 0, steps over the inner list
+``[1, null]`` in one cycle and sends (0,5) and (2,4), then pops back to depth 0. Row 1 is null and gives (0,0).
+Row 2 is empty and gives (0,1). Rows 3 and 4 each descend once and then give one pair for the empty or null inner
+list.
+
+Cost model
+~~~~~~~~~~
+
+The requirement states the rate as eight leaf slots per cycle inside innermost lists, and one walker cycle for each
+empty, null or single-element list at any depth. The testbench counts it exactly as levelgen interface, section Rate
+gives it: one cycle for each null list, each empty list and each descent into a non-empty list that is not innermost,
+and ceil(n / 8) cycles for an innermost list of n leaf slots, whose descent is folded into its first step. Pops are
+free. For the example above:
+
+===== ====================================== ========= =====================
+cycle item                                   action    pairs
+===== ====================================== ========= =====================
+1     row 0, one inner list                  descend
+2     ``[1, null]``, innermost, 2 slots      leaf step (0,5) (2,4), pop
+3     row 1, null                            advance   (0,0)
+4     row 2, empty                           advance   (0,1)
+5     row 3, one inner list                  descend
+6     inner list, empty                      advance   (0,3), pop
+7     row 4, one inner list                  descend
+8     inner list, null                       advance   (0,2), batch ends
+===== ====================================== ========= =====================
+
+Eight cycles for six pairs, which is one cycle for each of the eight lists. A D = 1 row of 20 leaves takes
+ceil(20 / 8) = 3 cycles (8, 8 and 4 slots), and a batch of 128 lists of 8 leaves takes 128 cycles. The workload run
+compares the measured cycles of every batch with this count (``model_cycles_pct``, at most 105).
+
+Look-ahead readers
+~~~~~~~~~~~~~~~~~~
+
+The walker never waits for an SRAM read. Each depth's offset reader runs several lists ahead of the walker. It reads
+the offset pair and the validity bit of each list at its depth, and for every non-null, non-empty list it hands the
+child range to the next depth's reader through a short queue. The next depth's reader streams the offsets of exactly
+those ranges, re-seeking where a null list's range is skipped. The innermost depth's queue feeds the leaf validity
+reader and the value reader the same way. Each reader presents the next list at its depth in a prefetch register,
+together with its flags (null, empty, innermost, last child).
+
+A null list over a non-empty range therefore still costs one cycle. At D = 4 a skip needs chained reads (the depth-1
+offsets give the depth-2 position, which gives the depth-3 position), but these run while the walker is still on
+earlier lists. A reader reads at least one list a cycle, even across re-seeks, and the walker takes at most one list a
+cycle. The queues therefore stay ahead once they have filled at the start of a batch. That start-up of a few cycles
+overlaps the previous batch when batches come back to back. Any cost that the RTL leaves beyond the model is measured
+by the directed D = 4 cases and listed as a deviation in levelgen design review.
+
+Stack step
+~~~~~~~~~~
+
+The stack holds a position and an end for each depth. In a step the walker compares position with end at the active
+depth (32 bits), chooses advance, descend or pop, and updates the stack. A pop over several depths is a 4-bit priority
+choice on the last-child flags and costs no cycle. This is the one loop that must close in a cycle. It closes because
+every input comes from a register (the prefetch registers, flags and stack) and no SRAM or queue lies on the loop. The
+compare and the choice run side by side and the update is a three-way multiplexer, about 15 gate levels. At SS an RVT
+gate with a fan-out of four takes 25 to 30 ps, and the step needs about 450 ps of the 780 ps that a
+register-to-register path has (see Timing budgets). Both figures are estimates until the first synthesis.
+
+Value path
+----------
+
+The value reader reads a row for every leaf step, and in every cycle without a leaf step it rereads the row that holds
+the next leaf. The select sees the row just read and the row read in the cycle before, and picks up to ``SLOTS``
+present values from these 16 lanes in one step, which does both the lane alignment and the null compaction. A value is
+therefore read at most one cycle before the read that completes its group, and a row is never held while single-leaf
+lists use it one value at a time. The packer sends its beat when it is full, or when its oldest value would otherwise
+reach the port more than 6 cycles after its read. An assertion in the value path checks the age of every value.
+
+Take a list of 24 present leaves that starts at lane 3 of row r. Its three leaf steps need rows r and r + 1, then
+r + 1 and r + 2, then r + 2 and r + 3.
+
+===== =========== ============= ============ =========== ==================
+cycle window read read register select       packer      output register
+===== =========== ============= ============ =========== ==================
+0     r
+1     r + 1       r
+2     r + 2       r + 1         leaves 0-7
+3     r + 3       r + 2         leaves 8-15  0-7
+4                 r + 3         leaves 16-23 0-15
+5                                            16-23       0-15
+6                                            16-23, ...
+7                                                        16-23
+===== =========== ============= ============ =========== ==================
+
+Leaves 0 to 4 are read in cycle 0 and reach the port in cycle 5, 5 cycles later. Leaves 16 to 20 are read in cycle 2.
+If the next list's values reach the packer in cycle 6 they join the beat. Otherwise the packer sends the eight alone
+and they reach the port in cycle 7, again 5 cycles after their read. With one single-leaf list a cycle, one value
+enters the packer each cycle and beats of a few values leave, which the interface allows. The RTL sets the exact
+stages, and the assertion holds them to the bound of 6.
+
+Windows and batches
+-------------------
+
+Every window is a ring. The stager writes at the ring's head and a window's reader frees entries behind it as it moves
+on. A batch must fit every window on its own.
+
+============== ============= =====================================================
+window         capacity      batch limit
+============== ============= =====================================================
+offsets        1,024 a depth 1,023 lists at any depth (n + 1 offsets)
+validity       16,384 bits   1,023 lists or 1,024 leaves (16 such batches fit)
+values         1,024         1,024 leaves
+============== ============= =====================================================
+
+All beats of one batch arrive before any beat of the next. The walker starts a batch as soon as its header is in, and
+each reader stalls on an entry that has not been written yet. The next batch's beats are written into the space that
+the current batch's readers free, and consecutive batches overlap in every window. The walker never needs an entry of
+the next batch to finish the current one, and the two cannot deadlock. The stager queues the header, with the schema
+sampled at its acceptance, until the walker takes it.
+
+A row larger than a batch is split by the DMA with the header's ``first_repetition`` (levelgen interface, section
+Ingest stream). For example, a D = 1 row of 2,500 leaves comes as three batches of one list each, holding 1,024, 1,024
+and 452 leaves. The first has ``first_repetition`` 0. The other two have 1, because their first leaf continues the
+innermost list. Each batch is walked and costed as an ordinary batch.
+
+Ingest rate
+-----------
+
+At full rate the walker takes 8 leaves a cycle. The value window's write port takes one row of 8 values a cycle, which
+is the same rate. The write port must therefore be busy in every cycle of a long batch. Any cycle in which it has no
+value beat to write is a cycle lost. The other windows need far less. An offset beat holds 16 offsets and a validity
+beat 512 bits.
+
+Take D = 1 batches of 128 lists of 8 leaves, with the list and the leaf nullable. A batch is 77 beats: a header, 9
+offset beats, 1 list validity beat, 2 leaf validity beats and 64 value beats. The model gives 128 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * -
+     - serial segments
+     - interleaved segments
+   * - beat order
+     - header, offsets, validity, then all 64 value beats
+     - one offset or validity beat among every five value beats
+   * - what the value write port sees
+     - The 9 offset beats take about 36 cycles to write (8 words a beat, 4 to each macro), and the value beats wait
+       behind them at the port. Two beats of value staging cover 4 of those cycles.
+     - Each value beat takes two write cycles, which leaves the port a free slot every other cycle for the other
+       beats. These are written in parallel in their own windows.
+   * - value write port idle
+     - about 30 cycles a batch
+     - none, with at least two beats of value staging
+   * - rate
+     - 1,024 leaves in about 160 cycles, about 6.4 a cycle
+     - 1,024 leaves in 128 cycles, 8 a cycle
+
+This is why the interface lets segments interleave at beat granularity and why each beat is steered to the staging of
+its window. A window that is busy writing then holds up no beat for the others. The staging of the value window holds
+at least two beats, which covers the cycle in which the port takes another segment's beat. The rate figures are
+measured with value beats no more than two cycles apart.
+
+Errors, schema changes, soft reset and BIST
+-------------------------------------------
+
+The stager checks every beat and header as it arrives (kind, header, length, capacity and schema errors), and the
+offset readers check each walked range (offset errors). The bits are listed in levelgen interface, section Errors. An
+error runs as follows:
+
+#. The unit that finds it sets its ``ERROR`` bit, and ``irq`` rises if the bit is enabled.
+#. The block halts. ``s_ingest_tready`` falls, the walker stops, and each output finishes only a beat that it is
+   offering.
+#. Software reads ``ERROR``, clears it and writes ``CTRL.soft_reset``, which ends the halt.
+
+The schema is sampled when a header is accepted and travels with that batch in the header queue. Each unit uses the
+depth and nullability of the batch it is working on. A write to ``SCHEMA`` while batches are in flight therefore takes
+effect from the next header.
+
+The soft reset clears the datapath but keeps the stream rules and the pairing of batches across the two outputs
+(levelgen interface, section Resets). In the block it runs as follows:
+
+#. ``axil_regs`` passes the request to ``reset_pipeline``, which holds the datapath in reset at once.
+#. The three port guards stay out of reset. Each output guard keeps a beat that it is offering until it is accepted,
+   then sends a zero-``tkeep`` ``tlast`` beat for each batch that has begun and that it has not ended.
+#. The ingest guard accepts and discards beats up to and including the open batch's ``tlast``.
+#. When all three guards are done and at least 4 cycles have passed, the datapath leaves reset and ``CTRL.soft_reset``
+   reads 0.
+
+The divider, the reset pipeline and the registers take ``rst_n`` only. A soft reset therefore cannot stop ``clk_cfg``
+or reach the bit that started it.
+
+A BIST run starts from a write of ``BIST_CTRL.start`` while the block is idle. The controller takes every collar's
+input multiplexer and holds ``s_ingest_tready`` low. It broadcasts the address, operation and background
+(``bist_command_t``, 13 bits) through one pipeline register at each tile. Each collar makes its write data and
+expected data and keeps a fail flag of its own, and no wide BIST bus crosses the block. March C- takes 10 operations
+an address and the deepest macro has 256 words. Two backgrounds take 2 x 10 x 256 = 5,120 cycles plus a few of
+pipeline, against the 20,000 allowed. A collar whose macro has fewer words skips the higher addresses. At the end the
+controller writes the pass and fail bits, sets ``ERROR.bist_done`` and asks ``reset_pipeline`` for a datapath reset,
+because the macros' contents have been overwritten.
+
+Clocks, modes and scan
+----------------------
+
+``clk`` is the core clock. ``clk_cfg`` is ``clk`` through a kit clock-gate cell (ICGx1) whose enable is ``cfg_phase``
+through one register, and it clocks ``axil_regs``. The chip's clock controller drives ``cfg_phase`` high in every
+second core cycle, in step with its own 531.25 MHz register clock. Our register port's edges are therefore the chip's
+register clock edges, whatever the reset history. If the phase were made inside the block, a reset released one cycle
+later on the chip's side would put ``clk_cfg`` on the other core edges, and an AXI4-Lite input launched by the chip
+with its 940 ps budget would be captured 941 ps later, 1 ps after it arrives. The constraints create ``clk_cfg`` as a
+generated clock at the gate's output with edges 1, 2 and 5. Paths between ``clk`` and ``clk_cfg`` are synchronous and
+fully timed, with no exception.
+
+All resets are synchronous, since the ASAP7 scan flops have no asynchronous reset. The divider has no reset and runs
+during every reset, and the register domain sees its edges while ``rst_n`` is low.
+
+======= ========================== ============================================== ===============================
+mode    clocks (ns)                case analysis                                  what it times
+======= ========================== ============================================== ===============================
+func    ``clk`` 0.941,             ``test_mode`` 0, ``scan_en`` 0,                the function
+        ``clk_cfg`` 1.882          BIST select register 0
+bist    as func                    ``test_mode`` 0, ``scan_en`` 0,                controller, collars and macros
+                                   BIST select register 1
+shift   ``clk`` 10.0               ``test_mode`` 1, ``scan_en`` 1                 the scan chains, hold at FF
+======= ========================== ============================================== ===============================
+
+In ``test_mode`` the divider's gate is forced on and every flop shifts on ``clk``. The SRAM enables are held off.
+There are 16 chains (``scan_in[15:0]``, ``scan_out[15:0]``). The RTL declares the ports and ties ``scan_out`` to 0.
+The flow swaps every flop to an ASAP7 scan flop after the floorplan and stitches the chains by location after the
+first global placement, with lengths within 5% of each other. At the planning estimate of about 11,500 flops that is
+about 720 a chain. The first synthesis gives the real count.
+
+Floorplan
+---------
+
+Core size
+~~~~~~~~~
+
+The core is sized from the areas at 53% starting utilization, counted as cells and macros over the core, and an aspect
+ratio of 2.2:1 with the long edge south.
+
+============================= ============================ ============
+item                          size (um)                    area (um2)
+============================= ============================ ============
+8 x ``fakeram_256x64``        16.72 x 42.00                8 x 702
+5 x ``fakeram7_64x256``       33.25 x 46.80                5 x 1,556
+4 x ``fakeregfile_128x64``    8.36 x 33.60                 4 x 281
+macros                                                     14,522
+cells (planning estimate)                                  8,500
+core at 53%                                                43,438
+core at 2.2:1                 309.1 x 140.5
+============================= ============================ ============
+
+The core is about 309 x 141 um, rounded to whole rows (0.27 um) and sites. The 8,500 um2 of cells is a planning
+estimate, and the first synthesis's cell area replaces it in the same sum.
+
+Bands and tiles
+~~~~~~~~~~~~~~~
+
+Every macro has its signal pins on one vertical edge (west in R0) on M4, and blocks M1 to M4. The macros therefore
+stand in facing pairs, the west one in MY and the east one in R0, with their pin edges toward a common vertical
+channel. Each window's reader, staging register and collars sit in that channel, and M5 to M7 route over the macros.
+Halos are 1.5 um and lie inside the channel widths below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Band
+     - Contents
+   * - north row, 49.8 um
+     - The five bitmap tiles from the west: two facing pairs with 32 um channels, then the leaf validity macro in MY
+       with its pin edge facing east onto the register area. About 255 um in all. The registers and BIST controller
+       fill the last 54 um, under the north pins.
+   * - middle row, 45.0 um
+     - The four offset tiles from the west, each a facing pair with a 16 um channel (210 um), and at the east end the
+       value tile, two facing pairs with 20 um channels (79 um), directly above the compactor.
+   * - south band, about 46 um
+     - Port registers in pin order. The stager's pin buffer in the west under the ingest pins, the walker, slot
+       evaluator and level packer at the centre above the level pins, and the value compactor and its output register
+       in the east.
+
+The channels are sized from the logic that each must hold, at about 0.36 um2 a scan flop:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 9 20 41 9 7
+
+   * - Channel
+     - Width
+     - Area between halos (um2)
+     - Logic it holds
+     - Logic (um2)
+     - Fill
+   * - bitmap pair
+     - 32 um
+     - 29 x 46.8 = 1,357
+     - staging, two read words and a collar for each of the two macros
+     - 870
+     - 64%
+   * - leaf validity
+     - 16 um
+     - 13 x 46.8 = 608
+     - one macro's share, and it opens onto the register area
+     - 435
+     - 72%
+   * - offset pair
+     - 16 um
+     - 13 x 42.0 = 546
+     - a beat of staging, the reader and prefetch registers, two collars
+     - 330
+     - 60%
+   * - value pair
+     - 20 um
+     - 17 x 33.6 = 571
+     - half of the two beats of staging, two read registers, two collars
+     - 345
+     - 60%
+
+A 10 um offset channel would hold only 7 x 42 = 294 um2, less than a tile's logic, and its spill would drag the
+512-bit beat bus over the macros. The bands stack to 49.8 + 45.0 + 45.7 = 140.5 um. A smaller cell area from the first
+synthesis shortens the core and takes the difference from the south band, and the stack is checked again then. The
+floorplan run's utilization map of each channel and the global-route congestion map check these fills.
+
+Pins
+~~~~
+
+Every wide bus lands on the south edge. The ingest, level and value streams have 519, 75 and 579 signals, 1,173 pins
+in the page encoder's order: ingest, then levels, then values, bit 0 westmost within each bus and the sideband after
+the data. The pins sit on M5, whose tracks have a 48 nm pitch, at one uniform pitch:
+
+=================================== =====================================
+pins                                1,173
+largest pitch that fits 309 um      floor(309 / (1,173 x 0.048)) = 5 tracks
+pitch                               0.240 um
+edge length needed                  1,172 x 0.240 = 281.3 um
+left over                           about 14 um at each end
+=================================== =====================================
+
+Placed from x = 14 um, the ingest pins cover about 14 to 138 um, the level pins 138 to 156 um and the value pins 156
+to 295 um, under the stager, the walker and the compactor in that order. The M5 power straps end inside the core and
+the pins at the die edge stay clear of them. This order keeps each stream's port registers next to its pins. The
+ingest beat crosses the block once, from the broadcast register to the staging in each tile, and the value path stays
+in the south-east between the value tile and the value pins.
+
+The north edge holds the 144 other pins at the same pitch. ``clk`` sits at the middle with ``cfg_phase`` and ``rst_n``
+beside it. The 106 AXI4-Lite pins and ``irq`` sit above the registers at the east end, and the test and scan pins
+(``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``) to the west of the clock.
+
+Power
+-----
+
+Signals use M1 to M7, and M8 and M9 carry only power. At full rate the macros draw 82 mW:
+
+======================== ====== ============ ========
+macro                    count  each (mW)    mW
+======================== ====== ============ ========
+``fakeram_256x64``       8      4            32
+``fakeram7_64x256``      5      6            30
+``fakeregfile_128x64``   4      5            20
+total                                        82
+======================== ====== ============ ========
+
+For the logic we plan about 70 mW: about 11,500 flops at about 0.75 fJ of clock energy each (ASAP7 TT Liberty) give
+9 mW at 1.0625 GHz, the clock tree about as much again, and the wide data buses the rest. The block then draws about
+150 mW on 0.044 mm2, about 215 mA at 0.7 V. This is an estimate, and the power check on the workload run's activity
+replaces it.
+
+The grid has M1 and M2 rails along the rows, M5 and M6 straps, M7 straps to carry the via stack, and an M8 and M9 mesh
+whose M9 straps are the block's supply pins. Each macro gets M5 straps across its M4 supply pins. The mesh is sized
+for at most 3% static drop per rail (21 mV at 0.7 V). That limit holds from the block's M9 pins. When the lane sits
+under the chip's grid, the chip's drop down to those pins adds to ours, and the 3% is split between the two levels. We
+aim the block's grid at about 2%, which leaves 1% for the level above, and the split is fixed when the lane is
+integrated.
+
+Clock tree
+----------
+
+The clock wires run on M5 and above. The divider's gate and any functional clock gates are leaves of the one tree. The
+SRAM clock pins are taken off the balanced macro tree and hung on the register tree at a point about 50 ps ahead of
+the registers that drive them. The abstract macro model asks for 50 ps of hold on each of the about 2,500 macro input
+pins. At FF a balanced tree would need one to three hold buffers on most of those pins (about 17 ps each), 150 to
+450 um2 or 2 to 5% of the planned cell area, spent at the macros alone, while the whole block's hold buffers must stay
+under 10% of the cell area. The early clock covers that hold at no cell cost. It costs the write side 50 ps of setup,
+which it can spare (see Timing budgets), and it gives the read side 50 ps. At FF the advance shrinks with the buffer
+delay to about 20 ps, which with the register's clock-to-q and the collar's multiplexer still covers the hold.
+
+Timing budgets
+--------------
+
+The port budgets are taken from the mean clock arrival, and every stream port is registered at the pin. What is left
+for the wire and buffers between pin and register is the period, less 28 ps of setup uncertainty, the port budget, and
+the register's setup (input) or clock-to-q (output). The register figures are for the RVT scan flop (SDFHx1) at SS
+with a 20 ps clock slew, from the kit's Liberty: 37 ps of setup and 118 ps of clock-to-q into a pin load (about 6 fF).
+They are estimates until the first routed timing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 10 30 16
+
+   * - Port
+     - Period
+     - Budget
+     - Register
+     - Left (ps)
+   * - ingest inputs
+     - 941
+     - 425
+     - setup 37
+     - 451
+   * - ``s_ingest_tready``
+     - 941
+     - 425
+     - clock-to-q 118
+     - 370
+   * - level and value outputs
+     - 941
+     - 360
+     - clock-to-q 118
+     - 435
+   * - ``m_level_tready``, ``m_value_tready``
+     - 941
+     - 360
+     - setup 37
+     - 516
+   * - AXI4-Lite inputs
+     - 1,882
+     - 940
+     - setup 37
+     - 877
+   * - AXI4-Lite outputs
+     - 1,882
+     - 940
+     - clock-to-q 118
+     - 796
+   * - register to register
+     - 941
+     -
+     - clock-to-q 97 (3 fF) and setup 37
+     - 779
+
+Each output's ``tready`` drives its output register's load enable and skid select directly, about 600 loads on the
+value port. The 516 ps left after the 360 ps budget covers a buffer tree of about five levels along the 140 um of
+value pins, with the enable multiplexer in front of each flop. Only the stall sent upstream is registered. The other
+functional ports have half their clock's period and the scan ports 40% of the 10 ns shift period.
+
+The macro paths rest on the abstract, typical-only macro model (218 ps access, 50 ps setup and hold), which the
+sign-off timing derates by 10%. They are estimates.
+
+============================================ ===========================================================
+path                                         left (ps)
+============================================ ===========================================================
+register to macro input, clock 50 ps early   941 - 28 - 50 - 97 - 55 = 711 for collar and wire
+macro output to read register, clock early   941 - 28 + 50 - 240 - 37 = 686 for wire
+============================================ ===========================================================
+
+SLVT cells may make up at most 32% of the cells. The walker step and the two ``tready`` trees are where they go first.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Target
+     - Measured by
+   * - 941 ps at SS, 0.63 V, 100 C, hold also at FF, 28 ps setup and 8 ps hold uncertainty
+     - sign-off timing (slack, corners, parasitics) in every mode
+   * - AXI4-Lite at 531.25 MHz, synchronous, nothing asynchronous
+     - sign-off timing and crossings, with ``clk_cfg`` generated from ``clk``
+   * - modes func, shift at 100 MHz and bist at core speed
+     - sign-off timing, with one constraint set for each mode
+   * - port budgets: ingest 425 ps, levels and values 360 ps, AXI4-Lite 940 ps
+     - sign-off timing (sdc, and clocks at the port registers)
+   * - rectangle at 2.2:1 with the long edge south, 53% starting utilization, 1.5 um halos, macro orientation
+     - our floorplan check in CI, on the placed design and the flow's settings
+   * - south pins in the page encoder's order, north pins
+     - our floorplan check in CI
+   * - signals on M1 to M7, M8 and M9 for power
+     - sign-off routing, and our floorplan check on the settings
+   * - static IR drop within 3% per rail
+     - sign-off ir, at the workload's power with the macro powers above
+   * - SLVT at most 32% of cells
+     - our script on the final netlist
+   * - hold buffers under 10% of cell area
+     - our script on the final netlist
+   * - 16 scan chains, lengths within 5%
+     - our floorplan check, and our scan shift simulation through every chain
+   * - BIST of all 17 macros with a March-class algorithm in under 20,000 cycles, pass per macro
+     - ``+test=bist`` (``bist_cycles``) and ``+test=bist_fault``, through the register port
+   * - no functional SRAM path with a timing exception
+     - our check that no constraint exception in func or bist reaches a macro pin, and sign-off exceptions for
+       the written reasons
+   * - 8 leaf slots a cycle inside innermost lists
+     - ``+test=workload`` (``inner_rate`` at least 95% of min(``SLOTS``, 8))
+   * - the cost model
+     - ``+test=workload`` (``model_cycles_pct`` at most 105) and the directed cycle counts
+   * - a value at the port within 6 cycles of its read
+     - the value-age assertion, in every run
+   * - about 50,000 cells
+     - the cell count recorded in runs/ at each synthesis
+   * - no unknown control output after reset
+     - our four-state reset simulation
