@@ -99,7 +99,9 @@ Resets
      - stager, windows, walker, evaluator, packer and compactor
      - registers, counters, ``ERROR``, port guards
 
-During ``rst_n`` and until the block's reset pipeline releases, at most 3 cycles after ``rst_n`` rises,
+``rst_n`` acts at the first edge of ``clk`` that samples it low. A stream beat handshaked at that same edge (the
+registered ``tready`` was still 1) is lost, so a source must not count on it. From the next cycle on, until the
+block's reset pipeline releases at most 3 cycles after ``rst_n`` rises,
 ``s_ingest_tready``, ``m_level_tvalid``, ``m_value_tvalid``, ``irq``, ``s_axil_awready``, ``s_axil_wready``,
 ``s_axil_arready``, ``s_axil_bvalid`` and ``s_axil_rvalid`` are 0. A transfer offered from the first cycle after
 ``rst_n`` rises is taken once the ready rises, and a register access in the first ``clk_cfg`` cycle after that is
@@ -320,7 +322,7 @@ finish only a beat that they are offering. A soft reset ends the halt.
 Registers
 ---------
 
-All registers are 32 bits at 4-byte aligned addresses. Unmapped addresses read 0 and ignore writes, and every
+All registers are 32 bits at 4-byte aligned addresses. Unmapped and unaligned addresses read 0 and ignore writes, and every
 response is OKAY. Write strobes select bytes. The port handles one write and one read at a time and raises
 ``awready`` and ``wready`` once both the address and the data have arrived. A read and a write to the same register
 in the same cycle return the value before the write.
@@ -407,14 +409,37 @@ in the same cycle return the value before the write.
 
 Counters count every accepted beat, the closing beats of a soft reset included, and are cleared by ``rst_n`` only.
 
+Where two requests meet on one register or resource, the outcome is as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - a read and a write of the same register in the same cycle
+     - the read returns the value before the write
+   * - an error event and a W1C write that clears its ``ERROR`` bit in the same cycle
+     - the bit stays set
+   * - a counter read while the counter is incremented
+     - the read returns the value before the increment
+   * - ``BIST_CTRL.start`` while a batch is in the block, while ``CTRL.enable`` is 1, or while a soft reset runs
+     - the start is ignored and ``ERROR.bist_refused`` is set
+   * - ``CTRL.soft_reset`` during a BIST run
+     - the soft reset starts when the run has ended; the run is not cut short
+   * - ``CTRL.enable`` cleared in the middle of a batch
+     - the port stops accepting beats; the beats already accepted are walked and sent
+   * - ``SCHEMA`` written while a batch is in the block
+     - the batch keeps the schema sampled at its header; the next header takes the new value
+
 Memory BIST
 -----------
 
-Writing 1 to ``BIST_CTRL.start`` while ``STATUS.idle`` is 1 starts a March C- run on all 17 macros at core speed,
+Software clears ``CTRL.enable`` and waits for ``STATUS.idle`` before a run. Writing 1 to ``BIST_CTRL.start`` while
+``STATUS.idle`` is 1 and ``CTRL.enable`` is 0 starts a March C- run on all 17 macros at core speed,
 with a solid and a checkerboard background. ``s_ingest_tready`` is 0 while it runs. The run takes 5,120 cycles plus a
 few of pipeline, then sets ``BIST_STATUS.done``, ``BIST_PASS``, ``BIST_FAIL`` and ``ERROR.bist_done``, and resets the
-datapath, whose memory contents it has overwritten. A start written while the datapath is not idle is ignored and
-sets ``ERROR.bist_refused``. A start written during a run is ignored.
+datapath, whose memory contents it has overwritten. A start written while the datapath is not idle, while ``CTRL.enable`` is 1 or
+while a soft reset runs is ignored and sets ``ERROR.bist_refused``. A start written during a run is ignored.
 
 .. list-table::
    :header-rows: 1
