@@ -1,0 +1,81 @@
+// Behavioural model of fakeregfile_128x64, with a stuck read-data bit for BIST tests
+module fakeregfile_128x64 (
+  input  logic wclk,
+  input  logic wen_in,
+  input  logic [6:0] waddr_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in,
+  input  logic rclk,
+  input  logic ren_in,
+  input  logic [6:0] raddr_in,
+  output logic [63:0] rdata_out
+);
+
+  localparam int WIDTH = 64;
+  localparam int ROWS = 128;
+
+  logic [WIDTH-1:0] memory [ROWS];
+  logic [WIDTH-1:0] read_word;
+
+  // Write port, bit-masked
+  always @(posedge wclk) begin
+    if (wen_in) begin
+      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+  // Read port, whose data holds until the next read
+  always @(posedge rclk) begin
+    if (ren_in) begin
+      read_word <= memory[raddr_in];
+    end
+  end
+
+  // Fault from +stuck_macro, +stuck_bit and +stuck_value, on every model whose
+  // instance path contains the +stuck_macro text
+  logic stuck_enable;
+  int stuck_bit;
+  logic stuck_value;
+
+  function automatic bit path_contains(input string path, input string text);
+    if (text.len() == 0 || text.len() > path.len()) begin
+      return 1'b0;
+    end
+    for (int start = 0; start + text.len() <= path.len(); start++) begin
+      if (path.substr(start, start + text.len() - 1) == text) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  string stuck_macro;
+  string path;
+  int value;
+
+  initial begin
+    stuck_enable = 1'b0;
+    stuck_bit = 0;
+    stuck_value = 1'b0;
+    path = $sformatf("%m");
+    if ($value$plusargs("stuck_macro=%s", stuck_macro) && path_contains(path, stuck_macro)) begin
+      if (!$value$plusargs("stuck_bit=%d", stuck_bit)) begin
+        stuck_bit = 0;
+      end
+      if (!$value$plusargs("stuck_value=%d", value)) begin
+        value = 0;
+      end
+      stuck_value = (value != 0);
+      stuck_enable = (stuck_bit >= 0) && (stuck_bit < WIDTH);
+      $display("%s: read-data bit %0d stuck at %0d", path, stuck_bit, stuck_value);
+    end
+  end
+
+  always_comb begin
+    rdata_out = read_word;
+    if (stuck_enable) begin
+      rdata_out[stuck_bit] = stuck_value;
+    end
+  end
+
+endmodule
