@@ -29,7 +29,9 @@ review of the changes made after it. The fixes are in levelgen plan and levelgen
        come back to back, and the second is taken while the first one's second row still holds the register. A
        row is lost.
      - high
-     - A skid buffer at the port, with ``s_ingest_tready`` registered as "an entry is free".
+     - A beat buffer at the port, with ``s_ingest_tready`` registered as "an entry is free". The plan's two entries
+       were raised to four, because a beat waiting for a busy window holds one entry, and with a registered
+       ``tready`` two entries then halve the port's rate.
      - ``+test=random``, seeds 1 and 2, with ``s_ingest_tvalid`` held high across segment kinds and windows stalled
        by output back-pressure. The scoreboard checks every value.
    * - R3

@@ -206,7 +206,7 @@ described.
 The column schema comes from ``SCHEMA`` and is sampled when the header beat is accepted, so a change applies from the
 next batch on.
 
-``s_ingest_tready`` is registered. It is 1 while the port's two-beat skid register has a free entry, the block is not
+``s_ingest_tready`` is registered. It is 1 while the port's four-beat buffer has a free entry, the block is not
 halted and not in reset, no BIST run is active and ``CTRL.enable`` is 1, except that it also accepts the beats that a
 soft reset discards (see Resets). The value window writes one row of 8 values
 a cycle, which equals the full rate, so long batches reach the full rate only when the DMA interleaves the segments so
