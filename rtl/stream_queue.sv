@@ -1,0 +1,83 @@
+// Small FIFO with its head in a register and the entries behind it in a ring
+module stream_queue
+  import levelgen_pkg::*;
+#(
+  parameter int WIDTH = 8,
+  parameter int DEPTH = 4
+) (
+  input  logic clk,
+  input  logic clear,
+  input  logic push,
+  input  logic [WIDTH-1:0] push_data,
+  input  logic pop,
+  output logic [WIDTH-1:0] head,
+  output logic head_valid,
+  output logic full
+);
+
+  localparam int BEHIND = DEPTH - 1;
+  localparam int POINTER_BITS = (BEHIND > 1) ? $clog2(BEHIND) : 1;
+  localparam int COUNT_BITS = $clog2(BEHIND + 1);
+
+  logic [WIDTH-1:0] memory [BEHIND];
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [COUNT_BITS-1:0] behind_count;
+  logic behind_any;
+  logic goes_behind;
+  logic leaves_behind;
+  logic [WIDTH-1:0] head_if_pop;
+  logic [WIDTH-1:0] head_if_stay;
+
+  assign behind_any = (behind_count != '0);
+  assign full = head_valid && behind_count == COUNT_BITS'(BEHIND);
+
+  // The pop arrives late, so it only selects between prepared values
+  assign head_if_pop = behind_any ? memory[read_pointer] : push_data;
+  assign head_if_stay = head_valid ? head : push_data;
+  assign goes_behind = push && (pop ? behind_any : head_valid);
+  assign leaves_behind = pop && behind_any;
+
+  function automatic logic [POINTER_BITS-1:0] step(input logic [POINTER_BITS-1:0] pointer);
+    return (pointer == POINTER_BITS'(BEHIND - 1)) ? '0 : pointer + POINTER_BITS'(1);
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      head_valid <= 1'b0;
+      behind_count <= '0;
+      read_pointer <= '0;
+      write_pointer <= '0;
+    end else begin
+      head_valid <= pop ? (behind_any || push) : (head_valid || push);
+      if (goes_behind && !leaves_behind) begin
+        behind_count <= behind_count + COUNT_BITS'(1);
+      end else if (leaves_behind && !goes_behind) begin
+        behind_count <= behind_count - COUNT_BITS'(1);
+      end
+      if (goes_behind) begin
+        write_pointer <= step(write_pointer);
+      end
+      if (leaves_behind) begin
+        read_pointer <= step(read_pointer);
+      end
+    end
+  end
+
+  // A push that goes straight to the head also lands in the free ring slot,
+  // where it is never read
+  always_ff @(posedge clk) begin
+    head <= pop ? head_if_pop : head_if_stay;
+    if (push && !full) begin
+      memory[write_pointer] <= push_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!clear) begin
+      assert (!(push && full)) else $error("stream_queue: push into a full queue");
+      assert (!(pop && !head_valid)) else $error("stream_queue: pop from an empty queue");
+    end
+  end
+
+endmodule
