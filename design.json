@@ -2,6 +2,7 @@
   "top": "levelgen",
   "files": [
     "rtl/levelgen_pkg.sv",
+    "rtl/stream_queue.sv",
     "rtl/clock_gate.sv",
     "rtl/cfg_clock_divider.sv",
     "rtl/reset_pipeline.sv",
@@ -14,6 +15,8 @@
     "rtl/offset_window.sv",
     "rtl/bitmap_window.sv",
     "rtl/value_window.sv",
+    "rtl/list_reader.sv",
+    "rtl/leaf_reader.sv",
     "rtl/depth_walker.sv",
     "rtl/slot_evaluator.sv",
     "rtl/level_packer.sv",
