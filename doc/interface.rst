@@ -275,15 +275,20 @@ Rate
 
 One walker cycle is spent on each null list, each empty list, and each descent into a non-empty list that is not
 innermost; an innermost list of n leaves takes ceil(n / ``SLOTS``) cycles, its descent folded into the first. Pops are free.
-The model's cycle count of a batch is the sum of these. A batch also takes a fixed start-up of a few cycles that
-overlaps the previous batch when the batches come back to back. ``SLOTS`` is 8 (``levelgen_pkg``). The level port carries at most 8 pairs a beat, so the rate inside
+The model's cycle count of a batch is the sum of these. A batch also takes a start-up, from its header to its first
+pair, of about 7 cycles at D = 1 and up to about 30 at D = 4, which overlaps the previous batch when the batches come
+back to back. Two costs lie outside the model. The start-up is paid in full after the block has been idle. A batch
+whose null lists skip more child lists at one depth than about four times its model cycles runs at that depth's
+offset write rate (16 offsets in 4 cycles), because its offsets cannot be written faster than they are skipped. ``SLOTS`` is 8 (``levelgen_pkg``). The level port carries at most 8 pairs a beat, so the rate inside
 innermost lists is min(``SLOTS``, 8) leaf slots a cycle.
 
 Errors
 ------
 
-An error sets its bit in ``ERROR`` and halts the block: ``s_ingest_tready`` falls, the walker stops, and the outputs
-finish only a beat that they are offering. A soft reset ends the halt.
+An error sets its bit in ``ERROR`` and halts the block: ``s_ingest_tready`` falls and the walker stops. The level
+output finishes only a beat that it is offering. The value output may still send the values that its pipeline holds,
+at most three beats. Both outputs then carry a prefix of the batch's pairs and values, and a soft reset closes the
+batch on both (see Resets) and ends the halt. An offsets error stops the level pairs at or before the bad list.
 
 .. list-table::
    :header-rows: 1
@@ -307,8 +312,9 @@ finish only a beat that they are offering. A soft reset ends the halt.
        ``first_offset``
    * - 4
      - ``offsets``
-     - a walked list's end offset is below its start offset, or its range leaves the header's first and last
-       offsets; offsets inside a range skipped by a null list are not read and not checked
+     - a walked non-null list's end offset is below its start offset, its range leaves the header's first and last
+       offsets, or it starts below the end of the previous walked list at its depth; offsets inside a range skipped
+       by a null list, and a null list's own offsets, are not checked
    * - 5
      - ``schema``
      - ``SCHEMA.depth`` is 0 or above 4 when a header is accepted
