@@ -99,9 +99,9 @@ Resets
      - stager, windows, walker, evaluator, packer and compactor
      - registers, counters, ``ERROR``, port guards
 
-``rst_n`` acts at the first edge of ``clk`` that samples it low. A stream beat handshaked at that same edge (the
-registered ``tready`` was still 1) is lost, so a source must not count on it. From the next cycle on, until the
-block's reset pipeline releases at most 3 cycles after ``rst_n`` rises,
+``rst_n`` passes one register before it reaches the logic, so it acts at the second edge of ``clk`` that samples it
+low. A transfer handshaked at the first two such edges is lost, so a source must not count on it. From the cycle after
+the second edge on, until the block's reset pipeline releases at most 3 cycles after ``rst_n`` rises,
 ``s_ingest_tready``, ``m_level_tvalid``, ``m_value_tvalid``, ``irq``, ``s_axil_awready``, ``s_axil_wready``,
 ``s_axil_arready``, ``s_axil_bvalid`` and ``s_axil_rvalid`` are 0. A transfer offered from the first cycle after
 ``rst_n`` rises is taken once the ready rises, and a register access in the first ``clk_cfg`` cycle after that is

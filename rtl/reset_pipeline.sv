@@ -1,5 +1,5 @@
 // Reset fan-out and the soft reset sequencer. Both domains' resets follow
-// rst_n low at once and are released one cycle after it rises. A soft reset
+// rst_n through one register, in and out. A soft reset
 // request holds the datapath in reset and asks the three port guards to
 // drain, and lets go once every guard is done and the reset has lasted at
 // least four cycles. A request from the BIST controller gives the same
@@ -30,11 +30,11 @@ module reset_pipeline
     cfg_release_q <= rst_n;
   end
 
-  // rst_n asserts both resets without passing a register, so the port
-  // registers clear on the first edge that samples it low. The price is an
-  // input path from rst_n to every reset load within half a cycle.
-  assign core_reset_n = rst_n & core_release_q;
-  assign cfg_reset_n = rst_n & cfg_release_q;
+  // Every reset load hangs off a register, so the fan-out to all flops gets a
+  // whole cycle. The port registers therefore clear one edge after rst_n is
+  // first sampled low, and the interface says so.
+  assign core_reset_n = core_release_q;
+  assign cfg_reset_n = cfg_release_q;
 
   // Soft reset sequencer
   logic soft_active_q;
