@@ -34,7 +34,10 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=directed"]
+    "plusargs": ["+test=directed", "+test=random +seed=1", "+test=random +seed=2", "+test=empty", "+test=malformed",
+                 "+test=resets", "+test=phase", "+test=bist",
+                 "+test=bist_fault +stuck_macro=u_bitmap_window_2 +stuck_bit=5 +stuck_value=1", "+test=workload",
+                 "+test=rate"]
   },
   "spec": "doc/plan.rst",
   "model": "model/levelgen_model.py",

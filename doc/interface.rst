@@ -102,8 +102,10 @@ Resets
 ``rst_n`` passes one register before it reaches the logic, so it acts at the second edge of ``clk`` that samples it
 low. A transfer handshaked at the first two such edges is lost, so a source must not count on it. From the cycle after
 the second edge on, until the block's reset pipeline releases at most 3 cycles after ``rst_n`` rises,
-``s_ingest_tready``, ``m_level_tvalid``, ``m_value_tvalid``, ``irq``, ``s_axil_awready``, ``s_axil_wready``,
-``s_axil_arready``, ``s_axil_bvalid`` and ``s_axil_rvalid`` are 0. A transfer offered from the first cycle after
+``s_ingest_tready``, ``m_level_tvalid`` and ``m_value_tvalid`` are 0. The register port's outputs ``irq``,
+``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``, ``s_axil_bvalid`` and ``s_axil_rvalid`` change only on
+edges of ``clk_cfg``, so they are 0 from the first ``clk_cfg`` edge at or after that second edge, one cycle later at
+most. A transfer offered from the first cycle after
 ``rst_n`` rises is taken once the ready rises, and a register access in the first ``clk_cfg`` cycle after that is
 served normally.
 
@@ -323,7 +325,8 @@ batch on both (see Resets) and ends the halt. An offsets error stops the level p
      - a BIST run ended (an event, not an error: it does not halt)
    * - 9
      - ``bist_refused``
-     - ``BIST_CTRL.start`` was written while the datapath was not idle (does not halt)
+     - ``BIST_CTRL.start`` was written while the datapath was not idle, while ``CTRL.enable`` was 1 or while a soft
+       reset ran (does not halt)
 
 Registers
 ---------
