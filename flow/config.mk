@@ -1,0 +1,55 @@
+# levelgen layout settings for OpenROAD-flow-scripts
+# Paths count from the repository's root, which make passes as PROJECT.
+
+export DESIGN_NAME = levelgen
+export DESIGN_NICKNAME = levelgen
+export PLATFORM = asap7
+
+# Netlist and constraints
+export SYNTH_NETLIST_FILES = $(PROJECT)/build/synth/levelgen.v
+export SDC_FILE = $(PROJECT)/constraints/func.sdc
+export LEVELGEN_SCAN_FREE = 1
+
+# Libraries
+# Slow corner only up to placement. RVT is named first, since the platform takes the first
+# threshold for ties, fill and taps.
+export CORNER = WC
+export ASAP7_USE_VT = RVT LVT SLVT
+export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACROS),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
+MACROS = fakeram_256x64 fakeram7_64x256 fakeregfile_128x64
+export GDS_ALLOW_EMPTY = fake.*
+
+# Floorplan
+# The die follows from the synthesized area (floorplan_size.tcl), pins come from the pin order file.
+export UTILIZATION_TARGET = 53
+export ASPECT_RATIO = 2.2
+export PIN_ORDER_FILE = $(PROJECT)/flow/levelgen.pins
+export PRE_FLOORPLAN_TCL = $(PROJECT)/flow/floorplan_size.tcl
+export FOOTPRINT_TCL = $(PROJECT)/flow/pins.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT)/flow/scan_swap.tcl
+
+# Macros
+export MACRO_PLACEMENT_TCL = $(PROJECT)/flow/macros.tcl
+export MACRO_HALO = 1.5
+export MACRO_PLACE_HALO = 1.5 1.5
+export MACRO_ROWS_HALO_X = 1.5
+export MACRO_ROWS_HALO_Y = 1.5
+
+# Power grid
+export PDN_TCL = $(PROJECT)/flow/pdn.tcl
+export LAYER_PARASITICS_FILE = $(PROJECT)/flow/layer_rc.tcl
+export PRE_FINAL_REPORT_TCL = $(PROJECT)/flow/layer_rc.tcl
+
+# Routing layers
+# Signals stay on M2 to M7. M8 and M9 carry the supply mesh alone.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/scan_stitch.tcl
+export SCAN_CHAINS = 16
+export SKIP_REPORT_METRICS = 1
