@@ -1,0 +1,39 @@
+"""The layout check fails on a wrong pin order, a missing input and a line it cannot read."""
+import os
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests" / "cases"
+LEF = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7" / "lef"
+
+
+def run_check(def_file, pins, netlist=CASES / "small_netlist.v", config=CASES / "small_config.mk"):
+    command = [
+        sys.executable, str(ROOT / "scripts" / "check_layout.py"),
+        "--def", str(def_file), "--netlist", str(netlist), "--pins", str(pins), "--config", str(config),
+        "--lef", str(LEF / "asap7_tech_1x_201209.lef"), "--lef", str(LEF / "asap7sc7p5t_28_R_1x_220121a.lef"),
+    ]
+    return subprocess.run(command, capture_output=True, text=True)
+
+
+def test_swapped_pins_fail():
+    result = run_check(CASES / "swapped_pins.def", CASES / "swapped_pins.pins")
+    assert result.returncode == 1
+    assert "FAIL south pin order: 3 pins west to east; first out of order a[1]" in result.stdout
+    assert "PASS pin sides" in result.stdout
+
+
+def test_missing_input_fails(tmp_path):
+    result = run_check(tmp_path / "absent.def", CASES / "swapped_pins.pins")
+    assert result.returncode == 1
+    assert "FAIL input:" in result.stdout and "missing" in result.stdout
+
+
+def test_unparsed_pin_line_fails(tmp_path):
+    pins = tmp_path / "broken.pins"
+    pins.write_text("south spread a[0]\nsouth a[1]\n")
+    result = run_check(CASES / "swapped_pins.def", pins)
+    assert result.returncode == 1
+    assert "unparsed line 'south a[1]'" in result.stdout
