@@ -1,0 +1,126 @@
+# levelgen build, from RTL to the placed block
+
+PROJECT := $(CURDIR)
+THREADS ?= 8
+CPUS ?= 0-7
+PIN := taskset -c $(CPUS)
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+include tools/tools.mk
+
+BUILD := build
+SYNTH_DIR := $(BUILD)/synth
+FLOW_DIR := $(BUILD)/flow
+RESULTS := $(FLOW_DIR)/results/asap7/levelgen/base
+REPORTS := $(FLOW_DIR)/reports/asap7/levelgen/base
+LOGS := $(FLOW_DIR)/logs/asap7/levelgen/base
+
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SYNTH_SOURCES ?= $(RTL)
+NETLIST := $(SYNTH_DIR)/levelgen.v
+FUNC_SDC := constraints/func.sdc
+FLOW_SCRIPTS := $(addprefix flow/,floorplan_size.tcl pins.tcl scan_swap.tcl macros.tcl pdn.tcl layer_rc.tcl \
+  write_def.tcl config.mk levelgen.pins)
+
+# FLOW_ARGS passes settings to the flow for a trial run, such as FLOW_ARGS=GPL_TIMING_DRIVEN=1.
+FLOW_ARGS ?=
+
+# Flops without a scan twin, scan flops and clock gates stay out of the flow's repairs. The
+# platform sets this list itself, so it goes on the command line.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx*
+
+ORFS := $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PROJECT)/flow/config.mk PROJECT=$(PROJECT) WORK_HOME=$(PROJECT)/$(FLOW_DIR) \
+  NUM_CORES=$(THREADS) OPENROAD_EXE=$(LAYOUT_EXE) DONT_USE_CELLS="$(DONT_USE)" $(FLOW_ARGS)
+
+.PHONY: all synth pins floorplan place report picture equiv early signoff-lock check-layout test check clean
+
+all: place report
+
+# Synthesis
+synth: $(NETLIST)
+
+$(NETLIST): $(SYNTH_SOURCES) $(FUNC_SDC) $(SYNTHESIS_SCRIPT)
+	mkdir -p $(SYNTH_DIR)
+	$(PIN) $(SYNTHESIS) $(SYNTHESIS_SCRIPT) $(SYNTH_DIR) $(FUNC_SDC) $(THREADS) $(SYNTH_SOURCES) \
+	  > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+	python3 scripts/cell_count.py $(SYNTH_DIR)/cells.txt | tee $(SYNTH_DIR)/count.txt
+
+# Pin order, from the RTL's port list
+pins: flow/levelgen.pins
+
+flow/levelgen.pins: rtl/levelgen.sv rtl/levelgen_pkg.sv flow/pin_order.py
+	python3 flow/pin_order.py
+
+# Floorplan: die, macros, pins, scan flops, taps and power grid
+floorplan: $(RESULTS)/2_floorplan.odb
+
+$(RESULTS)/2_floorplan.odb: $(NETLIST) $(FUNC_SDC) $(FLOW_SCRIPTS)
+	rm -rf $(RESULTS) $(REPORTS) $(LOGS)
+	mkdir -p $(RESULTS) $(REPORTS) $(LOGS)
+	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
+	cp $(FUNC_SDC) $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-floorplan
+	$(PIN) env ODB=$(RESULTS)/2_floorplan.odb DEF=$(RESULTS)/2_floorplan.def $(LAYOUT) flow/write_def.tcl \
+	  > $(LOGS)/2_def.log
+
+# Placement: global placement, scan chains, repair and legal placement
+place: $(RESULTS)/3_place.def
+
+$(RESULTS)/3_place.def: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl
+	$(ORFS) do-place
+	for stage in 3_3_place_gp 3_place; do \
+	  $(PIN) env ODB=$(RESULTS)/$$stage.odb DEF=$(RESULTS)/$$stage.def $(LAYOUT) flow/write_def.tcl \
+	    > $(LOGS)/$${stage}_def.log || exit 1; \
+	done
+
+# Placed timing at the slow corner in the functional mode, and the flow's own checks
+report: $(REPORTS)/placed_summary.txt
+
+# A constraint that matches nothing fails here as well as in the report's own checks.
+$(REPORTS)/placed_summary.txt: $(RESULTS)/3_place.def flow/report_placed.tcl $(FUNC_SDC)
+	$(PIN) env RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  $(LAYOUT) flow/report_placed.tcl > $(LOGS)/placed_report.log 2>&1 \
+	  || (tail -30 $(LOGS)/placed_report.log; exit 1)
+	! grep -E "WARNING STA-[0-9]+\].* not found" $(LOGS)/1_synth.log $(LOGS)/placed_report.log
+	cat $@
+
+# Picture of the placed block
+picture: doc/layout_placed.png
+
+# The picture is drawn large, where every cell shows, and scaled down with ImageMagick.
+doc/layout_placed.png: $(RESULTS)/3_place.def flow/picture.tcl
+	env DEF=$(RESULTS)/3_place.def IMAGE=$(realpath $(BUILD))/layout_placed_large.png \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash -no_init -gui flow/picture.tcl > $(LOGS)/picture.log 2>&1
+	/usr/bin/magick $(BUILD)/layout_placed_large.png -resize 1000x -colors 64 $@
+
+# Equivalence of the placed netlist with the RTL
+equiv: $(BUILD)/equiv/passed
+
+include tools/equivalence.mk
+
+# Sign-off: constraints and taps of the placed block, and the RTL's own checks
+early: $(RESULTS)/3_place.def
+	signoff run signoff/levelgen.toml --early $(RESULTS)/3_place.def
+
+signoff-lock:
+	signoff run signoff/levelgen.toml --only lock,design,bench
+
+LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
+LAYOUT_LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,fakeram_256x64 fakeram7_64x256 fakeregfile_128x64,$(LEF_DIR)/$(macro).lef)
+
+check-layout: $(REPORTS)/placed_summary.txt
+	python3 scripts/check_layout.py --def $(RESULTS)/3_place.def --netlist $(NETLIST) \
+	  $(addprefix --lef ,$(LAYOUT_LEFS)) --pins flow/levelgen.pins --config flow/config.mk
+
+test:
+	python3 -m pytest -q -p no:cacheprovider tests
+
+# Everything CI runs
+check: test signoff-lock place report check-layout equiv early
+
+clean:
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(BUILD)/equiv $(BUILD)/signoff
