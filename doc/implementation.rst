@@ -1,0 +1,174 @@
+Implementation
+==============
+
+levelgen is built flat in ASAP7 at the slow corner (0.63 V, 100 C) for a 941 ps core clock. This
+page explains how the constraints, floorplan, power grid and scan chains follow from the plan,
+and how to run each step. The tools behind each step are listed in ``tools/README.rst``.
+
+Running the flow
+----------------
+
+Every step is a make target, and each one runs the steps before it when their inputs changed.
+Outputs go to ``build/synth`` and ``build/flow``, and the layout of each stage is kept as a
+database and as DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it does
+   * - ``make synth``
+     - synthesis of the RTL in ``design.json``, with the cell count and threshold mix
+   * - ``make pins``
+     - the pin order file ``flow/levelgen.pins``, from the RTL's port list
+   * - ``make floorplan``
+     - die, macros, pins, scan flops, taps and power grid
+   * - ``make place``
+     - global placement, scan chains, repair and legal placement
+   * - ``make report``
+     - placed timing in the functional mode, and the checks that stop the flow
+   * - ``make check-layout``
+     - the placed block against the floorplan and scan targets
+   * - ``make equiv``
+     - equivalence of the placed netlist with the RTL
+   * - ``make early``
+     - sign-off's early run on the placed DEF
+   * - ``make picture``
+     - ``doc/layout_placed.png``
+   * - ``make check``
+     - everything that CI runs
+
+The flow uses eight threads, pinned to CPUs 0 to 7. ``THREADS`` and ``CPUS`` change both.
+
+Constraints
+-----------
+
+There is one SDC for each mode. ``func.sdc`` has the core clock and the register clock, the
+derates, the drivers and loads, and the port budgets. ``bist.sdc`` reads it and then switches
+every SRAM collar to the BIST controller. ``shift.sdc`` stands alone with the 10 ns shift clock.
+
+``clk_cfg`` is created on the output of the divider's clock gate, with edges 1, 2 and 5 of
+``clk``. It is high for the first half of every second core cycle, so paths between the two
+clocks are timed over one core period in either direction. In shift mode ``test_mode`` holds
+the gate open, and ``clk_cfg`` is a copy of ``clk`` at the gate's output.
+
+Port budgets count from the mean clock arrival at the registers, through sign-off's procedure, so
+that they stay right once the clock tree exists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input and output delay (ps)
+   * - ``s_ingest_*``
+     - ``clk``
+     - 425
+   * - ``m_level_*``, ``m_value_*``
+     - ``clk``
+     - 360
+   * - ``s_axil_*``
+     - ``clk_cfg``
+     - 940
+   * - ``irq``
+     - ``clk_cfg``
+     - 941, half of 1,882
+   * - ``cfg_phase``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - ``clk``
+     - 470.5, half of 941
+   * - every port in shift mode
+     - ``clk``
+     - 4,000, 40% of 10 ns
+
+The case analysis is the only kind of exception in the three files. Each SRAM wrapper's BIST
+select register is held at 0 in the functional mode and at 1 in the BIST mode. ASAP7 flops drive
+only ``QN``, so the constraint goes on that pin with the complement. No SRAM path has a false or
+multicycle path. The flow itself leaves ``test_mode`` and ``scan_en`` free (``LEVELGEN_SCAN_FREE``),
+so that the shift paths are timed and repaired along with the functional ones.
+
+Floorplan
+---------
+
+The core is sized from the synthesized netlist. The cells and macros of the netlist fill 53% of
+it, and it is 2.2 times as wide as it is high. Both sides are rounded to 2.16 um, which is eight
+rows and 45 M4 tracks, so that a macro snapped to that grid keeps its pins on track. For
+example, 13,271 um2 of cells and 14,522 um2 of macros need 52,440 um2 of core, which gives
+341.28 x 153.36 um. The die adds 2.16 um on each side.
+
+Every macro has its pins on one vertical M4 edge, the west one in R0 and the east one in MY.
+Macros therefore stand in facing pairs, MY to the west, with the window's logic in the channel
+between them, and back to back with the next pair, two halos (3 um) apart. Halos are 1.5 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Contents, west to east
+     - Channel between the pins
+   * - north, against the top of the core
+     - bitmap windows 0 and 1, 2 and 3 as facing pairs, then window 4 with its pins to the
+       east; the register block and BIST controller take the rest
+     - 32 um
+   * - middle, 45 um above the bottom of the core
+     - offset windows 0 to 3, even word macro to the west; the value window's four lanes at
+       the east end, as two facing pairs with their tops in line with the offset tiles
+     - 10 um
+   * - south band
+     - port registers, stager, walker, evaluator and compactor
+     -
+
+If the core is too low for the 45 um south band, the middle row moves down against the north
+row and the flow warns (FLW-0902). The same goes for the register block east of the bitmap row
+(FLW-0901).
+
+Pins
+----
+
+``flow/pin_order.py`` writes ``flow/levelgen.pins`` from the port list of ``rtl/levelgen.sv``.
+The south edge carries the ingest, level and value streams in that order, bit 0 westmost in each
+bus and the sideband after the data, 1,173 pins at the widest pitch in whole M5 tracks that fits
+the die less 4 um at each end. On the north edge ``clk`` sits at the middle, with the scan ports
+to its west and the other control inputs to its east, and the register port with ``irq`` is
+packed against the east end, over the register block. Every pin is on M5.
+
+Power grid
+----------
+
+The grid has M1 and M2 rails under the rows, M5 and M6 straps at 5.4 um for the cells, M7
+straps at 10.8 um that carry the stack up, and an M8 and M9 mesh of 1.6 um straps at 21.6 um.
+The M9 straps are the block's supply pins. Each macro gets M5 straps at 2.7 um over its
+horizontal M4 supply bars. The V6 and V8 arrays have their cut pitch set (0.078 and 0.114 um),
+since the default arrays break the cut spacing rules. M8 and M9 get the resistance of the
+extraction rules (8.4 and 8.9 mohm/um), which the platform leaves out.
+
+Signals use M2 to M7, and M8 and M9 carry power alone.
+
+Placement
+---------
+
+Global placement is timing driven, with a target density of 0.62, and sizes cells and buffers
+as it goes. Ports get buffers, and the repair step after the scan chains fixes slew,
+capacitance and fan-out. On place_03 the timing-driven placer took the worst path between
+registers from -502 ps to +31 ps for 6% more cell area (``runs/place_04.rst``).
+
+Scan
+----
+
+After the floorplan every flop is replaced by the ASAP7 scan flop of the same size and
+threshold, and its scan enable is joined to ``scan_en``. After global placement the flops of
+each clock are ordered in a serpentine over bands of ten rows, and that order is cut into 16
+chains whose lengths differ by one flop at most. A chain never ends on the first stage of a
+synchronizer. Each chain has a buffer at ``scan_in[k]`` and at ``scan_out[k]``, and the repair
+step builds the ``scan_en`` tree. ``scan_out[k]`` moves to a net of its own, since the RTL's tie
+net can also feed other constant outputs once placement has removed the buffers between them. ASAP7's scan flops drive only ``QN``, so every stage inverts.
+
+Checks
+------
+
+The placed report (``flow/report_placed.tcl``) stops the flow on an unconstrained endpoint, a
+constraint that matches nothing, a macro outside the core, off the grid, turned or overlapping
+another's halo, a supply pin on no net, a broken supply net, or an illegal placement.
+``scripts/check_layout.py`` then holds the placed DEF and ``flow/config.mk`` to the targets:
+53% utilization at the start, 1.5 um halos, macro orientation and channels, pin sides, order
+and pitch, 16 chains within 5% of each other, and signals on M2 to M7. Its failing case is kept
+in ``tests/``.

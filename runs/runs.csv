@@ -1,0 +1,10 @@
+run,rtl,stage,cells,cell_area_um2,flops,slvt_pct,utilization_pct,wns_ps,tns_ps,hold_ps,overflow,drc,record
+synth_01,working tree,synthesis,93875,13363.0,21540,3.5,,,,,,,synth_01.rst
+place_01,working tree,detailed placement,99639,15522.5,21540,5.2,57.0,-470.8,-638744.0,,0.098,,place_01.rst
+equiv_01,working tree,equivalence,,,,,,,,,,,equiv_01.rst
+synth_02,working tree snapshot,synthesis,91828,13270.6,21896,2.0,,,,,,,place_02.rst
+place_02,working tree snapshot,detailed placement,97551,15473.0,21896,3.4,57.3,-388.8,-1266585.1,,0.100,,place_02.rst
+equiv_02,working tree snapshot,equivalence,,,,,,,,,,,equiv_01.rst
+synth_03,478eec0,synthesis,91627,13278.9,21896,2.4,,,,,,,place_03.rst
+place_03,478eec0,detailed placement,97444,15473.0,21896,4.2,57.3,-502.4,-394977.8,,0.099,,place_03.rst
+place_04,478eec0,detailed placement,103406,15800.8,21896,5.7,57.9,26.3,0.0,,0.099,,place_04.rst
