@@ -101,12 +101,12 @@ equiv: $(BUILD)/equiv/passed
 
 include tools/equivalence.mk
 
-# Sign-off: constraints and taps of the placed block, and the RTL's own checks
+# Sign-off: constraints and taps of the placed block, and the RTL's own checks with mutants
 early: $(RESULTS)/3_place.def
 	signoff run signoff/levelgen.toml --early $(RESULTS)/3_place.def
 
 signoff-lock:
-	signoff run signoff/levelgen.toml --only lock,design,bench
+	signoff run signoff/levelgen.toml --only lock,design,bench,mutants
 
 LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
 LAYOUT_LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
