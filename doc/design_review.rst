@@ -102,21 +102,26 @@ review of the changes made after it. The fixes are in levelgen plan and levelgen
      - medium
      - None to the locked limit. It is a ceiling against synthesis settings alone, which move the count by half.
        The planned size of about 50,000 cells is held by the cell count at every synthesis and by ``SLOTS``, and
-       the README reports it.
-     - The cell count recorded in ``runs/`` at each synthesis.
+       the README reports it. The first full synthesis gave 91,627 cells with 21,896 flops, most of them the
+       staging registers, read words and queues that the plan's units need. ``SLOTS`` = 6 gave 90,727 cells at
+       three quarters of the rate, so ``SLOTS`` stays 8 and the corrected planned size is about 92,000 cells,
+       under the locked ceiling.
+     - The cell count recorded in ``runs/`` at each synthesis (``synth_03``, ``synth_slots6``).
    * - R12
      - A row with more than 1,024 leaves, or more than 1,023 lists at a depth, fits in no batch and cannot be sent.
      - high
      - Fixed in the specification. The DMA splits the row across batches, and the header's ``first_repetition``
        gives the repetition level of each later batch's first pair.
-     - ``+test=directed``, rows split across batches, and ``+test=malformed``, a header over the capacity.
+     - ``+test=directed``, rows split with ``first_repetition`` 3, 2 and 1, and ``+test=malformed``, a header over
+       the capacity.
    * - R13
      - D = 1 with single-leaf lists, one leaf step a cycle. A value row read once and used over eight cycles holds
        its last value about 8 cycles before the select, past the six-cycle bound.
      - high
-     - The value read is issued for every leaf step, and the row that holds the next leaf is reread in cycles
-       without one. Every value is read at most one cycle before it is selected.
-     - The value-age assertion, and the directed single-leaf cases of ``+test=directed``.
+     - The compactor issues the reads of every leaf group when it takes the group, and reuses a row only if it
+       was read in the cycle before. Every value is read at most one cycle before it is selected.
+     - The value-age assertion in every run, and the single-leaf cases of ``+test=directed``. The worst age seen
+       at the port is 6 cycles.
    * - R14
      - A soft reset in mid-traffic. An output withdraws a beat that it was offering, the two outputs end different
        numbers of batches, and the rest of an open ingest batch arrives as a batch without a header.
@@ -140,7 +145,8 @@ review of the changes made after it. The fixes are in levelgen plan and levelgen
      - Each depth's reader runs several lists ahead and passes the child ranges of non-null lists to the next depth
        through a queue, so the dependent reads overlap earlier steps. A cost that remains is listed below as a
        deviation.
-     - ``+test=directed``, cycle counts at D = 4.
+     - ``+test=rate``, back-to-back batches of null lists over non-empty children at D = 3 and D = 4, held to the
+       model's cycles exactly.
 
 The reviews also worked through the level values and depth-first order at D = 1, 2 and 4, free pops, the window
 capacities at the largest batch, the handover between batches, the walker step's timing, the port timing at the pins,
@@ -150,5 +156,23 @@ locked clocks, uncertainties, port budgets and modes. They found no fault there.
 Deviations
 ----------
 
-No cost beyond the requirement's rule is known. A cost that the directed cycle counts at D = 4 find is listed here,
-with its case and the cycles it adds.
+Back-to-back batches run at the requirement's cost exactly (``+test=rate``), and the mixed workload at 100.8% of it.
+Two costs remain outside the rule, and the interface states both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Cost
+     - Cause
+   * - A batch after the block has been idle
+     - its start-up, from the header to the first pair, about 7 cycles at D = 1 and about 30 at D = 4
+     - each depth's reader needs its first offsets before the walk can begin
+   * - Null lists that skip more child lists at one depth than about four times the batch's model cycles
+     - the batch runs at that depth's offset write rate, 16 offsets in 4 cycles; 139% of the model in a chain of
+       null lists at D = 4 with live ingest
+     - each 256 x 64 offset macro writes two offsets a cycle, and skipped offsets must still be written
+
+The walker's step also differs from the plan in where the 32-bit compare sits. The readers compare each list's offsets
+when they read them and hand the walker last-child and last-chunk flags, so the step itself is a choice among four
+queue heads and a 4-bit priority pop.

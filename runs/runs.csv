@@ -8,3 +8,4 @@ equiv_02,working tree snapshot,equivalence,,,,,,,,,,,equiv_01.rst
 synth_03,478eec0,synthesis,91627,13278.9,21896,2.4,,,,,,,place_03.rst
 place_03,478eec0,detailed placement,97444,15473.0,21896,4.2,57.3,-502.4,-394977.8,,0.099,,place_03.rst
 place_04,478eec0,detailed placement,103406,15800.8,21896,5.7,57.9,26.3,0.0,,0.099,,place_04.rst
+synth_slots6,2d39116 with SLOTS = 6,synthesis,90727,13106.7,21752,2.3,,,,,,,synth_slots6.rst
