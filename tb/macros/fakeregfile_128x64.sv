@@ -1,4 +1,4 @@
-// Behavioural model of fakeregfile_128x64, with a stuck read-data bit for BIST tests
+// Behavioural model of fakeregfile_128x64, with stuck and late read-data faults for BIST tests
 module fakeregfile_128x64 (
   input  logic wclk,
   input  logic wen_in,
@@ -71,10 +71,48 @@ module fakeregfile_128x64 (
     end
   end
 
+  // Late fault from +late_macro, +late_bit and +late_after. The bit reads
+  // inverted on every read after the model's first +late_after reads, so a
+  // BIST test can place a fault that only the last reads of a run meet.
+  logic late_enable;
+  int late_bit;
+  longint late_after;
+  longint read_count;
+  logic late_flip;
+  string late_macro;
+
+  initial begin
+    late_enable = 1'b0;
+    late_bit = 0;
+    late_after = 0;
+    read_count = 0;
+    late_flip = 1'b0;
+    if ($value$plusargs("late_macro=%s", late_macro) && path_contains($sformatf("%m"), late_macro)) begin
+      if (!$value$plusargs("late_bit=%d", late_bit)) begin
+        late_bit = 0;
+      end
+      if (!$value$plusargs("late_after=%d", late_after)) begin
+        late_after = 0;
+      end
+      late_enable = (late_bit >= 0) && (late_bit < WIDTH);
+      $display("%m: read-data bit %0d inverted after %0d reads", late_bit, late_after);
+    end
+  end
+
+  always @(posedge rclk) begin
+    if (ren_in) begin
+      late_flip <= late_enable && (read_count >= late_after);
+      read_count <= read_count + 1;
+    end
+  end
+
   always_comb begin
     rdata_out = read_word;
     if (stuck_enable) begin
       rdata_out[stuck_bit] = stuck_value;
+    end
+    if (late_flip) begin
+      rdata_out[late_bit] = ~rdata_out[late_bit];
     end
   end
 
