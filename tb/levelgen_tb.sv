@@ -1466,7 +1466,8 @@ module levelgen_tb;
     return 1'b0;
   endfunction
 
-  function automatic logic [31:0] stuck_macros();
+  // Macros of the BIST map whose instance path contains the text of a plusarg
+  function automatic logic [31:0] named_macros(input string option);
     string macro_path [17];
     string text;
     logic [31:0] mask;
@@ -1488,7 +1489,7 @@ module levelgen_tb;
     macro_path[15] = "u_value_window.u_lane_2";
     macro_path[16] = "u_value_window.u_lane_3";
     mask = '0;
-    if ($value$plusargs("stuck_macro=%s", text)) begin
+    if ($value$plusargs({option, "=%s"}, text)) begin
       for (int macro = 0; macro < 17; macro++) begin
         if (contains({"levelgen_tb.dut.", macro_path[macro], ".u_macro"}, text)) begin
           mask[macro] = 1'b1;
@@ -1496,6 +1497,14 @@ module levelgen_tb;
       end
     end
     return mask;
+  endfunction
+
+  // Words of each macro: offsets 256, validity 64, values 128
+  function automatic int macro_rows(input int macro);
+    if (macro < 8) begin
+      return 256;
+    end
+    return macro < 13 ? 64 : 128;
   endfunction
 
   // One BIST run: enable cleared and the block idle first, as software must. With soft_reset_during a soft reset is
@@ -1610,16 +1619,34 @@ module levelgen_tb;
   endtask
 
   task automatic test_bist_fault();
+    logic [31:0] stuck;
+    logic [31:0] late;
     logic [31:0] failing;
-    failing = stuck_macros();
-    if (failing == 0) begin
-      fail("bist_fault: +stuck_macro names no macro of the BIST map");
+    int late_after;
+    stuck = named_macros("stuck_macro");
+    late = named_macros("late_macro");
+    if (stuck == 0 && late == 0) begin
+      fail("bist_fault: neither +stuck_macro nor +late_macro names a macro of the BIST map");
     end
-    $display("BIST: expecting macros %05h to fail", failing);
+    if (!$value$plusargs("late_after=%d", late_after)) begin
+      late_after = 0;
+    end
     load_cases("traffic");
     start_block();
     irq_must_be_low = 1'b0;
-    run_bist(failing, 1'b0);
+
+    // March C- on two backgrounds reads every word ten times a run, so a late fault shows first in the run whose
+    // reads pass +late_after. Set at the last read of the second run, it checks that the run compares that read.
+    for (int run = 1; run <= 2; run++) begin
+      failing = stuck;
+      for (int macro = 0; macro < 17; macro++) begin
+        if (late[macro] && run * 10 * macro_rows(macro) > late_after) begin
+          failing[macro] = 1'b1;
+        end
+      end
+      $display("BIST run %0d: expecting macros %05h to fail", run, failing);
+      run_bist(failing, 1'b0);
+    end
     irq_must_be_low = 1'b1;
     run_batches(0, 1, 20000);
     check_counters("bist_fault");
