@@ -46,7 +46,7 @@ class CaseSet:
         self.name = name
         self.entries = []
 
-    def add(self, batch, order="serial", flags=0, gap=0, group=0, rng=None):
+    def add(self, batch, order="serial", flags=0, gap=0, group=0, rng=None, beats=None):
         result = batch.walk()
         if result.error is not None:
             raise AssertionError(f"{self.name}/{batch.name}: {result.detail}")
@@ -54,7 +54,8 @@ class CaseSet:
         if (nested.pairs, nested.values, nested.cycles) != (result.pairs, result.values, result.cycles):
             raise AssertionError(f"{self.name}/{batch.name}: the two walks differ")
         check_capacity(batch)
-        beats = batch.beats(order, rng)
+        if beats is None:
+            beats = batch.beats(order, rng)
         self.entries.append(Entry(batch.name or f"batch {len(self.entries)}", beats, batch.schema.register, result,
                                   flags, None, gap, group))
         return self.entries[-1]
@@ -201,10 +202,10 @@ def directed(rng):
     orders = model.ORDERS
     count = 0
 
-    def add(batch, flags=MEASURE, order=None):
+    def add(batch, flags=MEASURE, order=None, beats=None):
         nonlocal count
         count += 1
-        return cases.add(batch, order or orders[count % len(orders)], flags, rng=rng)
+        return cases.add(batch, order or orders[count % len(orders)], flags, rng=rng, beats=beats)
 
     # Worked example
     add(Batch(Schema(2, (True, True), True), [[[1, None]], None, [], [[]], [None]], name="example D2, all nullable",
@@ -287,6 +288,12 @@ def directed(rng):
         rows = random_rows(rng, schema, 6, Shape(single=0.3, small=6))
         add(Batch(schema, rows, name=f"schema change {step}", seed=rng.getrandbits(32)),
             flags=CHAINED if step else 0, order="interleaved")
+
+    # A re-seek onto the last offset word of a beat, with the rest of that segment sent last, at each depth below
+    # the rows
+    for depth in range(1, 4):
+        batch, beats = late_offsets(rng, depth)
+        add(batch, beats=beats)
     return cases
 
 
@@ -308,6 +315,29 @@ def null_over(rng, depth, null_depth, width, inner=2):
     for _ in range(null_depth):
         node = [node]
     return node
+
+
+def late_offsets(rng, depth):
+    """D = 4 with a null row over the first 15 lists at depth, so that the next walked range there starts in the last
+    word of the first offsets beat and runs into the second. That second beat comes last in the batch, after the
+    values, so the reader has to wait for it. Offsets far from zero make a word read too early show."""
+    schema = Schema(4, (True,) * 4, True)
+    skipped = [deep_list(rng, 3 - depth, 1) for _ in range(15)]
+    walked = [deep_list(rng, 3 - depth, 2) for _ in range(3)]
+    for _ in range(depth - 1):
+        skipped = [skipped]
+        walked = [walked]
+    rows = [Null(skipped), walked] + [single_chain(rng, 4) for _ in range(4)]
+    rows += [[[[values(rng, 60)]]] for _ in range(14)]
+    bases = [rng.randint(1 << 20, 1 << 30) for _ in range(model.DEPTHS)]
+    batch = Batch(schema, rows, first_offsets=bases, name=f"late offsets beat at {depth}", seed=rng.getrandbits(32))
+    beats = batch.beats("serial")
+    kind = model.KIND_OFFSETS + depth
+    places = [index for index, (beat_kind, _, _) in enumerate(beats) if beat_kind == kind]
+    if len(places) < 2:
+        raise AssertionError(f"{batch.name}: one offsets beat at depth {depth}")
+    held = [beats[index] for index in places[1:]]
+    return batch, model.with_last([beat for index, beat in enumerate(beats) if index not in places[1:]] + held)
 
 
 def empty_at(depth, level):
