@@ -445,8 +445,9 @@ Memory BIST
 
 Software clears ``CTRL.enable`` and waits for ``STATUS.idle`` before a run. Writing 1 to ``BIST_CTRL.start`` while
 ``STATUS.idle`` is 1 and ``CTRL.enable`` is 0 starts a March C- run on all 17 macros at core speed,
-with a solid and a checkerboard background. ``s_ingest_tready`` is 0 while it runs. The run takes 5,120 cycles plus a
-few of pipeline, then sets ``BIST_STATUS.done``, ``BIST_PASS``, ``BIST_FAIL`` and ``ERROR.bist_done``, and resets the
+with a solid and a checkerboard background, so each word of a macro is written ten times and read ten times in a
+run. ``s_ingest_tready`` is 0 while it runs. The run takes 5,120 cycles plus a
+few of pipeline, compares its last read, then sets ``BIST_STATUS.done``, ``BIST_PASS``, ``BIST_FAIL`` and ``ERROR.bist_done``, and resets the
 datapath, whose memory contents it has overwritten. A start written while the datapath is not idle, while ``CTRL.enable`` is 1 or
 while a soft reset runs is ignored and sets ``ERROR.bist_refused``. A start written during a run is ignored.
 
