@@ -65,10 +65,12 @@ module levelgen
   logic core_reset_n;
   logic cfg_reset_n;
   logic datapath_reset;
-  logic drain;
   logic [2:0] drain_done;
   logic soft_reset_request;
   logic soft_reset_complete;
+  logic [2:0] port_reset_n;
+  logic [2:0] port_datapath_reset;
+  logic [2:0] port_drain;
   logic ctrl_enable;
   logic halt;
   logic ingest_enable;
@@ -167,6 +169,7 @@ module levelgen
   logic [3:0][63:0] value_read_data;
   logic [7:0] value_write_pointer;
   logic [7:0] value_release_pointer;
+  logic value_release_step;
 
   // Idle and batch flags
   logic batch_started;
@@ -180,7 +183,16 @@ module levelgen
   // bist_running in the cycle of the request and the datapath reset starts a
   // cycle later, so a beat taken in between would be cleared and lost.
   assign ingest_enable = ctrl_enable & ~halt & ~bist_running & ~bist_reset_request;
-  assign datapath_idle = stager_idle & walker_idle & packer_idle & compactor_idle;
+
+  // The idle flags come from every corner of the block, so their AND is
+  // registered before it reaches STATUS and the BIST start check.
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      datapath_idle <= 1'b1;
+    end else begin
+      datapath_idle <= stager_idle & walker_idle & packer_idle & compactor_idle;
+    end
+  end
 
   cfg_clock_divider u_cfg_clock_divider (
     .clk,
@@ -198,8 +210,10 @@ module levelgen
     .core_reset_n,
     .cfg_reset_n,
     .datapath_reset,
-    .drain,
-    .soft_reset_complete
+    .soft_reset_complete,
+    .port_reset_n,
+    .port_datapath_reset,
+    .port_drain
   );
 
   axil_regs u_axil_regs (
@@ -268,11 +282,12 @@ module levelgen
   );
 
   // Ingest
+  // The three port units take the reset pipeline's copies made for them
   ingest_stager u_ingest_stager (
     .clk,
-    .core_reset_n,
-    .datapath_reset,
-    .drain,
+    .core_reset_n(port_reset_n[0]),
+    .datapath_reset(port_datapath_reset[0]),
+    .drain(port_drain[0]),
     .drain_done(drain_done[0]),
     .halt,
     .ingest_enable,
@@ -608,9 +623,9 @@ module levelgen
   // Level stream
   level_packer u_level_packer (
     .clk,
-    .core_reset_n,
-    .datapath_reset,
-    .drain,
+    .core_reset_n(port_reset_n[1]),
+    .datapath_reset(port_datapath_reset[1]),
+    .drain(port_drain[1]),
     .halt,
     .batch_started,
     .drain_done(drain_done[1]),
@@ -642,14 +657,15 @@ module levelgen
     .read_row(value_read_row),
     .read_data(value_read_data),
     .write_pointer(value_write_pointer),
-    .release_pointer(value_release_pointer)
+    .release_pointer(value_release_pointer),
+    .release_step(value_release_step)
   );
 
   value_compactor u_value_compactor (
     .clk,
-    .core_reset_n,
-    .datapath_reset,
-    .drain,
+    .core_reset_n(port_reset_n[2]),
+    .datapath_reset(port_datapath_reset[2]),
+    .drain(port_drain[2]),
     .drain_done(drain_done[2]),
     .batch_started,
     .compactor_idle,
@@ -664,6 +680,7 @@ module levelgen
     .read_data(value_read_data),
     .write_pointer(value_write_pointer),
     .release_pointer(value_release_pointer),
+    .release_step(value_release_step),
     .m_value_tdata,
     .m_value_tkeep,
     .m_value_tlast,

@@ -15,19 +15,26 @@ module reset_pipeline
   output logic core_reset_n,
   output logic cfg_reset_n,
   output logic datapath_reset,
-  output logic drain,
-  output logic soft_reset_complete
+  output logic soft_reset_complete,
+
+  // Copies for the ingest, level and value port guards
+  output logic [2:0] port_reset_n,
+  output logic [2:0] port_datapath_reset,
+  output logic [2:0] port_drain
 );
 
   localparam int MINIMUM_CYCLES = 4;
+  localparam int PORTS = 3;
 
-  // Release registers, one for each domain
+  // Release registers, one for each domain, and one for each port guard
   logic core_release_q;
   logic cfg_release_q;
+  logic [PORTS-1:0] port_release_q;
 
   always_ff @(posedge clk) begin
     core_release_q <= rst_n;
     cfg_release_q <= rst_n;
+    port_release_q <= {PORTS{rst_n}};
   end
 
   // Every reset load hangs off a register, so the fan-out to all flops gets a
@@ -35,6 +42,7 @@ module reset_pipeline
   // first sampled low, and the interface says so.
   assign core_reset_n = core_release_q;
   assign cfg_reset_n = cfg_release_q;
+  assign port_reset_n = port_release_q;
 
   // Soft reset sequencer
   logic soft_active_q;
@@ -44,6 +52,8 @@ module reset_pipeline
   logic start_soft;
   logic finish_soft;
   logic start_hold;
+  logic soft_active_next;
+  logic datapath_reset_next;
 
   // The request is still high in the cycle of the completion pulse, because
   // the register block clears it on that pulse. Ignore it there, or the
@@ -52,32 +62,51 @@ module reset_pipeline
   assign finish_soft = soft_active_q & (hold_count_q == '0) & (&drain_done);
   assign start_hold = start_soft | bist_reset_request;
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     if (!core_reset_n) begin
-      soft_active_q <= 1'b0;
-      hold_count_q <= '0;
-      datapath_reset_q <= 1'b0;
-      complete_q <= 1'b0;
+      soft_active_next = 1'b0;
+      datapath_reset_next = 1'b0;
     end else begin
       if (start_soft) begin
-        soft_active_q <= 1'b1;
+        soft_active_next = 1'b1;
       end else if (finish_soft) begin
-        soft_active_q <= 1'b0;
+        soft_active_next = 1'b0;
+      end else begin
+        soft_active_next = soft_active_q;
       end
+      datapath_reset_next = start_hold | (hold_count_q != '0) | (soft_active_q & ~finish_soft);
+    end
+  end
 
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      hold_count_q <= '0;
+      complete_q <= 1'b0;
+    end else begin
       if (start_hold) begin
         hold_count_q <= 2'(MINIMUM_CYCLES - 1);
       end else if (hold_count_q != '0) begin
         hold_count_q <= hold_count_q - 2'd1;
       end
-
-      datapath_reset_q <= start_hold | (hold_count_q != '0) | (soft_active_q & ~finish_soft);
       complete_q <= finish_soft;
     end
   end
 
+  // The port guards take the drain and the datapath reset in the same cycle as
+  // the rest of the block, from registers of their own beside them.
+  logic [PORTS-1:0] port_drain_q;
+  logic [PORTS-1:0] port_datapath_reset_q;
+
+  always_ff @(posedge clk) begin
+    soft_active_q <= soft_active_next;
+    datapath_reset_q <= datapath_reset_next;
+    port_drain_q <= {PORTS{soft_active_next}};
+    port_datapath_reset_q <= {PORTS{datapath_reset_next}};
+  end
+
   assign datapath_reset = datapath_reset_q;
-  assign drain = soft_active_q;
   assign soft_reset_complete = complete_q;
+  assign port_drain = port_drain_q;
+  assign port_datapath_reset = port_datapath_reset_q;
 
 endmodule
