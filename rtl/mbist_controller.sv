@@ -21,8 +21,15 @@ module mbist_controller
   localparam logic [2:0] LAST_ELEMENT = 3'd5;
   localparam logic [7:0] LAST_ADDRESS = 8'd255;
 
-  // Last read to its fail flag: command, tile and read registers, then the flag
-  localparam logic [2:0] DRAIN_CYCLES = 3'd4;
+  // Last read to its fail flag: command, tile, read and compare registers, then the flag
+  localparam logic [2:0] DRAIN_CYCLES = 3'd5;
+
+  // Local reset
+  logic reset_q;
+
+  always_ff @(posedge clk) begin
+    reset_q <= ~core_reset_n;
+  end
 
   // March position
   logic sweeping_q;
@@ -61,7 +68,7 @@ module mbist_controller
   assign next_descending = (element_q == 3'd2) || (element_q == 3'd3);
 
   always_ff @(posedge clk) begin
-    if (!core_reset_n) begin
+    if (reset_q) begin
       sweeping_q <= 1'b0;
       draining_q <= 1'b0;
       drain_count_q <= '0;
@@ -117,7 +124,7 @@ module mbist_controller
   assign command_active = sweeping_q || (draining_q && (drain_count_q > 3'd2));
 
   always_ff @(posedge clk) begin
-    if (!core_reset_n) begin
+    if (reset_q) begin
       command_q <= '0;
     end else begin
       command_q.active <= command_active;
@@ -136,7 +143,7 @@ module mbist_controller
   logic [MACROS-1:0] pass_q;
 
   always_ff @(posedge clk) begin
-    if (!core_reset_n) begin
+    if (reset_q) begin
       done_q <= 1'b0;
       done_pulse_q <= 1'b0;
       pass_q <= '0;

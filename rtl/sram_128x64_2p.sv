@@ -25,8 +25,15 @@ module sram_128x64_2p
   logic bist_background_q;
   logic bist_inverted_q;
 
+  // Local reset, so the block's reset tree stays off the collar's logic
+  logic reset_q;
+
   always_ff @(posedge clk) begin
-    if (!core_reset_n) begin
+    reset_q <= ~core_reset_n;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
       bist_select <= 1'b0;
     end else begin
       bist_select <= bist_command.active;
@@ -81,29 +88,45 @@ module sram_128x64_2p
     .rdata_out(read_data)
   );
 
-  // Comparator and sticky fail flag, cleared when a run starts
+  // Comparator and sticky fail flag, cleared when a run starts. Each group of 16 bits is
+  // compared into a register of its own and the fail flag takes the groups a cycle later, so
+  // the compare never shares a cycle with the macro's read delay.
+  localparam int GROUPS = WIDTH / 16;
+
   logic read_pending_q;
+  logic check_q;
   logic expected_even_q;
   logic expected_odd_q;
+  logic [WIDTH-1:0] expected_data;
+  logic [GROUPS-1:0] group_mismatch_q;
   logic fail_q;
-  logic mismatch;
 
   always_ff @(posedge clk) begin
     expected_even_q <= even_bit_value;
     expected_odd_q <= odd_bit_value;
   end
 
-  assign mismatch = |(read_data ^ {(WIDTH / 2){expected_odd_q, expected_even_q}});
+  assign expected_data = {(WIDTH / 2){expected_odd_q, expected_even_q}};
 
   always_ff @(posedge clk) begin
-    if (!core_reset_n) begin
+    if (read_pending_q) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        group_mismatch_q[g] <= |(read_data[16 * g +: 16] ^ expected_data[16 * g +: 16]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
       read_pending_q <= 1'b0;
+      check_q <= 1'b0;
       fail_q <= 1'b0;
     end else begin
       read_pending_q <= bist_read;
+      check_q <= read_pending_q;
       if (bist_command.active && !bist_select) begin
         fail_q <= 1'b0;
-      end else if (read_pending_q && mismatch) begin
+      end else if (check_q && |group_mismatch_q) begin
         fail_q <= 1'b1;
       end
     end
