@@ -179,12 +179,19 @@ module axil_regs
     end
   end
 
+  // Local reset of the clk side
+  logic clear_q;
+
+  always_ff @(posedge clk) begin
+    clear_q <= ~core_reset_n;
+  end
+
   // One clk pulse per register write
   logic command_seen_q;
   logic command_pulse;
 
   always_ff @(posedge clk) begin
-    if (!core_reset_n) begin
+    if (clear_q) begin
       command_seen_q <= 1'b0;
     end else begin
       command_seen_q <= command_toggle_q;
@@ -203,7 +210,7 @@ module axil_regs
   assign bist_refused = bist_start_asked & (~datapath_idle | ctrl_enable_q | soft_reset_request_q);
 
   always_ff @(posedge clk) begin
-    if (!core_reset_n) begin
+    if (clear_q) begin
       soft_reset_request_q <= 1'b0;
       bist_start_q <= 1'b0;
     end else begin
@@ -227,7 +234,7 @@ module axil_regs
   assign error_clear = command_pulse ? error_clear_q : '0;
 
   always_ff @(posedge clk) begin
-    if (!core_reset_n) begin
+    if (clear_q) begin
       error_q <= '0;
       halt_q <= 1'b0;
     end else begin
@@ -255,12 +262,21 @@ module axil_regs
 
   assign irq = irq_q;
 
-  // Counter inputs, registered at the ports
+  // Counter inputs, registered at the ports, and each counter's step
+  localparam int COUNTERS = 4;
+  localparam int COUNT_BATCHES_IN = 0;
+  localparam int COUNT_BATCHES_OUT = 1;
+  localparam int COUNT_LEVEL_PAIRS = 2;
+  localparam int COUNT_VALUES_OUT = 3;
+
   logic [15:0] value_lanes;
   logic batch_in_q;
   logic batch_out_q;
   logic [7:0] level_keep_q;
   logic [15:0] value_keep_q;
+  logic [3:0] level_count;
+  logic [4:0] value_count;
+  logic [COUNTERS-1:0][4:0] step_q;
 
   always_comb begin
     for (int lane = 0; lane < 16; lane++) begin
@@ -269,7 +285,7 @@ module axil_regs
   end
 
   always_ff @(posedge clk) begin
-    if (!core_reset_n) begin
+    if (clear_q) begin
       batch_in_q <= 1'b0;
       batch_out_q <= 1'b0;
       level_keep_q <= '0;
@@ -281,14 +297,6 @@ module axil_regs
       value_keep_q <= value_accepted ? value_lanes : '0;
     end
   end
-
-  // Counters
-  logic [31:0] batches_in_q;
-  logic [31:0] batches_out_q;
-  logic [31:0] level_pairs_q;
-  logic [31:0] values_out_q;
-  logic [3:0] level_count;
-  logic [4:0] value_count;
 
   always_comb begin
     level_count = '0;
@@ -302,16 +310,60 @@ module axil_regs
   end
 
   always_ff @(posedge clk) begin
-    if (!core_reset_n) begin
-      batches_in_q <= '0;
-      batches_out_q <= '0;
-      level_pairs_q <= '0;
-      values_out_q <= '0;
+    if (clear_q) begin
+      step_q <= '0;
     end else begin
-      batches_in_q <= batches_in_q + 32'(batch_in_q);
-      batches_out_q <= batches_out_q + 32'(batch_out_q);
-      level_pairs_q <= level_pairs_q + 32'(level_count);
-      values_out_q <= values_out_q + 32'(value_count);
+      step_q[COUNT_BATCHES_IN] <= 5'(batch_in_q);
+      step_q[COUNT_BATCHES_OUT] <= 5'(batch_out_q);
+      step_q[COUNT_LEVEL_PAIRS] <= 5'(level_count);
+      step_q[COUNT_VALUES_OUT] <= value_count;
+    end
+  end
+
+  // Counters, in segments of 8, 12 and 12 bits. Each segment's carry is
+  // registered on its way to the next, so no carry runs through more than 12
+  // bits in a cycle. The two lower segments are read through delay registers
+  // that line them up with the upper one, so a read always returns a value
+  // that the counter held.
+  localparam int LOW_BITS = 8;
+  localparam int MIDDLE_BITS = 12;
+  localparam int HIGH_BITS = 12;
+
+  logic [COUNTERS-1:0][LOW_BITS-1:0] low_q;
+  logic [COUNTERS-1:0] low_carry_q;
+  logic [COUNTERS-1:0][MIDDLE_BITS-1:0] middle_q;
+  logic [COUNTERS-1:0] middle_carry_q;
+  logic [COUNTERS-1:0][HIGH_BITS-1:0] high_q;
+  logic [COUNTERS-1:0][LOW_BITS-1:0] low_delay_q;
+  logic [COUNTERS-1:0][LOW_BITS-1:0] low_view_q;
+  logic [COUNTERS-1:0][MIDDLE_BITS-1:0] middle_view_q;
+  logic [COUNTERS-1:0][31:0] counter_value;
+
+  always_ff @(posedge clk) begin
+    if (clear_q) begin
+      low_q <= '0;
+      low_carry_q <= '0;
+      middle_q <= '0;
+      middle_carry_q <= '0;
+      high_q <= '0;
+      low_delay_q <= '0;
+      low_view_q <= '0;
+      middle_view_q <= '0;
+    end else begin
+      for (int c = 0; c < COUNTERS; c++) begin
+        {low_carry_q[c], low_q[c]} <= {1'b0, low_q[c]} + (LOW_BITS + 1)'(step_q[c]);
+        {middle_carry_q[c], middle_q[c]} <= {1'b0, middle_q[c]} + (MIDDLE_BITS + 1)'(low_carry_q[c]);
+        high_q[c] <= high_q[c] + HIGH_BITS'(middle_carry_q[c]);
+        low_delay_q[c] <= low_q[c];
+        low_view_q[c] <= low_delay_q[c];
+        middle_view_q[c] <= middle_q[c];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < COUNTERS; c++) begin
+      counter_value[c] = {high_q[c], middle_view_q[c], low_view_q[c]};
     end
   end
 
@@ -329,10 +381,10 @@ module axil_regs
       REG_STATUS: read_value = {27'd0, bist_done, bist_running, soft_reset_request_q, halt_q, datapath_idle};
       REG_ERROR: read_value = event_word(error_q);
       REG_IRQ_ENABLE: read_value = event_word(irq_enable_q);
-      REG_BATCHES_IN: read_value = batches_in_q;
-      REG_BATCHES_OUT: read_value = batches_out_q;
-      REG_LEVEL_PAIRS: read_value = level_pairs_q;
-      REG_VALUES_OUT: read_value = values_out_q;
+      REG_BATCHES_IN: read_value = counter_value[COUNT_BATCHES_IN];
+      REG_BATCHES_OUT: read_value = counter_value[COUNT_BATCHES_OUT];
+      REG_LEVEL_PAIRS: read_value = counter_value[COUNT_LEVEL_PAIRS];
+      REG_VALUES_OUT: read_value = counter_value[COUNT_VALUES_OUT];
       REG_BIST_STATUS: read_value = {29'd0, &bist_pass, bist_done, bist_running};
       REG_BIST_PASS: read_value = 32'(bist_pass);
       REG_BIST_FAIL: read_value = 32'(bist_fail);
