@@ -3,7 +3,7 @@
 // is then offered to its window through one broadcast register, out of arrival
 // order across windows and in order within one, so a window that is busy
 // writing its SRAM never holds up the others. Headers are sized, checked and
-// queued for the walker over the three cycles after their decode.
+// queued for the walker over the four cycles after their decode.
 module ingest_stager
   import levelgen_pkg::*;
 (
@@ -74,11 +74,34 @@ module ingest_stager
   };
   localparam logic [WINDOWS-1:0] FAST_WINDOWS = 10'b11_1111_0000;
 
+  // Header sizing steps after the capture: the differences in parts, then
+  // their borrows and the capacity checks, then the expected segment lengths,
+  // then the length checks
+  localparam logic [2:0] STAGE_PARTS = 3'd1;
+  localparam logic [2:0] STAGE_CHECK = 3'd2;
+  localparam logic [2:0] STAGE_COUNTS = 3'd3;
+  localparam logic [2:0] STAGE_SIZES = 3'd4;
+
+  // Parts of the 32-bit differences. The count takes the low 11 bits, the
+  // lowest part and five bits of the next. A part's bits from 2048 up to bit
+  // 31 put a count over any limit.
+  localparam int PART_BITS = 6;
+  localparam int PARTS = (32 + PART_BITS - 1) / PART_BITS;
+  localparam int GROUPS = PARTS / 2;
+  localparam logic [PARTS-1:0][PART_BITS-1:0] UPPER_MASK = {
+    6'b000011, 6'b111111, 6'b111111, 6'b111111, 6'b100000, 6'b000000
+  };
+
+  // The offer is chosen once for each quarter of the broadcast register
+  localparam int SLICES = 4;
+  localparam int SLICE_BITS = 512 / SLICES;
+
   // Beat buffer
   logic [511:0] entry_data [ENTRIES];
   logic [WINDOWS-1:0] entry_window [ENTRIES];
   logic [ENTRIES-1:0] entry_header;
   logic [ENTRIES-1:0] entry_segment;
+  logic [ENTRIES-1:0] entry_fast;
   logic [7:0] entry_schema [ENTRIES];
   logic [ENTRIES-1:0] entry_last;
   logic [ENTRIES-1:0] entry_valid;
@@ -89,24 +112,35 @@ module ingest_stager
   logic [ENTRIES-1:0] entry_load;
   logic [ENTRIES-1:0] entry_release;
   logic [ENTRIES-1:0] entry_valid_next;
-  logic [ENTRIES-1:0] load_select_next;
   logic [WINDOWS-1:0] port_window;
+  logic [WINDOWS-1:0] window_next [ENTRIES];
+  logic [ENTRIES-1:0] segment_next;
+  logic [ENTRIES-1:0] fast_next;
+  logic [ENTRIES-1:0][ENTRIES-1:0] older_next;
+
+  // Local reset of everything behind the port guard, a cycle after it
+  logic clear_q;
 
   // Port guard
   logic open_batch;
   logic open_batch_next;
   logic port_accept;
   logic tready_next;
-  logic buffer_clear;
+  logic [ENTRIES-1:0] load_select_next;
 
   // Decode
   logic frozen;
   logic stopped;
+  logic stopped_next;
   logic halt_seen;
   logic in_batch;
+  logic in_batch_next;
   logic end_pending;
   logic [ENTRIES-1:0] undecoded;
   logic [ENTRIES-1:0] decode_target;
+  logic [ENTRIES-1:0] decode_target_next;
+  logic [ENTRIES-1:0] decode_rest;
+  logic decode_advance;
   logic decode_present;
   logic [WINDOWS-1:0] decode_window;
   logic decode_last;
@@ -115,13 +149,16 @@ module ingest_stager
   logic decode_is_header;
   logic decode_is_segment;
   logic decode_is_invalid;
+  logic header_open;
   logic header_capture;
   logic segment_fire;
   logic [ENTRIES-1:0] header_release;
 
   // Header unit
-  logic [1:0] context_stage;
+  logic [2:0] context_stage;
+  logic [2:0] context_stage_next;
   logic descriptor_pending;
+  logic descriptor_pending_next;
   logic [31:0] captured_rows;
   logic [3:0] captured_repetition;
   logic [DEPTHS-1:0][31:0] captured_first;
@@ -133,24 +170,27 @@ module ingest_stager
   logic [2:0] captured_depth;
   logic [3:0] captured_list_nullable;
   logic captured_leaf_nullable;
+  logic [DEPTHS-1:0][10:0] count_parts;
+  logic [DEPTHS-1:0][GROUPS-1:0][1:0] group_borrow;
+  logic [DEPTHS-1:0][GROUPS-1:0][1:0] group_upper;
   logic [DEPTHS-1:0][10:0] child_count;
-  logic [DEPTHS-1:0] child_over_lists;
-  logic [DEPTHS-1:0] child_over_leaves;
-  logic [DEPTHS-1:0] child_below_first;
   logic [DEPTHS:0][10:0] list_count;
-  logic [DEPTHS:0] over_lists;
-  logic [DEPTHS:0] over_leaves;
-  logic [DEPTHS:0] below_first;
   logic counts_valid;
   logic sizes_valid;
+  logic [DEPTHS-1:0] over_lists_next;
+  logic [DEPTHS-1:0] over_leaves_next;
+  logic [DEPTHS-1:0] below_first_next;
+  logic [7:0] capacity_bad_next;
+  logic [7:0] capacity_bad_depth;
   logic capacity_bad;
+  logic [10:0] leaf_count_next;
+  logic [10:0] leaf_count;
   logic descriptor_push;
 
   // Segment lengths
   logic [WINDOWS-1:0][6:0] beats_seen;
   logic [WINDOWS-1:0][6:0] beats_expected;
   logic [WINDOWS-1:0][6:0] beats_expected_next;
-  logic [10:0] leaf_count;
   logic length_excess;
   logic length_mismatch;
 
@@ -166,25 +206,25 @@ module ingest_stager
   logic [WINDOWS-1:0] beat_valid;
   logic [ENTRIES-1:0] beat_entry;
   logic [WINDOWS-1:0] window_ready;
-  logic [WINDOWS-1:0] window_taking;
-  logic [WINDOWS-1:0] ready_seen;
-  logic [WINDOWS-1:0] taking_seen;
-  logic [WINDOWS-1:0] window_certain;
+  logic [WINDOWS-1:0] window_open;
   logic beat_accepted;
-  logic [ENTRIES-1:0] candidate;
-  logic [ENTRIES-1:0] class_certain;
-  logic [ENTRIES-1:0] class_fast;
-  logic [ENTRIES-1:0] class_slow;
-  logic [ENTRIES-1:0] pick_certain;
-  logic [ENTRIES-1:0] pick_fast;
-  logic [ENTRIES-1:0] pick_slow;
+  logic [ENTRIES-1:0] entry_taken;
+  logic [ENTRIES-1:0] ready_next;
+  logic [ENTRIES-1:0] offerable_next;
+  logic [ENTRIES-1:0] target_segment_next;
+  logic [ENTRIES-1:0] busy_next;
+  logic [ENTRIES-1:0][ENTRIES-1:0] beaten_next;
+  logic [SLICES-1:0][ENTRIES-1:0] slice_pick;
   logic [ENTRIES-1:0] pick;
-  logic [511:0] pick_data;
   logic [WINDOWS-1:0] pick_window;
 
   // Descriptor queue
   logic [QUEUE-1:0] queue_valid;
+  logic [QUEUE-1:0] queue_valid_next;
+  logic queue_read_pointer_next;
   logic queue_write;
+  logic [QUEUE-1:0] queue_fill;
+  logic [QUEUE-1:0] queue_fill_next;
   logic queue_write_pointer;
   logic queue_read_pointer;
   logic [10:0] queue_rows [QUEUE];
@@ -196,12 +236,14 @@ module ingest_stager
   logic queue_leaf_nullable [QUEUE];
   logic queue_pop;
 
-  assign buffer_clear = datapath_reset | drain;
+  always_ff @(posedge clk) begin
+    clear_q <= ~core_reset_n | datapath_reset | drain;
+  end
 
   // Halt comes from the register block across the die. It is taken a cycle
   // late, which is harmless because a stager error stops the stager at once.
   always_ff @(posedge clk) begin
-    if (!core_reset_n || buffer_clear) begin
+    if (clear_q) begin
       halt_seen <= 1'b0;
     end else begin
       halt_seen <= halt;
@@ -217,41 +259,84 @@ module ingest_stager
     end
   end
 
-  // Port acceptance and buffer occupancy
+  // Port acceptance and buffer occupancy. The beat's kind and flags are
+  // written with its data under the load select alone; only the valid flag
+  // waits for tvalid.
   assign port_accept = s_ingest_tvalid & s_ingest_tready;
   assign entry_load = load_select & {ENTRIES{s_ingest_tvalid}};
-  assign entry_release = header_release | (beat_entry & {ENTRIES{beat_accepted}});
+  assign entry_release = header_release | entry_taken;
+  assign entry_valid_next = (entry_valid & ~entry_release) | entry_load;
 
   always_comb begin
-    entry_valid_next = (entry_valid & ~entry_release) | entry_load;
-    if (buffer_clear) begin
-      entry_valid_next = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      window_next[i] = load_select[i] ? port_window : entry_window[i];
+      segment_next[i] = load_select[i] ? |port_window : entry_segment[i];
+      fast_next[i] = load_select[i] ? |(port_window & FAST_WINDOWS) : entry_fast[i];
+      for (int j = 0; j < ENTRIES; j++) begin
+        if (load_select[i]) begin
+          older_next[i][j] = 1'b0;
+        end else if (load_select[j] && j != i) begin
+          older_next[i][j] = 1'b1;
+        end else begin
+          older_next[i][j] = entry_older[i][j];
+        end
+      end
     end
   end
 
-  // The lowest free entry takes the next beat. Its select is registered, so the
-  // pins drive the data registers through a plain load enable.
+  // The lowest free entry takes the next beat. Its select is registered, so
+  // the pins drive the data registers through a plain load enable. The window
+  // handshake and the port's tvalid come late: the select is found for each
+  // of their outcomes, and a beat taken by a window always leaves an entry
+  // free, so the handshake only picks between two selects and forces tready.
   always_comb begin
-    load_select_next = '0;
-    for (int i = ENTRIES - 1; i >= 0; i--) begin
-      if (!entry_valid_next[i]) begin
-        load_select_next = '0;
-        load_select_next[i] = 1'b1;
+    logic [ENTRIES-1:0] free_kept;
+    logic [ENTRIES-1:0] free_loaded;
+    logic [1:0][ENTRIES-1:0] free_left;
+    logic [1:0][ENTRIES-1:0] free_taken;
+    logic [1:0][ENTRIES-1:0] lowest_left;
+    logic [1:0][ENTRIES-1:0] lowest_taken;
+    logic port_open;
+    logic space_left;
+    free_kept = ~entry_valid | header_release;
+    free_loaded = free_kept & ~load_select;
+    free_left = {free_loaded, free_kept};
+    free_taken = {free_loaded | beat_entry, free_kept | beat_entry};
+    for (int c = 0; c < 2; c++) begin
+      lowest_left[c] = '0;
+      lowest_taken[c] = '0;
+      for (int i = ENTRIES - 1; i >= 0; i--) begin
+        if (free_left[c][i]) begin
+          lowest_left[c] = '0;
+          lowest_left[c][i] = 1'b1;
+        end
+        if (free_taken[c][i]) begin
+          lowest_taken[c] = '0;
+          lowest_taken[c][i] = 1'b1;
+        end
       end
+    end
+    port_open = !drain && !datapath_reset && ingest_enable && !stopped;
+    space_left = |free_left[s_ingest_tvalid];
+    if (drain) begin
+      tready_next = open_batch_next;
+    end else begin
+      tready_next = port_open && (beat_accepted || space_left);
+    end
+    if (!port_open) begin
+      load_select_next = '0;
+    end else if (beat_accepted) begin
+      load_select_next = lowest_taken[s_ingest_tvalid];
+    end else begin
+      load_select_next = lowest_left[s_ingest_tvalid];
     end
   end
 
   assign open_batch_next = port_accept ? !s_ingest_tlast : open_batch;
 
-  // During a soft reset the port only swallows the rest of an open batch.
-  always_comb begin
-    if (drain) begin
-      tready_next = open_batch_next;
-    end else begin
-      tready_next = !datapath_reset && ingest_enable && !stopped && !(&entry_valid_next);
-    end
-  end
-
+  // During a soft reset the port only swallows the rest of an open batch. The
+  // port guard follows the datapath reset and the drain at once, while the
+  // buffer behind it is cleared a cycle later.
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
       s_ingest_tready <= 1'b0;
@@ -260,7 +345,7 @@ module ingest_stager
       drain_done <= 1'b0;
     end else begin
       s_ingest_tready <= tready_next;
-      load_select <= (tready_next && !drain) ? load_select_next : '0;
+      load_select <= load_select_next;
       open_batch <= open_batch_next;
       drain_done <= drain && !open_batch_next;
     end
@@ -273,36 +358,31 @@ module ingest_stager
       if (load_select[i]) begin
         entry_data[i] <= s_ingest_tdata;
         entry_schema[i] <= {schema_leaf_nullable, schema_list_nullable, schema_depth};
+        entry_header[i] <= (s_ingest_tuser == KIND_HEADER);
+        entry_last[i] <= s_ingest_tlast;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!core_reset_n) begin
+    if (clear_q) begin
       entry_valid <= '0;
       entry_decoded <= '0;
       entry_older <= '0;
       for (int i = 0; i < ENTRIES; i++) begin
         entry_window[i] <= '0;
       end
-      entry_header <= '0;
       entry_segment <= '0;
-      entry_last <= '0;
+      entry_fast <= '0;
     end else begin
       entry_valid <= entry_valid_next;
+      entry_older <= older_next;
+      entry_segment <= segment_next;
+      entry_fast <= fast_next;
       for (int i = 0; i < ENTRIES; i++) begin
-        if (entry_load[i]) begin
-          entry_window[i] <= port_window;
-          entry_header[i] <= (s_ingest_tuser == KIND_HEADER);
-          entry_segment[i] <= |port_window;
-          entry_last[i] <= s_ingest_tlast;
+        entry_window[i] <= window_next[i];
+        if (load_select[i]) begin
           entry_decoded[i] <= 1'b0;
-          for (int j = 0; j < ENTRIES; j++) begin
-            entry_older[i][j] <= 1'b0;
-            if (j != i) begin
-              entry_older[j][i] <= 1'b1;
-            end
-          end
         end else if (decode_target[i] && segment_fire) begin
           entry_decoded[i] <= 1'b1;
         end
@@ -310,17 +390,30 @@ module ingest_stager
     end
   end
 
-  // Oldest undecoded beat
+  // Oldest undecoded beat, kept in a register. When it is decoded the next
+  // oldest takes its place, or the beat loaded now if none is left.
   assign undecoded = entry_valid & ~entry_decoded;
+  assign decode_rest = undecoded & ~decode_target;
+  assign decode_advance = segment_fire | header_capture;
 
   always_comb begin
-    for (int i = 0; i < ENTRIES; i++) begin
-      decode_target[i] = undecoded[i];
-      for (int j = 0; j < ENTRIES; j++) begin
-        if (j != i && undecoded[j] && entry_older[j][i]) begin
-          decode_target[i] = 1'b0;
-        end
-      end
+    logic [ENTRIES-1:0] kept;
+    logic take_load;
+    if (decode_advance) begin
+      kept = oldest(decode_rest);
+      take_load = !(|decode_rest);
+    end else begin
+      kept = decode_target;
+      take_load = !(|undecoded);
+    end
+    decode_target_next = kept | (load_select & {ENTRIES{take_load && s_ingest_tvalid}});
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear_q) begin
+      decode_target <= '0;
+    end else begin
+      decode_target <= decode_target_next;
     end
   end
 
@@ -345,8 +438,8 @@ module ingest_stager
   assign decode_is_invalid = !decode_is_header && !decode_is_segment;
 
   // A header waits until the previous batch has been pushed and checked.
-  assign header_capture = decode_present && decode_is_header && !in_batch
-                          && !descriptor_pending && !end_pending;
+  assign header_open = !in_batch && !descriptor_pending && !end_pending;
+  assign header_capture = decode_present && decode_is_header && header_open;
   assign segment_fire = decode_present && decode_is_segment && in_batch;
   assign header_release = decode_target & {ENTRIES{header_capture}};
 
@@ -357,17 +450,23 @@ module ingest_stager
   assign schema_error_now = header_capture && (decode_depth == 3'd0 || decode_depth > 3'd4);
 
   // Batch state
+  always_comb begin
+    in_batch_next = in_batch;
+    if (header_capture || segment_fire) begin
+      in_batch_next = !decode_last;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (!core_reset_n || datapath_reset) begin
+    if (clear_q) begin
       in_batch <= 1'b0;
       end_pending <= 1'b0;
       beats_seen <= '0;
     end else begin
+      in_batch <= in_batch_next;
       if (header_capture) begin
-        in_batch <= !decode_last;
         beats_seen <= '0;
       end else if (segment_fire) begin
-        in_batch <= !decode_last;
         for (int w = 0; w < WINDOWS; w++) begin
           if (decode_window[w]) begin
             beats_seen[w] <= beats_seen[w] + 7'd1;
@@ -382,7 +481,9 @@ module ingest_stager
     end
   end
 
-  // Header capture
+  // Header capture. The capture registers follow the decoded beat whenever no
+  // header is being sized or checked, so they hold the header from its
+  // capture on, and their load does not wait for the decode.
   always_comb begin
     logic [511:0] header_beat;
     header_beat = '0;
@@ -398,7 +499,7 @@ module ingest_stager
   end
 
   always_ff @(posedge clk) begin
-    if (header_capture) begin
+    if (header_open) begin
       captured_rows <= captured_rows_next;
       captured_repetition <= captured_repetition_next;
       captured_first <= captured_first_next;
@@ -409,61 +510,139 @@ module ingest_stager
     end
   end
 
-  // Sizing: list counts in the cycle after capture, then the capacity check
-  // and the expected segment lengths, which the length checks use from the
-  // cycle after that
+  // Sizing. Each list count is a 32-bit difference, taken in parts of six
+  // bits side by side, each part for both values of the borrow it may get
+  // from the part below, with a note of whether it holds bits at 2048 and
+  // above. Pairs of parts are joined at once, and in the next cycle the
+  // borrows run through the three pairs and the capacity check is made for
+  // each depth. The expected segment lengths follow, and the length checks
+  // use them from the cycle after that.
+  always_comb begin
+    context_stage_next = context_stage;
+    descriptor_pending_next = descriptor_pending;
+    if (header_capture) begin
+      context_stage_next = STAGE_PARTS;
+      descriptor_pending_next = 1'b1;
+    end else if (context_stage != '0 && context_stage != STAGE_SIZES) begin
+      context_stage_next = context_stage + 3'd1;
+    end
+    if (descriptor_push) begin
+      descriptor_pending_next = 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (!core_reset_n || datapath_reset) begin
-      context_stage <= 2'd0;
+    if (clear_q) begin
+      context_stage <= '0;
       descriptor_pending <= 1'b0;
     end else begin
-      if (header_capture) begin
-        context_stage <= 2'd1;
-        descriptor_pending <= 1'b1;
-      end else if (context_stage == 2'd1 || context_stage == 2'd2) begin
-        context_stage <= context_stage + 2'd1;
+      context_stage <= context_stage_next;
+      descriptor_pending <= descriptor_pending_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (context_stage == STAGE_PARTS) begin
+      for (int d = 0; d < DEPTHS; d++) begin
+        logic [PART_BITS*PARTS-1:0] last_wide;
+        logic [PART_BITS*PARTS-1:0] first_wide;
+        logic [PART_BITS-1:0] count_low;
+        logic [1:0][4:0] count_high;
+        logic [PARTS-1:0][1:0] borrow;
+        logic [PARTS-1:0][1:0] upper;
+        last_wide = (PART_BITS * PARTS)'(captured_last[d]);
+        first_wide = (PART_BITS * PARTS)'(captured_first[d]);
+        for (int p = 0; p < PARTS; p++) begin
+          for (int b = 0; b < 2; b++) begin
+            logic [PART_BITS:0] part;
+            part = {1'b0, last_wide[PART_BITS * p +: PART_BITS]}
+                   - {1'b0, first_wide[PART_BITS * p +: PART_BITS]} - (PART_BITS + 1)'(b);
+            if (p == 0 && b == 0) begin
+              count_low = part[PART_BITS-1:0];
+            end
+            if (p == 1) begin
+              count_high[b] = part[4:0];
+            end
+            borrow[p][b] = part[PART_BITS];
+            upper[p][b] = (part[PART_BITS-1:0] & UPPER_MASK[p]) != '0;
+          end
+        end
+        count_parts[d] <= {count_high[borrow[0][0]], count_low};
+        for (int g = 0; g < GROUPS; g++) begin
+          for (int b = 0; b < 2; b++) begin
+            if (g > 0 || b == 0) begin
+              group_borrow[d][g][b] <= borrow[2 * g + 1][borrow[2 * g][b]];
+              group_upper[d][g][b] <= upper[2 * g][b] || upper[2 * g + 1][borrow[2 * g][b]];
+            end
+          end
+        end
       end
-      if (descriptor_push) begin
-        descriptor_pending <= 1'b0;
+    end
+  end
+
+  // The low 11 bits of a difference are its count. The count is over the
+  // limit when it or any higher bit is set, and the list range runs backward
+  // when the borrow leaves the top part.
+  always_comb begin
+    for (int d = 0; d < DEPTHS; d++) begin
+      logic borrow;
+      logic upper;
+      borrow = 1'b0;
+      upper = 1'b0;
+      for (int g = 0; g < GROUPS; g++) begin
+        upper = upper || group_upper[d][g][borrow];
+        borrow = group_borrow[d][g][borrow];
+      end
+      over_lists_next[d] = upper || (count_parts[d] > 11'(MAX_LISTS));
+      over_leaves_next[d] = upper || (count_parts[d] > 11'(MAX_LEAVES));
+      below_first_next[d] = borrow;
+    end
+  end
+
+  // The capacity check for each value of the batch's depth
+  always_comb begin
+    logic [DEPTHS:0] lists_over;
+    logic [DEPTHS:0] leaves_over;
+    logic [DEPTHS:0] backward;
+    lists_over = {over_lists_next, captured_rows > 32'(MAX_LISTS)};
+    leaves_over = {over_leaves_next, 1'b0};
+    backward = {below_first_next, 1'b0};
+    for (int depth = 0; depth < 8; depth++) begin
+      capacity_bad_next[depth] = 1'b0;
+      for (int m = 0; m <= DEPTHS; m++) begin
+        if (m < depth) begin
+          capacity_bad_next[depth] = capacity_bad_next[depth] || lists_over[m];
+        end
+        if (m == depth) begin
+          capacity_bad_next[depth] = capacity_bad_next[depth] || leaves_over[m];
+        end
+        if (m >= 1 && m <= depth) begin
+          capacity_bad_next[depth] = capacity_bad_next[depth] || backward[m];
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (context_stage == 2'd1) begin
-      for (int d = 0; d < DEPTHS; d++) begin
-        logic [32:0] difference;
-        difference = {1'b0, captured_last[d]} - {1'b0, captured_first[d]};
-        child_count[d] <= difference[10:0];
-        child_over_lists[d] <= difference[31:0] > 32'(MAX_LISTS);
-        child_over_leaves[d] <= difference[31:0] > 32'(MAX_LEAVES);
-        child_below_first[d] <= difference[32];
-      end
+    if (context_stage == STAGE_CHECK) begin
+      child_count <= count_parts;
+      capacity_bad_depth <= capacity_bad_next;
+      leaf_count <= leaf_count_next;
     end
   end
 
   // Depth 0 counts rows, which the header gives directly
   assign list_count = {child_count, captured_rows[10:0]};
-  assign over_lists = {child_over_lists, captured_rows > 32'(MAX_LISTS)};
-  assign over_leaves = {child_over_leaves, 1'b0};
-  assign below_first = {child_below_first, 1'b0};
+  assign capacity_bad = capacity_bad_depth[captured_depth];
 
-  assign counts_valid = context_stage[1];
-  assign sizes_valid = (context_stage == 2'd3);
+  assign counts_valid = (context_stage == STAGE_COUNTS) || (context_stage == STAGE_SIZES);
+  assign sizes_valid = (context_stage == STAGE_SIZES);
 
   always_comb begin
-    capacity_bad = 1'b0;
-    leaf_count = '0;
+    leaf_count_next = '0;
     for (int m = 0; m <= DEPTHS; m++) begin
-      if (m < int'(captured_depth)) begin
-        capacity_bad = capacity_bad || over_lists[m];
-      end
       if (m == int'(captured_depth)) begin
-        capacity_bad = capacity_bad || over_leaves[m];
-        leaf_count = list_count[m];
-      end
-      if (m >= 1 && m <= int'(captured_depth)) begin
-        capacity_bad = capacity_bad || below_first[m];
+        leaf_count_next = (m == 0) ? captured_rows[10:0] : count_parts[m - 1];
       end
     end
   end
@@ -474,7 +653,7 @@ module ingest_stager
       beats_expected_next[d] = '0;
       beats_expected_next[4 + d] = '0;
       if (d < int'(captured_depth)) begin
-        beats_expected_next[d] = 7'((list_count[d] + 11'd16) >> 4);
+        beats_expected_next[d] = 7'(list_count[d] >> 4) + 7'd1;
         if (captured_list_nullable[d]) begin
           beats_expected_next[4 + d] = bitmap_beats(list_count[d]);
         end
@@ -485,7 +664,7 @@ module ingest_stager
   end
 
   always_ff @(posedge clk) begin
-    if (context_stage == 2'd2) begin
+    if (context_stage == STAGE_COUNTS) begin
       beats_expected <= beats_expected_next;
     end
   end
@@ -500,7 +679,7 @@ module ingest_stager
   endfunction
 
   function automatic logic [6:0] value_beats(input logic [10:0] count);
-    return 7'((count + 11'd15) >> 4);
+    return 7'(count >> 4) + 7'(count[3:0] != 4'd0);
   endfunction
 
   always_comb begin
@@ -521,17 +700,26 @@ module ingest_stager
 
   assign any_error_now = kind_error_now || header_error_now || schema_error_now
                          || capacity_error_now || length_error_now;
+  assign stopped_next = stopped || any_error_now;
 
   always_ff @(posedge clk) begin
-    if (!core_reset_n || datapath_reset) begin
+    if (clear_q) begin
       stopped <= 1'b0;
+    end else begin
+      stopped <= stopped_next;
+    end
+  end
+
+  // The error flags leave for the register block, so they follow the datapath
+  // reset at once, as the port guard does.
+  always_ff @(posedge clk) begin
+    if (!core_reset_n || datapath_reset) begin
       error_kind <= 1'b0;
       error_header <= 1'b0;
       error_length <= 1'b0;
       error_capacity <= 1'b0;
       error_schema <= 1'b0;
     end else begin
-      stopped <= stopped || any_error_now;
       error_kind <= kind_error_now;
       error_header <= header_error_now;
       error_length <= length_error_now;
@@ -540,67 +728,224 @@ module ingest_stager
     end
   end
 
-  // Window handshakes
+  // Window handshakes. The port side sees whether the offer is taken, and
+  // each entry whether it is taken itself, found apart to keep the late
+  // ready wires on small loads.
   assign window_ready = {value_beat_ready, bitmap_beat_ready, offset_beat_ready};
-  assign window_taking = beat_valid & window_ready;
-  assign beat_accepted = |window_taking;
+  assign beat_accepted = |(beat_valid & window_ready);
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      entry_taken[i] = beat_entry[i] && |(entry_window[i] & window_ready);
+    end
+  end
+
+  // Offers. A beat may be offered once it is decoded, or in its decode cycle.
+  // The choice uses each window's ready of the previous cycle, to keep the
+  // ready wires from across the block off the 512-bit select. A window's ready
+  // falls only when it takes a beat, so a window that was ready, took nothing
+  // then and is not offered a beat now is certain to take the next offer.
+  // Other offers are a guess that the window frees its staging register in
+  // time. The value and bitmap windows write a beat in two cycles, so they are
+  // guessed first. A window offered a beat now may be taking it, so it gets no
+  // offer in the next cycle. Among the beats that may be offered, a certain
+  // one goes before a guess, and the oldest goes first within each class,
+  // which keeps each window's beats in order.
+  //
+  // Everything the choice needs is set up a cycle ahead in registers: which
+  // decoded segment beats may be offered, which beat is being decoded, whether
+  // a batch is open, which windows have an offer now, and for each pair of
+  // entries which one goes first. Each quarter of the broadcast register keeps
+  // its own copy, so each choice drives a quarter of the select. A stopped or
+  // halted stager may still choose, since the offer registers drop every
+  // choice while it is frozen.
+  assign window_open = window_ready & ~beat_valid;
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      ready_next[i] = |(window_next[i] & window_open);
+      offerable_next[i] = entry_valid[i] && entry_segment[i] && !entry_taken[i]
+                          && (entry_decoded[i] || (decode_target[i] && segment_fire));
+      target_segment_next[i] = decode_target_next[i] && segment_next[i];
+      busy_next[i] = !frozen && |(window_next[i] & pick_window);
+    end
+    for (int j = 0; j < ENTRIES; j++) begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        logic better;
+        logic same;
+        better = (ready_next[j] && !ready_next[i])
+                 || (!ready_next[j] && !ready_next[i] && fast_next[j] && !fast_next[i]);
+        same = (ready_next[j] == ready_next[i]) && (ready_next[j] || (fast_next[j] == fast_next[i]));
+        beaten_next[j][i] = (j != i) && (better || (same && older_next[j][i]));
+      end
+    end
+  end
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_slice
+    logic [ENTRIES-1:0] offerable;
+    logic [ENTRIES-1:0] target_segment;
+    logic in_batch_copy;
+    logic [ENTRIES-1:0] busy;
+    logic [ENTRIES-1:0][ENTRIES-1:0] beaten;
+    logic [ENTRIES-1:0] member;
+    logic slice_offer;
+    logic [SLICE_BITS-1:0] slice_data;
+
+    always_ff @(posedge clk) begin
+      if (clear_q) begin
+        offerable <= '0;
+        target_segment <= '0;
+        in_batch_copy <= 1'b0;
+        busy <= '0;
+        beaten <= '0;
+      end else begin
+        offerable <= offerable_next;
+        target_segment <= target_segment_next;
+        in_batch_copy <= in_batch_next;
+        busy <= busy_next;
+        beaten <= beaten_next;
+      end
+    end
+
+    always_comb begin
+      member = (offerable | (target_segment & {ENTRIES{in_batch_copy}})) & ~busy;
+      slice_offer = |member;
+      for (int i = 0; i < ENTRIES; i++) begin
+        logic overtaken;
+        overtaken = 1'b0;
+        for (int j = 0; j < ENTRIES; j++) begin
+          overtaken = overtaken || (member[j] && beaten[j][i]);
+        end
+        slice_pick[s][i] = member[i] && !overtaken;
+      end
+      slice_data = '0;
+      for (int i = 0; i < ENTRIES; i++) begin
+        slice_data = slice_data
+                     | (entry_data[i][SLICE_BITS * s +: SLICE_BITS] & {SLICE_BITS{slice_pick[s][i]}});
+      end
+    end
+
+    // Some entry is picked exactly when some entry may be offered
+    always_ff @(posedge clk) begin
+      if (slice_offer) begin
+        beat_data[SLICE_BITS * s +: SLICE_BITS] <= slice_data;
+      end
+    end
+  end
+
+  assign pick = slice_pick[0];
+
+  always_comb begin
+    pick_window = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      pick_window = pick_window | (entry_window[i] & {WINDOWS{pick[i]}});
+    end
+  end
+
+  // The broadcast register is reloaded every cycle. An offer that is not taken
+  // is simply dropped, because its beat stays in the buffer until a window
+  // takes it.
+  always_ff @(posedge clk) begin
+    if (clear_q) begin
+      beat_valid <= '0;
+      beat_entry <= '0;
+    end else begin
+      beat_valid <= frozen ? '0 : pick_window;
+      beat_entry <= frozen ? '0 : pick;
+    end
+  end
+
+  assign offset_beat_valid = beat_valid[3:0];
+  assign bitmap_beat_valid = beat_valid[8:4];
+  assign value_beat_valid = beat_valid[VALUE_WINDOW];
+
+  // Descriptor queue, two entries, filled from the header unit. A free slot
+  // takes the descriptor as soon as the counts are known, and the push, which
+  // waits for the checks, only marks it valid.
+  assign queue_write = descriptor_push;
+
+  // The fill of each slot is a register of its own, set a cycle ahead, so the
+  // wide load starts from a register.
+  always_comb begin
+    logic write_pointer_next;
+    write_pointer_next = queue_write ? !queue_write_pointer : queue_write_pointer;
+    for (int q = 0; q < QUEUE; q++) begin
+      queue_fill_next[q] = (context_stage_next == STAGE_COUNTS || context_stage_next == STAGE_SIZES)
+                           && descriptor_pending_next && !queue_valid_next[q]
+                           && (write_pointer_next == 1'(q));
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (!core_reset_n || buffer_clear) begin
-      ready_seen <= '0;
-      taking_seen <= '0;
+    if (clear_q) begin
+      queue_fill <= '0;
     end else begin
-      ready_seen <= window_ready;
-      taking_seen <= window_taking;
+      queue_fill <= queue_fill_next;
     end
   end
 
-  // A beat may be offered once it is decoded, or in its decode cycle. Beats
-  // for one window always fall in the same class below and decode in order,
-  // so taking the oldest of a class keeps each window's beats in order.
+  assign queue_pop = header_valid && header_ready;
+
   always_comb begin
-    for (int i = 0; i < ENTRIES; i++) begin
-      candidate[i] = entry_valid[i] && entry_segment[i]
-                     && (entry_decoded[i] || (decode_target[i] && in_batch && !frozen));
+    queue_valid_next = queue_valid;
+    queue_read_pointer_next = queue_read_pointer;
+    if (queue_write) begin
+      queue_valid_next[queue_write_pointer] = 1'b1;
+    end
+    if (queue_pop) begin
+      queue_valid_next[queue_read_pointer] = 1'b0;
+      queue_read_pointer_next = !queue_read_pointer;
     end
   end
 
-  // Offer classes. The choice uses each window's ready of the previous cycle,
-  // to keep the ready wires from across the block off the 512-bit select. A
-  // window's ready falls only when it takes a beat, so a window that was ready,
-  // took nothing then and is not offered a beat now is certain to take the
-  // next offer. Other offers are a guess that the window frees its staging
-  // register in time. The value and bitmap windows write a beat in two cycles,
-  // so they are guessed first. A window offered a beat now may be taking it,
-  // so it gets no offer in the next cycle.
-  assign window_certain = ready_seen & ~taking_seen & ~beat_valid;
-
-  always_comb begin
-    for (int i = 0; i < ENTRIES; i++) begin
-      logic certain;
-      logic open;
-      logic fast;
-      certain = |(entry_window[i] & window_certain);
-      open = !(|(entry_window[i] & beat_valid));
-      fast = |(entry_window[i] & FAST_WINDOWS);
-      class_certain[i] = candidate[i] && certain;
-      class_fast[i] = candidate[i] && open && !certain && fast;
-      class_slow[i] = candidate[i] && open && !certain && !fast;
-    end
-  end
-
-  always_comb begin
-    pick_certain = oldest(class_certain);
-    pick_fast = oldest(class_fast);
-    pick_slow = oldest(class_slow);
-    if (|class_certain) begin
-      pick = pick_certain;
-    end else if (|class_fast) begin
-      pick = pick_fast;
+  always_ff @(posedge clk) begin
+    if (clear_q) begin
+      queue_valid <= '0;
+      queue_write_pointer <= 1'b0;
+      queue_read_pointer <= 1'b0;
     end else begin
-      pick = pick_slow;
+      queue_valid <= queue_valid_next;
+      queue_read_pointer <= queue_read_pointer_next;
+      if (queue_write) begin
+        queue_write_pointer <= !queue_write_pointer;
+      end
     end
   end
+
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < QUEUE; q++) begin
+      if (queue_fill[q]) begin
+        queue_rows[q] <= list_count[0];
+        queue_repetition[q] <= captured_repetition;
+        queue_first[q] <= captured_first;
+        queue_last[q] <= captured_last;
+        queue_depth[q] <= captured_depth;
+        queue_list_nullable[q] <= captured_list_nullable;
+        queue_leaf_nullable[q] <= captured_leaf_nullable;
+      end
+    end
+  end
+
+  // The head's valid flag is a register of its own, so the walker's start
+  // does not wait for the pointer's select.
+  always_ff @(posedge clk) begin
+    if (clear_q) begin
+      header_valid <= 1'b0;
+    end else begin
+      header_valid <= queue_valid_next[queue_read_pointer_next];
+    end
+  end
+
+  assign header_rows = queue_rows[queue_read_pointer];
+  assign header_first_repetition = queue_repetition[queue_read_pointer];
+  assign header_first_offset = queue_first[queue_read_pointer];
+  assign header_last_offset = queue_last[queue_read_pointer];
+  assign header_depth = queue_depth[queue_read_pointer];
+  assign header_list_nullable = queue_list_nullable[queue_read_pointer];
+  assign header_leaf_nullable = queue_leaf_nullable[queue_read_pointer];
+
+  assign stager_idle = !(|entry_valid) && !(|beat_valid) && !in_batch && !descriptor_pending
+                       && !end_pending && !(|queue_valid) && !open_batch;
 
   function automatic logic [ENTRIES-1:0] oldest(input logic [ENTRIES-1:0] members);
     logic [ENTRIES-1:0] result;
@@ -615,83 +960,31 @@ module ingest_stager
     return result;
   endfunction
 
+  // Checks on the registers that stand in for decode and offer logic
+  logic [ENTRIES-1:0] busy_reference;
+
   always_comb begin
-    pick_data = '0;
-    pick_window = '0;
     for (int i = 0; i < ENTRIES; i++) begin
-      pick_data = pick_data | (entry_data[i] & {512{pick[i]}});
-      pick_window = pick_window | (entry_window[i] & {WINDOWS{pick[i]}});
+      busy_reference[i] = |(entry_window[i] & beat_valid);
     end
   end
 
-  // The broadcast register is reloaded every cycle. An offer that is not taken
-  // is simply dropped, because its beat stays in the buffer until a window
-  // takes it.
-  always_ff @(posedge clk) begin
-    if (!core_reset_n || buffer_clear) begin
-      beat_valid <= '0;
-      beat_entry <= '0;
-    end else begin
-      beat_valid <= frozen ? '0 : pick_window;
-      beat_entry <= frozen ? '0 : pick;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (|pick) begin
-      beat_data <= pick_data;
-    end
-  end
-
-  assign offset_beat_valid = beat_valid[3:0];
-  assign bitmap_beat_valid = beat_valid[8:4];
-  assign value_beat_valid = beat_valid[VALUE_WINDOW];
-
-  // Descriptor queue, two entries, filled from the header unit
-  assign queue_write = descriptor_push;
-  assign queue_pop = header_valid && header_ready;
-
-  always_ff @(posedge clk) begin
-    if (!core_reset_n || datapath_reset) begin
-      queue_valid <= '0;
-      queue_write_pointer <= 1'b0;
-      queue_read_pointer <= 1'b0;
-    end else begin
-      if (queue_write) begin
-        queue_valid[queue_write_pointer] <= 1'b1;
-        queue_write_pointer <= !queue_write_pointer;
-      end
-      if (queue_pop) begin
-        queue_valid[queue_read_pointer] <= 1'b0;
-        queue_read_pointer <= !queue_read_pointer;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int q = 0; q < QUEUE; q++) begin
-      if (queue_write && queue_write_pointer == 1'(q)) begin
-        queue_rows[q] <= list_count[0];
-        queue_repetition[q] <= captured_repetition;
-        queue_first[q] <= captured_first;
-        queue_last[q] <= captured_last;
-        queue_depth[q] <= captured_depth;
-        queue_list_nullable[q] <= captured_list_nullable;
-        queue_leaf_nullable[q] <= captured_leaf_nullable;
-      end
-    end
-  end
-
-  assign header_valid = queue_valid[queue_read_pointer];
-  assign header_rows = queue_rows[queue_read_pointer];
-  assign header_first_repetition = queue_repetition[queue_read_pointer];
-  assign header_first_offset = queue_first[queue_read_pointer];
-  assign header_last_offset = queue_last[queue_read_pointer];
-  assign header_depth = queue_depth[queue_read_pointer];
-  assign header_list_nullable = queue_list_nullable[queue_read_pointer];
-  assign header_leaf_nullable = queue_leaf_nullable[queue_read_pointer];
-
-  assign stager_idle = !(|entry_valid) && !(|beat_valid) && !in_batch && !descriptor_pending
-                       && !end_pending && !(|queue_valid) && !open_batch;
+  a_decode_target : assert property (@(posedge clk) disable iff (!core_reset_n || clear_q)
+                                     decode_target == oldest(entry_valid & ~entry_decoded));
+  a_offerable : assert property (@(posedge clk) disable iff (!core_reset_n || clear_q)
+                                 g_slice[0].offerable == (entry_valid & entry_segment & entry_decoded));
+  a_in_batch : assert property (@(posedge clk) disable iff (!core_reset_n || clear_q)
+                                g_slice[0].in_batch_copy == in_batch);
+  a_busy : assert property (@(posedge clk) disable iff (!core_reset_n || clear_q)
+                            g_slice[0].busy == busy_reference);
+  a_header_valid : assert property (@(posedge clk) disable iff (!core_reset_n || clear_q)
+                                    header_valid == queue_valid[queue_read_pointer]);
+  a_queue_fill : assert property (@(posedge clk) disable iff (!core_reset_n || clear_q)
+                                  queue_fill == ({QUEUE{counts_valid && descriptor_pending}}
+                                                 & ~queue_valid & (QUEUE'(1) << queue_write_pointer)));
+  a_taken : assert property (@(posedge clk) disable iff (!core_reset_n || clear_q)
+                             entry_taken == (beat_entry & {ENTRIES{beat_accepted}}));
+  a_slices : assert property (@(posedge clk) disable iff (!core_reset_n || clear_q)
+                              slice_pick[SLICES - 1] == pick);
 
 endmodule
