@@ -44,6 +44,7 @@ module level_packer
 
   logic [7:0][7:0] accumulator;
   logic [3:0] accumulator_count;
+  logic [8:0] accumulator_place;
 
   logic transfer;
   logic [SLOTS-1:0][7:0] pairs_masked;
@@ -71,7 +72,11 @@ module level_packer
   logic [OPEN-1:0] open_batches;
   logic [OPEN-1:0] open_batches_next;
 
-  assign queue_clear = datapath_reset | drain;
+  // Local reset of everything behind the output register
+  always_ff @(posedge clk) begin
+    queue_clear <= ~core_reset_n | datapath_reset | drain;
+  end
+
   assign transfer = pairs_valid & pairs_ready;
 
   // Pairs past the count are forced to zero, so bytes outside tkeep stay zero
@@ -82,10 +87,18 @@ module level_packer
   end
 
   // Accumulator followed by the new pairs. Accumulator bytes past its count
-  // are zero, so an OR joins them.
+  // are zero, so an OR joins them. The count is also kept one-hot, so the
+  // shift selects come straight from registers.
   always_comb begin
-    logic [BURST*64-1:0] shifted;
-    shifted = (BURST * 64)'(pairs_masked) << (8 * accumulator_count);
+    logic [BURST*8-1:0][7:0] shifted;
+    for (int i = 0; i < BURST * 8; i++) begin
+      shifted[i] = '0;
+      for (int k = 0; k < SLOTS; k++) begin
+        if (i - k >= 0 && i - k <= 8) begin
+          shifted[i] = shifted[i] | (pairs_masked[k] & {8{accumulator_place[i - k]}});
+        end
+      end
+    end
     combined = shifted | (BURST * 64)'(accumulator);
     total = 5'(accumulator_count) + 5'(pairs_count);
   end
@@ -115,12 +128,16 @@ module level_packer
   end
 
   always_ff @(posedge clk) begin
-    if (!core_reset_n || queue_clear) begin
+    if (queue_clear) begin
       accumulator <= '0;
       accumulator_count <= '0;
+      accumulator_place <= 9'd1;
     end else begin
       accumulator <= accumulator_next;
       accumulator_count <= accumulator_count_next;
+      for (int n = 0; n <= 8; n++) begin
+        accumulator_place[n] <= (accumulator_count_next == 4'(n));
+      end
     end
   end
 
@@ -155,7 +172,13 @@ module level_packer
     return 8'((1 << left) - 1);
   endfunction
 
-  assign queue_count_next = queue_count + COUNT'(beats_made) - COUNT'(queue_pop);
+  // The pop follows tready, so the count is found with and without it
+  logic [COUNT-1:0] count_kept;
+  logic [COUNT-1:0] count_popped;
+
+  assign count_kept = queue_count + COUNT'(beats_made);
+  assign count_popped = count_kept - COUNT'(1);
+  assign queue_count_next = queue_pop ? count_popped : count_kept;
 
   // Queue head
   always_comb begin
@@ -172,7 +195,7 @@ module level_packer
   end
 
   always_ff @(posedge clk) begin
-    if (!core_reset_n || queue_clear) begin
+    if (queue_clear) begin
       queue_write_pointer <= '0;
       queue_read_pointer <= '0;
       queue_count <= '0;
@@ -181,18 +204,65 @@ module level_packer
       queue_write_pointer <= queue_slot(queue_write_pointer, int'(beats_made));
       queue_read_pointer <= queue_slot(queue_read_pointer, int'(queue_pop));
       queue_count <= queue_count_next;
-      pairs_ready <= (int'(queue_count_next) + BURST <= QUEUE);
+      pairs_ready <= queue_pop ? (int'(count_popped) + BURST <= QUEUE) : (int'(count_kept) + BURST <= QUEUE);
     end
   end
 
   // Output register, loaded straight from the pin's tready. While draining it
   // finishes the beat it offers and then closes every open batch with an
-  // empty tlast beat.
+  // empty tlast beat. Everything that the load chooses between is settled
+  // without tready, which only enables the load.
+  logic head_ready;
+  logic offered_last;
+  logic [OPEN-1:0] open_up;
+  logic [OPEN-1:0] open_down;
+  logic open_after_load;
+  logic next_valid;
+  logic next_load;
+  logic [63:0] next_data;
+  logic [7:0] next_keep;
+  logic next_last;
+
   assign output_load = !m_level_tvalid || m_level_tready;
   assign beat_ended = m_level_tvalid && m_level_tready && m_level_tlast;
-  assign queue_pop = output_load && (queue_count != '0) && !halt && !drain;
+  assign head_ready = (queue_count != '0) && !halt;
+  assign queue_pop = output_load && head_ready && !drain;
 
-  assign open_batches_next = open_batches + OPEN'(batch_started) - OPEN'(beat_ended);
+  // Open batches after this cycle, with batch_started chosen last
+  assign offered_last = m_level_tvalid && m_level_tlast;
+  assign open_up = open_batches + OPEN'(1);
+  assign open_down = open_batches - OPEN'(1);
+
+  always_comb begin
+    if (batch_started && !beat_ended) begin
+      open_batches_next = open_up;
+    end else if (!batch_started && beat_ended) begin
+      open_batches_next = open_down;
+    end else begin
+      open_batches_next = open_batches;
+    end
+    if (batch_started) begin
+      open_after_load = offered_last ? (open_batches != '0) : 1'b1;
+    end else begin
+      open_after_load = offered_last ? (open_batches != OPEN'(1)) : (open_batches != '0);
+    end
+  end
+
+  always_comb begin
+    if (drain) begin
+      next_valid = open_after_load;
+      next_load = 1'b1;
+      next_data = '0;
+      next_keep = '0;
+      next_last = 1'b1;
+    end else begin
+      next_valid = head_ready;
+      next_load = head_ready;
+      next_data = head_data;
+      next_keep = head_keep;
+      next_last = head_last;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
@@ -204,20 +274,13 @@ module level_packer
       drain_done <= 1'b0;
     end else begin
       open_batches <= open_batches_next;
-      drain_done <= drain && output_load && (open_batches_next == '0);
+      drain_done <= drain && output_load && !open_after_load;
       if (output_load) begin
-        if (drain) begin
-          m_level_tvalid <= (open_batches_next != '0);
-          m_level_tdata <= '0;
-          m_level_tkeep <= '0;
-          m_level_tlast <= 1'b1;
-        end else begin
-          m_level_tvalid <= queue_pop;
-          if (queue_pop) begin
-            m_level_tdata <= head_data;
-            m_level_tkeep <= head_keep;
-            m_level_tlast <= head_last;
-          end
+        m_level_tvalid <= next_valid;
+        if (next_load) begin
+          m_level_tdata <= next_data;
+          m_level_tkeep <= next_keep;
+          m_level_tlast <= next_last;
         end
       end
     end
@@ -227,6 +290,8 @@ module level_packer
                        && (open_batches == '0);
 
   // Checks
+  a_place : assert property (@(posedge clk) disable iff (!core_reset_n || queue_clear)
+                             accumulator_place == 9'(1 << accumulator_count));
   a_queue_bound : assert property (@(posedge clk) disable iff (!core_reset_n)
                                    int'(queue_count) <= QUEUE);
   a_pairs_bound : assert property (@(posedge clk) disable iff (!core_reset_n)

@@ -30,6 +30,7 @@ module value_compactor
   input  logic [3:0][63:0] read_data,
   input  logic [7:0] write_pointer,
   output logic [7:0] release_pointer,
+  output logic release_step,
 
   // Value stream
   output logic [511:0] m_value_tdata,
@@ -51,9 +52,12 @@ module value_compactor
   localparam int SHIFT_LANES = BEAT_LANES + HELD_LANES;
   localparam int SOURCES = 16;
   localparam int OPEN = 5;
+  localparam int RANK_BITS = $clog2(SLOTS);
 
   typedef struct packed {
     logic [SLOTS-1:0] mask;
+    logic [SLOTS-1:0][RANK_BITS-1:0] rank;
+    logic [3:0] count;
     logic [2:0] lane;
     logic [7:0] base_row;
     logic last;
@@ -75,24 +79,36 @@ module value_compactor
   logic counted;
   logic skid_valid;
 
-  // Soft reset and drain clear everything behind the port register. The
-  // pipeline moves only while the skid register is empty, which is the one
-  // stall that goes upstream.
-  assign clear = datapath_reset | drain;
+  // Soft reset and drain clear everything behind the port register, through
+  // a local register. The pipeline moves only while the skid register is
+  // empty, which is the one stall that goes upstream.
+  always_ff @(posedge clk) begin
+    clear <= ~core_reset_n | datapath_reset | drain;
+  end
+
   assign tick = ~skid_valid;
   assign counted = ~m_value_tvalid | m_value_tready;
 
   // Rows of an incoming group. Slot k sits at lane (lane + k) mod 8 of row
   // offset (lane + k) / 8, so a group touches at most three rows and each
   // macro at most two of them. The rows are picked from base + 0, 1 and 2,
-  // which are summed beside the need logic.
+  // which are summed beside the need logic. Each slot also gets its rank
+  // among the present slots, its place in the compacted group.
   group_entry_t incoming;
+  logic [2:0][7:0] incoming_rows;
 
   always_comb begin
     logic [23:0] placed;
     logic [3:0][2:0] need;
     logic [2:0][7:0] row_plus;
     logic [1:0] top_offset;
+    logic [3:0] present;
+    present = '0;
+    for (int k = 0; k < SLOTS; k++) begin
+      incoming.rank[k] = RANK_BITS'(present);
+      present = present + 4'(group_mask[k]);
+    end
+    incoming.count = present;
     placed = 24'(group_mask) << group_address[2:0];
     for (int m = 0; m < 4; m++) begin
       for (int o = 0; o < 3; o++) begin
@@ -121,6 +137,7 @@ module value_compactor
     end
     top_offset = (|placed[23:16]) ? 2'd2 : ((|placed[15:8]) ? 2'd1 : 2'd0);
     incoming.top_row = row_plus[top_offset];
+    incoming_rows = row_plus;
   end
 
   // Group queue, head in entry 0. An entry learns that its rows are written
@@ -131,19 +148,31 @@ module value_compactor
   logic [QUEUE-1:0] queue_written;
   logic [QUEUE-1:0] written_now;
   logic [1:0] queue_count;
-  logic [1:0] queue_count_next;
-  logic [1:0] push_slot;
   logic push;
   logic pop;
 
   assign push = group_valid & group_ready;
 
-  // Distances are taken from the release pointer, which no queued row is
-  // behind, so the compare holds even when a row is more than half a ring
-  // ahead of the write pointer.
+  // A row is written when it lies before the write pointer in ring order
+  // counted from the release pointer, which no queued row is behind, so the
+  // test holds even when a row is more than half a ring ahead of the write
+  // pointer. The three compares below stand in for the two distances from
+  // the release pointer: the row and the write pointer either sit on the
+  // same side of it, and then the plain order decides, or the one that
+  // does not wrap comes first.
+  logic write_unwrapped;
+
+  assign write_unwrapped = write_pointer >= release_pointer;
+
   always_comb begin
     for (int e = 0; e < QUEUE; e++) begin
-      written_now[e] = 8'(queue[e].top_row - release_pointer) < 8'(write_pointer - release_pointer);
+      logic top_unwrapped;
+      top_unwrapped = queue[e].top_row >= release_pointer;
+      if (top_unwrapped == write_unwrapped) begin
+        written_now[e] = queue[e].top_row < write_pointer;
+      end else begin
+        written_now[e] = top_unwrapped;
+      end
     end
   end
 
@@ -152,51 +181,59 @@ module value_compactor
     for (int e = 0; e < QUEUE; e++) begin
       queue_count = queue_count + 2'(queue_valid[e]);
     end
-    push_slot = queue_count - 2'(pop);
-    queue_count_next = push_slot + 2'(push);
   end
 
-  group_entry_t queue_above [QUEUE];
-  logic [QUEUE-1:0] valid_above;
-  logic [QUEUE-1:0] written_above;
+  // Each entry's next state is settled both for a pop and without one, and
+  // the pop, which comes late, picks. A push lands in the first free entry
+  // after the pop. That entry takes the incoming group's fields even without
+  // a push, since a free entry's fields are never used, so only the valid
+  // flags wait for the push.
+  group_entry_t queue_kept [QUEUE];
+  group_entry_t queue_moved [QUEUE];
+  logic [QUEUE-1:0] valid_kept;
+  logic [QUEUE-1:0] valid_moved;
+  logic [QUEUE-1:0] written_kept;
+  logic [QUEUE-1:0] written_moved;
 
   always_comb begin
-    for (int e = 0; e < QUEUE - 1; e++) begin
-      queue_above[e] = queue[e + 1];
-    end
-    queue_above[QUEUE - 1] = queue[QUEUE - 1];
-    valid_above = {1'b0, queue_valid[QUEUE-1:1]};
-    written_above = {1'b0, queue_written[QUEUE-1:1] | written_now[QUEUE-1:1]};
-  end
-
-  always_ff @(posedge clk) begin
     for (int e = 0; e < QUEUE; e++) begin
-      if (push && push_slot == 2'(e)) begin
-        queue[e] <= incoming;
-      end else if (pop) begin
-        queue[e] <= queue_above[e];
+      logic push_kept;
+      logic push_moved;
+      push_kept = push && (queue_count == 2'(e));
+      push_moved = push && (queue_count == 2'(e + 1));
+      queue_kept[e] = (queue_count == 2'(e)) ? incoming : queue[e];
+      valid_kept[e] = push_kept || queue_valid[e];
+      written_kept[e] = !push_kept && (queue_written[e] || written_now[e]);
+      if (e < QUEUE - 1) begin
+        queue_moved[e] = (queue_count == 2'(e + 1)) ? incoming : queue[e + 1];
+        valid_moved[e] = push_moved || queue_valid[e + 1];
+        written_moved[e] = !push_moved && (queue_written[e + 1] || written_now[e + 1]);
+      end else begin
+        queue_moved[e] = queue[e];
+        valid_moved[e] = 1'b0;
+        written_moved[e] = 1'b0;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!core_reset_n || clear) begin
+    for (int e = 0; e < QUEUE; e++) begin
+      queue[e] <= pop ? queue_moved[e] : queue_kept[e];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
       queue_valid <= '0;
       queue_written <= '0;
       group_ready <= 1'b0;
     end else begin
       for (int e = 0; e < QUEUE; e++) begin
-        if (push && push_slot == 2'(e)) begin
-          queue_valid[e] <= 1'b1;
-          queue_written[e] <= 1'b0;
-        end else if (pop) begin
-          queue_valid[e] <= valid_above[e];
-          queue_written[e] <= written_above[e];
-        end else begin
-          queue_written[e] <= queue_written[e] | written_now[e];
-        end
+        queue_valid[e] <= pop ? valid_moved[e] : valid_kept[e];
+        queue_written[e] <= pop ? written_moved[e] : written_kept[e];
       end
-      group_ready <= queue_count_next < 2'(QUEUE);
+      group_ready <= pop ? (3'(queue_count) + 3'(push) <= 3'(QUEUE))
+                         : (3'(queue_count) + 3'(push) < 3'(QUEUE));
     end
   end
 
@@ -225,9 +262,45 @@ module value_compactor
 
   assign head_ready = queue_valid[0] & (queue_written[0] | ~|queue[0].needed);
 
+  // Whether each macro's lower row for the head group was read in the tick
+  // before is kept in a register, so the read choice starts from it. The
+  // head entry changes only by a pop, or by taking the incoming group into
+  // an empty queue, and the rows it may meet are compared ahead.
+  logic [3:0] low_ready_next;
+  logic head_from_incoming;
+  logic gap_clear_next;
+
+  assign head_from_incoming = pop ? (queue_count == 2'd1) : (queue_count == 2'd0);
+  assign gap_clear_next = (gap == 3'd0) && !counted;
+
   always_comb begin
     for (int m = 0; m < 4; m++) begin
-      low_ready[m] = last_read[m] && (last_row[m] == queue[0].low_row[m]) && (gap == 3'd0);
+      logic [2:0] high_meets_row;
+      logic [2:0] last_meets_row;
+      logic high_meets_next;
+      logic last_meets_incoming;
+      for (int o = 0; o < 3; o++) begin
+        high_meets_row[o] = queue[0].high_row[m] == incoming_rows[o][6:0];
+        last_meets_row[o] = last_row[m] == incoming_rows[o][6:0];
+      end
+      high_meets_next = head_from_incoming ? high_meets_row[incoming.low_offset[m]]
+                                           : (queue[0].high_row[m] == queue[1].low_row[m]);
+      last_meets_incoming = last_read[m] && last_meets_row[incoming.low_offset[m]];
+      if (tick) begin
+        low_ready_next[m] = read_enable[m] && (split || read_ahead[m] || high_meets_next);
+      end else if (head_from_incoming) begin
+        low_ready_next[m] = gap_clear_next && last_meets_incoming;
+      end else begin
+        low_ready_next[m] = gap_clear_next && low_ready[m];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      low_ready <= '0;
+    end else begin
+      low_ready <= low_ready_next;
     end
   end
 
@@ -261,7 +334,7 @@ module value_compactor
   end
 
   always_ff @(posedge clk) begin
-    if (!core_reset_n || clear) begin
+    if (clear) begin
       last_read <= '0;
       gap <= '0;
     end else if (tick) begin
@@ -285,8 +358,10 @@ module value_compactor
   // target to the next batch's first row.
   logic [7:0] release_target;
 
+  assign release_step = (release_pointer != release_target) && (release_pointer != write_pointer);
+
   always_ff @(posedge clk) begin
-    if (!core_reset_n || clear) begin
+    if (clear) begin
       release_target <= '0;
       release_pointer <= '0;
     end else begin
@@ -295,67 +370,88 @@ module value_compactor
       end else if (pop && |queue[0].needed) begin
         release_target <= queue[0].base_row;
       end
-      if (release_pointer != release_target && release_pointer != write_pointer) begin
+      if (release_step) begin
         release_pointer <= release_pointer + 8'd1;
       end
     end
   end
 
-  // Group whose rows were just read
+  // Group whose rows were just read. Output j of the compacted group takes the
+  // slot of rank j, so its lane and whether that slot sits in its macro's
+  // lower row are settled here, from the head entry alone.
+  logic [SLOTS-1:0][7:0] head_lanes;
+  logic [SLOTS-1:0] head_low;
+
+  always_comb begin
+    head_lanes = '0;
+    head_low = '0;
+    for (int k = 0; k < SLOTS; k++) begin
+      logic [4:0] position;
+      logic [1:0] macro_index;
+      logic low;
+      position = 5'(queue[0].lane) + 5'(k);
+      macro_index = position[2:1];
+      low = position[4:3] == queue[0].low_offset[macro_index];
+      for (int j = 0; j < SLOTS; j++) begin
+        if (queue[0].mask[k] && queue[0].rank[k] == RANK_BITS'(j)) begin
+          head_lanes[j][position[2:0]] = 1'b1;
+          head_low[j] = low;
+        end
+      end
+    end
+  end
+
   logic issued_valid;
-  logic [SLOTS-1:0] issued_mask;
-  logic [2:0] issued_lane;
+  logic [SLOTS-1:0][7:0] issued_lanes;
+  logic [SLOTS-1:0] issued_low;
+  logic [3:0] issued_count;
   logic [3:0] issued_previous;
-  logic [3:0][1:0] issued_low_offset;
   logic issued_last;
   logic [2:0] issued_age;
 
   always_ff @(posedge clk) begin
-    if (!core_reset_n || clear) begin
+    if (clear) begin
       issued_valid <= 1'b0;
-      issued_mask <= '0;
       issued_last <= 1'b0;
     end else if (tick) begin
       issued_valid <= pop;
-      issued_mask <= pop ? queue[0].mask : '0;
       issued_last <= pop & queue[0].last;
     end
   end
 
   always_ff @(posedge clk) begin
     if (tick) begin
-      issued_lane <= queue[0].lane;
+      issued_lanes <= head_lanes;
+      issued_low <= head_low;
+      issued_count <= queue[0].count;
       issued_previous <= take_previous;
-      issued_low_offset <= queue[0].low_offset;
-      issued_age <= (|take_previous) ? older(gap, counted) : 3'd0;
-    end else begin
-      issued_age <= older(issued_age, counted);
     end
   end
 
-  // Select map. Position j of the compacted group takes the j-th present
-  // slot, from the current read (sources 0-7) or, for a macro's lower row
-  // read in the tick before, from the previous read (sources 8-15).
+  // Ages step on when the port counts the cycle, which is known last
+  always_ff @(posedge clk) begin
+    logic [2:0] base;
+    logic step;
+    base = tick ? ((|take_previous) ? gap : 3'd0) : issued_age;
+    step = !tick || (|take_previous);
+    issued_age <= (step && counted) ? older(base, 1'b1) : base;
+  end
+
+  // Select map. Position j of the compacted group takes its lane from the
+  // current read (sources 0-7) or, for a macro's lower row read in the tick
+  // before, from the previous read (sources 8-15).
   logic [SLOTS-1:0][SOURCES-1:0] select_map;
-  logic [3:0] issued_count;
 
   always_comb begin
-    int rank;
-    select_map = '0;
-    rank = 0;
-    for (int k = 0; k < SLOTS; k++) begin
-      logic [4:0] position;
-      logic [1:0] macro_index;
+    for (int j = 0; j < SLOTS; j++) begin
+      logic [3:0] macros;
       logic from_previous;
-      position = 5'(issued_lane) + 5'(k);
-      macro_index = position[2:1];
-      from_previous = issued_previous[macro_index] && (position[4:3] == issued_low_offset[macro_index]);
-      if (issued_mask[k]) begin
-        select_map[rank][{from_previous, position[2:0]}] = 1'b1;
-        rank = rank + 1;
+      for (int m = 0; m < 4; m++) begin
+        macros[m] = issued_lanes[j][2 * m] | issued_lanes[j][2 * m + 1];
       end
+      from_previous = issued_low[j] && |(macros & issued_previous);
+      select_map[j] = from_previous ? {issued_lanes[j], 8'd0} : {8'd0, issued_lanes[j]};
     end
-    issued_count = 4'(rank);
   end
 
   // Read registers
@@ -368,15 +464,15 @@ module value_compactor
   logic [2:0] data_age;
 
   always_ff @(posedge clk) begin
-    if (!core_reset_n || clear) begin
+    if (clear) begin
       data_valid <= 1'b0;
       data_map <= '0;
       data_count <= '0;
       data_last <= 1'b0;
     end else if (tick) begin
       data_valid <= issued_valid;
-      data_map <= select_map;
-      data_count <= issued_count;
+      data_map <= issued_valid ? select_map : '0;
+      data_count <= issued_valid ? issued_count : 4'd0;
       data_last <= issued_last;
     end
   end
@@ -385,10 +481,13 @@ module value_compactor
     if (tick) begin
       data_current <= read_data;
       data_previous <= data_current;
-      data_age <= older(issued_age, counted);
-    end else begin
-      data_age <= older(data_age, counted);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    logic [2:0] base;
+    base = tick ? issued_age : data_age;
+    data_age <= counted ? older(base, 1'b1) : base;
   end
 
   // Lane alignment and null compaction in one select
@@ -414,7 +513,7 @@ module value_compactor
   logic [2:0] select_age;
 
   always_ff @(posedge clk) begin
-    if (!core_reset_n || clear) begin
+    if (clear) begin
       select_valid <= 1'b0;
       select_count <= '0;
       select_last <= 1'b0;
@@ -428,22 +527,41 @@ module value_compactor
   always_ff @(posedge clk) begin
     if (tick) begin
       select_data <= selected;
-      select_age <= older(data_age, counted);
-    end else begin
-      select_age <= older(select_age, counted);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    logic [2:0] base;
+    base = tick ? data_age : select_age;
+    select_age <= counted ? older(base, 1'b1) : base;
   end
 
   // Beat packer. The held values come first and the new group follows them.
   // A beat leaves when it is full, at the batch end, or when a value has
   // reached FLUSH_AGE. Held values of a batch that has ended leave alone in
-  // the next tick, ahead of the next batch's values.
+  // the next tick, ahead of the next batch's values. The shifter's selects,
+  // one for each lane and source, the lane masks and the full-beat flag are
+  // all kept in registers, the flag once for each quarter of the held lanes,
+  // so the wide selects start from registers.
+  localparam int FULL_COPIES = 4;
+  localparam int COPY_LANES = (HELD_LANES + FULL_COPIES - 1) / FULL_COPIES;
+
   logic [HELD_LANES-1:0][31:0] pack_data;
   logic [3:0] pack_count;
   logic pack_last;
   logic [2:0] pack_age;
-
   logic [3:0] pack_shift;
+  logic [SHIFT_LANES-1:0][SLOTS-1:0] shift_select;
+  logic [HELD_LANES-1:0] held_lanes;
+  logic [HELD_LANES-1:0] counted_lanes;
+  logic [FULL_COPIES-1:0] full_copy;
+
+  logic [3:0] pack_count_next;
+  logic pack_last_next;
+  logic [2:0] pack_age_base;
+  logic pack_age_step;
+  logic [3:0] pack_shift_next;
+  logic emit_full_next;
   logic [SHIFT_LANES-1:0][31:0] shifted;
   logic [HELD_LANES-1:0][31:0] merged;
   logic [BEAT_LANES-1:0][31:0] beat;
@@ -458,14 +576,21 @@ module value_compactor
   logic [BEAT_LANES-1:0] emit_keep;
   logic [2:0] emit_age;
 
-  assign pack_shift = pack_last ? 4'd0 : pack_count;
-  assign shifted = (SHIFT_LANES * 32)'(select_data) << {pack_shift, 5'd0};
+  always_comb begin
+    for (int i = 0; i < SHIFT_LANES; i++) begin
+      shifted[i] = '0;
+      for (int k = 0; k < SLOTS; k++) begin
+        shifted[i] = shifted[i] | (select_data[k] & {32{shift_select[i][k]}});
+      end
+    end
+  end
+
   assign total = 5'(pack_shift) + 5'(select_count);
 
   always_comb begin
     for (int i = 0; i < HELD_LANES; i++) begin
-      merged[i] = (4'(i) < pack_shift) ? pack_data[i] : shifted[i];
-      beat[i] = (4'(i) < pack_count) ? pack_data[i] : (pack_last ? 32'd0 : shifted[i]);
+      merged[i] = held_lanes[i] ? pack_data[i] : shifted[i];
+      beat[i] = counted_lanes[i] ? pack_data[i] : (pack_last ? 32'd0 : shifted[i]);
     end
     beat[BEAT_LANES - 1] = pack_last ? 32'd0 : shifted[BEAT_LANES - 1];
   end
@@ -473,7 +598,7 @@ module value_compactor
   assign flush_due = ((pack_count != '0) && (pack_age >= 3'(FLUSH_AGE)))
                      || ((select_count != '0) && (select_age >= 3'(FLUSH_AGE)));
   assign close_held = pack_last;
-  assign emit_full = ~pack_last & (total >= 5'(BEAT_LANES));
+  assign emit_full = full_copy[0];
   assign emit_rest = ~pack_last & (total < 5'(BEAT_LANES)) & (select_last | flush_due);
   assign emit_valid = tick & ~clear & (close_held | emit_full | emit_rest);
   assign emit_last = close_held | (select_last & (total <= 5'(BEAT_LANES)));
@@ -495,39 +620,92 @@ module value_compactor
   always_ff @(posedge clk) begin
     if (tick) begin
       for (int i = 0; i < HELD_LANES; i++) begin
-        pack_data[i] <= emit_full ? shifted[BEAT_LANES + i] : merged[i];
+        pack_data[i] <= full_copy[i / COPY_LANES] ? shifted[BEAT_LANES + i] : merged[i];
       end
+    end
+  end
+
+  // The age steps on when the port counts the cycle, which is known last
+  always_comb begin
+    pack_count_next = pack_count;
+    pack_last_next = pack_last;
+    pack_age_base = pack_age;
+    pack_age_step = 1'b1;
+    if (tick) begin
+      if (close_held) begin
+        pack_count_next = select_count;
+        pack_last_next = select_last;
+        pack_age_base = select_age;
+      end else if (emit_full) begin
+        pack_count_next = 4'(total - 5'(BEAT_LANES));
+        pack_last_next = select_last & (total > 5'(BEAT_LANES));
+        pack_age_base = select_age;
+      end else if (emit_rest) begin
+        pack_count_next = '0;
+        pack_last_next = 1'b0;
+        pack_age_step = 1'b0;
+      end else begin
+        pack_count_next = 4'(total);
+        pack_age_base = (pack_count != '0) ? pack_age : select_age;
+      end
+    end
+    pack_shift_next = pack_last_next ? 4'd0 : pack_count_next;
+  end
+
+  // Full-beat flag for the next tick, from sums of the registers, following
+  // the cases of the packer above
+  always_comb begin
+    logic [4:0] select_with_data;
+    logic [5:0] total_with_data;
+    select_with_data = 5'(select_count) + 5'(data_count);
+    total_with_data = 6'(pack_shift) + 6'(select_count) + 6'(data_count);
+    if (clear) begin
+      emit_full_next = 1'b0;
+    end else if (!tick) begin
+      emit_full_next = emit_full;
+    end else if (close_held) begin
+      emit_full_next = !select_last && (select_with_data >= 5'(BEAT_LANES));
+    end else if (emit_full) begin
+      emit_full_next = !(select_last && (total > 5'(BEAT_LANES)))
+                       && (total_with_data >= 6'(2 * BEAT_LANES));
+    end else if (emit_rest) begin
+      emit_full_next = 1'b0;
+    end else begin
+      emit_full_next = total_with_data >= 6'(BEAT_LANES);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!core_reset_n || clear) begin
+    if (clear) begin
       pack_count <= '0;
       pack_last <= 1'b0;
       pack_age <= '0;
-    end else if (tick) begin
-      if (close_held) begin
-        pack_count <= select_count;
-        pack_last <= select_last;
-        pack_age <= older(select_age, counted);
-      end else if (emit_full) begin
-        pack_count <= 4'(total - 5'(BEAT_LANES));
-        pack_last <= select_last & (total > 5'(BEAT_LANES));
-        pack_age <= older(select_age, counted);
-      end else if (emit_rest) begin
-        pack_count <= '0;
-        pack_last <= 1'b0;
-      end else begin
-        pack_count <= 4'(total);
-        pack_age <= older((pack_count != '0) ? pack_age : select_age, counted);
-      end
+      pack_shift <= '0;
+      shift_select <= '0;
+      held_lanes <= '0;
+      counted_lanes <= '0;
+      full_copy <= '0;
     end else begin
-      pack_age <= older(pack_age, counted);
+      pack_count <= pack_count_next;
+      pack_last <= pack_last_next;
+      pack_age <= (pack_age_step && counted) ? older(pack_age_base, 1'b1) : pack_age_base;
+      pack_shift <= pack_shift_next;
+      for (int i = 0; i < SHIFT_LANES; i++) begin
+        for (int k = 0; k < SLOTS; k++) begin
+          shift_select[i][k] <= (i >= k) && (i - k < BEAT_LANES) && (pack_shift_next == 4'(i - k));
+        end
+      end
+      for (int i = 0; i < HELD_LANES; i++) begin
+        held_lanes[i] <= 4'(i) < pack_shift_next;
+        counted_lanes[i] <= 4'(i) < pack_count_next;
+      end
+      full_copy <= {FULL_COPIES{emit_full_next}};
     end
   end
 
   // Skid register, filled when a beat leaves the packer while the port holds
-  // a beat with tready low
+  // a beat with tready low. Its data follow every beat that leaves, so only
+  // the valid flag waits for tready.
   logic [511:0] skid_data;
   logic [BEAT_LANES-1:0] skid_keep;
   logic skid_last;
@@ -537,7 +715,7 @@ module value_compactor
   assign output_load = ~m_value_tvalid | m_value_tready;
 
   always_ff @(posedge clk) begin
-    if (!core_reset_n || clear) begin
+    if (clear) begin
       skid_valid <= 1'b0;
     end else if (output_load) begin
       skid_valid <= 1'b0;
@@ -547,7 +725,7 @@ module value_compactor
   end
 
   always_ff @(posedge clk) begin
-    if (!output_load && emit_valid) begin
+    if (emit_valid) begin
       skid_data <= beat;
       skid_keep <= emit_keep;
       skid_last <= emit_last;
@@ -559,45 +737,110 @@ module value_compactor
 
   // Output register, loaded straight from the pin's tready. While draining
   // it finishes the beat it offers and then closes every open batch with an
-  // empty tlast beat.
+  // empty tlast beat. Everything that the load chooses between is settled
+  // without tready, which only enables the load. The data are loaded in four
+  // groups of lanes and the sideband in a fifth, each beside its pins with
+  // its own copy of tvalid, so tready reaches five small enable trees.
+  localparam int OUT_GROUPS = 4;
+  localparam int GROUP_BITS = 512 / OUT_GROUPS;
+
   logic [BEAT_LANES-1:0] out_keep;
   logic [2:0] out_age;
   logic beat_ended;
+  logic offered_last;
   logic [OPEN-1:0] open_batches;
   logic [OPEN-1:0] open_batches_next;
+  logic [OPEN-1:0] open_up;
+  logic [OPEN-1:0] open_down;
+  logic open_after_load;
+  logic next_valid;
+  logic next_load;
+  logic [511:0] next_data;
+  logic [BEAT_LANES-1:0] next_keep;
+  logic next_last;
+  logic [OUT_GROUPS:0] out_valid_copy;
 
+  // Open batches after this cycle, with batch_started chosen last
   assign beat_ended = m_value_tvalid & m_value_tready & m_value_tlast;
-  assign open_batches_next = open_batches + OPEN'(batch_started) - OPEN'(beat_ended);
+  assign offered_last = m_value_tvalid & m_value_tlast;
+  assign open_up = open_batches + OPEN'(1);
+  assign open_down = open_batches - OPEN'(1);
+
+  always_comb begin
+    if (batch_started && !beat_ended) begin
+      open_batches_next = open_up;
+    end else if (!batch_started && beat_ended) begin
+      open_batches_next = open_down;
+    end else begin
+      open_batches_next = open_batches;
+    end
+    if (batch_started) begin
+      open_after_load = offered_last ? (open_batches != '0) : 1'b1;
+    end else begin
+      open_after_load = offered_last ? (open_batches != OPEN'(1)) : (open_batches != '0);
+    end
+  end
+
+  always_comb begin
+    if (drain) begin
+      next_valid = open_after_load;
+      next_load = 1'b1;
+      next_data = '0;
+      next_keep = '0;
+      next_last = 1'b1;
+    end else if (skid_valid) begin
+      next_valid = 1'b1;
+      next_load = 1'b1;
+      next_data = skid_data;
+      next_keep = skid_keep;
+      next_last = skid_last;
+    end else begin
+      next_valid = emit_valid;
+      next_load = emit_valid;
+      next_data = beat;
+      next_keep = emit_keep;
+      next_last = emit_last;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
       m_value_tvalid <= 1'b0;
-      m_value_tdata <= '0;
-      m_value_tlast <= 1'b0;
-      out_keep <= '0;
       open_batches <= '0;
       drain_done <= 1'b0;
     end else begin
       open_batches <= open_batches_next;
-      drain_done <= drain && output_load && (open_batches_next == '0);
+      drain_done <= drain && output_load && !open_after_load;
       if (output_load) begin
-        if (drain) begin
-          m_value_tvalid <= open_batches_next != '0;
-          m_value_tdata <= '0;
-          m_value_tlast <= 1'b1;
-          out_keep <= '0;
-        end else if (skid_valid) begin
-          m_value_tvalid <= 1'b1;
-          m_value_tdata <= skid_data;
-          m_value_tlast <= skid_last;
-          out_keep <= skid_keep;
-        end else begin
-          m_value_tvalid <= emit_valid;
-          if (emit_valid) begin
-            m_value_tdata <= beat;
-            m_value_tlast <= emit_last;
-            out_keep <= emit_keep;
-          end
+        m_value_tvalid <= next_valid;
+      end
+    end
+  end
+
+  // Sideband, with a copy of tvalid of its own
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      out_valid_copy[OUT_GROUPS] <= 1'b0;
+      m_value_tlast <= 1'b0;
+      out_keep <= '0;
+    end else if (!out_valid_copy[OUT_GROUPS] || m_value_tready) begin
+      out_valid_copy[OUT_GROUPS] <= next_valid;
+      if (next_load) begin
+        m_value_tlast <= next_last;
+        out_keep <= next_keep;
+      end
+    end
+  end
+
+  for (genvar g = 0; g < OUT_GROUPS; g++) begin : g_output
+    always_ff @(posedge clk) begin
+      if (!core_reset_n) begin
+        out_valid_copy[g] <= 1'b0;
+        m_value_tdata[GROUP_BITS * g +: GROUP_BITS] <= '0;
+      end else if (!out_valid_copy[g] || m_value_tready) begin
+        out_valid_copy[g] <= next_valid;
+        if (next_load) begin
+          m_value_tdata[GROUP_BITS * g +: GROUP_BITS] <= next_data[GROUP_BITS * g +: GROUP_BITS];
         end
       end
     end
@@ -629,7 +872,7 @@ module value_compactor
   logic sources_in_age;
 
   always_ff @(posedge clk) begin
-    if (!core_reset_n || clear) begin
+    if (clear) begin
       macro_age <= '0;
       current_age <= '0;
       previous_age <= '0;
@@ -654,6 +897,26 @@ module value_compactor
   end
 
   // Checks
+  logic [3:0] low_ready_reference;
+  logic [QUEUE-1:0] written_reference;
+
+  always_comb begin
+    for (int m = 0; m < 4; m++) begin
+      low_ready_reference[m] = last_read[m] && (last_row[m] == queue[0].low_row[m]) && (gap == 3'd0);
+    end
+    for (int e = 0; e < QUEUE; e++) begin
+      written_reference[e] = 8'(queue[e].top_row - release_pointer) < 8'(write_pointer - release_pointer);
+    end
+  end
+
+  a_pack_shift : assert property (@(posedge clk) disable iff (!core_reset_n || clear)
+                                  pack_shift == (pack_last ? 4'd0 : pack_count));
+  a_full : assert property (@(posedge clk) disable iff (!core_reset_n || clear)
+                            full_copy == {FULL_COPIES{!pack_last && (total >= 5'(BEAT_LANES))}});
+  a_low_ready : assert property (@(posedge clk) disable iff (!core_reset_n || clear)
+                                 low_ready == low_ready_reference);
+  a_written : assert property (@(posedge clk) disable iff (!core_reset_n || clear)
+                               (written_now & queue_valid) == (written_reference & queue_valid));
   a_source_age : assert property (@(posedge clk) disable iff (!core_reset_n || clear)
                                   (tick && data_valid) |-> sources_in_age);
   a_value_age : assert property (@(posedge clk) disable iff (!core_reset_n)
@@ -663,5 +926,9 @@ module value_compactor
                                    (tick && select_count != '0) |-> (select_age < 3'(FLUSH_AGE)));
   a_open_balance : assert property (@(posedge clk) disable iff (!core_reset_n)
                                     beat_ended |-> (open_batches != '0) || batch_started);
+  a_open_bound : assert property (@(posedge clk) disable iff (!core_reset_n)
+                                  batch_started |-> (open_batches != '1) || beat_ended);
+  a_valid_copies : assert property (@(posedge clk) disable iff (!core_reset_n)
+                                    out_valid_copy == {(OUT_GROUPS + 1){m_value_tvalid}});
 
 endmodule

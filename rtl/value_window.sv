@@ -25,7 +25,8 @@ module value_window
 
   // Ring pointers, row count with a wrap bit
   output logic [7:0] write_pointer,
-  input  logic [7:0] release_pointer
+  input  logic [7:0] release_pointer,
+  input  logic release_step
 );
 
   logic [511:0] staging [2];
@@ -41,6 +42,13 @@ module value_window
   logic [255:0] row_data;
   logic [3:0][63:0] lane_data;
 
+  // Local reset
+  logic clear_q;
+
+  always_ff @(posedge clk) begin
+    clear_q <= ~core_reset_n | datapath_reset;
+  end
+
   // Staging
   assign value_beat_ready = ~&staging_valid;
   assign beat_taken = value_beat_valid & value_beat_ready;
@@ -52,15 +60,37 @@ module value_window
   end
 
   // Row writes. The ring is full when the write pointer is a whole ring
-  // ahead of the release pointer.
-  assign ring_full = (write_pointer[7] != release_pointer[7]) && (write_pointer[6:0] == release_pointer[6:0]);
+  // ahead of the release pointer. The rows between the two are counted here
+  // from the release steps, so the full flag is a register.
+  logic [7:0] fill;
+  logic [7:0] fill_up;
+  logic [7:0] fill_down;
+
+  assign fill_up = fill + 8'd1;
+  assign fill_down = fill - 8'd1;
+
+  always_ff @(posedge clk) begin
+    if (clear_q) begin
+      fill <= '0;
+      ring_full <= 1'b0;
+    end else if (row_write && !release_step) begin
+      fill <= fill_up;
+      ring_full <= (fill == 8'd127);
+    end else if (!row_write && release_step) begin
+      fill <= fill_down;
+      ring_full <= (fill == 8'd129);
+    end else begin
+      ring_full <= (fill == 8'd128);
+    end
+  end
+
   assign row_write = staging_valid[staging_head] & ~ring_full;
   assign beat_written = row_write & row_half;
   assign row_data = row_half ? staging[staging_head][511:256] : staging[staging_head][255:0];
   assign lane_data = row_data;
 
   always_ff @(posedge clk) begin
-    if (!core_reset_n || datapath_reset) begin
+    if (clear_q) begin
       staging_valid <= '0;
       staging_head <= 1'b0;
       staging_tail <= 1'b0;
@@ -140,7 +170,12 @@ module value_window
   );
 
   // Checks
-  a_release_behind_write : assert property (@(posedge clk) disable iff (!core_reset_n || datapath_reset)
+  a_release_behind_write : assert property (@(posedge clk) disable iff (!core_reset_n || clear_q)
                                             8'(write_pointer - release_pointer) <= 8'd128);
+  a_fill : assert property (@(posedge clk) disable iff (!core_reset_n || clear_q)
+                            fill == 8'(write_pointer - release_pointer));
+  a_ring_full : assert property (@(posedge clk) disable iff (!core_reset_n || clear_q)
+                                 ring_full == ((write_pointer[7] != release_pointer[7])
+                                               && (write_pointer[6:0] == release_pointer[6:0])));
 
 endmodule
