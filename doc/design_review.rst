@@ -104,8 +104,9 @@ review of the changes made after it. The fixes are in levelgen plan and levelgen
        The planned size of about 50,000 cells is held by the cell count at every synthesis and by ``SLOTS``, and
        the README reports it. The first full synthesis gave 91,627 cells with 21,896 flops, most of them the
        staging registers, read words and queues that the plan's units need. ``SLOTS`` = 6 gave 90,727 cells at
-       three quarters of the rate, so ``SLOTS`` stays 8 and the corrected planned size is about 92,000 cells,
-       under the locked ceiling.
+       three quarters of the rate, so ``SLOTS`` stays 8. Local resets and shorter paths in the port units then
+       added 5% (96,383 cells, ``synth_04``), and the corrected planned size is about 96,000 cells, under the
+       locked ceiling.
      - The cell count recorded in ``runs/`` at each synthesis (``synth_03``, ``synth_slots6``).
    * - R12
      - A row with more than 1,024 leaves, or more than 1,023 lists at a depth, fits in no batch and cannot be sent.

@@ -9,3 +9,5 @@ synth_03,478eec0,synthesis,91627,13278.9,21896,2.4,,,,,,,place_03.rst
 place_03,478eec0,detailed placement,97444,15473.0,21896,4.2,57.3,-502.4,-394977.8,,0.099,,place_03.rst
 place_04,478eec0,detailed placement,103406,15800.8,21896,5.7,57.9,26.3,0.0,,0.099,,place_04.rst
 synth_slots6,2d39116 with SLOTS = 6,synthesis,90727,13106.7,21752,2.3,,,,,,,synth_slots6.rst
+synth_04,82bb30e,synthesis,96383,14217.0,22856,1.7,,,,,,,place_05.rst
+place_05,82bb30e,detailed placement,108826,16900.8,22856,4.5,58.0,24.8,0.0,,,,place_05.rst
