@@ -34,7 +34,8 @@ ORFS := $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PROJECT)/flow/config.mk PROJECT=$(PROJECT) WORK_HOME=$(PROJECT)/$(FLOW_DIR) \
   NUM_CORES=$(THREADS) OPENROAD_EXE=$(LAYOUT_EXE) DONT_USE_CELLS="$(DONT_USE)" $(FLOW_ARGS)
 
-.PHONY: all synth pins floorplan place report picture equiv early signoff-lock check-layout test check clean
+.PHONY: all synth pins floorplan place report picture equiv early signoff-lock check-layout scan-flush reset-check \
+  test check clean
 
 all: place report
 
@@ -108,6 +109,31 @@ early: $(RESULTS)/3_place.def
 signoff-lock:
 	signoff run signoff/levelgen.toml --only lock,design,bench,mutants
 
+# Scan flush through every chain of the placed netlist. SCAN_ODB and SCAN_FLUSH_DIR take it to
+# another stage's database.
+SCAN_FLUSH_DIR ?= $(BUILD)/scan_flush
+SCAN_ODB ?= $(RESULTS)/3_place.odb
+SCAN_NETLIST ?= $(SCAN_FLUSH_DIR)/levelgen.v
+SCAN_REPORT ?= $(REPORTS)/scan_chains.txt
+
+scan-flush: $(SCAN_FLUSH_DIR)/passed
+	@cat $(SCAN_FLUSH_DIR)/result.txt
+
+# Each stage writes its DEF after its database, and only the DEF has a make rule.
+$(SCAN_FLUSH_DIR)/levelgen.v: $(SCAN_ODB:.odb=.def) flow/write_netlist.tcl
+	mkdir -p $(@D)
+	$(PIN) env ODB=$(SCAN_ODB) NETLIST=$@ $(LAYOUT) flow/write_netlist.tcl > $(@D)/netlist.log 2>&1 \
+	  || (tail -20 $(@D)/netlist.log; exit 1)
+
+# Four-state reset check of the RTL
+RESET_CHECK_DIR ?= $(BUILD)/reset_check
+RESET_SOURCES ?= $(RTL)
+
+reset-check: $(RESET_CHECK_DIR)/passed
+	@cat $(RESET_CHECK_DIR)/result.txt
+
+include tools/simulation.mk
+
 LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
 LAYOUT_LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach macro,fakeram_256x64 fakeram7_64x256 fakeregfile_128x64,$(LEF_DIR)/$(macro).lef)
@@ -120,7 +146,7 @@ test:
 	python3 -m pytest -q -p no:cacheprovider tests
 
 # Everything CI runs
-check: test signoff-lock place report check-layout equiv early
+check: test signoff-lock place report check-layout equiv early scan-flush reset-check
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(BUILD)/equiv $(BUILD)/signoff
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(BUILD)/equiv $(BUILD)/signoff $(BUILD)/scan_flush $(BUILD)/reset_check
