@@ -33,6 +33,10 @@ database and as DEF.
      - equivalence of the placed netlist with the RTL
    * - ``make early``
      - sign-off's early run on the placed DEF
+   * - ``make scan-flush``
+     - a shift simulation through every chain of the placed netlist
+   * - ``make reset-check``
+     - a four-state simulation of the RTL through the shortest ``rst_n``
    * - ``make picture``
      - ``doc/layout_placed.png``
    * - ``make check``
@@ -172,3 +176,52 @@ another's halo, a supply pin on no net, a broken supply net, or an illegal place
 53% utilization at the start, 1.5 um halos, macro orientation and channels, pin sides, order
 and pitch, 16 chains within 5% of each other, and signals on M2 to M7. Its failing case is kept
 in ``tests/``.
+
+Scan flush
+----------
+
+``make scan-flush`` writes a netlist of the placed database, scan outputs included
+(``flow/write_netlist.tcl``), and shifts a pattern through all 16 chains at once in the simulator,
+with the kit's cell models and no delays. ``test_mode`` and ``scan_en`` are held at 1, ``rst_n``
+at 1 and every other input at 0, and ``clk`` runs at the 10 ns shift period. Each chain's pattern
+is made of 32-bit frames holding the chain's index, a frame count and a walking one, so a chain
+that is crossed with another, shortened or looped can be told apart, and the run lasts twice the
+longest chain plus 32 cycles, so every chain is filled and emptied.
+
+``scripts/scan_flush.py`` takes each chain's flops and their order from the stitching report
+(``scan_chains.txt``) and follows each scan input in the netlist back through buffers and
+inverters to count the inversions. Every scan flop inverts, since it drives only ``QN``. The
+output of a chain of n flops must then equal its input n cycles earlier, inverted when the count
+of flops and inverters is odd, from cycle n to the end. Every ``ce_in``, ``we_in``, ``wen_in``
+and ``ren_in`` of the 17 macros must be 0 at every sample and may not rise between samples.
+
+The check prints one line for each chain and for the macro enables, and fails on a wrong bit, an
+enable that rises, a missing input, a line it cannot read, a simulation that stops early or a
+time-out (``SIMULATION_LIMIT``, 1,800 s). A failing chain is reported with the scan input, delay
+and polarity that its output does follow, where one does. For example::
+
+    chain 3: FAIL, 1369 flops, inverted, 88 of 1401 bits wrong from cycle 1370; scan_out[3] follows scan_in[5] after 1369 cycles, inverted
+
+The kit has Verilog models for its RVT cells only, so the run folder gets copies renamed for the
+LVT and SLVT cells. For the routed block the same target runs on another stage's database, which
+needs its DEF beside it because make follows the DEF, for example
+``make scan-flush SCAN_ODB=build/flow/results/asap7/levelgen/base/6_final.odb
+SCAN_FLUSH_DIR=build/scan_flush_routed``.
+
+Reset check
+-----------
+
+``make reset-check`` simulates the RTL in four states from every register unknown
+(``tb/reset_check_tb.sv``). ``rst_n`` is low from the start for exactly 8 rising edges of ``clk``,
+the shortest pulse the interface allows, while ``clk`` and ``cfg_phase`` run and every other input
+is held at a known value. For 64 cycles after the release it then checks that none of these
+outputs has an unknown bit: ``s_ingest_tready``, ``m_level_tvalid``, ``m_level_tlast``,
+``m_level_tkeep``, ``m_value_tvalid``, ``m_value_tlast``, ``m_value_tkeep``, ``irq``, the
+AXI4-Lite outputs ``awready``, ``wready``, ``bvalid``, ``bresp``, ``arready``, ``rvalid`` and
+``rresp``, and ``scan_out``. The RTL's assertions are held off until the release, because their
+disable condition is itself unknown before the first reset. The run also fails if no output is
+unknown at the start, since the check would then prove nothing.
+
+Both checks have failing cases in ``tests/``. The scan flush runs there on a small generated
+netlist of 16 short chains, once as it is, once with two chain links crossed and once with a macro
+enabled in shift, and the reset check on a copy of the RTL without the reset of ``m_level_tkeep``.

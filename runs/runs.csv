@@ -11,3 +11,6 @@ place_04,478eec0,detailed placement,103406,15800.8,21896,5.7,57.9,26.3,0.0,,0.09
 synth_slots6,2d39116 with SLOTS = 6,synthesis,90727,13106.7,21752,2.3,,,,,,,synth_slots6.rst
 synth_04,82bb30e,synthesis,96383,14217.0,22856,1.7,,,,,,,place_05.rst
 place_05,82bb30e,detailed placement,108826,16900.8,22856,4.5,58.0,24.8,0.0,,,,place_05.rst
+flush_01,478eec0,scan flush of the placed netlist,,,21896,,,,,,,,checks_02.rst
+flush_02,82bb30e,scan flush of the placed netlist,,,22856,,,,,,,,checks_02.rst
+reset_01,82bb30e,four-state reset check,,,,,,,,,,,checks_02.rst
