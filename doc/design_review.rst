@@ -177,3 +177,13 @@ Two costs remain outside the rule, and the interface states both.
 The walker's step also differs from the plan in where the 32-bit compare sits. The readers compare each list's offsets
 when they read them and hand the walker last-child and last-chunk flags, so the step itself is a choice among four
 queue heads and a 4-bit priority pop.
+
+Known fault
+-----------
+
+A soft reset can take one beat it should refuse. ``s_ingest_tready`` is registered, so it is still 1 in the first
+cycle of a soft reset, and a header offered in that cycle is accepted and then discarded through its ``tlast``,
+although the interface says the port takes no new header while a soft reset lasts. ``+test=resets`` passes at its
+default seed and fails with ``+seed=3``, 4, 13 and 15 (a batch's first level pair differs from the model's). Closing
+the port on the soft-reset request as well as on the drain removed the failure in seeds 1 to 16 in a trial copy; the
+fix and a seeded run in the testbench are not yet in.
