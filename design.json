@@ -35,7 +35,7 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "plusargs": ["+test=directed", "+test=random +seed=1", "+test=random +seed=2", "+test=empty", "+test=malformed",
-                 "+test=resets", "+test=phase", "+test=bist",
+                 "+test=resets", "+test=resets +seed=3", "+test=phase", "+test=bist",
                  "+test=bist_fault +stuck_macro=u_bitmap_window_2 +stuck_bit=5 +stuck_value=1 +late_macro=u_offset_window_3.u_even +late_bit=37 +late_after=5119",
                  "+test=workload",
                  "+test=rate"]

@@ -128,8 +128,10 @@ review of the changes made after it. The fixes are in levelgen plan and levelgen
        numbers of batches, and the rest of an open ingest batch arrives as a batch without a header.
      - high
      - The soft-reset sequence. Offered beats complete, each open batch is closed on both outputs with a
-       zero-``tkeep`` ``tlast`` beat, and ingest is discarded through the open batch's ``tlast``.
-     - ``+test=resets``.
+       zero-``tkeep`` ``tlast`` beat, and ingest is discarded through the open batch's ``tlast``. The registered
+       ``s_ingest_tready`` follows the soft-reset request a cycle ahead of the drain, so no new header is taken in
+       the reset's first cycle.
+     - ``+test=resets`` at seeds 1 and 3 (seed 3 offers a header in that first cycle).
    * - R15
      - D = 1 batches of 128 lists of 8 leaves with serial segments. The 9 offset beats take about 36 cycles to write
        while the value beats wait behind them, and the value write port idles about 30 cycles a batch, about 6.4
@@ -177,13 +179,3 @@ Two costs remain outside the rule, and the interface states both.
 The walker's step also differs from the plan in where the 32-bit compare sits. The readers compare each list's offsets
 when they read them and hand the walker last-child and last-chunk flags, so the step itself is a choice among four
 queue heads and a 4-bit priority pop.
-
-Known fault
------------
-
-A soft reset can take one beat it should refuse. ``s_ingest_tready`` is registered, so it is still 1 in the first
-cycle of a soft reset, and a header offered in that cycle is accepted and then discarded through its ``tlast``,
-although the interface says the port takes no new header while a soft reset lasts. ``+test=resets`` passes at its
-default seed and fails with ``+seed=3``, 4, 13 and 15 (a batch's first level pair differs from the model's). Closing
-the port on the soft-reset request as well as on the drain removed the failure in seeds 1 to 16 in a trial copy; the
-fix and a seeded run in the testbench are not yet in.

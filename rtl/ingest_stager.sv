@@ -11,6 +11,7 @@ module ingest_stager
   input  logic core_reset_n,
   input  logic datapath_reset,
   input  logic drain,
+  input  logic drain_request,
   output logic drain_done,
   input  logic halt,
   input  logic ingest_enable,
@@ -316,9 +317,9 @@ module ingest_stager
         end
       end
     end
-    port_open = !drain && !datapath_reset && ingest_enable && !stopped;
+    port_open = !drain && !drain_request && !datapath_reset && ingest_enable && !stopped;
     space_left = |free_left[s_ingest_tvalid];
-    if (drain) begin
+    if (drain || drain_request) begin
       tready_next = open_batch_next;
     end else begin
       tready_next = port_open && (beat_accepted || space_left);
@@ -336,7 +337,9 @@ module ingest_stager
 
   // During a soft reset the port only swallows the rest of an open batch. The
   // port guard follows the datapath reset and the drain at once, while the
-  // buffer behind it is cleared a cycle later.
+  // buffer behind it is cleared a cycle later. tready is registered, so it
+  // already follows the register block's request, a cycle ahead of the drain,
+  // or the port would take a new header in the soft reset's first cycle.
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
       s_ingest_tready <= 1'b0;

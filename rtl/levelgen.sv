@@ -288,6 +288,7 @@ module levelgen
     .core_reset_n(port_reset_n[0]),
     .datapath_reset(port_datapath_reset[0]),
     .drain(port_drain[0]),
+    .drain_request(soft_reset_request),
     .drain_done(drain_done[0]),
     .halt,
     .ingest_enable,
