@@ -15,3 +15,6 @@ EQUIVALENCE_JOB = tools/equivalence.yaml.in
 
 # Simulation
 SIMULATOR = poppy sim
+
+# Every layout step times and repairs against the sign-off's reading of the paths
+LAYOUT_FLOW_ARGS = PNR_AIM=1
