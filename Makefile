@@ -22,6 +22,7 @@ NETLIST := $(SYNTH_DIR)/levelgen.v
 FUNC_SDC := constraints/func.sdc
 FLOW_SCRIPTS := $(addprefix flow/,floorplan_size.tcl pins.tcl scan_swap.tcl macros.tcl pdn.tcl layer_rc.tcl \
   write_def.tcl config.mk levelgen.pins)
+CTS_SCRIPTS := $(addprefix flow/,cts_prepare.tcl cts_finish.tcl)
 
 # FLOW_ARGS passes settings to the flow for a trial run, such as FLOW_ARGS=GPL_TIMING_DRIVEN=1.
 FLOW_ARGS ?=
@@ -32,10 +33,10 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*
 
 ORFS := $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PROJECT)/flow/config.mk PROJECT=$(PROJECT) WORK_HOME=$(PROJECT)/$(FLOW_DIR) \
-  NUM_CORES=$(THREADS) OPENROAD_EXE=$(LAYOUT_EXE) DONT_USE_CELLS="$(DONT_USE)" $(FLOW_ARGS)
+  NUM_CORES=$(THREADS) OPENROAD_EXE=$(LAYOUT_EXE) DONT_USE_CELLS="$(DONT_USE)" $(LAYOUT_FLOW_ARGS) $(FLOW_ARGS)
 
-.PHONY: all synth pins floorplan place report picture equiv early signoff-lock check-layout scan-flush reset-check \
-  test check clean
+.PHONY: all synth pins floorplan place report cts route final picture equiv early signoff-lock check-layout \
+  scan-flush reset-check test check clean
 
 all: place report
 
@@ -76,6 +77,34 @@ $(RESULTS)/3_place.def: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl
 	    > $(LOGS)/$${stage}_def.log || exit 1; \
 	done
 
+# Clock tree, with timing repair on the built tree
+cts: $(RESULTS)/4_cts.def
+
+$(RESULTS)/4_cts.def: $(RESULTS)/3_place.def $(CTS_SCRIPTS)
+	$(ORFS) do-cts
+	$(PIN) env ODB=$(RESULTS)/4_cts.odb DEF=$@ $(LAYOUT) flow/write_def.tcl > $(LOGS)/4_cts_def.log
+
+# Global routing with repair and antenna diodes, detailed routing and filler cells
+route: $(RESULTS)/5_route.def
+
+# The router can leave a few violations at macro pins. route_repair.tcl routes the nets that
+# its report names again, and its database takes the place of the router's.
+$(RESULTS)/5_route.def: $(RESULTS)/4_cts.def flow/route_repair.tcl
+	$(ORFS) do-route
+	$(PIN) env PROJECT=$(PROJECT) ODB_IN=$(RESULTS)/5_3_fillcell.odb ODB_OUT=$(RESULTS)/5_4_route_repair.odb \
+	  DRC_REPORT=$(REPORTS)/5_route_drc.rpt DRC_REPORT_OUT=$(REPORTS)/5_4_route_repair_drc.rpt \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(LAYOUT) flow/route_repair.tcl > $(LOGS)/5_4_route_repair.log 2>&1 \
+	  || (tail -20 $(LOGS)/5_4_route_repair.log; exit 1)
+	cp $(RESULTS)/5_4_route_repair.odb $(RESULTS)/5_route.odb
+	$(PIN) env ODB=$(RESULTS)/5_route.odb DEF=$@ $(LAYOUT) flow/write_def.tcl > $(LOGS)/5_route_def.log
+
+# Final database, extracted parasitics, netlist and GDS
+final: $(RESULTS)/6_final.gds
+
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.def flow/layer_rc.tcl
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+
 # Placed timing at the slow corner in the functional mode, and the flow's own checks
 report: $(REPORTS)/placed_summary.txt
 
@@ -87,15 +116,20 @@ $(REPORTS)/placed_summary.txt: $(RESULTS)/3_place.def flow/report_placed.tcl $(F
 	! grep -E "WARNING STA-[0-9]+\].* not found" $(LOGS)/1_synth.log $(LOGS)/placed_report.log
 	cat $@
 
-# Picture of the placed block
-picture: doc/layout_placed.png
+# Pictures of the routed block and of the global router's congestion
+picture: doc/layout.png doc/congestion.png
 
 # The picture is drawn large, where every cell shows, and scaled down with ImageMagick.
-doc/layout_placed.png: $(RESULTS)/3_place.def flow/picture.tcl
-	env DEF=$(RESULTS)/3_place.def IMAGE=$(realpath $(BUILD))/layout_placed_large.png \
+doc/layout.png: $(RESULTS)/6_final.gds flow/picture.tcl
+	env DEF=$(RESULTS)/6_final.def IMAGE=$(realpath $(BUILD))/layout_large.png \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash -no_init -gui flow/picture.tcl > $(LOGS)/picture.log 2>&1
-	/usr/bin/magick $(BUILD)/layout_placed_large.png -resize 1000x -colors 64 $@
+	/usr/bin/magick $(BUILD)/layout_large.png -resize 1000x -colors 64 $@
+
+doc/congestion.png: $(RESULTS)/6_final.gds scripts/congestion_map.py
+	python3 scripts/congestion_map.py --def $(RESULTS)/4_cts.def --report $(REPORTS)/congestion.rpt \
+	  $(addprefix --lef ,$(filter %fakeram_256x64.lef %fakeram7_64x256.lef %fakeregfile_128x64.lef,$(LAYOUT_LEFS))) \
+	  --svg $(BUILD)/congestion.svg --png $@
 
 # Equivalence of the placed netlist with the RTL
 equiv: $(BUILD)/equiv/passed
@@ -133,6 +167,7 @@ reset-check: $(RESET_CHECK_DIR)/passed
 	@cat $(RESET_CHECK_DIR)/result.txt
 
 include tools/simulation.mk
+include flow/clock_report.mk
 
 LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
 LAYOUT_LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -149,4 +184,5 @@ test:
 check: test signoff-lock place report check-layout equiv early scan-flush reset-check
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(BUILD)/equiv $(BUILD)/signoff $(BUILD)/scan_flush $(BUILD)/reset_check
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(BUILD)/equiv $(BUILD)/signoff $(BUILD)/scan_flush $(BUILD)/scan_flush_final \
+	  $(BUILD)/reset_check

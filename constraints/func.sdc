@@ -23,9 +23,10 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fak
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_64x256 */fakeregfile_128x64}]
 
 # Test controls
-# Both are held at 0 in functional use. The flow sets LEVELGEN_SCAN_FREE to leave them free,
-# so that the shift paths through the scan flops get their hold repair there too.
-if {![info exists ::env(LEVELGEN_SCAN_FREE)]} {
+# Both are held at 0 in functional use. The flow sets LEVELGEN_ALL_MODES to leave them and the
+# BIST selects below free, so that one session times and repairs the paths of every mode,
+# scan shift and the BIST collars included.
+if {![info exists ::env(LEVELGEN_ALL_MODES)]} {
   set_case_analysis 0 [get_ports {test_mode scan_en}]
 }
 
@@ -49,8 +50,10 @@ proc hold_register {pattern value} {
 }
 set bist_selects {u_offset_window_*.u_even.bist_select* u_offset_window_*.u_odd.bist_select*
   u_bitmap_window_*.u_sram.bist_select* u_value_window.u_lane_*.bist_select*}
-foreach pattern $bist_selects {
-  hold_register $pattern 0
+if {![info exists ::env(LEVELGEN_ALL_MODES)]} {
+  foreach pattern $bist_selects {
+    hold_register $pattern 0
+  }
 }
 
 # Drivers and loads

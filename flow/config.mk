@@ -8,16 +8,22 @@ export PLATFORM = asap7
 # Netlist and constraints
 export SYNTH_NETLIST_FILES = $(PROJECT)/build/synth/levelgen.v
 export SDC_FILE = $(PROJECT)/constraints/func.sdc
-export LEVELGEN_SCAN_FREE = 1
+export LEVELGEN_ALL_MODES = 1
 
 # Libraries
-# Slow corner only up to placement. RVT is named first, since the platform takes the first
-# threshold for ties, fill and taps.
+# RVT is named first, since the platform takes the first threshold for ties, fill and taps.
 export CORNER = WC
 export ASAP7_USE_VT = RVT LVT SLVT
 export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
 export ADDITIONAL_LIBS = $(foreach macro,$(MACROS),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
 MACROS = fakeram_256x64 fakeram7_64x256 fakeregfile_128x64
+
+# Corners
+# Every step times setup at SS and hold at FF. The SRAM views are typical only and serve both,
+# with the 10% derate that the SDC puts on them.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 
 # Floorplan
@@ -53,3 +59,17 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/scan_stitch.tcl
 export SCAN_CHAINS = 16
 export SKIP_REPORT_METRICS = 1
+
+# Clock tree
+# The SRAM clock pins come off the tree before it is built and go back on a level above the
+# registers. The SDC is read again on the built tree, so the port budgets count from the real
+# clock arrival, and timing is repaired after that, in the hook.
+export PRE_CTS_TCL = $(PROJECT)/flow/cts_prepare.tcl
+export POST_CTS_TCL = $(PROJECT)/flow/cts_finish.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export LEVELGEN_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 5
+
+# Routing
+# Clock nets on M5 to M7, over the macros' blockages and clear of the crowded lower layers.
+export MIN_CLK_ROUTING_LAYER = M5

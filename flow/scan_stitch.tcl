@@ -128,8 +128,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 
   # scan_in[k] to the first flop
   set input_net [port_net $block "scan_in\[$chain\]"]
-  set inner [odb::dbNet_create $block "scan_in_buffered\[$chain\]"]
-  set buffer [port_buffer $block "scan_in_buffer\[$chain\]" $input_net $inner]
+  set inner [odb::dbNet_create $block "scan_in_buffered_$chain"]
+  set buffer [port_buffer $block "scan_in_buffer_$chain" $input_net $inner]
   set head [[lindex $members 0] getBBox]
   place_near $buffer [$head xMin] [$head yMin]
   [[lindex $members 0] findITerm SI] connect $inner
@@ -144,7 +144,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   # The last flop to scan_out[k], which the RTL ties low
   # The tie net can also feed other constant outputs (s_axil_bresp, say) once placement has
   # removed the buffers between them, so the port moves to a net of its own and the tie stays
-  # for as long as something else reads it.
+  # for as long as something else reads it. A tie net that stays is renamed, since a netlist
+  # written from the DEF would read its old name, scan_out[k], as the port.
   set bterm [$block findBTerm "scan_out\[$chain\]"]
   set tie_net [$bterm getNet]
   set output_net [odb::dbNet_create $block "scan_chain_out\[$chain\]"]
@@ -157,8 +158,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       drop_driver [$iterm getInst]
     }
     odb::dbNet_destroy $tie_net
+  } elseif {$tie_net ne "NULL"} {
+    $tie_net rename "tie_low_$chain"
   }
-  set buffer [port_buffer $block "scan_out_buffer\[$chain\]" [[$previous findITerm QN] getNet] $output_net]
+  set buffer [port_buffer $block "scan_out_buffer_$chain" [[$previous findITerm QN] getNet] $output_net]
   set tail [$previous getBBox]
   place_near $buffer [$tail xMin] [$tail yMin]
 

@@ -35,7 +35,7 @@ def small_design(directory, macro_gate="AND2x2_ASAP7_75t_R"):
     report = []
     for chain, length in enumerate(lengths):
         wires.append(f"scan_in_buffered_{chain}")
-        cells.append(f" BUFx2_ASAP7_75t_R \\scan_in_buffer[{chain}]  (.A(scan_in[{chain}]), "
+        cells.append(f" BUFx2_ASAP7_75t_R scan_in_buffer_{chain} (.A(scan_in[{chain}]), "
                      f".Y(scan_in_buffered_{chain}));")
         previous = f"scan_in_buffered_{chain}"
         for stage in range(length):
@@ -50,7 +50,7 @@ def small_design(directory, macro_gate="AND2x2_ASAP7_75t_R"):
                 cells.append(" INVx2_ASAP7_75t_R link_inverter (.A(chain_1_0), .Y(chain_1_0_inverted));")
                 previous = "chain_1_0_inverted"
         wires.append(f"scan_chain_out_{chain}")
-        cells.append(f" BUFx2_ASAP7_75t_R \\scan_out_buffer[{chain}]  (.A({previous}), .Y(scan_chain_out_{chain}));")
+        cells.append(f" BUFx2_ASAP7_75t_R scan_out_buffer_{chain} (.A({previous}), .Y(scan_chain_out_{chain}));")
         assigns.append(f" assign scan_out[{chain}] = scan_chain_out_{chain};")
         names = [flop_name(chain, stage).replace("[", "\\[").replace("]", "\\]") for stage in range(length)]
         report.append(f"chain {chain} {length} {' '.join(names)}")
