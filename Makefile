@@ -36,7 +36,7 @@ ORFS := $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(THREADS) OPENROAD_EXE=$(LAYOUT_EXE) DONT_USE_CELLS="$(DONT_USE)" $(LAYOUT_FLOW_ARGS) $(FLOW_ARGS)
 
 .PHONY: all synth pins floorplan place report cts route final picture equiv early signoff-lock check-layout \
-  scan-flush reset-check test check clean
+  scan-flush reset-check test check signoff clean
 
 all: place report
 
@@ -168,6 +168,8 @@ reset-check: $(RESET_CHECK_DIR)/passed
 
 include tools/simulation.mk
 include flow/clock_report.mk
+include scripts/checks.mk
+include flow/views.mk
 
 LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
 LAYOUT_LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -180,9 +182,30 @@ check-layout: $(REPORTS)/placed_summary.txt
 test:
 	python3 -m pytest -q -p no:cacheprovider tests
 
+# Whole sign-off: the block from RTL to GDS, the sign-off command in every mode and the project's
+# own checks. Every check runs even when an earlier one fails, and the target fails unless the
+# command's verdict is SIGNOFF PASS and every own check passes.
+SIGNOFF_JOBS ?= 4
+SIGNOFF_OUT ?= $(BUILD)/signoff/levelgen
+SIGNOFF_CHECKS := check-layout scan-flush reset-check cell-mix ir-check bist-check clock-report views
+
+signoff: final picture
+	rm -f $(BUILD)/signoff_failed.txt
+	$(PIN) signoff run signoff/levelgen.toml -j $(SIGNOFF_JOBS) -D layout=$(RESULTS) --out $(SIGNOFF_OUT) \
+	  || echo "sign-off command: exit $$?" >> $(BUILD)/signoff_failed.txt
+	python3 -c 'import json, sys; verdict = json.load(open(sys.argv[1]))["verdict"]; \
+	  sys.exit(0 if verdict == "PASS" else f"sign-off command: SIGNOFF {verdict}")' $(SIGNOFF_OUT)/report.json \
+	  2>> $(BUILD)/signoff_failed.txt || true
+	for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check SCAN_ODB=$(RESULTS)/6_final.odb SCAN_FLUSH_DIR=$(BUILD)/scan_flush_final \
+	    IR_REPORT=$(SIGNOFF_OUT)/report.json || echo "$$check: failed" >> $(BUILD)/signoff_failed.txt; \
+	done
+	@if [ -s $(BUILD)/signoff_failed.txt ]; then echo "make signoff: FAIL"; cat $(BUILD)/signoff_failed.txt; exit 1; fi
+	@echo "make signoff: PASS"
+
 # Everything CI runs
 check: test signoff-lock place report check-layout equiv early scan-flush reset-check
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(BUILD)/equiv $(BUILD)/signoff $(BUILD)/scan_flush $(BUILD)/scan_flush_final \
-	  $(BUILD)/reset_check
+	  $(BUILD)/reset_check $(BUILD)/bist_check $(BUILD)/views

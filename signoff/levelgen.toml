@@ -2,10 +2,17 @@
 include = "signoff/levelgen.limits.toml"
 design = "design.json"
 
+# A flat block of over 100,000 cells: every tool gets three times its usual time
+patience = 3
+
+# The layout's results; -D layout=FOLDER reads another run's
+[vars]
+layout = "build/flow/results/asap7/levelgen/base"
+
 [files]
 synth = "build/synth/levelgen.v"
-def = "build/flow/results/asap7/levelgen/base/6_final.def"
-gds = "build/flow/results/asap7/levelgen/base/6_final.gds"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 # Modes, the functional one first
 [[mode]]
@@ -39,3 +46,15 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after global placement; the RTL declares the ports and ties scan_out low"
+
+# Structure
+[[allow]]
+what = "unread_input"
+names = ["s_axil_wdata[10]", "s_axil_wdata[11]", "s_axil_wdata[12]", "s_axil_wdata[13]", "s_axil_wdata[14]", "s_axil_wdata[15]", "s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]",
+  "s_axil_wstrb[2]", "s_axil_wstrb[3]"]
+reason = "no register has a field above bit 9, so the upper write data and its strobes are not read"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp", "s_axil_rresp"]
+reason = "every register access completes, so the register port always responds OKAY"

@@ -1511,6 +1511,7 @@ module levelgen_tb;
   // written in the middle of the run, which must wait for the run to end.
   task automatic run_bist(input logic [31:0] failing, input bit soft_reset_during);
     logic [31:0] data;
+    logic [31:0] passed;
     int start;
     int waited;
     bit ok;
@@ -1563,6 +1564,9 @@ module levelgen_tb;
     expect_register(REG_BIST_STATUS, failing == 0 ? 32'h6 : 32'h2, 32'h7, "BIST: BIST_STATUS");
     expect_register(REG_BIST_PASS, ALL_MACROS & ~failing, 32'hFFFF_FFFF, "BIST: BIST_PASS");
     expect_register(REG_BIST_FAIL, failing, 32'hFFFF_FFFF, "BIST: BIST_FAIL");
+    read_register(REG_BIST_PASS, passed);
+    read_register(REG_BIST_FAIL, data);
+    $display("BIST_PASS %08h BIST_FAIL %08h", passed, data);
     expect_register(REG_ERROR, 32'h0000_0100, 32'h0000_033F, "BIST: ERROR");
     if (soft_reset_during) begin
       waited = 0;
