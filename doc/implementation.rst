@@ -37,10 +37,23 @@ database and as DEF.
      - a shift simulation through every chain of the placed netlist
    * - ``make reset-check``
      - a four-state simulation of the RTL through the shortest ``rst_n``
+   * - ``make cts``
+     - clock tree, SRAM clock buffers, and timing repair on the built tree
+   * - ``make route``
+     - global routing with repair, detailed routing, filler cells, and the repair of the router's
+       last violations
+   * - ``make final``
+     - the final database, extracted parasitics, netlist and GDS
    * - ``make picture``
-     - ``doc/layout_placed.png``
+     - ``doc/layout.png`` and ``doc/congestion.png`` of the routed block
+   * - ``make clock-report``
+     - latency, skew, SRAM clock lead and hold buffers at SS, TT and FF
+   * - ``make cell-mix``, ``make ir-check``, ``make bist-check``
+     - SLVT share and hold-buffer area, IR drop per rail, and the BIST result per macro
    * - ``make check``
      - everything that CI runs
+   * - ``make signoff``
+     - the block from RTL to GDS, the sign-off command in every mode and every check above
 
 The flow uses eight threads, pinned to CPUs 0 to 7. ``THREADS`` and ``CPUS`` change both.
 
@@ -87,8 +100,9 @@ that they stay right once the clock tree exists.
 The case analysis is the only kind of exception in the three files. Each SRAM wrapper's BIST
 select register is held at 0 in the functional mode and at 1 in the BIST mode. ASAP7 flops drive
 only ``QN``, so the constraint goes on that pin with the complement. No SRAM path has a false or
-multicycle path. The flow itself leaves ``test_mode`` and ``scan_en`` free (``LEVELGEN_SCAN_FREE``),
-so that the shift paths are timed and repaired along with the functional ones.
+multicycle path. The flow itself leaves ``test_mode``, ``scan_en`` and the BIST selects free
+(``LEVELGEN_ALL_MODES``), so that the shift and BIST paths are timed and repaired along with the
+functional ones in one session.
 
 Floorplan
 ---------
@@ -208,6 +222,44 @@ needs its DEF beside it because make follows the DEF, for example
 ``make scan-flush SCAN_ODB=build/flow/results/asap7/levelgen/base/6_final.odb
 SCAN_FLUSH_DIR=build/scan_flush_routed``.
 
+Clock tree
+----------
+
+The tree is built with its wires estimated on M5 (``set_wire_rc -clock -layer M5``) and routed on
+M5 to M7, so its buffers see the resistance that they will get. The divider's clock gate hangs on
+the same tree as the registers.
+
+Before the tree is built, ``flow/cts_prepare.tcl`` takes the 21 clock pins of the 17 macros off
+the clock net, so the tree builder does not put them on a macro branch of their own. After it,
+``flow/cts_finish.tcl`` gives every macro a BUFx6f clock buffer 3 um outside its pin edge. The
+buffer is driven from the tree net two levels above the leaf net whose buffer stands nearest
+the macro, so the macro is clocked about one buffer delay ahead of the registers around it. The
+macros' input pins need about 50 ps of hold, and this lead covers most of it without hold
+buffers. The buffer also keeps the macro's clock pins (about 25 fF each) off the tree's own nets.
+The run with the pins hung straight onto the tree (``runs/route_01.rst``) slowed one branch and
+missed hold by 87 ps.
+
+The hook then marks the tree as built, reads the SDC again, so the port budgets count from the
+real clock arrival, and repairs setup and hold with both corners loaded (``CORNERS = slow fast``,
+hold margin 5 ps).
+
+``make clock-report`` reads the final database with its parasitics at SS, TT and FF in three
+sessions (``flow/clock_report.tcl``) and writes ``clock_summary.txt``: latency and skew of each
+clock over all its registers, how far each SRAM's clock leads or trails its registers, the hold
+slack at the macros' inputs, clock pin slews and the hold buffer count. It is written here
+because the sign-off command counts the registers of one level only. ``CLOCK_STAGE=cts`` reports
+the built tree before routing.
+
+Routing
+-------
+
+Global routing repairs setup and hold once more at both corners, and detailed routing runs up to
+64 iterations. The router can leave a few violations where a wire reaches a macro pin next to
+the macro's own supply bar. ``flow/route_repair.tcl`` then takes the nets that the router's report
+names, removes their wires and routes them again with everything else fixed. Its database
+(``5_4_route_repair.odb``) replaces the router's as ``5_route.odb``. On route_02 the router left
+three violations on one value lane pin, and the repair routed it clean in 10 s.
+
 Reset check
 -----------
 
@@ -225,3 +277,50 @@ unknown at the start, since the check would then prove nothing.
 Both checks have failing cases in ``tests/``. The scan flush runs there on a small generated
 netlist of 16 short chains, once as it is, once with two chain links crossed and once with a macro
 enabled in shift, and the reset check on a copy of the RTL without the reset of ``m_level_tkeep``.
+
+Targets that sign-off does not measure
+--------------------------------------
+
+Four more targets read the routed block. Each prints one line a figure, fails on a figure over
+its limit and on any input it cannot read, and has failing cases in ``tests/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it reads
+     - Limit
+   * - ``make cell-mix``
+     - the final DEF and the LEFs, for the share of SLVT cells and the area of the hold buffers
+       (instances named ``holdN``), against the hold buffer count in the tree and global route logs
+     - SLVT at most 32% of standard cells, hold buffers under 10% of standard-cell area
+   * - ``make ir-check``
+     - the sign-off command's ``report.json``, for the static drop on VDD and on VSS
+     - 3% of the supply on each rail
+   * - ``make bist-check``
+     - the testbench's BIST run on the final netlist (``BIST_NETLIST``, empty for the RTL)
+     - every macro passes, with its bit in ``BIST_PASS``
+   * - ``make clock-report``
+     - the final database and parasitics at SS, TT and FF
+     - none, a report (fails on a missing corner or section)
+
+Filler, decap, tap and macro instances are left out of the cell counts.
+
+Hand-off views
+--------------
+
+``make views`` writes the views that chip integration takes into ``build/views``: the GDS, the
+netlist without physical-only cells, the DEF, an abstract LEF with every layer blocked over the
+die, the three SDCs, the extracted parasitics, and a Liberty timing model at SS, TT and FF
+(``flow/views.tcl``). Each model is written in a session with only its own corner loaded, since
+with several corners loaded the fast model takes the slow clock-to-output. The models are written
+from a copy of the functional SDC without ``set_driving_cell``, which would otherwise be counted
+into every arc, and without the SDC's derates, so the top applies its own. The flow extracts
+once, so one SPEF serves every corner. ``scripts/views_check.py`` lists the files and reads back
+one clock-to-output and one setup figure from each model, and fails when a view is missing or
+when the fast model is not faster than the slow one.
+
+The SDCs count port budgets from the mean clock arrival through the sign-off command's
+procedure (``/opt/signoff/sdc.tcl``), so they need that file, and name register pins inside the
+block once the tree is built. They serve the flat netlist, and the Liberty models carry the same
+budgets in their arcs.

@@ -14,3 +14,7 @@ place_05,82bb30e,detailed placement,108826,16900.8,22856,4.5,58.0,24.8,0.0,,,,pl
 flush_01,478eec0,scan flush of the placed netlist,,,21896,,,,,,,,checks_02.rst
 flush_02,82bb30e,scan flush of the placed netlist,,,22856,,,,,,,,checks_02.rst
 reset_01,82bb30e,four-state reset check,,,,,,,,,,,checks_02.rst
+route_01,47185c4,GDS,,,22856,,59.6,-38.0,,-87.0,40,0,route_01.rst
+route_02,47185c4,GDS,113722,17437.6,22856,6.1,59.4,56.4,0.0,7.0,64,0,route_02.rst
+signoff_01,47185c4,whole sign-off on route_02,113722,17437.6,22856,6.1,59.4,56.4,0.0,7.0,,0,signoff_01.rst
+route_03,47185c4,GDS,111936,17451.3,22856,1.8,,19.8,,6.4,58,0,route_03.rst
