@@ -141,7 +141,7 @@ early: $(RESULTS)/3_place.def
 	signoff run signoff/levelgen.toml --early $(RESULTS)/3_place.def
 
 signoff-lock:
-	signoff run signoff/levelgen.toml --only lock,design,bench,mutants
+	signoff run signoff/levelgen.toml --only lock,design,bench,mutants,coverage
 
 # Scan flush through every chain of the placed netlist. SCAN_ODB and SCAN_FLUSH_DIR take it to
 # another stage's database.
