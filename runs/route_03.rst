@@ -74,6 +74,12 @@ layer, keeps 69% of its tracks. Denser macro straps on M5 barely helped, since t
    * - cells after routing, SLVT share
      - 113,722, 6.1%
      - 111,936, 1.8%
+   * - setup WNS, SS, sign-off (signoff_01 / signoff_02)
+     - +56.4 ps
+     - +27.2 ps
+   * - hold WNS, FF, sign-off
+     - +7.0 ps
+     - +6.2 ps
    * - setup WNS, SS (own clock report)
      - +56.1 ps
      - +19.8 ps
@@ -84,7 +90,8 @@ layer, keeps 69% of its tracks. Denser macro straps on M5 barely helped, since t
      - 1.5 / 25.8 / 47.2 ps
      - 1.0 / 22.6 / 46.7 ps
 
-The grid changed the placement, and setup lost 36 ps at SS while hold buffers rose by a quarter. At FF two SRAM
+The grid changed the placement, and setup lost 29 ps at SS in sign-off's reading while hold buffers rose by a
+quarter. The own clock report times the paths 7 ps worse than sign-off and serves only for the tree's figures. At FF two SRAM
 clock pins now trail their registers by up to 3.1 ps, and the worst hold slack at the macros' inputs is 31.3 ps,
 so they need no hold buffer. The scan flush, the BIST run on the final netlist and the layout checks pass on
-route_03.
+route_03, and the whole sign-off run on it passed (``runs/signoff_02.rst``).

@@ -17,4 +17,5 @@ reset_01,82bb30e,four-state reset check,,,,,,,,,,,checks_02.rst
 route_01,47185c4,GDS,,,22856,,59.6,-38.0,,-87.0,40,0,route_01.rst
 route_02,47185c4,GDS,113722,17437.6,22856,6.1,59.4,56.4,0.0,7.0,64,0,route_02.rst
 signoff_01,47185c4,whole sign-off on route_02,113722,17437.6,22856,6.1,59.4,56.4,0.0,7.0,,0,signoff_01.rst
-route_03,47185c4,GDS,111936,17451.3,22856,1.8,,19.8,,6.4,58,0,route_03.rst
+route_03,47185c4,GDS,111936,17451.3,22856,1.8,59.4,27.2,0.0,6.2,58,0,route_03.rst
+signoff_02,47185c4,whole sign-off on route_03,111936,17451.3,22856,1.8,59.4,27.2,0.0,6.2,,0,signoff_02.rst
