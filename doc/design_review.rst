@@ -97,9 +97,10 @@ review of the changes made after it. The fixes are in levelgen plan and levelgen
      - medium
      - Bitmap pair channels of 32 um, which makes the north row about 255 of 309 um.
      - The floorplan run's utilization map of each channel and the global-route congestion map
-       (``doc/congestion.png``). On route_03, 58 gcell edges exceed the adjusted capacity, all with free tracks,
-       and none lies in a bitmap channel. Most sit in the 3 um gap between the back-to-back bitmap tiles 2 and 3
-       and at the pin edges of two offset macros in the middle row.
+       (``doc/congestion.png``). On route_03 the global router's final report marks 89 gcells one track over
+       their capacity (58 gcell edges in its log, all with free tracks), and none lies in a bitmap channel.
+       Most sit in the 3 um gap between the back-to-back bitmap tiles 2 and 3 and at the pin edges of two offset
+       macros in the middle row.
    * - R11
      - The locked ``cells = 100000`` lets a netlist of 149,000 cells pass the size check.
      - medium
