@@ -89,3 +89,15 @@ max = 105
 [[goal]]
 figure = "bench_bist_cycles"
 max = 19999
+
+# Outline, fixed at RTL freeze: the 53% starting utilization of the frozen netlist,
+# a 2.2:1 rectangle with its long edge south
+[[goal]]
+figure = "die_area_um2"
+max = 56400
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 2.167
+max = 2.233
