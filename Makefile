@@ -20,7 +20,7 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 SYNTH_SOURCES ?= $(RTL)
 NETLIST := $(SYNTH_DIR)/levelgen.v
 FUNC_SDC := constraints/func.sdc
-FLOW_SCRIPTS := $(addprefix flow/,floorplan_size.tcl pins.tcl scan_swap.tcl macros.tcl pdn.tcl layer_rc.tcl \
+FLOW_SCRIPTS := $(addprefix flow/,pins.tcl scan_swap.tcl macros.tcl pdn.tcl layer_rc.tcl \
   write_def.tcl config.mk levelgen.pins)
 CTS_SCRIPTS := $(addprefix flow/,cts_prepare.tcl cts_finish.tcl)
 
@@ -35,7 +35,7 @@ ORFS := $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PROJECT)/flow/config.mk PROJECT=$(PROJECT) WORK_HOME=$(PROJECT)/$(FLOW_DIR) \
   NUM_CORES=$(THREADS) OPENROAD_EXE=$(LAYOUT_EXE) DONT_USE_CELLS="$(DONT_USE)" $(LAYOUT_FLOW_ARGS) $(FLOW_ARGS)
 
-.PHONY: all synth pins floorplan place report cts route final picture equiv early signoff-lock check-layout \
+.PHONY: all synth pins floorplan place report cts groute route final picture equiv early signoff-lock check-layout \
   scan-flush reset-check test check signoff clean
 
 all: place report
@@ -83,6 +83,10 @@ cts: $(RESULTS)/4_cts.def
 $(RESULTS)/4_cts.def: $(RESULTS)/3_place.def $(CTS_SCRIPTS)
 	$(ORFS) do-cts
 	$(PIN) env ODB=$(RESULTS)/4_cts.odb DEF=$@ $(LAYOUT) flow/write_def.tcl > $(LOGS)/4_cts_def.log
+
+# Global routing alone, to judge a change by its congestion and timing before detailed routing
+groute: $(RESULTS)/4_cts.def
+	$(ORFS) do-5_1_grt
 
 # Global routing with repair and antenna diodes, detailed routing and filler cells
 route: $(RESULTS)/5_route.def

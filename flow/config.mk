@@ -27,11 +27,12 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 
 # Floorplan
-# The die follows from the synthesized area (floorplan_size.tcl), pins come from the pin order file.
-export UTILIZATION_TARGET = 53
-export ASPECT_RATIO = 2.2
+# The outline is fixed since RTL freeze, so that a later fix cannot move it (doc/plan.rst, "Core
+# size"). Both die sides are whole multiples of 2.16 um, which is a whole number of rows and of M4
+# tracks, and the core sits one such step inside the die.
+export DIE_AREA = 0 0 352.08 159.84
+export CORE_AREA = 2.16 2.16 349.92 157.68
 export PIN_ORDER_FILE = $(PROJECT)/flow/levelgen.pins
-export PRE_FLOORPLAN_TCL = $(PROJECT)/flow/floorplan_size.tcl
 export FOOTPRINT_TCL = $(PROJECT)/flow/pins.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT)/flow/scan_swap.tcl
 

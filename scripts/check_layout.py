@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Holds the placed block and the flow's settings to the floorplan and scan targets.
 
-Checks the starting utilization, the macro halos, orientations and channels, the pin sides and
+Checks the fixed outline, the starting utilization, the macro halos, orientations and channels, the pin sides and
 order, the scan chains and the routing layers. Any input that is missing or that holds a line
 this script does not understand fails the check.
 """
@@ -23,8 +23,8 @@ PIN_LAYER = "M5"
 # Channel width in um between a macro's pin edge and the next macro, by master
 CHANNELS = {
     "fakeram7_64x256": (30.0, 34.0),
-    "fakeram_256x64": (9.5, 10.5),
-    "fakeregfile_128x64": (9.5, 10.5),
+    "fakeram_256x64": (15.5, 16.5),
+    "fakeregfile_128x64": (19.5, 20.5),
 }
 PASS_THROUGH = re.compile(r"^(BUF|HB|INV)")
 
@@ -239,6 +239,30 @@ def core_box(design, sites):
         boxes.append((x, y, x + count * step, y + height))
     return (min(box[0] for box in boxes), min(box[1] for box in boxes),
             max(box[2] for box in boxes), max(box[3] for box in boxes))
+
+
+def setting_box(settings, key, dbu):
+    words = settings.get(key, "").split()
+    if len(words) != 4:
+        raise InputError(f"the flow's settings give no {key} of four numbers")
+    try:
+        return tuple(round(float(word) * dbu) for word in words)
+    except ValueError:
+        raise InputError(f"unparsed {key} {settings[key]!r}") from None
+
+
+def check_outline(report, design, settings, sites):
+    dbu = design["dbu"]
+    die = tuple(design["die"])
+    core = core_box(design, sites)
+    want_die = setting_box(settings, "DIE_AREA", dbu)
+    want_core = setting_box(settings, "CORE_AREA", dbu)
+    width = (die[2] - die[0]) / dbu
+    height = (die[3] - die[1]) / dbu
+    report.check("outline", die == want_die and core == want_core and width > height,
+                 f"die {width:.2f} x {height:.2f} um, core {(core[2] - core[0]) / dbu:.2f} x "
+                 f"{(core[3] - core[1]) / dbu:.2f} um, the flow fixes die {settings['DIE_AREA']} and core "
+                 f"{settings['CORE_AREA']}, long edge south")
 
 
 def check_utilization(report, design, sizes, sites, masters):
@@ -461,6 +485,7 @@ def main():
         sizes, sites = read_lef_sizes(arguments.lef)
         masters = read_netlist_masters(arguments.netlist)
         design = read_def(arguments.def_file)
+        check_outline(report, design, settings, sites)
         core = check_utilization(report, design, sizes, sites, masters)
         check_macros(report, design, sizes, settings, core)
         check_pins(report, design, order)

@@ -1,4 +1,4 @@
-"""The layout check fails on a wrong pin order, a missing input and a line it cannot read."""
+"""The layout check fails on a wrong pin order, a moved outline, a missing input and a line it cannot read."""
 import os
 import subprocess
 import sys
@@ -23,6 +23,15 @@ def test_swapped_pins_fail():
     assert result.returncode == 1
     assert "FAIL south pin order: 3 pins west to east; first out of order a[1]" in result.stdout
     assert "PASS pin sides" in result.stdout
+    assert "PASS outline" in result.stdout
+
+
+def test_moved_outline_fails(tmp_path):
+    config = tmp_path / "moved.mk"
+    config.write_text((CASES / "small_config.mk").read_text().replace("24.84 12.96", "24.84 15.12"))
+    result = run_check(CASES / "swapped_pins.def", CASES / "swapped_pins.pins", config=config)
+    assert result.returncode == 1
+    assert "FAIL outline: die 24.84 x 12.96 um" in result.stdout
 
 
 def test_missing_input_fails(tmp_path):
