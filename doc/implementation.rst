@@ -107,11 +107,10 @@ functional ones in one session.
 Floorplan
 ---------
 
-The core is sized from the synthesized netlist. The cells and macros of the netlist fill 53% of
-it, and it is 2.2 times as wide as it is high. Both sides are rounded to 2.16 um, which is eight
-rows and 45 M4 tracks, so that a macro snapped to that grid keeps its pins on track. For
-example, 13,271 um2 of cells and 14,522 um2 of macros need 52,440 um2 of core, which gives
-341.28 x 153.36 um. The die adds 2.16 um on each side.
+The die (352.08 x 159.84 um) and the core (347.76 x 155.52 um, one 2.16 um step inside it) are constants in
+``flow/config.mk`` since RTL freeze, derived in the plan (section Core size). Both sides are whole multiples of
+2.16 um, which is eight rows and 45 M4 tracks, so that a macro snapped to that grid keeps its pins on track. The
+frozen netlist fills 53.1% of the core.
 
 Every macro has its pins on one vertical M4 edge, the west one in R0 and the east one in MY.
 Macros therefore stand in facing pairs, MY to the west, with the window's logic in the channel
@@ -126,16 +125,17 @@ between them, and back to back with the next pair, two halos (3 um) apart. Halos
    * - north, against the top of the core
      - bitmap windows 0 and 1, 2 and 3 as facing pairs, then window 4 with its pins to the
        east; the register block and BIST controller take the rest
-     - 32 um
-   * - middle, 45 um above the bottom of the core
-     - offset windows 0 to 3, even word macro to the west; the value window's four lanes at
-       the east end, as two facing pairs with their tops in line with the offset tiles
-     - 10 um
+     - 44 um
+   * - middle, 43.2 um above the bottom of the core
+     - offset windows 0 to 3, even word macro to the west, with 24 um channels; the value
+       window's four lanes at the east end, as two facing pairs with 20 um channels and their
+       tops in line with the offset tiles
+     - 24 and 20 um
    * - south band
      - port registers, stager, walker, evaluator and compactor
      -
 
-If the core is too low for the 45 um south band, the middle row moves down against the north
+If the core is too low for the 43 um south band, the middle row moves down against the north
 row and the flow warns (FLW-0902). The same goes for the register block east of the bitmap row
 (FLW-0901).
 

@@ -325,8 +325,10 @@ Floorplan
 Core size
 ~~~~~~~~~
 
-The core is sized from the areas at 53% starting utilization, counted as cells and macros over the core, and an aspect
-ratio of 2.2:1 with the long edge south.
+The outline was fixed at RTL freeze from the frozen netlist, and from then on the die and the core are constants of
+the flow (``DIE_AREA`` and ``CORE_AREA``), so that a later fix cannot move the outline that chip integration plans
+with. The specification asks for a 2.2:1 rectangle with its long edge south and 53% starting utilization, counted as
+cells and macros over the core. The die must stay within 1.5% of 2.2:1 (2.167 to 2.233) and at most 56,400 um2.
 
 ============================= ============================ ============
 item                          size (um)                    area (um2)
@@ -335,13 +337,25 @@ item                          size (um)                    area (um2)
 5 x ``fakeram7_64x256``       33.25 x 46.80                5 x 1,556
 4 x ``fakeregfile_128x64``    8.36 x 33.60                 4 x 281
 macros                                                     14,522
-cells (planning estimate)                                  8,500
-core at 53%                                                43,438
-core at 2.2:1                 309.1 x 140.5
+cells, frozen netlist                                      14,212
+core at 53%                                                54,215
+core at 2.2:1                 345.4 x 157.0
 ============================= ============================ ============
 
-The core is about 309 x 141 um, rounded to whole rows (0.27 um) and sites. The 8,500 um2 of cells is a planning
-estimate, and the first synthesis's cell area replaces it in the same sum.
+Both sides of the die are whole multiples of 2.16 um, which is eight rows (0.27 um) and 45 M4 tracks (0.048 um), so
+macros snapped to that grid keep their pins on track. The core sits one such step (2.16 um) inside the die on every
+side. Of the grids near the ideal core, a die of 163 x 74 steps gives the aspect nearest 2.2 that stays within the
+area limit:
+
+======================= ==================== ========= ============
+item                    size (um)            aspect    area (um2)
+======================= ==================== ========= ============
+die                     352.08 x 159.84      2.203     56,277
+core                    347.76 x 155.52      2.236     54,084
+======================= ==================== ========= ============
+
+The frozen netlist fills 53.1% of that core. The 8,500 um2 of cells in the first plan was an estimate, and the
+netlist came out at 14,212 um2, mainly because of 22,856 flops against about 11,500 planned.
 
 Bands and tiles
 ~~~~~~~~~~~~~~~
@@ -349,7 +363,9 @@ Bands and tiles
 Every macro has its signal pins on one vertical edge (west in R0) on M4, and blocks M1 to M4. The macros therefore
 stand in facing pairs, the west one in MY and the east one in R0, with their pin edges toward a common vertical
 channel. Each window's reader, staging register and collars sit in that channel, and M5 to M7 route over the macros.
-Halos are 1.5 um and lie inside the channel widths below.
+Halos are 1.5 um and lie inside the channel widths below. Over a macro M6 is the only horizontal signal layer, so
+logic that spills out of its channel reaches back across the macro on M6, and that is where global routing first
+runs short of tracks.
 
 .. list-table::
    :header-rows: 1
@@ -357,19 +373,27 @@ Halos are 1.5 um and lie inside the channel widths below.
 
    * - Band
      - Contents
-   * - north row, 49.8 um
-     - The five bitmap tiles from the west: two facing pairs with 32 um channels, then the leaf validity macro in MY
-       with its pin edge facing east onto the register area. About 255 um in all. The registers and BIST controller
-       fill the last 54 um, under the north pins.
-   * - middle row, 45.0 um
-     - The four offset tiles from the west, each a facing pair with a 16 um channel (210 um), and at the east end the
-       value tile, two facing pairs with 20 um channels (79 um), directly above the compactor.
-   * - south band, about 46 um
+   * - north row, 46.8 um
+     - The five bitmap tiles from the west: two facing pairs with 44 um channels, then the leaf validity macro in MY
+       with its pin edge facing east onto the register area, 260.3 um in all. The registers and BIST controller
+       fill the last 87 um, under the north pins.
+   * - between the rows, 22.8 um
+     - Logic that links each bitmap window with the offset window of its depth, and the beat broadcast to the
+       north row.
+   * - middle row, 42.0 um
+     - The four offset tiles from the west, each a facing pair with a 24 um channel (238.8 um), and at the east end
+       the value tile, two facing pairs with 20 um channels (76.4 um), directly above the compactor.
+   * - south band, 43.2 um
      - Port registers in pin order. The stager's pin buffer in the west under the ingest pins, the walker, slot
        evaluator and level packer at the centre above the level pins, and the value compactor and its output register
        in the east.
 
-The channels are sized from the logic that each must hold, at about 0.36 um2 a scan flop:
+The bands stack to 43.2 + 42.0 + 22.8 + 46.8 = 154.8 um of the 155.52 um core, and the rest lies above the north
+row. The channels are sized so that each window's own flops fit between the halos at the placer's density of
+about 60%. The first plan sized them from about 0.36 um2 a scan flop and 790 flops a bitmap window, and gave 16 um to
+an offset pair and 32 um to a bitmap pair. The frozen netlist has 1,174 flops in each offset window and 1,258 in
+each bitmap window (about 0.365 um2 each), so those channels held less than the windows' flops alone, the logic
+spilled across the odd macros, and global routing overflowed at their pin edges.
 
 .. list-table::
    :header-rows: 1
@@ -379,62 +403,62 @@ The channels are sized from the logic that each must hold, at about 0.36 um2 a s
      - Width
      - Area between halos (um2)
      - Logic it holds
-     - Logic (um2)
+     - Flops (um2)
      - Fill
    * - bitmap pair
-     - 32 um
-     - 29 x 46.8 = 1,357
-     - staging, two read words and a collar for each of the two macros
-     - 870
-     - 64%
+     - 44 um
+     - 41 x 46.8 = 1,919
+     - staging, two read words, reader and collar of each of the two macros
+     - 918
+     - 48%
    * - leaf validity
-     - 16 um
-     - 13 x 46.8 = 608
-     - one macro's share, and it opens onto the register area
-     - 435
-     - 72%
+     - open
+     - faces the register area
+     - one macro's staging, read words and collar
+     - 464
+     -
    * - offset pair
-     - 16 um
-     - 13 x 42.0 = 546
-     - a beat of staging, the reader and prefetch registers, two collars
-     - 330
-     - 60%
+     - 24 um
+     - 21 x 42.0 = 882
+     - a beat of staging, the fetch and output queues and prefetch registers, two collars
+     - 428
+     - 49%
    * - value pair
      - 20 um
      - 17 x 33.6 = 571
      - half of the two beats of staging, two read registers, two collars
-     - 345
-     - 60%
+     - 208
+     - 36%
 
-A 10 um offset channel would hold only 7 x 42 = 294 um2, less than a tile's logic, and its spill would drag the
-512-bit beat bus over the macros. The bands stack to 49.8 + 45.0 + 45.7 = 140.5 um. A smaller cell area from the first
-synthesis shortens the core and takes the difference from the south band, and the stack is checked again then. The
-floorplan run's utilization map of each channel and the global-route congestion map check these fills.
+The fill is the flops' share of the channel. The placer adds each window's gates, which roughly equal its flop area,
+around them. On the fixed outline the floorplan run gave 92 gcell edges over capacity at global routing with the
+first plan's channels and 19 with these (``runs/route_04.rst``).
 
 Pins
 ~~~~
 
 Every wide bus lands on the south edge. The ingest, level and value streams have 519, 75 and 579 signals, 1,173 pins
 in the page encoder's order: ingest, then levels, then values, bit 0 westmost within each bus and the sideband after
-the data. The pins sit on M5, whose tracks have a 48 nm pitch, at one uniform pitch:
+the data. The pins sit on M5, whose tracks have a 48 nm pitch, at the widest pitch in whole tracks that fits the die
+less 4 um at each end, and the row is centred on the edge:
 
-=================================== =====================================
+=================================== ================================================
 pins                                1,173
-largest pitch that fits 309 um      floor(309 / (1,173 x 0.048)) = 5 tracks
-pitch                               0.240 um
-edge length needed                  1,172 x 0.240 = 281.3 um
-left over                           about 14 um at each end
-=================================== =====================================
+widest pitch that fits 344.08 um    floor(344.08 / (1,172 x 0.048)) = 6 tracks
+pitch                               0.288 um
+edge length needed                  1,172 x 0.288 = 337.5 um
+left over                           7.3 um at each end of the 352.08 um die
+=================================== ================================================
 
-Placed from x = 14 um, the ingest pins cover about 14 to 138 um, the level pins 138 to 156 um and the value pins 156
-to 295 um, under the stager, the walker and the compactor in that order. The M5 power straps end inside the core and
-the pins at the die edge stay clear of them. This order keeps each stream's port registers next to its pins. The
-ingest beat crosses the block once, from the broadcast register to the staging in each tile, and the value path stays
-in the south-east between the value tile and the value pins.
+The ingest pins cover x = 7.3 to 156.4 um, the level pins 156.7 to 178.0 um and the value pins 178.3 to 344.8 um,
+under the stager, the walker and the compactor in that order. The M5 power straps end inside the core and the pins
+at the die edge stay clear of them. This order keeps each stream's port registers next to its pins. The ingest beat
+crosses the block once, from the broadcast register to the staging in each tile, and the value path stays in the
+south-east between the value tile and the value pins.
 
-The north edge holds the 144 other pins at the same pitch. ``clk`` sits at the middle with ``cfg_phase`` and ``rst_n``
-beside it. The 106 AXI4-Lite pins and ``irq`` sit above the registers at the east end, and the test and scan pins
-(``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``) to the west of the clock.
+The north edge holds the 144 other pins at the same pitch. The scan inputs and outputs sit west of ``clk``, which
+is at the middle, with ``cfg_phase``, ``rst_n``, ``test_mode`` and ``scan_en`` east of it. The 106 AXI4-Lite pins and
+``irq`` sit above the registers at the east end.
 
 Power
 -----

@@ -13,10 +13,10 @@ set core_y1 [expr {double([$core yMax]) / $dbu}]
 
 set halo $::env(MACRO_HALO)
 set back_to_back [expr {2 * $halo}]
-set bitmap_channel 32.0
-set offset_channel 10.0
-set value_channel 10.0
-set south_band 45.0
+set bitmap_channel 44.0
+set offset_channel 24.0
+set value_channel 20.0
+set south_band 43.0
 set register_block 55.0
 
 # Find the macros

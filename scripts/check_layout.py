@@ -22,8 +22,8 @@ SUPPLY_LAYERS = ["M8", "M9"]
 PIN_LAYER = "M5"
 # Channel width in um between a macro's pin edge and the next macro, by master
 CHANNELS = {
-    "fakeram7_64x256": (30.0, 34.0),
-    "fakeram_256x64": (15.5, 16.5),
+    "fakeram7_64x256": (43.5, 44.5),
+    "fakeram_256x64": (23.5, 24.5),
     "fakeregfile_128x64": (19.5, 20.5),
 }
 PASS_THROUGH = re.compile(r"^(BUF|HB|INV)")
