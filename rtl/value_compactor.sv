@@ -78,6 +78,7 @@ module value_compactor
   logic tick;
   logic counted;
   logic skid_valid;
+  logic stalled;
 
   // Soft reset and drain clear everything behind the port register, through
   // a local register. The pipeline moves only while the skid register is
@@ -256,6 +257,8 @@ module value_compactor
   logic [3:0] reuse_single;
   logic [3:0] take_previous;
   logic [3:0] read_ahead;
+  logic [3:0] tick_read;
+  logic [3:0][6:0] tick_row;
   logic [3:0] last_read;
   logic [3:0][6:0] last_row;
   logic [2:0] gap;
@@ -287,7 +290,7 @@ module value_compactor
                                            : (queue[0].high_row[m] == queue[1].low_row[m]);
       last_meets_incoming = last_read[m] && last_meets_row[incoming.low_offset[m]];
       if (tick) begin
-        low_ready_next[m] = read_enable[m] && (split || read_ahead[m] || high_meets_next);
+        low_ready_next[m] = tick_read[m] && (split || read_ahead[m] || high_meets_next);
       end else if (head_from_incoming) begin
         low_ready_next[m] = gap_clear_next && last_meets_incoming;
       end else begin
@@ -314,31 +317,37 @@ module value_compactor
                                     & {4{queue_valid[1] & queue_written[1]}}) : 4'd0;
 
   always_comb begin
-    read_enable = '0;
+    tick_read = '0;
     if (head_go) begin
       if (split) begin
-        read_enable = READ_AHEAD ? queue[0].needed : queue[0].both;
+        tick_read = READ_AHEAD ? queue[0].needed : queue[0].both;
       end else begin
-        read_enable = (queue[0].needed & ~reuse_single) | read_ahead;
+        tick_read = (queue[0].needed & ~reuse_single) | read_ahead;
       end
     end
     for (int m = 0; m < 4; m++) begin
       if (split) begin
-        read_row[m] = queue[0].low_row[m];
+        tick_row[m] = queue[0].low_row[m];
       end else if (read_ahead[m]) begin
-        read_row[m] = queue[1].low_row[m];
+        tick_row[m] = queue[1].low_row[m];
       end else begin
-        read_row[m] = queue[0].high_row[m];
+        tick_row[m] = queue[0].high_row[m];
       end
     end
   end
+
+  // The read register loads only in a tick, and the macros' read data do not
+  // hold past a cycle without a read, so every stall cycle reads the rows of
+  // the last tick again
+  assign read_enable = stalled ? last_read : tick_read;
+  assign read_row = stalled ? last_row : tick_row;
 
   always_ff @(posedge clk) begin
     if (clear) begin
       last_read <= '0;
       gap <= '0;
     end else if (tick) begin
-      last_read <= read_enable;
+      last_read <= tick_read;
       gap <= '0;
     end else begin
       gap <= older(gap, counted);
@@ -347,24 +356,31 @@ module value_compactor
 
   always_ff @(posedge clk) begin
     for (int m = 0; m < 4; m++) begin
-      if (tick && read_enable[m]) begin
-        last_row[m] <= read_row[m];
+      if (tick_read[m]) begin
+        last_row[m] <= tick_row[m];
       end
     end
   end
 
   // Release. Rows behind the last group read are given back one a cycle,
   // never past the write pointer, and the batch's last group moves the
-  // target to the next batch's first row.
+  // target to the next batch's first row. Those rows stay until the next
+  // tick, since a stall reads them again and a released row can be written.
   logic [7:0] release_target;
+  logic release_hold;
 
-  assign release_step = (release_pointer != release_target) && (release_pointer != write_pointer);
+  assign release_step = (release_pointer != release_target) && (release_pointer != write_pointer)
+                        && (tick || !release_hold);
 
   always_ff @(posedge clk) begin
     if (clear) begin
       release_target <= '0;
       release_pointer <= '0;
+      release_hold <= 1'b0;
     end else begin
+      if (tick) begin
+        release_hold <= pop && queue[0].last;
+      end
       if (pop && queue[0].last) begin
         release_target <= queue[0].next_row;
       end else if (pop && |queue[0].needed) begin
@@ -724,6 +740,18 @@ module value_compactor
     end
   end
 
+  // Copy of the skid flag for the stall's read selects, which stay off the
+  // tick's wide enable tree to keep the macro address path short
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      stalled <= 1'b0;
+    end else if (output_load) begin
+      stalled <= 1'b0;
+    end else if (emit_valid) begin
+      stalled <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (emit_valid) begin
       skid_data <= beat;
@@ -865,7 +893,7 @@ module value_compactor
 
   // Ages of the data that each macro's read registers actually hold, kept
   // from the read events alone so the checks below do not trust the read
-  // schedule
+  // schedule. A stall's reads repeat a row, and the age runs from the first.
   logic [3:0][2:0] macro_age;
   logic [3:0][2:0] current_age;
   logic [3:0][2:0] previous_age;
@@ -878,7 +906,7 @@ module value_compactor
       previous_age <= '0;
     end else begin
       for (int m = 0; m < 4; m++) begin
-        macro_age[m] <= read_enable[m] ? 3'd0 : older(macro_age[m], counted);
+        macro_age[m] <= tick_read[m] ? 3'd0 : older(macro_age[m], counted);
         current_age[m] <= older(tick ? macro_age[m] : current_age[m], counted);
         previous_age[m] <= older(tick ? current_age[m] : previous_age[m], counted);
       end
@@ -930,5 +958,6 @@ module value_compactor
                                   batch_started |-> (open_batches != '1) || beat_ended);
   a_valid_copies : assert property (@(posedge clk) disable iff (!core_reset_n)
                                     out_valid_copy == {(OUT_GROUPS + 1){m_value_tvalid}});
+  a_stalled_copy : assert property (@(posedge clk) disable iff (!core_reset_n || clear) stalled == skid_valid);
 
 endmodule

@@ -15,16 +15,34 @@ module fakeram_256x64 (
   logic [WIDTH-1:0] read_word;
 
   // A write replaces the word, where the kit's own model ORs it in. Read data
-  // changes only on a read and holds in between.
+  // are unknown after every edge that is not a read, as the kit's model makes
+  // them with the chip enable low, and here after a write as well.
   always @(posedge clk) begin
     if (ce_in) begin
       if (we_in) begin
         memory[addr_in] <= wd_in;
+        read_word <= unknown_word();
       end else begin
         read_word <= memory[addr_in];
       end
+    end else begin
+      read_word <= unknown_word();
     end
   end
+
+  // The two-state simulator has no X, so there the unknown word is a random
+  // one, which a design that uses stale read data meets as wrong data
+  function automatic logic [WIDTH-1:0] unknown_word();
+`ifdef VERILATOR
+    logic [WIDTH-1:0] word;
+    for (int i = 0; i < WIDTH; i += 32) begin
+      word[i +: 32] = $urandom;
+    end
+    return word;
+`else
+    return 'x;
+`endif
+  endfunction
 
   // Fault from +stuck_macro, +stuck_bit and +stuck_value, on every model whose
   // instance path contains the +stuck_macro text

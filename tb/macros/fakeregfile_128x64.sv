@@ -24,12 +24,29 @@ module fakeregfile_128x64 (
     end
   end
 
-  // Read port, whose data holds until the next read
+  // Read port, whose data are unknown after every read clock edge with the
+  // read enable low
   always @(posedge rclk) begin
     if (ren_in) begin
       read_word <= memory[raddr_in];
+    end else begin
+      read_word <= unknown_word();
     end
   end
+
+  // The two-state simulator has no X, so there the unknown word is a random
+  // one, which a design that uses stale read data meets as wrong data
+  function automatic logic [WIDTH-1:0] unknown_word();
+`ifdef VERILATOR
+    logic [WIDTH-1:0] word;
+    for (int i = 0; i < WIDTH; i += 32) begin
+      word[i +: 32] = $urandom;
+    end
+    return word;
+`else
+    return 'x;
+`endif
+  endfunction
 
   // Fault from +stuck_macro, +stuck_bit and +stuck_value, on every model whose
   // instance path contains the +stuck_macro text
