@@ -231,7 +231,7 @@ module offset_window
         logic [2:0] source;
         source = 3'(i + shift);
         if (source < word_count) begin
-          word_shifted[shift][i] = word_slot[source[1:0]];
+          word_shifted[shift][i] = word_slot[(source < 3'(WORDS)) ? source[1:0] : 2'(i)];
         end else if (source == word_count && inflight_count != 2'd0) begin
           word_shifted[shift][i] = arriving_low;
         end else if (source == word_count + 3'd1 && inflight_count == 2'd2) begin

@@ -22,6 +22,7 @@ module stream_queue
   logic [WIDTH-1:0] memory [BEHIND];
   logic [POINTER_BITS-1:0] read_pointer;
   logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS-1:0] read_index;
   logic [COUNT_BITS-1:0] behind_count;
   logic behind_any;
   logic goes_behind;
@@ -32,8 +33,17 @@ module stream_queue
   assign behind_any = (behind_count != '0);
   assign full = head_valid && behind_count == COUNT_BITS'(BEHIND);
 
+  // Where the pointer has more codes than the ring has words, the codes past
+  // the last word never occur. They read the last word, so that the read is
+  // never unknown to the equivalence check.
+  if ((1 << POINTER_BITS) > BEHIND) begin : g_bounded
+    assign read_index = (read_pointer > POINTER_BITS'(BEHIND - 1)) ? POINTER_BITS'(BEHIND - 1) : read_pointer;
+  end else begin : g_whole
+    assign read_index = read_pointer;
+  end
+
   // The pop arrives late, so it only selects between prepared values
-  assign head_if_pop = behind_any ? memory[read_pointer] : push_data;
+  assign head_if_pop = behind_any ? memory[read_index] : push_data;
   assign head_if_stay = head_valid ? head : push_data;
   assign goes_behind = push && (pop ? behind_any : head_valid);
   assign leaves_behind = pop && behind_any;
