@@ -184,6 +184,7 @@ module ingest_stager
   logic [7:0] capacity_bad_next;
   logic [7:0] capacity_bad_depth;
   logic capacity_bad;
+  logic repetition_bad;
   logic [10:0] leaf_count_next;
   logic [10:0] leaf_count;
   logic descriptor_push;
@@ -198,6 +199,7 @@ module ingest_stager
   // Errors
   logic kind_error_now;
   logic header_error_now;
+  logic repetition_error_now;
   logic length_error_now;
   logic capacity_error_now;
   logic schema_error_now;
@@ -630,6 +632,7 @@ module ingest_stager
     if (context_stage == STAGE_CHECK) begin
       child_count <= count_parts;
       capacity_bad_depth <= capacity_bad_next;
+      repetition_bad <= captured_repetition > {1'b0, captured_depth};
       leaf_count <= leaf_count_next;
     end
   end
@@ -694,14 +697,16 @@ module ingest_stager
     end
   end
 
-  // Sizing errors are judged once the counts are known
+  // Sizing errors and a first repetition above the depth are judged once the
+  // counts are known
   assign capacity_error_now = !frozen && counts_valid && descriptor_pending && capacity_bad;
-  assign length_error_now = !frozen && sizes_valid && !capacity_bad
+  assign repetition_error_now = !frozen && counts_valid && descriptor_pending && repetition_bad;
+  assign length_error_now = !frozen && sizes_valid && !capacity_bad && !repetition_bad
                             && (length_excess || (end_pending && length_mismatch));
-  assign descriptor_push = !stopped && counts_valid && descriptor_pending && !capacity_bad
+  assign descriptor_push = !stopped && counts_valid && descriptor_pending && !capacity_bad && !repetition_bad
                            && !(&queue_valid);
 
-  assign any_error_now = kind_error_now || header_error_now || schema_error_now
+  assign any_error_now = kind_error_now || header_error_now || repetition_error_now || schema_error_now
                          || capacity_error_now || length_error_now;
   assign stopped_next = stopped || any_error_now;
 
@@ -724,7 +729,7 @@ module ingest_stager
       error_schema <= 1'b0;
     end else begin
       error_kind <= kind_error_now;
-      error_header <= header_error_now;
+      error_header <= header_error_now || repetition_error_now;
       error_length <= length_error_now;
       error_capacity <= capacity_error_now;
       error_schema <= schema_error_now;
