@@ -11,18 +11,44 @@ EQUIV_MACRO_LIBS = $(foreach macro,fakeram_256x64 fakeram7_64x256 fakeregfile_12
   $(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
 comma := ,
 
+# Reference from the RTL into folder $(1), with the options $(2)
+define equivalence_reference
+	$(PIN) $(REFERENCE) --top levelgen $(addprefix --lib ,$(EQUIV_LIBS) $(EQUIV_MACRO_LIBS)) $(2) \
+	  --threads $(THREADS) --findings $(1)/ref/findings.txt -o $(1)/ref/levelgen.v $(SYNTH_SOURCES) \
+	  > $(1)/reference.log 2>&1 || (tail -20 $(1)/reference.log; exit 1)
+endef
+
+# Job file and run in folder $(1), which holds ref/, net/ and stages/
+define equivalence_run
+	sed -e "s|@LIBERTY@|$(subst $(eval) ,$(comma) ,$(foreach lib,$(EQUIV_LIBS) $(EQUIV_MACRO_LIBS),'$(lib)'))|" \
+	  -e "s|@THREADS@|$(THREADS)|" $(EQUIVALENCE_JOB) > $(1)/job.yaml
+	cd $(1) && $(PIN) $(EQUIVALENCE) --config job.yaml > run.log 2>&1 \
+	  || (tail -30 run.log; exit 1)
+	tail -3 $(1)/run.log
+endef
+
 $(BUILD)/equiv/passed: $(RESULTS)/3_place.def $(NETLIST) $(EQUIVALENCE_JOB) flow/write_equiv_netlist.tcl
 	rm -rf $(BUILD)/equiv
 	mkdir -p $(BUILD)/equiv/ref $(BUILD)/equiv/net
-	$(PIN) $(REFERENCE) --top levelgen $(addprefix --lib ,$(EQUIV_LIBS) $(EQUIV_MACRO_LIBS)) \
-	  --remove-port scan_out --threads $(THREADS) -o $(EQUIV_DIR)/ref/levelgen.v $(SYNTH_SOURCES) \
-	  > $(BUILD)/equiv/reference.log 2>&1 || (tail -20 $(BUILD)/equiv/reference.log; exit 1)
+	$(call equivalence_reference,$(EQUIV_DIR),--remove-port scan_out)
 	$(PIN) env ODB=$(RESULTS)/3_place.odb NETLIST=$(EQUIV_DIR)/net/levelgen.v $(LAYOUT) \
 	  flow/write_equiv_netlist.tcl > $(BUILD)/equiv/netlist.log 2>&1
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/stages
-	sed -e "s|@LIBERTY@|$(subst $(eval) ,$(comma) ,$(foreach lib,$(EQUIV_LIBS) $(EQUIV_MACRO_LIBS),'$(lib)'))|" \
-	  -e "s|@THREADS@|$(THREADS)|" $(EQUIVALENCE_JOB) > $(EQUIV_DIR)/job.yaml
-	cd $(EQUIV_DIR) && $(PIN) $(EQUIVALENCE) --config job.yaml > run.log 2>&1 \
-	  || (tail -30 run.log; exit 1)
-	tail -3 $(EQUIV_DIR)/run.log
+	$(call equivalence_run,$(EQUIV_DIR))
+	touch $@
+
+# Equivalence of the synthesized netlist with the RTL, without layout. Before the chains are
+# stitched the netlist ties scan_out low as the RTL does, so the port stays on both sides.
+EQUIV_SYNTH_DIR = $(realpath $(BUILD))/equiv_synth
+
+.PHONY: equiv-synth
+equiv-synth: $(BUILD)/equiv_synth/passed
+
+$(BUILD)/equiv_synth/passed: $(NETLIST) $(EQUIVALENCE_JOB)
+	rm -rf $(BUILD)/equiv_synth
+	mkdir -p $(BUILD)/equiv_synth/ref $(BUILD)/equiv_synth/net
+	$(call equivalence_reference,$(EQUIV_SYNTH_DIR),)
+	cp $(NETLIST) $(EQUIV_SYNTH_DIR)/net/levelgen.v
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_SYNTH_DIR)/stages
+	$(call equivalence_run,$(EQUIV_SYNTH_DIR))
 	touch $@

@@ -57,3 +57,95 @@ bist-simulation:
 	printf '%s\n' $(abspath $(BIST_SOURCES)) >> $(BIST_CHECK_DIR)/files.f
 	{ timeout $(BIST_LIMIT) $(PIN) $(if $(BIST_NETLIST),$(NETLIST_SIMULATOR),$(SIMULATOR)) -f $(BIST_CHECK_DIR)/files.f \
 	  --top levelgen_tb $(BIST_PLUSARGS) > $(BIST_CHECK_DIR)/sim.log 2>&1; echo $$? > $(BIST_CHECK_DIR)/sim.status; }
+
+# Workload run for the power report
+# The RTL runs the test with a dump, from which the window is taken: the first ingest beat to the
+# last output beat of the last batch. The netlist then runs the whole test, and once more with
+# activity written from the window's start. That run is stopped by the simulator's -timeout at the
+# window's end, before the bench's verdict, so its exit status is not the bench's and only a
+# time-out of its own fails it.
+WORKLOAD_DIR ?= $(BUILD)/workload
+WORKLOAD_NETLIST ?= $(RESULTS)/6_final.v
+WORKLOAD_LIMIT ?= 900
+WORKLOAD_SCOPE = levelgen_tb.dut
+WORKLOAD_PLUSARGS = $(shell python3 -c 'import json; runs = json.load(open("design.json"))["bench"]["plusargs"]; \
+  print(*[run for run in runs if run.split()[0] == "+test=workload"][:1])')
+WORKLOAD_RTL_SOURCES = $(RTL) $(RESET_MODELS) tb/levelgen_tb.sv
+WORKLOAD_NETLIST_SOURCES = rtl/levelgen_pkg.sv $(SRAM_MODELS) $(WORKLOAD_NETLIST) tb/levelgen_tb.sv
+
+$(WORKLOAD_DIR)/activity.saif: $(WORKLOAD_RTL_SOURCES) $(wildcard $(WORKLOAD_NETLIST)) $(SRAM_MODELS) \
+  scripts/workload_window.py
+	@test -n "$(WORKLOAD_PLUSARGS)" || { echo "workload: design.json has no run +test=workload"; exit 1; }
+	@test -f "$(WORKLOAD_NETLIST)" || { echo "workload: netlist $(WORKLOAD_NETLIST) is missing"; exit 1; }
+	rm -rf $(WORKLOAD_DIR)
+	mkdir -p $(WORKLOAD_DIR)/cells
+	printf '%s\n' $(abspath $(WORKLOAD_RTL_SOURCES)) > $(WORKLOAD_DIR)/rtl.f
+	{ timeout $(WORKLOAD_LIMIT) $(PIN) $(SIMULATOR) -f $(WORKLOAD_DIR)/rtl.f --top levelgen_tb $(WORKLOAD_PLUSARGS) \
+	  -vcd $(WORKLOAD_DIR)/rtl.vcd > $(WORKLOAD_DIR)/rtl.log 2>&1; echo $$? > $(WORKLOAD_DIR)/rtl.status; }
+	python3 scripts/workload_window.py window --vcd $(WORKLOAD_DIR)/rtl.vcd --log $(WORKLOAD_DIR)/rtl.log \
+	  --status $(WORKLOAD_DIR)/rtl.status --out $(WORKLOAD_DIR)/window.txt
+	rm -f $(WORKLOAD_DIR)/rtl.vcd
+	for model in $(CELL_MODELS)/*_RVT_*.v $(CELL_MODELS)/empty.v; do echo $$model; \
+	  for vt in L SL; do copy=$(abspath $(WORKLOAD_DIR))/cells/$$(basename $$model .v)_$$vt.v; \
+	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$model > $$copy; echo $$copy; done; \
+	done > $(WORKLOAD_DIR)/files.f
+	printf '%s\n' $(abspath $(WORKLOAD_NETLIST_SOURCES)) >> $(WORKLOAD_DIR)/files.f
+	{ timeout $(WORKLOAD_LIMIT) $(PIN) $(NETLIST_SIMULATOR) -f $(WORKLOAD_DIR)/files.f --top levelgen_tb \
+	  $(WORKLOAD_PLUSARGS) > $(WORKLOAD_DIR)/sim.log 2>&1; echo $$? > $(WORKLOAD_DIR)/sim.status; }
+	{ timeout $(WORKLOAD_LIMIT) $(PIN) $(NETLIST_SIMULATOR) -f $(WORKLOAD_DIR)/files.f --top levelgen_tb \
+	  $(WORKLOAD_PLUSARGS) --activity $(WORKLOAD_DIR)/window.saif --activity-scope $(WORKLOAD_SCOPE) \
+	  --activity-from $$(awk '$$1 == "start_time" {print $$2}' $(WORKLOAD_DIR)/window.txt) \
+	  -timeout $$(awk '$$1 == "end_time" {print $$2}' $(WORKLOAD_DIR)/window.txt) \
+	  > $(WORKLOAD_DIR)/activity.log 2>&1; echo $$? > $(WORKLOAD_DIR)/activity.status; }
+	python3 scripts/workload_window.py check --window $(WORKLOAD_DIR)/window.txt --log $(WORKLOAD_DIR)/sim.log \
+	  --status $(WORKLOAD_DIR)/sim.status --saif $(WORKLOAD_DIR)/window.saif \
+	  --saif-status $(WORKLOAD_DIR)/activity.status
+	mv $(WORKLOAD_DIR)/window.saif $@
+
+# Every bench run of design.json, four-state, and the same runs from random start states, in which the
+# simulator draws every register and SRAM word of the block from each seed of RANDOM_STARTS. The bench reads
+# its cases from the project's root, so the simulator runs there. A run passes when the simulator exits 0
+# and BENCH PASS is its last line.
+BENCH_DIR ?= $(BUILD)/bench
+RANDOM_START_DIR ?= $(BUILD)/random_start
+RANDOM_STARTS ?= 1 2 3 4
+BENCH_LIMIT ?= 120
+BENCH_SOURCES = $(RTL) $(RESET_MODELS) tb/levelgen_tb.sv
+BENCH_INPUTS = $(BENCH_SOURCES) design.json $(wildcard tests/cases/*.hex)
+BENCH_RUNS = python3 -c 'import json; print(*json.load(open("design.json"))["bench"]["plusargs"], sep="\n")'
+
+# bench_runs DIR, START: each run once, START being the simulator's options for one start state
+define bench_runs
+	rm -rf $(1)
+	mkdir -p $(1)
+	printf '%s\n' $(abspath $(BENCH_SOURCES)) > $(1)/files.f
+	$(BENCH_RUNS) > $(1)/runs.txt
+	index=0; while read -r args; do index=$$((index + 1)); log=$(1)/run$$index$(3).log; \
+	  timeout $(BENCH_LIMIT) $(PIN) $(SIMULATOR) -f $(1)/files.f --top levelgen_tb $(2) $$args < /dev/null \
+	    > $$log 2>&1; status=$$?; \
+	  if [ $$status = 0 ] && [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then echo "pass  $$args$(4)"; \
+	  elif [ $$status = 124 ]; then echo "FAIL  $$args$(4), timed out (see $$log)"; \
+	  else echo "FAIL  $$args$(4), exit $$status (see $$log)"; fi; \
+	done < $(1)/runs.txt >> $(1)/result.txt
+endef
+
+$(BENCH_DIR)/passed: $(BENCH_INPUTS)
+	$(call bench_runs,$(BENCH_DIR),,,)
+	@cat $(BENCH_DIR)/result.txt
+	! grep -q '^FAIL' $(BENCH_DIR)/result.txt
+	touch $@
+
+$(RANDOM_START_DIR)/passed: $(BENCH_INPUTS)
+	rm -rf $(RANDOM_START_DIR)
+	for seed in $(RANDOM_STARTS); do \
+	  $(MAKE) --no-print-directory random-start-seed RANDOM_START_SEED=$$seed || exit 1; \
+	  cat $(RANDOM_START_DIR)/$$seed/result.txt >> $(RANDOM_START_DIR)/result.txt; \
+	done
+	@cat $(RANDOM_START_DIR)/result.txt
+	! grep -q '^FAIL' $(RANDOM_START_DIR)/result.txt
+	touch $@
+
+.PHONY: random-start-seed
+random-start-seed:
+	$(call bench_runs,$(RANDOM_START_DIR)/$(RANDOM_START_SEED),--two-state=random:$(RANDOM_START_SEED) \
+	  --two-state-module levelgen,,$(comma) random start $(RANDOM_START_SEED))
