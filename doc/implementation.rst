@@ -128,9 +128,9 @@ between them, and back to back with the next pair, two halos (3 um) apart. Halos
      - 44 um
    * - middle, 43.2 um above the bottom of the core
      - offset windows 0 to 3, even word macro to the west, with 24 um channels; the value
-       window's four lanes at the east end, as two facing pairs with 20 um channels and their
+       window's four lanes at the east end, as two facing pairs with 10 um channels and their
        tops in line with the offset tiles
-     - 24 and 20 um
+     - 24 and 10 um
    * - south band
      - port registers, stager, walker, evaluator and compactor
      -
@@ -312,18 +312,126 @@ Filler, decap, tap and macro instances are left out of the cell counts.
 Hand-off views
 --------------
 
-``make views`` writes the views that chip integration takes into ``build/views``: the GDS, the
-netlist without physical-only cells, the DEF, an abstract LEF with every layer blocked over the
-die, the three SDCs, the extracted parasitics, and a Liberty timing model at SS, TT and FF
-(``flow/views.tcl``). Each model is written in a session with only its own corner loaded, since
-with several corners loaded the fast model takes the slow clock-to-output. The models are written
-from a copy of the functional SDC without ``set_driving_cell``, which would otherwise be counted
-into every arc, and without the SDC's derates, so the top applies its own. The flow extracts
-once, so one SPEF serves every corner. ``scripts/views_check.py`` lists the files and reads back
-one clock-to-output and one setup figure from each model, and fails when a view is missing or
-when the fast model is not faster than the slow one.
+``make views`` writes the views that chip integration takes into ``build/views``, from the routed
+database in ``VIEWS_RESULTS`` (the flow's results by default), so a new layout gives new views with
+no other change. ``make signoff`` runs it too.
 
-The SDCs count port budgets from the mean clock arrival through the sign-off command's
-procedure (``/opt/signoff/sdc.tcl``), so they need that file, and name register pins inside the
-block once the tree is built. They serve the flat netlist, and the Liberty models carry the same
-budgets in their arcs.
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Holds
+   * - ``levelgen.gds``
+     - the flow's merged GDS, with the kit's cells. The three SRAM cells (17 instances) are there
+       by name but empty, because the kit gives its fake SRAMs as LEF and Liberty only.
+   * - ``levelgen.def``
+     - the routed layout
+   * - ``levelgen.lef``
+     - the outline, the signal pins on M5 on their edges in the pin order, ``VDD`` (``USE POWER``)
+       and ``VSS`` (``USE GROUND``) on their M9 straps, and every used layer blocked
+       over the die, so the top reaches the block only at its pins
+   * - ``levelgen.v``
+     - the flat netlist, without fill, decap and tap cells
+   * - ``levelgen_pg.v``
+     - the flat netlist with supply connections and every instance, for the chip's LVS (decap
+       cells hold devices)
+   * - ``levelgen_slow.spef``, ``levelgen_typical.spef``, ``levelgen_fast.spef``
+     - parasitics of each RC corner
+   * - ``levelgen_slow.lib``, ``levelgen_typical.lib``, ``levelgen_fast.lib``
+     - timing models of the functional mode at SS, TT and FF
+   * - ``levelgen_func.sdc``, ``levelgen_bist.sdc``, ``levelgen_shift.sdc``
+     - constraints of each mode for the flat netlist, standing alone
+   * - ``levelgen.pins``
+     - the pin order file that the layout was made from (``flow/pin_order.py`` writes it)
+
+Every view is written from the same names. The routed database can hold a net named like a port
+that it does not reach: the RTL's tie net that drives ``s_axil_bresp`` and ``s_axil_rresp`` is
+called ``scan_out[0]``, while the port ``scan_out[0]`` hangs on ``scan_chain_out[0]``. Beside the
+netlist, a SPEF or SDC would then put the tie net's wires on the port. Each session of
+``flow/views.tcl`` therefore renames such a net (here to ``net_scan_out_0_``) before it writes
+anything, and the parasitics are extracted from the views' own DEF.
+
+Parasitics
+~~~~~~~~~~
+
+Sign-off extracts the final DEF in OpenROAD with the platform's rules (``rcx_patterns.rules``, whose
+one model is index 0) and the platform's via resistances (``setRC.tcl``, with V9 taking V8's
+6.3 ohm), and times SS, TT and FF on that one extraction. ASAP7 has one set of RC rules, so its
+slow corner's maximum RC, its fast corner's minimum RC and the typical RC are all the same
+nominal values. We extract each corner in the same way, in OpenROAD, with the rule model of each
+corner set in ``flow/views.mk``, so the three files hold the same RC today and would part if the
+kit gave corner models. On route_03 the slow SPEF came out equal, line for line below the header,
+to the one that sign-off extracted for signoff_02. The layout tool's own extractor read 19% more
+capacitance on the median net (5% to 50% between the 5th and 95th percentile) and about 2% less
+resistance, which is why the views do not use it. No RC margin is in the files, so a chip that
+wants one adds it.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written in a session of its own, with only its corner's libraries and its corner's
+SPEF loaded, because with several corners loaded the fast model takes the slow clock-to-output.
+The session reads a copy of ``func.sdc`` without ``set_driving_cell``, which the model would
+otherwise count into every arc, and the kit's operating conditions of the corner are added
+after writing (``PVT_0P63V_100C``, ``PVT_0P7V_25C`` and ``PVT_0P77V_0C``). ``clk`` is the one clock
+pin, with its minimum period, pulse widths and clock-tree insertion. The register port's arcs are
+related to ``clk`` as well, since ``clk_cfg`` is made inside the block. Pins without any arc are
+``test_mode`` and ``scan_en`` (held at 0), the unread ``s_axil_wdata[31:10]`` and
+``s_axil_wstrb[3:2]``, and the constant ``s_axil_bresp`` and ``s_axil_rresp``. The scan and BIST
+modes have no model.
+
+The setup and hold checks and the minimum period are measured with the SDC's derates on the paths
+inside the block. The derates moved the ingest setup check at SS by 23 ps. The minimum period
+also holds the 28 ps setup uncertainty. The clock-to-output and clock-tree arcs carry no derate
+and the port checks no uncertainty.
+
+Port budgets
+~~~~~~~~~~~~
+
+``flow/handoff_sdc.py`` writes each mode's SDC from its file in ``constraints/``, with
+``func.sdc`` written out in full inside the BIST file. Nothing is sourced, and each port budget
+that the project's files count from ``at_mean_arrival`` becomes a number. Each mode's SDC is first
+read on the routed block at SS as sign-off reads it, and the mean early and the mean late clock
+arrival at the registers of each clock are taken (``flow/views.tcl``). The number is then the budget
+plus the late arrival for an input's ``-max``, plus the early one for its ``-min``, and the budget
+less the early arrival for an output's ``-max``, less the late one for its ``-min``. For example the
+ingest inputs' 425 ps becomes ``-max 775.9`` where the mean late arrival is 350.9 ps. The
+register port's delays on ``clk_cfg`` carry ``-source_latency_included``, since their numbers hold
+the whole arrival from ``clk``. Without it the timer adds the arrival at the clock gate itself and
+credits the clock path that the gate shares with the capturing register, which made those checks
+39 ps looser than sign-off's. The file's header names its source and the arrivals used.
+
+Read at SS on the routed block, the generated files give the port paths the slack of the
+project's files to within 0.4 ps on inputs. On outputs they are 15 to 45 ps tighter, because the
+reference pin of the project's files shares part of the clock path with the launching register
+and the timer credits that.
+
+The SDCs hold what the block was signed off with: 28 ps of setup and 8 ps of hold uncertainty on
+every clock, derates of 0.95 and 1.05 on cells and nets and of 0.90 and 1.10 on the SRAMs' arcs,
+the BUFx2 driver on every input and 4 fF on every output. The chip adds its own uncertainty and
+derates to the models' delays and port checks, which carry none of these. It also gives the paths
+between its register clock and the register port a multicycle of 2 for setup and 1 for hold
+(``-end`` into the block, ``-start`` out of it), because the models relate that port to ``clk``.
+A source latency that the chip puts on ``clk`` must be added to the register port's delays,
+which count from ``clk``'s edge. The port numbers are right at SS only. At FF the registers' clock
+arrives about 130 ps sooner (mean early arrival 168 ps against 298 ps), so read at FF the files
+would be that much too loose on input hold and output setup, and the chip times TT and FF with the models or with its own numbers. Any RC margin
+is also the chip's, since the SPEFs are nominal.
+
+View check
+~~~~~~~~~~
+
+``scripts/views_check.py`` holds the views to each other and writes ``levelgen_views.txt`` only when
+every point passes. The LEF's signal pins, the netlists' ports and each model's pins are compared
+with the pin order file by name and direction. In the LEF, order means the pin order file's order
+along each edge, and each pin must sit on that edge on M5. The netlists and models list their
+ports in an order of their own, so they are compared as sets. The LEF must have its supply pins on
+M9 and obstructions, and the DEF, the LEF and the GDS must have the same outline. Every GDS cell
+without geometry fails unless it is one of the three SRAMs. Each model must be of its own corner
+(library name, operating conditions, nominal voltage and temperature, and ``VDD`` against the kit's
+library of that corner), have ``clk`` as its one clock pin, and have the same arcs as the others,
+and its fast clock-to-output must be below the slow one. Each SDC must source nothing and hold
+its port delays as plain numbers, and it is read on ``levelgen.v`` with the slow corner's cells
+in a layout tool session (``scripts/views_sdc.tcl``). Any object that matches nothing, any error,
+or a session that does not reach its end fails the check. ``tests/test_views.py`` shows each of
+these failing on a bad view.

@@ -382,7 +382,7 @@ runs short of tracks.
        north row.
    * - middle row, 42.0 um
      - The four offset tiles from the west, each a facing pair with a 24 um channel (238.8 um), and at the east end
-       the value tile, two facing pairs with 20 um channels (76.4 um), directly above the compactor.
+       the value tile, two facing pairs with 10 um channels (56.4 um), directly above the compactor.
    * - south band, 43.2 um
      - Port registers in pin order. The stager's pin buffer in the west under the ingest pins, the walker, slot
        evaluator and level packer at the centre above the level pins, and the value compactor and its output register
@@ -424,14 +424,17 @@ spilled across the odd macros, and global routing overflowed at their pin edges.
      - 428
      - 49%
    * - value pair
-     - 20 um
-     - 17 x 33.6 = 571
-     - half of the two beats of staging, two read registers, two collars
+     - 10 um
+     - 7 x 33.6 = 235
+     - the two read registers and collars; the staging stands west of the tile
      - 208
-     - 36%
+     - 88%
 
 The fill is the flops' share of the channel. The placer adds each window's gates, which roughly equal its flop area,
-around them. On the fixed outline the floorplan run gave 92 gcell edges over capacity at global routing with the
+around them. The value pairs keep 10 um channels, and the value window's staging stands west of the tile beside the
+compactor that it feeds. With 20 um channels the router left 355 violations in front of lane 1's pins (212 pins at a
+0.144 um pitch), most of them M4 spacing and shorts to the macro's supply, and with 10 um it routed clean. We did
+not find why lane 1 alone failed. On the fixed outline the floorplan run gave 92 gcell edges over capacity at global routing with the
 first plan's channels and 19 with these (``runs/route_04.rst``).
 
 Pins

@@ -172,13 +172,17 @@ foreach name $sram_pins {
     continue
   }
   set inputs {}
+  set outputs {}
   foreach edge [get_timing_edges -from $pin] {
     set to [get_property $edge to_pin]
     if {[get_property $to direction] eq "input"} {
       lappend inputs [get_full_name $to]
+    } else {
+      lappend outputs [get_full_name $to]
     }
   }
   set inputs [get_pins [lsort -unique $inputs]]
+  set outputs [get_pins [lsort -unique $outputs]]
 
   set launches {}
   foreach start [get_fanin -to $inputs -startpoints_only] {
@@ -188,10 +192,22 @@ foreach name $sram_pins {
   }
 
   set hold ""
+  set setup_in ""
   foreach input $inputs {
     set slack [get_property $input slack_min]
     if {$slack < 1e20 && ($hold eq "" || $slack < $hold)} {
       set hold $slack
+    }
+    set slack [get_property $input slack_max]
+    if {$slack < 1e20 && ($setup_in eq "" || $slack < $setup_in)} {
+      set setup_in $slack
+    }
+  }
+  set setup_out ""
+  foreach output $outputs {
+    set slack [get_property $output slack_max]
+    if {$slack < 1e20 && ($setup_out eq "" || $slack < $setup_out)} {
+      set setup_out $slack
     }
   }
 
@@ -202,9 +218,12 @@ foreach name $sram_pins {
   } else {
     set launch_text [format "%13s %9s" - -]
   }
-  set hold_text [expr {$hold eq "" ? "-" : [format %.1f $hold]}]
-  lappend sram_rows [format "%-42s %10.1f %7.1f %9d %s %10s" $name $own [get_property $pin slew_max] \
-    [llength $launches] $launch_text $hold_text]
+  set slack_text {}
+  foreach slack [list $hold $setup_in $setup_out] {
+    lappend slack_text [expr {$slack eq "" ? "-" : [format %.1f $slack]}]
+  }
+  lappend sram_rows [format "%-42s %10.1f %7.1f %9d %s %10s %12s %13s" $name $own [get_property $pin slew_max] \
+    [llength $launches] $launch_text {*}$slack_text]
 }
 
 # Inserted cells
@@ -244,7 +263,8 @@ puts $file [format "%-10s %9s %13s %14s %13s %8s %12s" clock registers latency_m
 puts $file [join $clock_rows \n]
 puts $file ""
 puts $file "SRAM clock pins (ps)"
-puts $file [format "%-42s %10s %7s %9s %13s %9s %10s" pin arrival slew registers register_mean ahead hold_slack]
+puts $file [format "%-42s %10s %7s %9s %13s %9s %10s %12s %13s" pin arrival slew registers register_mean ahead \
+  hold_slack setup_slack_in setup_slack_out]
 puts $file [join $sram_rows \n]
 puts $file ""
 puts $file "Inserted cells"

@@ -47,13 +47,39 @@ proc driver_location {net} {
   return ""
 }
 
+# Constraints on the built tree
+# The port budgets count from the mean clock arrival at the registers, which the SDC finds once
+# the tree is marked built.
+set ::clock_tree_built 1
+source $::env(LEVELGEN_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
 # SRAM clocks
-# Each macro gets a clock buffer of its own beside its clock pins, fed from the net two levels
-# above the leaf net whose driver stands nearest to the macro. The buffer stands beside the
-# leaf's parent buffer, so the macro is clocked about one buffer delay ahead of the registers
-# around it, which gives its inputs hold margin without hold buffers. Its own buffer keeps the
-# macro pins' load off the tree's nets.
+# Each macro gets a clock buffer of its own beside its clock pins, so the macro pins' load stays
+# off the tree's nets. The buffer taps the branch of the leaf net whose driver stands nearest to
+# the macro, at the level (one to three buffers above that leaf) whose late arrival at SS puts the
+# macro's clock closest to sram_lead ps ahead of the leaf's registers. The lead gives the macro
+# inputs, which need 50 ps of hold, their margin without hold buffers. Setup out of the macros
+# has over 300 ps to spare, so only setup into them pays for it.
+set sram_lead 30.0
 set buffer_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]
+
+proc late_arrival {pin_name} {
+  get_property [get_pins $pin_name] arrival_max_rise
+}
+
+proc leaf_arrival {net} {
+  set values {}
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK" && ![$master isBlock]} {
+      lappend values [late_arrival [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
 set macros [dict create]
 foreach entry $::levelgen_sram_clocks {
   lassign $entry iterm root
@@ -85,22 +111,27 @@ dict for {name entries} $macros {
   if {$best eq ""} {
     error "no register leaf of $root found for $name"
   }
+  set taps {}
   set source $best
-  foreach level {1 2} {
-    if {[dict get $parents $source] ne ""} {
-      set source [dict get $parents $source]
+  foreach level {1 2 3} {
+    if {[dict get $parents $source] eq ""} {
+      break
     }
+    set source [dict get $parents $source]
+    lappend taps $source
+  }
+  if {![llength $taps]} {
+    error "the leaf net $best of $name has no buffer above it"
   }
 
   regsub -all {[^A-Za-z0-9_]} $name _ base
   set net [odb::dbNet_create $block "${base}_clock"]
   $net setSigType CLOCK
   set buffer [odb::dbInst_create $block $buffer_master "${base}_clock_buffer"]
-  [$buffer findITerm A] connect [$block findNet $source]
-  [$buffer findITerm Y] connect $net
   foreach entry $entries {
     [lindex $entry 0] connect $net
   }
+  [$buffer findITerm Y] connect $net
   set outline [[$first getInst] getBBox]
   if {$x < ([$outline xMin] + [$outline xMax]) / 2} {
     set buffer_x [expr {[$outline xMin] - 3 * $dbu}]
@@ -109,17 +140,36 @@ dict for {name entries} $macros {
   }
   $buffer setLocation $buffer_x $y
   $buffer setPlacementStatus PLACED
+
+  # Try each tap and keep the one nearest the lead
+  set clock_pin $name/[[$first getMTerm] getName]
+  set registers [leaf_arrival [$block findNet $best]]
+  set chosen ""
+  set chosen_lead 0
+  foreach tap $taps {
+    set input [$buffer findITerm A]
+    if {[$input getNet] ne "NULL"} {
+      $input disconnect
+    }
+    $input connect [$block findNet $tap]
+    estimate_parasitics -placement
+    set lead [expr {$registers - [late_arrival $clock_pin]}]
+    if {$chosen eq "" || abs($lead - $sram_lead) < abs($chosen_lead - $sram_lead)} {
+      set chosen $tap
+      set chosen_lead $lead
+    }
+  }
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect [$block findNet $chosen]
   set_dont_touch [get_cells "${base}_clock_buffer"]
   set_dont_touch [get_nets "${base}_clock"]
-  puts [format "levelgen: %s clocked from %s through %s_clock_buffer, leaf %s at %.1f um" $name $source $base \
-    $best [expr {double($best_distance) / $dbu}]]
+  puts [format "levelgen: %s clocked from %s through %s_clock_buffer, leaf %s at %.1f um, %.1f ps ahead at SS" \
+    $name $chosen $base $best [expr {double($best_distance) / $dbu}] $chosen_lead]
 }
 detailed_placement
 
-# Constraints on the built tree
-# The port budgets count from the mean clock arrival at the registers, which the SDC finds once
-# the tree is marked built.
-set ::clock_tree_built 1
+# The port budgets follow the mean clock arrival, so the SDC is read again with the macros on
+# the tree.
 source $::env(LEVELGEN_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -24,7 +24,7 @@ PIN_LAYER = "M5"
 CHANNELS = {
     "fakeram7_64x256": (43.5, 44.5),
     "fakeram_256x64": (23.5, 24.5),
-    "fakeregfile_128x64": (19.5, 20.5),
+    "fakeregfile_128x64": (9.5, 10.5),
 }
 PASS_THROUGH = re.compile(r"^(BUF|HB|INV)")
 

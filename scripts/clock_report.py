@@ -62,6 +62,10 @@ def figures(path, sections):
         found["SRAM clock pins behind their registers"] = str(sum(value < 0 for value in values))
     if holds:
         found["SRAM input hold slack, worst (ps)"] = f"{min(holds)[0]:.1f}"
+    for column, text in (("setup_slack_in", "into"), ("setup_slack_out", "out of")):
+        values = [float(pin[column]) for pin in pins if pin.get(column, "-") != "-"]
+        if values:
+            found[f"SRAM setup slack {text} the macros, worst (ps)"] = f"{min(values):.1f}"
     found["SRAM clock pin slew, worst (ps)"] = f"{max(slews)[0]:.1f}"
 
     for key, value in (row for row in sections["Inserted cells"]):
@@ -79,6 +83,7 @@ def main():
     corners = []
     columns = []
     sources = set()
+    macro_pins = {}
     for path in arguments.reports:
         try:
             corner, source, sections = read_report(path)
@@ -87,6 +92,7 @@ def main():
             print(f"error: {error}", file=sys.stderr)
             return 1
         corners.append(corner)
+        macro_pins[corner] = {pin["pin"]: pin for pin in table_rows(sections["SRAM clock pins"])}
         sources.add((source.get("database", "?"), source.get("parasitics", "?")))
 
     names = list(dict.fromkeys(name for column in columns for name in column))
@@ -104,6 +110,29 @@ def main():
     for row in rows[1:]:
         print("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
     print(rule)
+
+    # Each SRAM clock pin: setup into and out of the macro at the slow corner, hold at its inputs at
+    # the fast one
+    if "slow" in macro_pins and "fast" in macro_pins:
+        rows = [["SRAM clock pin", "ahead at SS", "setup in at SS", "setup out at SS", "hold in at FF"]]
+        for name, slow in macro_pins["slow"].items():
+            fast = macro_pins["fast"].get(name)
+            if fast is None:
+                print(f"error: {name} is in the slow report but not in the fast one", file=sys.stderr)
+                return 1
+            rows.append([name, slow["ahead"], slow.get("setup_slack_in", "-"), slow.get("setup_slack_out", "-"),
+                         fast["hold_slack"]])
+        widths = [max(len(row[index]) for row in rows) for index in range(len(rows[0]))]
+        rule = "  ".join("=" * width for width in widths)
+        print()
+        print("SRAM clock pins (ps)")
+        print()
+        print(rule)
+        for index, row in enumerate(rows):
+            print("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
+            if index == 0:
+                print(rule)
+        print(rule)
     return 0
 
 
