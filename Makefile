@@ -36,7 +36,7 @@ ORFS := $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(THREADS) OPENROAD_EXE=$(LAYOUT_EXE) DONT_USE_CELLS="$(DONT_USE)" $(LAYOUT_FLOW_ARGS) $(FLOW_ARGS)
 
 .PHONY: all synth pins floorplan place report cts groute route final picture equiv early signoff-lock check-layout \
-  scan-flush reset-check test check signoff clean
+  scan-flush reset-check bench random-start test check signoff clean
 
 all: place report
 
@@ -170,10 +170,20 @@ RESET_SOURCES ?= $(RTL)
 reset-check: $(RESET_CHECK_DIR)/passed
 	@cat $(RESET_CHECK_DIR)/result.txt
 
+# Every bench run in the simulator, four-state and from random start states
+BENCH_DIR ?= $(BUILD)/bench
+RANDOM_START_DIR ?= $(BUILD)/random_start
+
+bench: $(BENCH_DIR)/passed
+
+random-start: $(RANDOM_START_DIR)/passed
+
 include tools/simulation.mk
 include flow/clock_report.mk
 include scripts/checks.mk
 include flow/views.mk
+include flow/reports.mk
+include flow/port_report.mk
 
 LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
 LAYOUT_LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -191,7 +201,7 @@ test:
 # command's verdict is SIGNOFF PASS and every own check passes.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_OUT ?= $(BUILD)/signoff/levelgen
-SIGNOFF_CHECKS := check-layout scan-flush reset-check cell-mix ir-check bist-check clock-report views
+SIGNOFF_CHECKS := check-layout scan-flush reset-check cell-mix ir-check bist-check clock-report views reports port-report
 
 signoff: final picture
 	rm -f $(BUILD)/signoff_failed.txt

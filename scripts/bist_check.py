@@ -27,6 +27,7 @@ MACROS = [
 ]
 ALL = (1 << len(MACROS)) - 1
 RESULT = re.compile(r"^BIST_PASS ([0-9a-fA-FxXzZ]+) BIST_FAIL ([0-9a-fA-FxXzZ]+)$")
+CYCLES = re.compile(r"^FIGURE bist_cycles (\d+)$")
 
 
 class InputError(Exception):
@@ -55,6 +56,21 @@ def read_runs(lines):
             raise InputError(f"line {number}: bits above {len(MACROS) - 1} in {line!r}")
         runs.append((passed, failed))
     return runs, verdict
+
+
+def read_cycles(lines):
+    """Cycle count of each run, which the testbench prints before its result; None where it is missing."""
+    counts = []
+    count = None
+    for line in lines:
+        line = line.strip()
+        match = CYCLES.match(line)
+        if match:
+            count = int(match.group(1))
+        elif line.startswith("BIST_PASS"):
+            counts.append(count)
+            count = None
+    return counts
 
 
 def report(runs):
@@ -94,7 +110,9 @@ def main():
             status = Path(arguments.status).read_text().strip()
             if status == "124":
                 raise InputError("the simulation timed out")
-        runs, verdict = read_runs(log.read_text(errors="replace").splitlines())
+        lines = log.read_text(errors="replace").splitlines()
+        runs, verdict = read_runs(lines)
+        cycles = read_cycles(lines)
         if not runs:
             raise InputError(f"no BIST_PASS line in {log}"
                              + (f", the simulator exited with {status}" if status not in (None, "0") else ""))
@@ -103,7 +121,12 @@ def main():
         return 1
 
     failing = report(runs)
+    for index, count in enumerate(cycles, 1):
+        print(f"run {index}: {count if count is not None else 'no'} BIST cycles")
     problems = []
+    missing = [str(index) for index, count in enumerate(cycles, 1) if count is None]
+    if missing:
+        problems.append(f"no cycle count for run {', '.join(missing)}")
     if failing:
         problems.append(f"{failing} of {len(MACROS)} macros")
     if verdict != "BENCH PASS":
@@ -113,7 +136,8 @@ def main():
     if problems:
         print(f"bist check: FAIL, {', '.join(problems)}")
         return 1
-    print(f"bist check: PASS, {len(MACROS)} macros in {len(runs)} run{'s' if len(runs) > 1 else ''}")
+    print(f"bist check: PASS, {len(MACROS)} macros in {len(runs)} run{'s' if len(runs) > 1 else ''}, "
+          f"{' and '.join(str(count) for count in cycles)} cycles")
     return 0
 
 
