@@ -5,24 +5,53 @@ VIEWS_DIR ?= $(BUILD)/views
 VIEWS_RESULTS ?= $(RESULTS)
 VIEWS_WORK := $(VIEWS_DIR)/work
 VIEWS_ODB := $(VIEWS_RESULTS)/6_final.odb
+VIEWS_PLATFORM := $(FLOW_HOME)/platforms/asap7
 VIEW_CORNERS := slow typical fast
-VIEWS := $(addprefix $(VIEWS_DIR)/,levelgen.gds levelgen.v levelgen.def levelgen.lef levelgen.sdc \
-  levelgen_bist.sdc levelgen_shift.sdc levelgen.spef $(foreach corner,$(VIEW_CORNERS),levelgen_$(corner).lib))
+VIEW_MODES := func bist shift
+VIEWS := $(addprefix $(VIEWS_DIR)/,levelgen.gds levelgen.def levelgen.lef levelgen.v levelgen_pg.v levelgen.pins \
+  $(foreach corner,$(VIEW_CORNERS),levelgen_$(corner).spef levelgen_$(corner).lib) \
+  $(foreach mode,$(VIEW_MODES),levelgen_$(mode).sdc))
 
-.PHONY: views
+.PHONY: views views-check
 
 views: $(VIEWS_DIR)/levelgen_views.txt
 	@cat $<
 
-$(VIEWS_DIR)/levelgen_views.txt: $(VIEWS) scripts/views_check.py
-	rm -f $@
-	python3 scripts/views_check.py $(VIEWS_DIR) --out $@ > /dev/null
+# The check loads every SDC on the netlist with the slow corner's cells, and compares each model's
+# corner with the kit's own library of that corner.
+VIEWS_LIBERTY_DIR := $(VIEWS_PLATFORM)/lib/NLDM
+VIEWS_CHECK_LIBERTY ?= $(foreach vt,RVT LVT SLVT,$(addprefix $(VIEWS_LIBERTY_DIR)/asap7sc7p5t_,AO_$(vt)_SS_nldm_211120.lib.gz \
+  INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib \
+  SIMPLE_$(vt)_SS_nldm_211120.lib.gz)) \
+  $(foreach macro,fakeram_256x64 fakeram7_64x256 fakeregfile_128x64,$(VIEWS_LIBERTY_DIR)/$(macro).lib)
+VIEWS_KIT_CORNERS ?= slow=$(VIEWS_LIBERTY_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+  typical=$(VIEWS_LIBERTY_DIR)/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib \
+  fast=$(VIEWS_LIBERTY_DIR)/asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib
 
-# Netlist, DEF and abstract
-$(VIEWS_DIR)/levelgen.v $(VIEWS_DIR)/levelgen.def $(VIEWS_DIR)/levelgen.lef &: $(VIEWS_ODB) flow/views.tcl
+# The kit gives its fake SRAMs as abstracts alone, so their cells in the merged GDS hold no
+# geometry, and the chip merges the memories' own layouts by these names.
+VIEWS_EMPTY_CELLS ?= fakeram_256x64 fakeram7_64x256 fakeregfile_128x64
+
+VIEWS_CHECK = python3 scripts/views_check.py $(VIEWS_DIR) --layout "$(PIN) $(LAYOUT)" \
+  $(addprefix --liberty ,$(VIEWS_CHECK_LIBERTY)) $(addprefix --kit-corner ,$(VIEWS_KIT_CORNERS)) \
+  $(addprefix --empty-cell ,$(VIEWS_EMPTY_CELLS)) --pin-layer M5 --supply-layer M9
+
+$(VIEWS_DIR)/levelgen_views.txt: $(VIEWS) scripts/views_check.py scripts/views_sdc.tcl
+	rm -f $@
+	$(VIEWS_CHECK) --out $@ > /dev/null
+
+# The same check on whatever the folder holds, without rebuilding it
+VIEWS_CHECK_ARGS ?=
+
+views-check:
+	$(VIEWS_CHECK) $(VIEWS_CHECK_ARGS)
+
+# Netlists, DEF and abstract
+$(VIEWS_DIR)/levelgen.v $(VIEWS_DIR)/levelgen_pg.v $(VIEWS_DIR)/levelgen.def $(VIEWS_DIR)/levelgen.lef &: \
+  $(VIEWS_ODB) flow/views.tcl
 	mkdir -p $(VIEWS_WORK)
-	$(PIN) env ODB=$(VIEWS_ODB) NETLIST=$(VIEWS_DIR)/levelgen.v DEF=$(VIEWS_DIR)/levelgen.def \
-	  LEF=$(VIEWS_DIR)/levelgen.lef $(LAYOUT) flow/views.tcl > $(VIEWS_WORK)/layout.log 2>&1 \
+	$(PIN) env ODB=$(VIEWS_ODB) NETLIST=$(VIEWS_DIR)/levelgen.v POWER_NETLIST=$(VIEWS_DIR)/levelgen_pg.v \
+	  DEF=$(VIEWS_DIR)/levelgen.def LEF=$(VIEWS_DIR)/levelgen.lef $(LAYOUT) flow/views.tcl > $(VIEWS_WORK)/layout.log 2>&1 \
 	  || (tail -5 $(VIEWS_WORK)/layout.log; exit 1)
 
 # The GDS copy depends on the database rather than on 6_final.gds, whose rule in the Makefile
@@ -31,20 +60,28 @@ $(VIEWS_DIR)/levelgen.gds: $(VIEWS_ODB)
 	mkdir -p $(@D)
 	cp $(VIEWS_RESULTS)/6_final.gds $@
 
-# The flow extracts once, and every corner's model reads that one SPEF.
-$(VIEWS_DIR)/levelgen.spef: $(VIEWS_RESULTS)/6_final.spef
+# The pin order file is the one that the layout was made from, so it is taken with the database and
+# not through its own rule, which would date the layout.
+$(VIEWS_DIR)/levelgen.pins: $(VIEWS_ODB)
 	mkdir -p $(@D)
-	cp $< $@
+	cp flow/levelgen.pins $@
 
-# Constraints
-# The BIST copy sources levelgen.sdc beside itself, so it can be read from any folder.
-$(VIEWS_DIR)/levelgen.sdc: $(FUNC_SDC)
-	mkdir -p $(@D)
-	cp $< $@
+# Parasitics, one extraction a corner
+# OpenROAD extracts them from the views' own DEF with the rules and via values of sign-off, whose
+# own extraction they then equal. The layout tool's extractor read 19% more capacitance on the
+# median net. ASAP7's rules hold one model, which sign-off takes at SS, TT and FF alike.
+EXTRACTION := openroad -exit -no_splash -no_init -threads $(THREADS)
+RC_RULES := $(VIEWS_PLATFORM)/rcx_patterns.rules
+RC_MODEL_slow := 0
+RC_MODEL_typical := 0
+RC_MODEL_fast := 0
 
-$(VIEWS_DIR)/levelgen_%.sdc: constraints/%.sdc
-	mkdir -p $(@D)
-	sed 's|^source constraints/func.sdc$$|source [file join [file dirname [info script]] levelgen.sdc]|' $< > $@
+$(VIEWS_DIR)/levelgen_%.spef: $(VIEWS_DIR)/levelgen.def flow/extract.tcl
+	mkdir -p $(VIEWS_WORK)
+	rm -f $@
+	$(PIN) env LEFS="$(LAYOUT_LEFS)" DEF=$(VIEWS_DIR)/levelgen.def PLATFORM_DIR=$(VIEWS_PLATFORM) CORNER=$* RC_RULES=$(RC_RULES) \
+	  RC_MODEL=$(RC_MODEL_$*) SPEF=$@ $(EXTRACTION) flow/extract.tcl > $(VIEWS_WORK)/extract_$*.log 2>&1 \
+	  || (tail -5 $(VIEWS_WORK)/extract_$*.log; exit 1)
 
 # Timing models, one session a corner
 # With several corners loaded, the fast model takes the slow clock-to-output. The models are
@@ -53,8 +90,23 @@ $(VIEWS_WORK)/func_model.sdc: $(FUNC_SDC)
 	mkdir -p $(@D)
 	sed '/^\s*set_driving_cell\b/d' $< > $@
 
-$(VIEWS_DIR)/levelgen_%.lib: $(VIEWS_ODB) $(VIEWS_RESULTS)/6_final.spef $(VIEWS_WORK)/func_model.sdc flow/views.tcl
+$(VIEWS_DIR)/levelgen_%.lib: $(VIEWS_ODB) $(VIEWS_DIR)/levelgen_%.spef $(VIEWS_WORK)/func_model.sdc flow/views.tcl
 	rm -f $@
-	$(PIN) env TIMING_CORNER=$* ODB=$(VIEWS_ODB) SPEF=$(VIEWS_RESULTS)/6_final.spef SDC=$(VIEWS_WORK)/func_model.sdc \
-	  LIB=$@ PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(LAYOUT) flow/views.tcl > $(VIEWS_WORK)/timing_$*.log 2>&1 \
+	$(PIN) env TIMING_CORNER=$* ODB=$(VIEWS_ODB) SPEF=$(VIEWS_DIR)/levelgen_$*.spef SDC=$(VIEWS_WORK)/func_model.sdc \
+	  LIB=$@ PLATFORM_DIR=$(VIEWS_PLATFORM) $(LAYOUT) flow/views.tcl > $(VIEWS_WORK)/timing_$*.log 2>&1 \
 	  || (tail -5 $(VIEWS_WORK)/timing_$*.log; exit 1)
+
+# Constraints for the chip
+# Each mode's SDC is read on the routed block at SS for the mean early and late clock arrival at
+# the registers of each clock, and the written copy holds its port delays as numbers from them.
+$(VIEWS_WORK)/arrivals_%.txt: $(VIEWS_ODB) $(VIEWS_DIR)/levelgen_slow.spef constraints/%.sdc $(FUNC_SDC) flow/views.tcl
+	mkdir -p $(@D)
+	rm -f $@
+	$(PIN) env TIMING_CORNER=slow ODB=$(VIEWS_ODB) SPEF=$(VIEWS_DIR)/levelgen_slow.spef SDC=constraints/$*.sdc \
+	  ARRIVALS=$@ PLATFORM_DIR=$(VIEWS_PLATFORM) $(LAYOUT) flow/views.tcl > $(VIEWS_WORK)/arrivals_$*.log 2>&1 \
+	  || (tail -5 $(VIEWS_WORK)/arrivals_$*.log; exit 1)
+
+.SECONDARY: $(foreach mode,$(VIEW_MODES),$(VIEWS_WORK)/arrivals_$(mode).txt)
+
+$(VIEWS_DIR)/levelgen_%.sdc: $(VIEWS_WORK)/arrivals_%.txt constraints/%.sdc $(FUNC_SDC) flow/handoff_sdc.py
+	python3 flow/handoff_sdc.py constraints/$*.sdc --arrivals $< --out $@
