@@ -106,31 +106,29 @@ $(WORKLOAD_DIR)/activity.saif: $(WORKLOAD_RTL_SOURCES) $(wildcard $(WORKLOAD_NET
 # simulator draws every register and SRAM word of the block from each seed of RANDOM_STARTS. The bench reads
 # its cases from the project's root, so the simulator runs there. A run passes when the simulator exits 0
 # and BENCH PASS is its last line.
-BENCH_DIR ?= $(BUILD)/bench
-RANDOM_START_DIR ?= $(BUILD)/random_start
 RANDOM_STARTS ?= 1 2 3 4
 BENCH_LIMIT ?= 120
 BENCH_SOURCES = $(RTL) $(RESET_MODELS) tb/levelgen_tb.sv
 BENCH_INPUTS = $(BENCH_SOURCES) design.json $(wildcard tests/cases/*.hex)
 BENCH_RUNS = python3 -c 'import json; print(*json.load(open("design.json"))["bench"]["plusargs"], sep="\n")'
 
-# bench_runs DIR, START: each run once, START being the simulator's options for one start state
+# bench_runs DIR, START, NOTE: each run once, START being the simulator's options for one start state
 define bench_runs
 	rm -rf $(1)
 	mkdir -p $(1)
 	printf '%s\n' $(abspath $(BENCH_SOURCES)) > $(1)/files.f
 	$(BENCH_RUNS) > $(1)/runs.txt
-	index=0; while read -r args; do index=$$((index + 1)); log=$(1)/run$$index$(3).log; \
+	index=0; while read -r args; do index=$$((index + 1)); log=$(1)/run$$index.log; \
 	  timeout $(BENCH_LIMIT) $(PIN) $(SIMULATOR) -f $(1)/files.f --top levelgen_tb $(2) $$args < /dev/null \
 	    > $$log 2>&1; status=$$?; \
-	  if [ $$status = 0 ] && [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then echo "pass  $$args$(4)"; \
-	  elif [ $$status = 124 ]; then echo "FAIL  $$args$(4), timed out (see $$log)"; \
-	  else echo "FAIL  $$args$(4), exit $$status (see $$log)"; fi; \
+	  if [ $$status = 0 ] && [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then echo "pass  $$args$(3)"; \
+	  elif [ $$status = 124 ]; then echo "FAIL  $$args$(3), timed out (see $$log)"; \
+	  else echo "FAIL  $$args$(3), exit $$status (see $$log)"; fi; \
 	done < $(1)/runs.txt >> $(1)/result.txt
 endef
 
 $(BENCH_DIR)/passed: $(BENCH_INPUTS)
-	$(call bench_runs,$(BENCH_DIR),,,)
+	$(call bench_runs,$(BENCH_DIR),,)
 	@cat $(BENCH_DIR)/result.txt
 	! grep -q '^FAIL' $(BENCH_DIR)/result.txt
 	touch $@
@@ -148,4 +146,4 @@ $(RANDOM_START_DIR)/passed: $(BENCH_INPUTS)
 .PHONY: random-start-seed
 random-start-seed:
 	$(call bench_runs,$(RANDOM_START_DIR)/$(RANDOM_START_SEED),--two-state=random:$(RANDOM_START_SEED) \
-	  --two-state-module levelgen,,$(comma) random start $(RANDOM_START_SEED))
+	  --two-state-module levelgen,$(comma) random start $(RANDOM_START_SEED))
