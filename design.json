@@ -34,11 +34,12 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=directed", "+test=random +seed=1", "+test=random +seed=2", "+test=empty", "+test=malformed",
-                 "+test=resets", "+test=resets +seed=3", "+test=phase", "+test=bist",
+    "plusargs": ["+test=directed,ring_wrap", "+test=random +seed=1", "+test=random +seed=2",
+                 "+test=phase,empty,malformed,rate",
+                 "+test=resets", "+test=resets +seed=3", "+test=resets +seed=4", "+test=resets +seed=13",
+                 "+test=resets +seed=15", "+test=bist",
                  "+test=bist_fault +stuck_macro=u_bitmap_window_2 +stuck_bit=5 +stuck_value=1 +late_macro=u_offset_window_3.u_even +late_bit=37 +late_after=5119",
-                 "+test=workload",
-                 "+test=rate"]
+                 "+test=workload"]
   },
   "spec": "doc/plan.rst",
   "model": "model/levelgen_model.py",

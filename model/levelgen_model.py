@@ -370,6 +370,30 @@ def ingest_beats(columns, order="serial", rng=None, garbage=False):
     return [(kind, data, index == len(beats) - 1) for index, (kind, data) in enumerate(beats)]
 
 
+def header_error_bits(schema, words):
+    """ERROR bits that a header sets, from SCHEMA as sampled with it and the header's words. A bad depth is found at
+    the header's decode and stops the other checks. Counts over capacity and a first_repetition above D are found
+    together."""
+    if not 1 <= schema.depth <= DEPTHS:
+        return 1 << ERROR_SCHEMA
+    bits = 0
+    counts = [words[0]]
+    for depth in range(schema.depth):
+        first, last = words[2 + 2 * depth], words[3 + 2 * depth]
+        if last < first:
+            bits |= 1 << ERROR_CAPACITY
+        counts.append(last - first)
+    if any(count > MAX_LISTS for count in counts[:-1]) or counts[-1] > MAX_LEAVES:
+        bits |= 1 << ERROR_CAPACITY
+    if words[1] & 0xF > schema.depth:
+        bits |= 1 << ERROR_HEADER
+    return bits
+
+
+def header_words(data):
+    return [(data >> (32 * word)) & MASK32 for word in range(WORDS_PER_BEAT)]
+
+
 def segment_beat_count(kind, count):
     """Beats of a segment with count entries (offsets: n + 1 entries)."""
     if KIND_OFFSETS <= kind < KIND_VALIDITY:
@@ -388,12 +412,14 @@ def value_beat_gap(beats):
 # Malformed batches, one maker for each row of the error table
 
 class Malformed:
-    """Beats that break one rule, with the error bit they must set and the reference that any output is a prefix of."""
+    """Beats that break one rule, with the error bit they must set, any bit that the same check sets with it, and the
+    reference that any output is a prefix of."""
 
-    def __init__(self, name, beats, error, reference=None, schema=None, split=False):
+    def __init__(self, name, beats, error, reference=None, schema=None, split=False, also=None):
         self.name = name
         self.beats = beats
         self.error = error
+        self.also = also
         self.reference = reference or Result()
         self.schema = schema
         self.split = split
@@ -465,6 +491,21 @@ def malformed_batches(rng):
     # schema: depth 0 and depth 5 in SCHEMA
     for depth in (0, 5):
         made.append(Malformed(f"schema depth {depth}", beats, ERROR_SCHEMA, schema=Schema(depth, (True, True), True)))
+
+    # first_repetition above D, alone, with counts over capacity, and behind a bad depth, which is found first. A
+    # batch whose header fails never starts, so its reference is empty.
+    four = Schema(4, (True,) * 4, True)
+    for index, (label, schema, shape, rows, repetition) in enumerate((
+            ("first_repetition 3 at D 2", two, two, base.rows, 3),
+            ("first_repetition 15 at D 4", four, four, [[[[[1, 2]]]], [[[[3]]]]], 15),
+            ("first_repetition 2, 1024 rows", one, one, [[]] * 1024, 2),
+            ("first_repetition 7, depth 5", Schema(5, (True, True), True), two, base.rows, 7))):
+        batch = Batch(shape, rows, first_repetition=repetition, name=label, seed=index)
+        batch_beats = batch.beats("serial")
+        bits = header_error_bits(schema, header_words(batch_beats[0][1]))
+        main = ERROR_SCHEMA if bits >> ERROR_SCHEMA & 1 else ERROR_HEADER
+        others = [bit for bit in range(ERROR_SCHEMA + 1) if bits >> bit & 1 and bit != main]
+        made.append(Malformed(label, batch_beats, main, schema=schema, also=others[0] if others else None))
     return made, base
 
 
@@ -526,6 +567,18 @@ def selftest():
     overlap.columns.offsets[1][2] -= 2
     cut = overlap.walk()
     expect("start inside the previous list", (cut.error, cut.pairs), (ERROR_OFFSETS, [(0, 5), (2, 5), (1, 2)]))
+
+    # Header checks: first_repetition up to D is legal, above it a header error, found with a capacity error and
+    # behind a schema error
+    two = Schema(2, (True, True), True)
+    words = header_words(Batch(two, [[[1]]], first_repetition=2).beats()[0][1])
+    expect("first_repetition equal to D", header_error_bits(two, words), 0)
+    words[1] = 3
+    expect("first_repetition above D", header_error_bits(two, words), 1 << ERROR_HEADER)
+    words[0] = 1024
+    expect("first_repetition above D with 1024 rows", header_error_bits(two, words),
+           1 << ERROR_HEADER | 1 << ERROR_CAPACITY)
+    expect("first_repetition above D at depth 0", header_error_bits(Schema(0), words), 1 << ERROR_SCHEMA)
 
     # Interleaving keeps value beats at most two apart
     wide = Batch(Schema(1, (True,), True), [list(range(64))] * 16)

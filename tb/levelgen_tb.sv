@@ -21,6 +21,7 @@ module levelgen_tb;
   localparam int FLAG_LENIENT = 1;
   localparam int FLAG_SPLIT = 3;
   localparam int FLAG_MEASURE = 4;
+  localparam int FLAG_STALL = 5;
 
   localparam logic [31:0] FAULT_BITS = 32'h0000_003F;
   localparam logic [31:0] ALL_MACROS = 32'h0001_FFFF;
@@ -124,7 +125,7 @@ module levelgen_tb;
   logic [519:0] beat_memory [MAX_BEATS];
   logic [7:0] pair_memory [MAX_PAIRS];
   logic [31:0] value_memory [MAX_VALUES];
-  logic [127:0] batch_memory [MAX_BATCHES];
+  logic [159:0] batch_memory [MAX_BATCHES];
   logic [255:0] name_memory [MAX_BATCHES];
   int batch_count;
   int beat_first [MAX_BATCHES + 1];
@@ -157,6 +158,15 @@ module levelgen_tb;
   int unsigned random_value;
   int level_hold;
   int value_hold;
+
+  // Value port stalls placed by the ring cases
+  int stall_batch;
+  int stall_base;
+  int stall_trigger;
+  int stall_crossing;
+  int stall_cycle;
+  int stall_hold;
+  int stalls_placed;
 
   // Scoreboard: batches whose first beat was accepted, in order
   int queue_batch [QUEUE_SIZE];
@@ -204,6 +214,11 @@ module levelgen_tb;
   bit read_busy;
   int write_taken_cycle;
   int read_taken_cycle;
+  int write_accepted_cycle;
+  logic [11:0] write_accepted_address;
+  event write_accepted;
+  int held_batch;
+  int held_cycles;
   logic [31:0] schema_shadow;
   bit writer_on;
   bit irq_must_be_low;
@@ -213,6 +228,8 @@ module levelgen_tb;
   int tally_dropped;
   int tally_whole;
   int bist_ready_cycle;
+  bit assertions_held;
+  bit rewind_at_reset;
 
   // Failures
 
@@ -261,6 +278,19 @@ module levelgen_tb;
     return int'(batch_memory[batch][83:80]) - 1;
   endfunction
 
+  // ERROR bits of a malformed batch: its own and any that the same check sets with it
+  function automatic logic [31:0] batch_error_bits(int batch);
+    logic [31:0] bits;
+    bits = '0;
+    if (batch_error(batch) >= 0) begin
+      bits[batch_error(batch)] = 1'b1;
+    end
+    if (batch_memory[batch][87:84] != 0) begin
+      bits[int'(batch_memory[batch][87:84]) - 1] = 1'b1;
+    end
+    return bits;
+  endfunction
+
   function automatic bit batch_flag(int batch, int flag);
     return batch_memory[batch][96 + flag];
   endfunction
@@ -271,6 +301,24 @@ module levelgen_tb;
 
   function automatic int batch_group(int batch);
     return int'(batch_memory[batch][119:112]);
+  endfunction
+
+  // Value port stall of a batch: it starts stall_offset cycles after the beat holding value stall_trigger is taken
+  // and lasts stall_length cycles. stall_crossing is the first value of the group that it is placed around.
+  function automatic int batch_stall_offset(int batch);
+    return int'(batch_memory[batch][123:120]);
+  endfunction
+
+  function automatic int batch_stall_length(int batch);
+    return int'(batch_memory[batch][127:124]);
+  endfunction
+
+  function automatic int batch_stall_crossing(int batch);
+    return int'(batch_memory[batch][143:128]);
+  endfunction
+
+  function automatic int batch_stall_trigger(int batch);
+    return int'(batch_memory[batch][159:144]);
   endfunction
 
   function automatic string batch_name(int batch);
@@ -540,6 +588,18 @@ module levelgen_tb;
     end
   endtask
 
+  function automatic void next_stall(int first);
+    stall_batch = -1;
+    for (int batch = first; batch < batch_count; batch++) begin
+      if (batch_flag(batch, FLAG_STALL)) begin
+        stall_batch = batch;
+        stall_trigger = stall_base + value_first[batch] + batch_stall_trigger(batch);
+        stall_crossing = stall_base + value_first[batch] + batch_stall_crossing(batch);
+        break;
+      end
+    end
+  endfunction
+
   task automatic value_beat();
     int lanes;
     int batch;
@@ -564,6 +624,17 @@ module levelgen_tb;
     for (int lane = 0; lane < lanes && lane < 16; lane++) begin
       value_received[value_count % RECEIVED_SIZE] = m_value_tdata[32*lane +: 32];
       value_received_cycle[value_count % RECEIVED_SIZE] = cycle;
+      if (stall_batch >= 0 && value_count == stall_trigger) begin
+        stall_cycle = cycle + batch_stall_offset(stall_batch);
+        stall_hold = batch_stall_length(stall_batch);
+        stalls_placed++;
+      end
+      if (stall_batch >= 0 && value_count == stall_crossing) begin
+        $display("RING %s: value tready low from cycle %0d for %0d, crossing group's first value taken at cycle %0d (%0d after the stall began)",
+                 padded(batch_name(stall_batch), 32), stall_cycle + 1, stall_hold, cycle,
+                 cycle - stall_cycle - 1);
+        next_stall(stall_batch + 1);
+      end
       batch = live_batch(value_done);
       position = value_count - value_open_start;
       if (batch == -2) begin
@@ -693,6 +764,12 @@ module levelgen_tb;
       bist_ready_cycle = cycle;
     end
 
+    // Cycles in which the header of held_batch is offered and not taken
+    if (held_batch >= 0 && drive_batch == held_batch && drive_index == beat_first[held_batch]
+        && s_ingest_tvalid === 1'b1 && s_ingest_tready !== 1'b1) begin
+      held_cycles++;
+    end
+
     // Ingest
     ingest_step();
 
@@ -732,6 +809,9 @@ module levelgen_tb;
     if (ready_mode != 0 && value_hold == 0) begin
       random_value = shuffle(random_value);
       value_hold = ready_hold(random_value);
+    end
+    if (cycle == stall_cycle) begin
+      value_hold = stall_hold;
     end
     level_ready = level_hold == 0;
     value_ready = value_hold == 0;
@@ -813,6 +893,11 @@ module levelgen_tb;
       if (data_now) begin
         data_done = 1'b1;
         s_axil_wvalid = 1'b0;
+      end
+      if (address_done && data_done) begin
+        write_accepted_cycle = write_taken_cycle;
+        write_accepted_address = address;
+        -> write_accepted;
       end
       if (++waited > REGISTER_TIMEOUT) begin
         fail($sformatf("register write to %03h not taken", address));
@@ -1007,6 +1092,12 @@ module levelgen_tb;
     repeat (length - 1) @(posedge clk);
     after_edge();
     flush_after_reset();
+    if (rewind_at_reset) begin
+      drive_batch = 0;
+      drive_index = 0;
+      drive_limit = 0;
+      rewind_at_reset = 1'b0;
+    end
     if (drive_batch < batch_count && drive_index != beat_first[drive_batch]) begin
       drive_batch++;
     end
@@ -1018,6 +1109,10 @@ module levelgen_tb;
     drive_enable = 1'b1;
     @(posedge clk);
     after_edge();
+    if (assertions_held) begin
+      $asserton;
+      assertions_held = 1'b0;
+    end
     rst_n = 1'b1;
   endtask
 
@@ -1178,6 +1273,27 @@ module levelgen_tb;
     check_quiet("directed");
   endtask
 
+  // Value ring wrap under a stall: back-to-back batches take the value window's ring across row 127 to row 0, and
+  // the value port stalls around each leaf group that spans those two rows
+  task automatic test_ring_wrap();
+    int stalls;
+    load_cases("ring");
+    start_block();
+    stall_base = value_count;
+    next_stall(0);
+    stalls = 0;
+    for (int batch = 0; batch < batch_count; batch++) begin
+      stalls += batch_flag(batch, FLAG_STALL);
+    end
+    run_batches(0, batch_count - 1, 200000);
+    check_counters("ring_wrap");
+    check_quiet("ring_wrap");
+    if (stalls_placed != stalls) begin
+      fail($sformatf("ring_wrap: %0d of %0d stalls were placed", stalls_placed, stalls));
+    end
+    $display("ring_wrap: %0d stalls placed around ring crossings", stalls_placed);
+  endtask
+
   task automatic test_random();
     load_cases($sformatf("random_%0d", seed));
     start_block();
@@ -1209,6 +1325,7 @@ module levelgen_tb;
     int level_beats;
     int value_beats;
     int fault;
+    logic [31:0] faults;
     int case_number;
     string what;
     load_cases("malformed");
@@ -1218,6 +1335,7 @@ module levelgen_tb;
     for (int batch = 1; batch + 1 < batch_count; batch += 2) begin
       what = batch_name(batch);
       fault = batch_error(batch);
+      faults = batch_error_bits(batch);
       if (fault < 0) begin
         fail($sformatf("case %0d (%s) has no error in the table", batch, what));
         break;
@@ -1238,9 +1356,9 @@ module levelgen_tb;
         report_state();
         break;
       end
-      expect_register(REG_ERROR, 32'h1 << fault, FAULT_BITS, {what, ": ERROR"});
+      expect_register(REG_ERROR, faults, FAULT_BITS, {what, ": ERROR"});
       wait_cfg(2);
-      if (irq !== (enable[fault] ? 1'b1 : 1'b0)) begin
+      if (irq !== ((enable & faults) != 0 ? 1'b1 : 1'b0)) begin
         fail($sformatf("%s: irq is %b with IRQ_ENABLE %08h", what, irq, enable));
       end
       if (enable == 0) begin
@@ -1249,7 +1367,7 @@ module levelgen_tb;
         if (irq !== 1'b1) begin
           fail({what, ": irq stays low once its error is enabled"});
         end
-        write_register(REG_IRQ_ENABLE, FAULT_BITS & ~(32'h1 << fault));
+        write_register(REG_IRQ_ENABLE, FAULT_BITS & ~faults);
         wait_cfg(2);
         if (irq !== 1'b0) begin
           fail({what, ": irq is high with its error masked"});
@@ -1275,8 +1393,8 @@ module levelgen_tb;
       send_through(batch + 1);
       soft_reset(-1, what);
       expect_register(REG_STATUS, 32'h0, 32'h0000_0002, {what, ": STATUS.halted after the soft reset"});
-      expect_register(REG_ERROR, 32'h1 << fault, FAULT_BITS, {what, ": ERROR kept by the soft reset"});
-      write_register(REG_ERROR, 32'h1 << fault);
+      expect_register(REG_ERROR, faults, FAULT_BITS, {what, ": ERROR kept by the soft reset"});
+      write_register(REG_ERROR, faults);
       expect_register(REG_ERROR, 32'h0, FAULT_BITS, {what, ": ERROR after clearing"});
       write_register(REG_IRQ_ENABLE, FAULT_BITS);
       wait_cfg(2);
@@ -1285,8 +1403,8 @@ module levelgen_tb;
       end
       irq_must_be_low = 1'b1;
       wait_idle(20000, {"good batch after ", what});
-      $display("%s ERROR bit %0d, halted, then %0d batch cut short, %0d dropped, %0d whole", padded(what, 28), fault, tally_cut,
-               tally_dropped, tally_whole);
+      $display("%s ERROR %02h, halted, then %0d batch cut short, %0d dropped, %0d whole", padded(what, 30), faults,
+               tally_cut, tally_dropped, tally_whole);
       case_number++;
     end
     check_counters("malformed");
@@ -1376,6 +1494,309 @@ module levelgen_tb;
     wait_idle(40000, "after the last reset");
     check_counters("resets");
     check_quiet("resets");
+
+    // The traffic cases start again for the checks below
+    rewind_at_reset = 1'b1;
+    reset_block(8, 1'b0);
+    resume_traffic("rewound traffic");
+    resets_first_cycle();
+    resets_shortest_soft();
+    resets_soft_overlapped();
+    resets_register_transfer();
+    check_quiet("resets");
+  endtask
+
+  // Reset checks at the interface's shortest lengths, in each cycle of a transfer between the clocks, and with an
+  // access on every port in the first cycle after a reset ends
+
+  // A register write and read offered together from the current cycle and held until taken, as a master may
+  // offer them while the port is in reset
+  task automatic access_held(input logic [11:0] write_address, input logic [31:0] write_data,
+                             input logic [11:0] read_address, input logic [31:0] read_wanted, input string what);
+    bit address_done;
+    bit data_done;
+    bit response_done;
+    bit request_done;
+    bit read_done;
+    bit address_now;
+    bit data_now;
+    bit request_now;
+    int first_cycle;
+    int waited;
+    write_busy = 1'b1;
+    read_busy = 1'b1;
+    first_cycle = cycle;
+    s_axil_awaddr = write_address;
+    s_axil_awvalid = 1'b1;
+    s_axil_wdata = write_data;
+    s_axil_wstrb = 4'hF;
+    s_axil_wvalid = 1'b1;
+    s_axil_bready = 1'b1;
+    s_axil_araddr = read_address;
+    s_axil_arvalid = 1'b1;
+    s_axil_rready = 1'b1;
+    address_done = 1'b0;
+    data_done = 1'b0;
+    response_done = 1'b0;
+    request_done = 1'b0;
+    read_done = 1'b0;
+    waited = 0;
+    while (!(response_done && read_done) && waited < 64) begin
+      cfg_tick();
+      waited++;
+      address_now = !address_done && s_axil_awready === 1'b1;
+      data_now = !data_done && s_axil_wready === 1'b1;
+      request_now = !request_done && s_axil_arready === 1'b1;
+      if (address_done && data_done && !response_done && s_axil_bvalid === 1'b1) begin
+        response_done = 1'b1;
+        if (s_axil_bresp !== 2'b00) begin
+          fail($sformatf("%s: write response %b from %03h is not OKAY", what, s_axil_bresp, write_address));
+        end
+      end
+      if (!read_done && s_axil_rvalid === 1'b1) begin
+        if (!request_done) begin
+          fail($sformatf("%s: read data from %03h before its address was taken", what, read_address));
+        end
+        read_done = 1'b1;
+        if (s_axil_rresp !== 2'b00 || s_axil_rdata !== read_wanted) begin
+          fail($sformatf("%s: register %03h reads %08h (%b), expected %08h", what, read_address, s_axil_rdata,
+                         s_axil_rresp, read_wanted));
+        end
+      end
+      if (address_now && data_now && !address_done) begin
+        $display("  %s: write taken %0d cycles after it was offered", what, cycle - first_cycle);
+      end
+      after_edge();
+      if (address_now) begin
+        address_done = 1'b1;
+        s_axil_awvalid = 1'b0;
+      end
+      if (data_now) begin
+        data_done = 1'b1;
+        s_axil_wvalid = 1'b0;
+      end
+      if (request_now) begin
+        request_done = 1'b1;
+        s_axil_arvalid = 1'b0;
+      end
+      if (response_done) begin
+        s_axil_bready = 1'b0;
+      end
+      if (read_done) begin
+        s_axil_rready = 1'b0;
+      end
+    end
+    if (!(response_done && read_done)) begin
+      fail($sformatf("%s: register write to %03h or read from %03h not served", what, write_address, read_address));
+    end
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    s_axil_arvalid = 1'b0;
+    s_axil_bready = 1'b0;
+    s_axil_rready = 1'b0;
+    write_busy = 1'b0;
+    read_busy = 1'b0;
+  endtask
+
+  task automatic wait_soft_reset_end(input string what);
+    logic [31:0] data;
+    int reads;
+    reads = 0;
+    do begin
+      read_register(REG_CTRL, data);
+      reads++;
+    end while (data[1] === 1'b1 && reads < 200);
+    if (data[1] !== 1'b0) begin
+      fail({what, ": CTRL.soft_reset still reads 1"});
+      report_state();
+    end
+  endtask
+
+  // Traffic again after a reset with nothing held: the block is enabled and one batch is sent through
+  task automatic resume_traffic(input string what);
+    write_register(REG_IRQ_ENABLE, FAULT_BITS);
+    write_register(REG_CTRL, 32'h1);
+    send_through(drive_batch + 1);
+    wait_idle(40000, what);
+    check_counters(what);
+  endtask
+
+  // rst_n of exactly 8 cycles in mid-traffic, released on either clk_cfg parity, with a register write and read, an
+  // ingest header and both outputs' tready offered from the first cycle after rst_n rises. The write is IRQ_ENABLE,
+  // or CTRL with the soft reset and enable, which then runs straight after rst_n.
+  task automatic resets_first_cycle();
+    logic [31:0] wanted;
+    logic [11:0] read_address;
+    string what;
+    ready_mode = 0;
+    for (int round = 0; round < 4; round++) begin
+      what = $sformatf("first cycle after rst_n, round %0d", round);
+      send_through(drive_batch + 3);
+      wait_cycles(50 + 7 * round);
+      do begin
+        @(posedge clk);
+      end while (cfg_phase !== round[0]);
+      writer_on = 1'b0;
+      write_busy = 1'b1;
+      read_busy = 1'b1;
+      reset_block(8, round < 2);
+      read_address = round[0] ? REG_SCHEMA : REG_ID;
+      wanted = round[0] ? 32'h1 : ID_VALUE;
+      if (round < 2) begin
+        access_held(REG_IRQ_ENABLE, FAULT_BITS, read_address, wanted, what);
+        expect_register(REG_IRQ_ENABLE, FAULT_BITS, 32'hFFFF_FFFF, {what, ": IRQ_ENABLE"});
+        set_schema(batch_schema(drive_batch));
+        write_register(REG_CTRL, 32'h1);
+      end else begin
+        access_held(REG_CTRL, 32'h3, read_address, wanted, what);
+        wait_soft_reset_end(what);
+        expect_register(REG_CTRL, 32'h1, 32'h3, {what, ": CTRL after the soft reset"});
+        write_register(REG_IRQ_ENABLE, FAULT_BITS);
+      end
+      writer_on = 1'b1;
+      drive_gate_off = 1'b0;
+      send_through(drive_batch + 1);
+      wait_idle(40000, what);
+      check_counters(what);
+    end
+    ready_mode = 1;
+  endtask
+
+  // Soft reset at its shortest, on an idle block, with the next header, a register write and a register read
+  // started k cycles after the soft reset's write is taken, for k over the reset and past its end. Both outputs
+  // stay ready. A header taken before the write's response may be dropped, as in every soft reset here. The
+  // first header that the soft reset holds must wait at least its 4 cycles.
+  task automatic resets_shortest_soft();
+    logic [31:0] data;
+    int next;
+    int accepted;
+    int longest;
+    string what;
+    ready_mode = 0;
+    writer_on = 1'b0;
+    longest = 0;
+    for (int k = 0; k < 16; k++) begin
+      what = $sformatf("shortest soft reset, accesses %0d cycles after its write", k);
+      wait_idle(40000, what);
+      next = drive_batch;
+      set_schema(batch_schema(next));
+      tally_cut = 0;
+      tally_dropped = 0;
+      tally_whole = 0;
+      held_batch = next;
+      held_cycles = 0;
+      fork
+        begin
+          mark_lenient();
+          soft_reset_window = 1'b1;
+          write_register(REG_CTRL, 32'h3);
+          soft_reset_window = 1'b0;
+        end
+        begin
+          do begin
+            @(write_accepted);
+          end while (write_accepted_address != REG_CTRL);
+          accepted = write_accepted_cycle;
+          wait_cycles(k);
+          send_through(next);
+          fork
+            read_register(REG_STATUS, data);
+            write_register(REG_IRQ_ENABLE, FAULT_BITS ^ 32'(k));
+          join
+        end
+      join
+      wait_soft_reset_end(what);
+      expect_register(REG_IRQ_ENABLE, FAULT_BITS ^ 32'(k), 32'hFFFF_FFFF, {what, ": IRQ_ENABLE"});
+      expect_register(REG_CTRL, 32'h1, 32'h3, {what, ": CTRL"});
+      write_register(REG_IRQ_ENABLE, FAULT_BITS);
+      wait_idle(40000, what);
+      check_counters(what);
+      held_batch = -1;
+      $display("  %s: header held %0d cycles and taken %0d after the write, %0d cut short, %0d dropped, %0d whole",
+               what, held_cycles, header_cycle[next] - accepted, tally_cut, tally_dropped, tally_whole);
+      if (held_cycles > longest) begin
+        longest = held_cycles;
+      end
+    end
+    if (longest < 4) begin
+      fail($sformatf("shortest soft reset: a header offered at its start is held %0d cycles", longest));
+    end
+    writer_on = 1'b1;
+    ready_mode = 1;
+  endtask
+
+  // rst_n of exactly 8 cycles starting k cycles after a soft reset's write is offered, over the write's crossing,
+  // the soft reset and its completion, on an idle block in even rounds and in mid-traffic in odd ones
+  task automatic resets_soft_overlapped();
+    bit ok;
+    string what;
+    for (int k = 0; k < 24; k++) begin
+      what = $sformatf("rst_n %0d cycles into a soft reset", k);
+      if (k % 2 == 1) begin
+        send_through(drive_batch + 3);
+        wait_cycles(40 + k);
+      end else begin
+        wait_idle(40000, what);
+      end
+      fork
+        begin
+          mark_lenient();
+          soft_reset_window = 1'b1;
+          axil_write(REG_CTRL, 32'h3, 4'hF, ok);
+          soft_reset_window = 1'b0;
+        end
+      join_none
+      wait_cycles(k);
+      reset_block(8, 1'b0);
+      wait (!write_busy);
+      soft_reset_window = 1'b0;
+      expect_register(REG_CTRL, 32'h0, 32'h3, {what, ": CTRL"});
+      expect_register(REG_STATUS, 32'h1, 32'h1F, {what, ": STATUS"});
+      resume_traffic(what);
+    end
+  endtask
+
+  // rst_n of exactly 8 cycles starting k cycles after a register write or read is offered, over its handshake and
+  // its crossing into or out of the core. The write sets SCHEMA or CTRL.enable, and the read takes STATUS or a
+  // counter from the core.
+  task automatic resets_register_transfer();
+    logic [31:0] data;
+    string what;
+    for (int round = 0; round < 2; round++) begin
+      for (int k = 0; k < 16; k++) begin
+        what = $sformatf("rst_n %0d cycles into a %s write", k, round == 0 ? "SCHEMA" : "CTRL");
+        wait_idle(40000, what);
+        fork
+          if (round == 0) begin
+            write_register(REG_SCHEMA, 32'h0000_01F4);
+          end else begin
+            write_register(REG_CTRL, 32'h0);
+          end
+        join_none
+        wait_cycles(k);
+        reset_block(8, 1'b0);
+        wait (!write_busy);
+        expect_register(REG_SCHEMA, 32'h1, 32'hFFFF_FFFF, {what, ": SCHEMA"});
+        expect_register(REG_CTRL, 32'h0, 32'hFFFF_FFFF, {what, ": CTRL"});
+        expect_register(REG_IRQ_ENABLE, 32'h0, 32'hFFFF_FFFF, {what, ": IRQ_ENABLE"});
+        resume_traffic(what);
+      end
+    end
+    for (int round = 0; round < 2; round++) begin
+      for (int k = 0; k < 14; k++) begin
+        what = $sformatf("rst_n %0d cycles into a %s read", k, round == 0 ? "STATUS" : "BATCHES_IN");
+        wait_idle(40000, what);
+        fork
+          read_register(round == 0 ? REG_STATUS : REG_BATCHES_IN, data);
+        join_none
+        wait_cycles(k);
+        reset_block(8, 1'b0);
+        wait (!read_busy);
+        expect_register(REG_STATUS, 32'h1, 32'h1F, {what, ": STATUS"});
+        expect_register(REG_BATCHES_IN, 32'h0, 32'hFFFF_FFFF, {what, ": BATCHES_IN"});
+        resume_traffic(what);
+      end
+    end
   endtask
 
   task automatic check_register_port(input string what);
@@ -1725,16 +2146,107 @@ module levelgen_tb;
     end
   endtask
 
-  // Main
+  // Bench state, cleared before each test of a run
+  function automatic void clear_bench();
+    drive_enable = 1'b0;
+    drive_gate_off = 1'b0;
+    drive_index = 0;
+    drive_limit = 0;
+    drive_batch = 0;
+    random_drive = 32'h1234_5678 ^ seed;
+    random_level = 32'h0BAD_F00D ^ (seed * 7919);
+    random_value = 32'h7EA5_1DE5 ^ (seed * 104729);
+    ready_mode = 0;
+    level_hold = 0;
+    value_hold = 0;
+    stall_batch = -1;
+    stall_base = 0;
+    stall_trigger = -1;
+    stall_crossing = -1;
+    stall_cycle = -1;
+    stall_hold = 0;
+    stalls_placed = 0;
+    queue_head = 0;
+    queue_tail = 0;
+    resolved = 0;
+    level_count = 0;
+    level_open_start = 0;
+    level_open_cycle = -1;
+    level_done = 0;
+    level_waiting = 1'b0;
+    level_held = '0;
+    value_count = 0;
+    value_open_start = 0;
+    value_done = 0;
+    value_waiting = 1'b0;
+    value_held = '0;
+    count_ingest_last = 0;
+    count_level_last = 0;
+    count_value_last = 0;
+    count_pairs = 0;
+    count_values = 0;
+    count_level_beats = 0;
+    count_value_beats = 0;
+    schema_shadow = 32'h1;
+    writer_on = 1'b1;
+    irq_must_be_low = 1'b0;
+    bist_active = 1'b0;
+    bist_ready_cycle = -1;
+    soft_reset_window = 1'b0;
+    tally_cut = 0;
+    tally_dropped = 0;
+    tally_whole = 0;
+    batch_count = 0;
+    rewind_at_reset = 1'b0;
+    held_batch = -1;
+    held_cycles = 0;
+  endfunction
+
+  task automatic run_test(input string name);
+    clear_bench();
+    cycle_limit = cycle + 400000;
+    $display("levelgen_tb: test %s, seed %0d, period %0d ps, SLOTS %0d", name, seed, period_ps, SLOTS);
+    case (name)
+      "directed": test_directed();
+      "ring_wrap": test_ring_wrap();
+      "random": test_random();
+      "empty": test_empty();
+      "malformed": test_malformed();
+      "resets": test_resets();
+      "phase": test_phase();
+      "bist": test_bist();
+      "bist_fault": test_bist_fault();
+      "workload": test_workload();
+      "rate": test_rate();
+      default: fail({"unknown test ", name});
+    endcase
+    wait_cycles(20);
+    if (errors == 0) begin
+      $display("test %s done at cycle %0d", name, cycle);
+    end
+  endtask
+
+  // Main. +test takes one test or several separated by commas, run in turn.
 
   initial begin : main
+    string tests [$];
+    int mark;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "directed";
     end
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
-    parity = test_name == "phase" ? 1 : 0;
+    mark = 0;
+    for (int index = 0; index <= test_name.len(); index++) begin
+      if (index == test_name.len() || test_name[index] == ",") begin
+        tests.push_back(test_name.substr(mark, index - 1));
+        mark = index + 1;
+      end
+    end
+
+    // The phase test starts cfg_phase on the other parity from power-up
+    parity = tests[0] == "phase" ? 1 : 0;
     errors = 0;
     cycle = 0;
     cycle_limit = 0;
@@ -1761,72 +2273,22 @@ module levelgen_tb;
     s_axil_rready = 1'b0;
     reset_low_run = 0;
     since_reset = 0;
-    drive_enable = 1'b0;
-    drive_gate_off = 1'b0;
-    drive_index = 0;
-    drive_limit = 0;
-    drive_batch = 0;
-    random_drive = 32'h1234_5678 ^ seed;
-    random_level = 32'h0BAD_F00D ^ (seed * 7919);
-    random_value = 32'h7EA5_1DE5 ^ (seed * 104729);
-    ready_mode = 0;
-    level_hold = 0;
-    value_hold = 0;
-    queue_head = 0;
-    queue_tail = 0;
-    resolved = 0;
-    level_count = 0;
-    level_open_start = 0;
-    level_open_cycle = -1;
-    level_done = 0;
-    level_waiting = 1'b0;
-    level_held = '0;
-    value_count = 0;
-    value_open_start = 0;
-    value_done = 0;
-    value_waiting = 1'b0;
-    value_held = '0;
-    count_ingest_last = 0;
-    count_level_last = 0;
-    count_value_last = 0;
-    count_pairs = 0;
-    count_values = 0;
-    count_level_beats = 0;
-    count_value_beats = 0;
     write_busy = 1'b0;
     read_busy = 1'b0;
     write_taken_cycle = 0;
     read_taken_cycle = 0;
-    schema_shadow = 32'h1;
-    writer_on = 1'b1;
-    irq_must_be_low = 1'b0;
-    bist_active = 1'b0;
-    bist_ready_cycle = -1;
-    soft_reset_window = 1'b0;
-    tally_cut = 0;
-    tally_dropped = 0;
-    tally_whole = 0;
-    batch_count = 0;
+    write_accepted_cycle = 0;
+    write_accepted_address = '0;
 
-    cycle_limit = 400000;
-    $display("levelgen_tb: test %s, seed %0d, period %0d ps, SLOTS %0d", test_name, seed, period_ps, SLOTS);
-    case (test_name)
-      "directed": test_directed();
-      "random": test_random();
-      "empty": test_empty();
-      "malformed": test_malformed();
-      "resets": test_resets();
-      "phase": test_phase();
-      "bist": test_bist();
-      "bist_fault": test_bist_fault();
-      "workload": test_workload();
-      "rate": test_rate();
-      default: fail({"unknown test ", test_name});
-    endcase
+    // The block's assertions wait for the first reset to act, since from a random start state they can fail
+    // before it
+    $assertoff;
+    assertions_held = 1'b1;
 
-    wait_cycles(20);
+    foreach (tests[index]) begin
+      run_test(tests[index]);
+    end
     if (errors == 0) begin
-      $display("test %s done at cycle %0d", test_name, cycle);
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL");

@@ -25,12 +25,14 @@ CHAINED = 1 << 0
 LENIENT = 1 << 1
 SPLIT = 1 << 3
 MEASURE = 1 << 4
+STALL = 1 << 5
 
 
 class Entry:
     """One batch as the testbench sends and checks it."""
 
-    def __init__(self, name, beats, schema_register, result, flags=0, error=None, gap=0, group=0):
+    def __init__(self, name, beats, schema_register, result, flags=0, error=None, gap=0, group=0, stall=None,
+                 also=None):
         self.name = name
         self.beats = beats
         self.schema_register = schema_register
@@ -39,6 +41,8 @@ class Entry:
         self.error = error
         self.gap = gap
         self.group = group
+        self.stall = stall
+        self.also = also
 
 
 class CaseSet:
@@ -46,7 +50,7 @@ class CaseSet:
         self.name = name
         self.entries = []
 
-    def add(self, batch, order="serial", flags=0, gap=0, group=0, rng=None, beats=None):
+    def add(self, batch, order="serial", flags=0, gap=0, group=0, rng=None, beats=None, stall=None):
         result = batch.walk()
         if result.error is not None:
             raise AssertionError(f"{self.name}/{batch.name}: {result.detail}")
@@ -57,13 +61,13 @@ class CaseSet:
         if beats is None:
             beats = batch.beats(order, rng)
         self.entries.append(Entry(batch.name or f"batch {len(self.entries)}", beats, batch.schema.register, result,
-                                  flags, None, gap, group))
+                                  flags | (STALL if stall else 0), None, gap, group, stall))
         return self.entries[-1]
 
     def add_malformed(self, malformed, schema_register):
         flags = LENIENT | (SPLIT if malformed.split else 0)
         self.entries.append(Entry(malformed.name, malformed.beats, schema_register, malformed.reference, flags,
-                                  malformed.error))
+                                  malformed.error, also=malformed.also))
 
     def write(self, folder):
         beats = [beat for entry in self.entries for beat in entry.beats]
@@ -77,7 +81,7 @@ class CaseSet:
         write_hex(folder / f"{self.name}_beats.hex", [data | kind << 512 | int(last) << 516 for kind, data, last in beats], 130)
         write_hex(folder / f"{self.name}_pairs.hex", pairs, 2)
         write_hex(folder / f"{self.name}_values.hex", values, 8)
-        write_hex(folder / f"{self.name}_batches.hex", [table_word(entry) for entry in self.entries], 32)
+        write_hex(folder / f"{self.name}_batches.hex", [table_word(entry) for entry in self.entries], 40)
         write_hex(folder / f"{self.name}_names.hex", [name_word(entry.name) for entry in self.entries], 64)
         cycles = sum(entry.result.cycles for entry in self.entries)
         print(f"{self.name:10} {len(self.entries):4} batches {len(beats):6} beats {len(pairs):6} pairs "
@@ -85,6 +89,7 @@ class CaseSet:
 
 
 def table_word(entry):
+    trigger, crossing, offset, length = entry.stall or (0, 0, 0, 0)
     fields = (
         (0, 16, len(entry.beats)),
         (16, 16, len(entry.result.pairs)),
@@ -92,9 +97,14 @@ def table_word(entry):
         (48, 16, min(entry.result.cycles, 0xFFFF)),
         (64, 16, entry.schema_register),
         (80, 4, 0 if entry.error is None else entry.error + 1),
+        (84, 4, 0 if entry.also is None else entry.also + 1),
         (96, 8, entry.flags),
         (104, 8, entry.gap),
         (112, 8, entry.group),
+        (120, 4, offset),
+        (124, 4, length),
+        (128, 16, crossing),
+        (144, 16, trigger),
     )
     word = 0
     for low, width, value in fields:
@@ -519,6 +529,94 @@ def rate_set(rng):
     return cases
 
 
+def present_values(rows):
+    """Values that D = 1 rows send, which are the present leaves of the lists that are walked."""
+    return sum(1 for row in rows if isinstance(row, list) for leaf in row if leaf is not None)
+
+
+def flat_rows(rng, leaves):
+    """D = 1 rows over exactly this many leaf slots, the slots under null lists included."""
+    rows = []
+    while leaves > 0:
+        draw = rng.random()
+        if draw < 0.08:
+            rows.append(None)
+        elif draw < 0.16:
+            rows.append([])
+        elif draw < 0.26:
+            width = rng.randint(1, min(6, leaves))
+            rows.append(Null(values(rng, width)))
+            leaves -= width
+        else:
+            width = min(leaves, rng.choice((1, 2, 3, 5, 8, 8, 11, 16, 24, 40)))
+            rows.append([None if rng.random() < 0.15 else rng.getrandbits(32) for _ in range(width)])
+            leaves -= width
+    return rows
+
+
+def ring_set(rng):
+    """Back-to-back D = 1 batches that take the value ring across row 127 to row 0 once every 1,024 leaves, with a
+    value port stall placed around each group that spans the two rows. Every batch holds a multiple of 16 leaves, so
+    a leaf's ring row is its count of leaf slots since the reset, divided by 8, modulo 128."""
+    cases = CaseSet("ring")
+    schema = Schema(1, (True,), True)
+    ring = 1024
+    batch_leaves = 512
+    variants = [(lane, offset) for lane in (1, 3, 5, 7) for offset in range(12)]
+    variants += [(lane, offset) for lane in (0, 2, 4, 6) for offset in (2, 5, 8)]
+    lengths = (2, 4, 7, 12)
+    full_rows = 12
+    places = (256, 112, 496)
+    position = 0
+    for index, (lane, offset) in enumerate(variants):
+        crossing = places[index % len(places)]
+        chunk = 2 if index % 5 == 4 else 1
+        sparse = index % 2 == 1
+        empties = (index // 12) % 4
+        stall_length = lengths[(index + index // 12) % len(lengths)]
+
+        # Filler up to the crossing batch, which starts crossing leaves before the next multiple of the ring
+        filler = (ring - (position + crossing) % ring) % ring
+        if filler:
+            if filler % 16 or filler > model.MAX_LEAVES:
+                raise AssertionError(f"ring: filler of {filler} leaves")
+            rows = flat_rows(rng, filler)
+            cases.add(Batch(schema, rows, name=f"ring filler {index}", seed=rng.getrandbits(32)), "interleaved",
+                      CHAINED, rng=rng)
+            position += filler
+
+        # Leaves before the full rows, the full rows, then the null list and empty lists in front of the list whose
+        # group crosses
+        start = crossing - 8 * chunk + lane
+        lead = flat_rows(rng, crossing - 8 * chunk - 8 * full_rows)
+        full = [values(rng, 8) for _ in range(full_rows)]
+        gap = ([Null(values(rng, lane))] if lane else []) + [[] for _ in range(empties)]
+
+        # The group's first and last slots and its first slot in row 0 hold values, so that the group reads both
+        # rows, and at an odd lane both rows of one macro
+        group_first = 8 * (chunk - 1)
+        width = min(batch_leaves - start, 8 * chunk + rng.randint(0, 8))
+        leaves = [None if sparse and rng.random() < 0.3 else rng.getrandbits(32) for _ in range(width)]
+        for slot in (group_first, group_first + 7, 8 * chunk - lane):
+            if leaves[slot] is None:
+                leaves[slot] = rng.getrandbits(32)
+        rest = flat_rows(rng, batch_leaves - start - width)
+        rows = lead + full + gap + [leaves] + rest
+        trigger = present_values(lead)
+        before = sum(1 for leaf in leaves[:group_first] if leaf is not None)
+        name = f"ring lane {lane} +{offset} for {stall_length}" + (" sparse" if sparse else "")
+
+        # Each empty list costs the walker a cycle, so the stall moves with them and keeps its place by the group
+        offset += empties
+        batch = Batch(schema, rows, name=name, seed=rng.getrandbits(32))
+        if batch.columns.count(1) != batch_leaves or (position + crossing) % ring:
+            raise AssertionError(f"ring: {name} does not cross the ring at leaf {crossing}")
+        cases.add(batch, "interleaved", CHAINED, rng=rng,
+                  stall=(trigger, trigger + 8 * full_rows + before, offset, stall_length))
+        position += batch_leaves
+    return cases
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default=str(ROOT / "tests" / "cases"), help="folder for the case files")
@@ -534,6 +632,7 @@ def main():
         traffic_set(random.Random(6)),
         workload_set(random.Random(7)),
         rate_set(random.Random(8)),
+        ring_set(random.Random(9)),
     ]
     for cases in sets:
         cases.write(folder)

@@ -1,0 +1,198 @@
+levelgen verification
+=====================
+
+We check levelgen at its ports only, against the reference model and against the rules of levelgen interface.
+The testbench (``tb/levelgen_tb.sv``) sends row batches on the ingest port, plays the page encoder on both outputs
+and software on the register port, and compares every level pair and every value with what the model gives for that
+batch. The model (``model/levelgen_model.py``) walks the Arrow arrays of a batch as the interface describes, and a
+second walk over the nested lists checks it. ``tests/gen_cases.py`` writes the cases from the model into
+``tests/cases``, and the testbench reads nothing else, so a case changes only through the generator.
+
+Testbench
+---------
+
+Each case set holds the beats of its batches, the expected pairs and values, and a table with a row for each batch.
+The row gives the batch's schema, its model cycles and, for a malformed batch, the ``ERROR`` bits that it must set.
+The driver writes ``SCHEMA`` before a batch whose schema differs from the one before it and then offers the batch's
+beats, back to back or with random gaps.
+
+The scoreboard keeps the batches whose header was taken, in order. Each output batch must be the next of them,
+whole, with every pair and value equal to the model's. A soft reset or an error may cut or drop a batch, as the
+interface allows, so a batch that was inside the block from the soft reset's write until its response (or when an
+error halted the block) may come out as a prefix of itself or not at all. Every batch taken after that response must
+come out whole. Beside the scoreboard, the testbench checks the following in every run.
+
+* An offered beat stays unchanged until it is taken, on both outputs.
+* ``tkeep`` is filled from the first lane, and the lanes outside it are zero.
+* No ready or valid is high from the second edge of ``rst_n`` low on, and no register port output from the first
+  ``clk_cfg`` edge after that.
+* ``irq`` stays low unless an error is expected.
+* The counters ``BATCHES_IN``, ``BATCHES_OUT``, ``LEVEL_PAIRS`` and ``VALUES_OUT`` read what was taken, and both
+  outputs end the same number of batches.
+
+The block's own assertions run in every run, the value-age assertion among them. They are switched on when the
+first reset ends, because from a random start state they can fail before the reset has acted.
+
+``+test`` names one test or several separated by commas, which then run in turn in one simulation, each from its
+own reset. A run may hold at most twelve entries in the sign-off command, so related tests share a run. ``+seed``
+sets the random ready and gap patterns.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - Run
+     - What it checks
+     - Covers
+   * - ``+test=directed,ring_wrap``
+     - Every nullable combination at D = 1 to 4, null lists over non-empty ranges at each depth, empty and
+       single-element lists, long lists at unaligned starts, sparse values, the largest batches, offsets near
+       2\ :sup:`31`, split rows, schema changes between back-to-back batches, the walker's cycles of every batch,
+       then the value ring wrap under a stall (below)
+     - R5, R8, R12, R13, the cost model, the value stall at the ring wrap
+   * - ``+test=random +seed=1``, ``+seed=2``
+     - 160 random batches each, all segment orders, ingest gaps, random ``tready`` on both outputs with
+       single-cycle drops and stalls of up to 25 cycles
+     - R1, R2
+   * - ``+test=phase,empty,malformed,rate``
+     - ``cfg_phase`` from power-up on the other parity and ``rst_n`` released on either parity with every register
+       checked, batches of no rows and of no value between normal ones, every row of the error table followed by a
+       soft reset and a good batch, and back-to-back batches of null lists held to the model's cycles
+     - R6, R9, R12, R16, the errors, ``first_repetition`` above D
+   * - ``+test=resets``, seeds 1, 3, 4, 13 and 15
+     - The resets, listed in the next section
+     - R7, R14, the reset requirements
+   * - ``+test=bist``
+     - BIST refused while enabled or not idle, a run with a soft reset written during it, its cycle count
+     - BIST through the register port
+   * - ``+test=bist_fault ...``
+     - A stuck bit and a late bit in two macros, each reported in ``BIST_FAIL``
+     - BIST pass and fail per macro
+   * - ``+test=workload``
+     - Back-to-back long lists, single-element lists and nested batches, ``inner_rate`` and ``model_cycles_pct``
+     - R3, R4, R15, the rate
+
+Seeds 3, 4, 13 and 15 of the resets test failed before the fix of the ingest port, and each stays a run of its own.
+The resets test runs its older checks first, so those seeds still meet the traffic on which they failed.
+
+Resets
+------
+
+The requirements ask for each reset alone in mid-traffic, an access on every port in the first cycle after each
+reset ends, each reset at its minimum length alone and together, a random start state, and a reset in each cycle of
+a transfer between ``clk`` and ``clk_cfg``. The interface gives ``rst_n`` a minimum of 8 cycles of ``clk``, and every
+``rst_n`` in the testbench is exactly 8 cycles long. The soft reset is at its shortest on an idle block, where all
+three ports are done at once.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 48 16
+
+   * - Requirement
+     - Test
+     - Run
+   * - ``rst_n`` alone in mid-traffic
+     - Three times with batches in flight and random ``tready``, the next header offered from the first cycle after
+       ``rst_n`` rises, then the registers, counters and traffic checked
+     - ``resets``, all seeds
+   * - soft reset alone in mid-traffic
+     - Sixteen times at different points of the traffic, four of them 0 to 3 register cycles after another write
+       has crossed into the core, with the outputs' held beats, the closing beats and the discarded ingest batch
+       checked
+     - ``resets``, all seeds
+   * - access on every port in the first cycle after ``rst_n`` ends
+     - Four rounds in mid-traffic, released on either ``clk_cfg`` parity. A register write (``IRQ_ENABLE``, or
+       ``CTRL`` with the soft reset and enable) and a read (``ID`` or ``SCHEMA``) are offered from the first cycle
+       after ``rst_n`` rises and held until taken. In two rounds the next header is offered from that cycle too, and
+       both outputs are ready throughout.
+     - ``resets``, all seeds
+   * - access on every port in the first cycle after the soft reset ends
+     - The shortest soft reset below, with the header, a ``STATUS`` read and an ``IRQ_ENABLE`` write started 0 to 15
+       cycles after the soft reset's write is taken, which spans the reset and its end, and both outputs ready
+     - ``resets``, all seeds
+   * - soft reset at its shortest
+     - Sixteen soft resets on an idle block. The first header that the soft reset holds must wait at least 4 cycles,
+       and every header taken after the write's response must come out whole.
+     - ``resets``, all seeds
+   * - soft reset overlapped by ``rst_n``
+     - ``rst_n`` starting 0 to 23 cycles after the soft reset's write is offered, over the write's crossing, the
+       soft reset and its completion, on an idle block and in mid-traffic in turn, and four more rounds in
+       mid-traffic 0 to 3 cycles after the write's response
+     - ``resets``, all seeds
+   * - ``rst_n`` in each cycle of a register write crossing
+     - ``rst_n`` starting 0 to 15 cycles after a ``SCHEMA`` write or a ``CTRL`` write is offered, over the
+       handshake, the response and the crossing into the core, then ``SCHEMA``, ``CTRL`` and ``IRQ_ENABLE`` must
+       read their reset values and a batch must go through
+     - ``resets``, all seeds
+   * - ``rst_n`` in each cycle of a register read crossing
+     - ``rst_n`` starting 0 to 13 cycles after a ``STATUS`` or a ``BATCHES_IN`` read is offered, then the port must
+       answer again with the reset values and a batch must go through
+     - ``resets``, all seeds
+   * - the soft-reset bit crossing
+     - Covered by the overlapped soft reset above, whose ``rst_n`` sweeps the request's crossing into the core and
+       the completion's crossing back to ``CTRL.soft_reset``
+     - ``resets``, all seeds
+   * - random start state
+     - Every run from four random start states, in which the simulator draws every register and every SRAM word
+       of the block from the seed (``make random-start``)
+     - all runs
+   * - no unknown control output after reset
+     - Four-state simulation from an unknown state, every control output known in each of the 64 cycles after an
+       8-cycle ``rst_n`` (``make reset-check``, ``tb/reset_check_tb.sv``)
+     - reset check
+
+A header taken within a few cycles of the soft reset's write, before the datapath has gone into reset, is dropped
+by the soft reset. On an idle block such a header was taken 2 cycles after the write was taken. The interface lets
+a batch accepted before a soft reset come out not at all, and the testbench allows it up to the write's response.
+A header offered 2 cycles after the write was held 6 cycles and taken 9 cycles after the write.
+
+Value ring wrap under a stall
+-----------------------------
+
+The value window is a ring of 128 rows of 8 values, and a leaf group that starts at lane 1 to 7 of row 127 ends in
+row 0. At an odd lane one macro needs both rows, 127 and 0, for the group. The ``ring`` cases take the ring across
+that point 60 times in 120 back-to-back D = 1 batches, and the testbench stalls the value port around each crossing
+while the scoreboard checks every value as usual.
+
+Every batch holds a multiple of 16 leaves, so its values fill whole value beats and the ring's row of a leaf is its
+count of leaf slots since the reset, divided by 8, modulo 128. Each crossing batch has, in ring order, random lists,
+twelve full rows of values, a null list over the lanes of row 127 before the start lane, 0 to 3 empty lists, and the
+crossing list, whose first or second group spans rows 127 and 0. The group's values in both rows are present, and
+the rest of the list is dense or sparse. The crossing falls near the start, in the middle or near the end of its
+batch.
+
+The stall holds ``m_value_tready`` low for 2, 4, 7 or 12 cycles. It starts a chosen number of cycles (0 to 11 at
+the odd lanes, 2, 5 or 8 at the even lanes) after the beat with the first full row's values is taken, plus a cycle
+for each empty list, so that it keeps its place relative to the crossing group. A probe in the value compactor,
+outside the testbench, placed these stalls from 10 cycles before to 3 cycles after the cycle in which the crossing
+group would have read the window without the stall, which is 7 cycles before to 6 cycles after the group enters the
+compactor's queue. Each odd lane has stalls starting before, at and after that read, and in 11 of the 48 the
+compactor's pipeline was already stalled when the group entered the queue.
+
+Mutant 99 of the sign-off's mutant check leaves the compactor's ``last_row`` at its power-up value. In the RTL of the
+sign-off run on ``route_03`` that register feeds only ``low_ready``, and a ``low_ready`` computed during a stall is
+always cleared in the stall's last cycle, since the skid register empties only in a cycle that the port counts. The
+mutant is therefore equivalent there. A probe found ``low_ready`` clear in every tick after a stall of every run,
+and a copy of that RTL with the mutant passed every run, ``ring_wrap`` included. Now that the compactor rereads the
+last tick's rows in every stall cycle, ``last_row`` sets the rows read during a stall. A copy of the current RTL with
+the mutant, started from all ones or from zeros, fails 9 of the 12 runs, ``directed,ring_wrap`` among them, and
+passes only ``bist``, ``bist_fault`` and ``workload``.
+
+Simulators
+----------
+
+The sign-off command runs the twelve runs in Verilator. ``make bench`` runs them in the four-state simulator, and
+``make random-start`` from random start states with seeds 1 to 4 (``RANDOM_STARTS``). Tools, section Steps, names
+the simulator of each. A run takes under 1.5 s in the four-state simulator and under 0.4 s in Verilator, 3.1 s for
+all twelve, and the longest, each resets run, lasts about 39,000 cycles.
+
+Open points
+-----------
+
+* The soft reset's minimum of 4 cycles cannot be seen apart at the ports. A sequencer shortened to 1 or 2 cycles
+  still held the port 4 cycles, because the drain handshake takes that long, and the traffic after it still passed.
+* The ``first_repetition`` cases need the header check of levelgen interface, section Errors, in the RTL. Without
+  it the ``phase,empty,malformed,rate`` run fails at ``first_repetition 3 at D 2``, whose batch goes through.
