@@ -200,12 +200,14 @@ test:
 # own checks. Every check runs even when an earlier one fails, and the target fails unless the
 # command's verdict is SIGNOFF PASS and every own check passes.
 SIGNOFF_JOBS ?= 4
+# SIGNOFF_ARGS=--record writes the run's main figures to runs/signoff.csv.
+SIGNOFF_ARGS ?=
 SIGNOFF_OUT ?= $(BUILD)/signoff/levelgen
 SIGNOFF_CHECKS := check-layout scan-flush reset-check cell-mix ir-check bist-check clock-report views reports port-report
 
 signoff: final picture
 	rm -f $(BUILD)/signoff_failed.txt
-	$(PIN) signoff run signoff/levelgen.toml -j $(SIGNOFF_JOBS) -D layout=$(RESULTS) --out $(SIGNOFF_OUT) \
+	$(PIN) signoff run signoff/levelgen.toml -j $(SIGNOFF_JOBS) -D layout=$(RESULTS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) \
 	  || echo "sign-off command: exit $$?" >> $(BUILD)/signoff_failed.txt
 	python3 -c 'import json, sys; verdict = json.load(open(sys.argv[1]))["verdict"]; \
 	  sys.exit(0 if verdict == "PASS" else f"sign-off command: SIGNOFF {verdict}")' $(SIGNOFF_OUT)/report.json \

@@ -131,7 +131,8 @@ Ingest stream
 -------------
 
 A row batch is a header beat followed by segments. ``s_ingest_tlast`` marks the batch's last beat, and
-``s_ingest_tuser`` gives the kind of every beat.
+``s_ingest_tuser`` gives the kind of every beat. While ``s_ingest_tvalid`` is 0 the block ignores ``s_ingest_tdata``,
+``s_ingest_tuser`` and ``s_ingest_tlast``, which may hold any value.
 
 .. list-table::
    :header-rows: 1
@@ -256,7 +257,8 @@ Level stream
 Byte k of ``m_level_tdata`` holds pair k, repetition in bits 3:0 and definition in bits 7:4. Pairs fill a beat from
 byte 0 and ``tkeep`` marks them (``tkeep`` is 2\ :sup:`n` - 1). Every beat of a batch but its last holds 8 pairs.
 The batch's last beat has ``tlast`` and holds 1 to 8 pairs, or none (``tkeep`` zero) when the batch has no rows.
-Bytes outside ``tkeep`` are zero.
+Bytes outside ``tkeep`` are zero. While ``m_level_tvalid`` is 0, ``m_level_tdata``, ``m_level_tkeep`` and
+``m_level_tlast`` are undefined and must be ignored.
 
 Value stream
 ------------
@@ -267,7 +269,8 @@ whose enclosing lists are all walked, in walk order. A beat before the batch's l
 because a value must reach the port within 6 cycles of its read from the value window (cycles in which the port holds
 a beat with ``m_value_tready`` low are not counted). The batch's last beat has ``tlast`` and holds 0 to 16 values.
 Every batch ends the value stream with a ``tlast`` beat, so both outputs carry the same number of batches. Lanes
-outside ``tkeep`` are zero.
+outside ``tkeep`` are zero. While ``m_value_tvalid`` is 0, ``m_value_tdata``, ``m_value_tkeep`` and ``m_value_tlast``
+are undefined and must be ignored.
 
 Both outputs are registered at the pin. ``tvalid`` and the data of an offered beat do not change until it is
 accepted.
@@ -290,7 +293,9 @@ Errors
 An error sets its bit in ``ERROR`` and halts the block: ``s_ingest_tready`` falls and the walker stops. The level
 output finishes only a beat that it is offering. The value output may still send the values that its pipeline holds,
 at most three beats. Both outputs then carry a prefix of the batch's pairs and values, and a soft reset closes the
-batch on both (see Resets) and ends the halt. An offsets error stops the level pairs at or before the bad list.
+batch on both (see Resets) and ends the halt. A batch whose header fails the ``capacity``, ``schema`` or
+``first_repetition`` check never reaches the walker, so neither output carries any beat of it, before or after the
+soft reset. An offsets error stops the level pairs at or before the bad list.
 
 .. list-table::
    :header-rows: 1
@@ -303,7 +308,8 @@ batch on both (see Resets) and ends the halt. An offsets error stops the level p
      - a beat has ``tuser`` 11 to 15
    * - 1
      - ``header``
-     - a batch's first beat is not a header, or a header comes inside a batch
+     - a batch's first beat is not a header, a header comes inside a batch, or a header's ``first_repetition`` is
+       above D
    * - 2
      - ``length``
      - a segment gets more beats than its length, a beat comes for a segment that the schema leaves out, or
@@ -444,39 +450,134 @@ Memory BIST
 -----------
 
 Software clears ``CTRL.enable`` and waits for ``STATUS.idle`` before a run. Writing 1 to ``BIST_CTRL.start`` while
-``STATUS.idle`` is 1 and ``CTRL.enable`` is 0 starts a March C- run on all 17 macros at core speed,
-with a solid and a checkerboard background, so each word of a macro is written ten times and read ten times in a
-run. ``s_ingest_tready`` is 0 while it runs. The run takes 5,120 cycles plus a
-few of pipeline, compares its last read, then sets ``BIST_STATUS.done``, ``BIST_PASS``, ``BIST_FAIL`` and ``ERROR.bist_done``, and resets the
-datapath, whose memory contents it has overwritten. A start written while the datapath is not idle, while ``CTRL.enable`` is 1 or
-while a soft reset runs is ignored and sets ``ERROR.bist_refused``. A start written during a run is ignored.
+``STATUS.idle`` is 1 and ``CTRL.enable`` is 0 starts a March C- run on all 17 macros at core speed, with a solid and a
+checkerboard background, so each word of a macro is written ten times and read ten times in a run. ``s_ingest_tready``
+is 0 while it runs. The run takes 5,120 cycles plus a few of pipeline, compares its last read, then sets
+``BIST_STATUS.done``, ``BIST_PASS``, ``BIST_FAIL`` and ``ERROR.bist_done``, and resets the datapath, whose memory
+contents it has overwritten. A start written while the datapath is not idle, while ``CTRL.enable`` is 1 or while a
+soft reset runs is ignored and sets ``ERROR.bist_refused``. A start written during a run is ignored.
+
+The controller steps through addresses 0 to 255 for all macros at once, and a collar whose macro has fewer words
+skips the higher addresses, so the run lasts as long as the deepest macro needs. The testbench (``+test=bist``)
+measures 5,131 cycles of ``clk`` from the cycle in which the port takes the ``BIST_CTRL`` write to the rise of ``irq``
+with ``IRQ_ENABLE`` bit 8 set, on the RTL and on the routed netlist of route_03.
+
+Each macro has the same bit in ``BIST_PASS`` and ``BIST_FAIL``. The instance paths are those of the netlist, and the
+position is the macro's lower-left corner in the routed layout of route_03 (die 347.76 x 162.00 um), which the
+layout on the fixed outline will replace. The DEF writes R0 as N and MY as FN.
 
 .. list-table::
    :header-rows: 1
 
    * - Bit
-     - Macro
      - Instance
-   * - 0, 1
-     - offsets depth 0, even and odd words
-     - ``u_offset_window_0.u_even``, ``u_odd``
-   * - 2, 3
-     - offsets depth 1
-     - ``u_offset_window_1.u_even``, ``u_odd``
-   * - 4, 5
-     - offsets depth 2
-     - ``u_offset_window_2.u_even``, ``u_odd``
-   * - 6, 7
-     - offsets depth 3
-     - ``u_offset_window_3.u_even``, ``u_odd``
-   * - 8 to 11
-     - validity depth 0 to 3
-     - ``u_bitmap_window_0`` to ``_3``, ``u_sram``
+     - Master
+     - Holds
+     - x, y (um)
+     - Orientation
+   * - 0
+     - ``u_offset_window_0.u_even.u_macro``
+     - ``fakeram_256x64``
+     - offsets of list depth 0, even words
+     - 2.160, 47.520
+     - MY
+   * - 1
+     - ``u_offset_window_0.u_odd.u_macro``
+     - ``fakeram_256x64``
+     - offsets of list depth 0, odd words
+     - 28.944, 47.520
+     - R0
+   * - 2
+     - ``u_offset_window_1.u_even.u_macro``
+     - ``fakeram_256x64``
+     - offsets of list depth 1, even words
+     - 48.816, 47.520
+     - MY
+   * - 3
+     - ``u_offset_window_1.u_odd.u_macro``
+     - ``fakeram_256x64``
+     - offsets of list depth 1, odd words
+     - 75.600, 47.520
+     - R0
+   * - 4
+     - ``u_offset_window_2.u_even.u_macro``
+     - ``fakeram_256x64``
+     - offsets of list depth 2, even words
+     - 95.472, 47.520
+     - MY
+   * - 5
+     - ``u_offset_window_2.u_odd.u_macro``
+     - ``fakeram_256x64``
+     - offsets of list depth 2, odd words
+     - 122.256, 47.520
+     - R0
+   * - 6
+     - ``u_offset_window_3.u_even.u_macro``
+     - ``fakeram_256x64``
+     - offsets of list depth 3, even words
+     - 142.128, 47.520
+     - MY
+   * - 7
+     - ``u_offset_window_3.u_odd.u_macro``
+     - ``fakeram_256x64``
+     - offsets of list depth 3, odd words
+     - 168.912, 47.520
+     - R0
+   * - 8
+     - ``u_bitmap_window_0.u_sram.u_macro``
+     - ``fakeram7_64x256``
+     - validity of list depth 0
+     - 2.160, 112.320
+     - MY
+   * - 9
+     - ``u_bitmap_window_1.u_sram.u_macro``
+     - ``fakeram7_64x256``
+     - validity of list depth 1
+     - 67.608, 112.320
+     - R0
+   * - 10
+     - ``u_bitmap_window_2.u_sram.u_macro``
+     - ``fakeram7_64x256``
+     - validity of list depth 2
+     - 103.896, 112.320
+     - MY
+   * - 11
+     - ``u_bitmap_window_3.u_sram.u_macro``
+     - ``fakeram7_64x256``
+     - validity of list depth 3
+     - 169.344, 112.320
+     - R0
    * - 12
+     - ``u_bitmap_window_4.u_sram.u_macro``
+     - ``fakeram7_64x256``
      - leaf validity
-     - ``u_bitmap_window_4.u_sram``
-   * - 13 to 16
-     - values, lanes 0-1, 2-3, 4-5, 6-7 of each row
-     - ``u_value_window.u_lane_0`` to ``_3``
+     - 205.632, 112.320
+     - MY
+   * - 13
+     - ``u_value_window.u_lane_0.u_macro``
+     - ``fakeregfile_128x64``
+     - values, lanes 0 and 1 of each row
+     - 289.008, 54.000
+     - MY
+   * - 14
+     - ``u_value_window.u_lane_1.u_macro``
+     - ``fakeregfile_128x64``
+     - values, lanes 2 and 3 of each row
+     - 307.368, 54.000
+     - R0
+   * - 15
+     - ``u_value_window.u_lane_2.u_macro``
+     - ``fakeregfile_128x64``
+     - values, lanes 4 and 5 of each row
+     - 318.816, 54.000
+     - MY
+   * - 16
+     - ``u_value_window.u_lane_3.u_macro``
+     - ``fakeregfile_128x64``
+     - values, lanes 6 and 7 of each row
+     - 337.176, 54.000
+     - R0
 
-Each SRAM wrapper holds its kit macro as ``u_macro``.
+A ``fakeram_256x64`` holds 256 words of 64 bits (two offsets), a ``fakeram7_64x256`` 64 words of 256 bits and a
+``fakeregfile_128x64`` 128 words of 64 bits (two values) on a write and a read port, so a run makes 5,120, 1,280
+and 2,560 accesses to each of them.

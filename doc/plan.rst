@@ -492,14 +492,31 @@ integrated.
 Clock tree
 ----------
 
-The clock wires run on M5 and above. The divider's gate and any functional clock gates are leaves of the one tree. The
-SRAM clock pins are taken off the balanced macro tree and hung on the register tree at a point about 50 ps ahead of
-the registers that drive them. The abstract macro model asks for 50 ps of hold on each of the about 2,500 macro input
-pins. At FF a balanced tree would need one to three hold buffers on most of those pins (about 17 ps each), 150 to
-450 um2 or 2 to 5% of the planned cell area, spent at the macros alone, while the whole block's hold buffers must stay
-under 10% of the cell area. The early clock covers that hold at no cell cost. It costs the write side 50 ps of setup,
-which it can spare (see Timing budgets), and it gives the read side 50 ps. At FF the advance shrinks with the buffer
-delay to about 20 ps, which with the register's clock-to-q and the collar's multiplexer still covers the hold.
+The clock wires run on M5 and above. The divider's gate and any functional clock gates are leaves of the one tree.
+The SRAM clock pins are taken off the tree before it is built, since the builder would otherwise balance them with the
+registers, and each macro is then hung on a clock buffer of its own, fed from the branch of the register leaf nearest
+to it. The tap is the level, one to three buffers above that leaf, whose late arrival at SS puts the macro closest to
+30 ps ahead of the leaf's registers.
+
+The lead is there for hold at the macro inputs. The macro model asks for 50 ps of hold on each of the about 2,500
+input pins, and with the macros balanced at FF most of them would need one to three hold buffers (about 17 ps each),
+150 to 450 um2 spent at the macros alone. An early macro clock adds its lead to every input's hold slack, costs the
+same amount of setup into the macro, and gives it to the paths out of the macro, which have far more than they need.
+The routed block reads as follows (``make clock-report`` on ``route_04``):
+
+================================================ ====================== ===========================
+figure                                           bitmap and offset      value register files
+================================================ ====================== ===========================
+lead at SS                                       39.9 to 47.6 ps        1.1 to 12.9 ps
+setup into the macro at SS, worst                21.4 ps (bitmap 0)     146.5 ps
+setup out of the macro at SS, worst              369.2 ps               352.7 ps
+hold at the macro inputs at FF, worst            23.8 ps (bitmap 3)     34.7 ps
+================================================ ====================== ===========================
+
+The lead at the routed block is larger than the 30 ps chosen at the tree step, because the step reads wires
+estimated from placement. The value register files sit below a shallow part of the tree, where even the highest tap
+gives them only about 12 ps, and their inputs meet hold without more. Setup into the macros is the price of the lead,
+and bitmap 0 has the least of it left.
 
 Timing budgets
 --------------
