@@ -4,7 +4,8 @@ levelgen design review
 The plan was reviewed before design work, from the requirements and the plan alone. Each review hunted one kind of
 failure across the whole design: ordinary operation, then limits, errors and mode changes, then the budgets. Only
 faults shown by a concrete case were kept. R1 to R11 came from that review. R12 to R16 came from the same kind of
-review of the changes made after it. The fixes are in levelgen plan and levelgen interface.
+review of the changes made after it. R17 to R19 came from a review of the value compactor's re-read in stalls (SRAM read
+data that do not hold), by a reviewer who had no part in the change, given the requirements, the plan and the change. The fixes are in levelgen plan and levelgen interface.
 
 .. list-table::
    :header-rows: 1
@@ -154,6 +155,38 @@ review of the changes made after it. The fixes are in levelgen plan and levelgen
        deviation.
      - ``+test=rate``, back-to-back batches of null lists over non-empty children at D = 3 and D = 4, held to the
        model's cycles exactly.
+
+   * - R17
+     - A core or soft reset that starts while the value port stalls. The compactor still re-reads the last tick's
+       rows in the first two cycles of the reset (rows 7, 7, 6, 6 on all four macros in cycles 8 and 9 of one
+       trace), and the value window's write port writes in the same two cycles. The plan said nothing of accesses
+       during a reset.
+     - low
+     - None to the RTL: the words read are discarded, a read changes no contents, and BIST cannot run during a
+       reset. The plan's Value path section now states that value-window reads and writes can go on for two cycles
+       after a reset is asserted.
+     - ``+test=resets`` at seeds 1, 3, 4, 13 and 15, which reset during value-port stalls and check every beat
+       after the reset. The review's own bench counted 569 macro reads in the first cycle of a core reset and 802
+       in the first cycle of a soft reset over its 88 cases, all discarded.
+   * - R18
+     - The plan's Value path section still gave the old read rule (a reread of the next leaf's row in every cycle
+       without a leaf step, which the RTL never did) and the old table, and said nothing of read data that do not
+       hold.
+     - low
+     - The section is rewritten: reads per group, the re-read of a stall, the read register taking a word only in
+       the cycle after a read of it, age counted from a value's first read, and two cycle tables, one of them
+       across a four-cycle stall. The review reproduced both tables cycle for cycle from the RTL.
+     - ``+test=ring_wrap`` (stalls across ring row 127 to 0, sixty times), ``+test=random`` at seeds 1 and 2 with
+       random ``tready``, and the value-age assertion in every run.
+   * - R19
+     - The change's commit gives the read address path's slack at synthesis with ideal clocks as 470 ps before and
+       371 ps after it. Synthesized again, the worst read-enable slack was 169 ps before and 203 ps after, and the
+       worst read-address slack 312 ps and 362 ps: the mapping moves more than the change does.
+     - low
+     - None to the RTL. The change's cost is quoted from the routed block instead: on ``route_04``, setup into
+       the four value register files' read ports has 161.7 to 201.7 ps of slack at SS, and hold at their inputs
+       34.7 ps or more at FF.
+     - ``make clock-report`` on ``route_04`` (run record route_04), and the timing reports of ``make signoff``.
 
 The reviews also worked through the level values and depth-first order at D = 1, 2 and 4, free pops, the window
 capacities at the largest batch, the handover between batches, the walker step's timing, the port timing at the pins,

@@ -158,34 +158,69 @@ register-to-register path has (see Timing budgets). Both figures are estimates u
 Value path
 ----------
 
-The value reader reads a row for every leaf step, and in every cycle without a leaf step it rereads the row that holds
-the next leaf. The select sees the row just read and the row read in the cycle before, and picks up to ``SLOTS``
-present values from these 16 lanes in one step, which does both the lane alignment and the null compaction. A value is
-therefore read at most one cycle before the read that completes its group, and a row is never held while single-leaf
-lists use it one value at a time. The packer sends its beat when it is full, or when its oldest value would otherwise
-reach the port more than 6 cycles after its read. An assertion in the value path checks the age of every value.
+The value compactor reads the rows of each leaf group from the value window as the group leaves its queue. Each of the
+four macros holds two lanes of every row and has its own read port, so a group of up to eight slots needs at most two
+rows of any macro. A macro that needs two rows reads the lower one in the tick before, either for the previous group
+or in an extra tick of its own, and the select takes that row from the previous read register. The select picks up to
+``SLOTS`` present values from the 16 lanes of the current and the previous read in one step, which does both the lane
+alignment and the null compaction. The packer sends its beat when it is full, at the end of a batch, or when its
+oldest value would otherwise reach the port more than 6 cycles after its first read. An assertion in the value path
+checks the age of every value.
 
-Take a list of 24 present leaves that starts at lane 3 of row r. Its three leaf steps need rows r and r + 1, then
-r + 1 and r + 2, then r + 2 and r + 3.
+A macro's read data are valid only in the cycle after a read, as in the kit's models, and are unknown after any cycle
+without one. The read register takes a macro's word only in the cycle after a read of it. The compactor's pipeline
+moves in every cycle (a tick) except while the skid register holds a beat. In those stall cycles it reads the rows of
+the last tick again, so that the read register finds the same word at the macro outputs in the first tick after the
+stall. A value's age counts from its first read, so the repeated reads of a stall do not reset it. The compactor reads
+nothing in a tick without a group.
 
-===== =========== ============= ============ =========== ==================
-cycle window read read register select       packer      output register
-===== =========== ============= ============ =========== ==================
-0     r
-1     r + 1       r
-2     r + 2       r + 1         leaves 0-7
-3     r + 3       r + 2         leaves 8-15  0-7
-4                 r + 3         leaves 16-23 0-15
-5                                            16-23       0-15
-6                                            16-23, ...
-7                                                        16-23
-===== =========== ============= ============ =========== ==================
+Take a list of 24 present leaves that starts at lane 3 of row r. Its three groups need rows r and r + 1, then r + 1
+and r + 2, then r + 2 and r + 3. Macro 1 holds lanes 2 and 3 and needs two rows for every group. The first group
+takes an extra tick in which macro 1 reads row r alone, and each later group finds its lower row of macro 1 in the
+read for the group before.
 
-Leaves 0 to 4 are read in cycle 0 and reach the port in cycle 5, 5 cycles later. Leaves 16 to 20 are read in cycle 2.
-If the next list's values reach the packer in cycle 6 they join the beat. Otherwise the packer sends the eight alone
-and they reach the port in cycle 7, again 5 cycles after their read. With one single-leaf list a cycle, one value
-enters the packer each cycle and beats of a few values leave, which the interface allows. The RTL sets the exact
-stages, and the assertion holds them to the bound of 6.
+===== ============ ============= ============= ============ =============== ===============
+cycle window read  macro outputs read register select       packer          output register
+===== ============ ============= ============= ============ =============== ===============
+0     r (macro 1)
+1     r + 1, r     r (macro 1)
+2     r + 2, r + 1 r + 1, r      r (macro 1)
+3     r + 3, r + 2 r + 2, r + 1  leaves 0-7
+4                  r + 3, r + 2  leaves 8-15   leaves 0-7
+5                                leaves 16-23  leaves 8-15  0-7, sends 0-15
+6                                              leaves 16-23 sends 16-23     0-15
+7                                                                           16-23
+===== ============ ============= ============= ============ =============== ===============
+
+Leaf 0 is read in cycle 0 and reaches the port in cycle 6. The compactor counts a value's age from the cycle after its
+first read, when the word is at the macro outputs, and leaves out the cycles in which the port holds a beat with
+``tready`` low, so leaf 0 arrives at age 5. Had the list not ended the batch, leaves 16 to 23 would wait in the packer
+for the next list's values and leave at age 4 at the latest, which brings them to the port at age 5.
+
+Now let the port hold its first beat for four cycles in a longer list from the same lane. The group of leaves 48 to
+55 is read in the tick just before the packer fills the skid register.
+
+===== ========================= ================== ============= ========================
+cycle port                      window read        macro outputs read register
+===== ========================= ================== ============= ========================
+7     0-15 waits, 16-31 to skid r + 7, r + 6       r + 6, r + 5  leaves 32-39
+8     waits                     r + 7, r + 6 again r + 7, r + 6  leaves 40-47
+9     waits                     r + 7, r + 6 again r + 7, r + 6  leaves 40-47
+10    0-15 taken                r + 7, r + 6 again r + 7, r + 6  leaves 40-47
+11    16-31 offered             r + 7 (macro 1)    r + 7, r + 6  leaves 40-47, then 48-55
+===== ========================= ================== ============= ========================
+
+The last stall cycle is always one that the port counts, so after a stall the next group reads its lower row again
+(cycle 11) instead of reusing the read from before the stall.
+
+The compactor gives rows back to the window behind the last group it has read. The last group of a batch moves the
+release point to the next batch's first row, which frees that group's own rows as well. When the ring is full the
+window writes a freed row in the next cycle, so a stall that follows this group holds the release until the next
+tick, and the repeated reads see the row unchanged.
+
+A reset is synchronous and reaches the compactor through the reset pipeline, so value-window reads of a stall and the
+window's writes can go on in the first two cycles after a reset is asserted. The words read then are discarded, a
+read changes no contents, and BIST cannot run during a reset.
 
 Windows and batches
 -------------------
@@ -313,7 +348,8 @@ bist    as func                    ``test_mode`` 0, ``scan_en`` 0,              
 shift   ``clk`` 10.0               ``test_mode`` 1, ``scan_en`` 1                 the scan chains, hold at FF
 ======= ========================== ============================================== ===============================
 
-In ``test_mode`` the divider's gate is forced on and every flop shifts on ``clk``. The SRAM enables are held off.
+In ``test_mode`` the divider's gate is forced on and every flop shifts on ``clk``. The SRAM enables are held off while
+``scan_en`` is high. In capture cycles (``scan_en`` low) the macros see the function's enables.
 There are 16 chains (``scan_in[15:0]``, ``scan_out[15:0]``). The RTL declares the ports and ties ``scan_out`` to 0.
 The flow swaps every flop to an ASAP7 scan flop after the floorplan and stitches the chains by location after the
 first global placement, with lengths within 5% of each other. At the planning estimate of about 11,500 flops that is

@@ -62,6 +62,17 @@ hold at the macro inputs, worst, FF          23.8 ps
 hold buffers                                 2,389
 ============================================ ==================
 
+For the four value register files, which the re-read in stalls reads, the same report gives:
+
+=================================== ============== =============== =============
+read clock pin                      setup in at SS setup out at SS hold in at FF
+=================================== ============== =============== =============
+u_value_window.u_lane_0.u_macro     169.9 ps       357.6 ps        37.5 ps
+u_value_window.u_lane_1.u_macro     177.1 ps       360.6 ps        41.6 ps
+u_value_window.u_lane_2.u_macro     161.7 ps       375.0 ps        37.0 ps
+u_value_window.u_lane_3.u_macro     201.7 ps       352.7 ps        34.7 ps
+=================================== ============== =============== =============
+
 ``make port-report`` found 46 of the block's worst hundred setup paths running from ``s_ingest_tuser`` through the
 kind decode to the slices' beat registers, with 35 to 52 ps of slack. A region for all 2,058 ingest port registers in
 the south band overflowed global routing on 2,774 gcell edges and was dropped. A region for the 116 decode registers
