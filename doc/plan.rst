@@ -422,7 +422,8 @@ runs short of tracks.
    * - south band, 43.2 um
      - Port registers in pin order. The stager's pin buffer in the west under the ingest pins, the walker, slot
        evaluator and level packer at the centre above the level pins, and the value compactor and its output register
-       in the east.
+       in the east. The registers that ``s_ingest_tuser`` reaches through its kind decode, and the slices' beat
+       registers at the end of it, are held by an inclusive region in the band, 20 um either side of the tuser pins.
 
 The bands stack to 43.2 + 42.0 + 22.8 + 46.8 = 154.8 um of the 155.52 um core, and the rest lies above the north
 row. The channels are sized so that each window's own flops fit between the halos at the placer's density of
