@@ -40,4 +40,26 @@ if {[llength $names]} {
   detailed_route -output_drc $::env(DRC_REPORT_OUT) -droute_end_iter 64 -verbose 1
 }
 
-write_db $::env(ODB_OUT)
+# Count of violations in a router report
+proc violation_count {path} {
+  if {![file exists $path]} {
+    return 0
+  }
+  set file [open $path]
+  set count [regexp -all -line {^violation type:} [read $file]]
+  close $file
+  return $count
+}
+
+# A repair that ends with more violations than the router left is dropped, and the router's
+# database and report stand.
+set before [violation_count $::env(DRC_REPORT)]
+set after [violation_count $::env(DRC_REPORT_OUT)]
+if {[llength $names] && $after > $before} {
+  puts "levelgen: the repair left $after violations against the router's $before, so the router's database stands"
+  file copy -force $::env(ODB_IN) $::env(ODB_OUT)
+  file copy -force $::env(DRC_REPORT) $::env(DRC_REPORT_OUT)
+} else {
+  puts "levelgen: $before violations before the repair, $after after it"
+  write_db $::env(ODB_OUT)
+}
