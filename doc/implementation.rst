@@ -157,8 +157,8 @@ straps of 0.416 um at 5.4 um that carry the stack up, M8 straps of 1.6 um at 10.
 straps of 1.6 um at 21.6 um, which are the block's supply pins. Each macro gets M5 straps at
 2.7 um over its horizontal M4 supply bars. M7 and M8 were at twice these pitches until the
 first whole sign-off run found 4.6% of drop at the value window's east corner
-(``runs/route_03.rst``). They now give 1.90% on VDD and 2.27% on VSS, above the plan's aim of
-about 2% for the block and within the 3% limit. The V6 arrays have a cut pitch of 0.34 by
+(run record route_03). On route_05 they give 1.64% on VDD and 1.97% on VSS (signoff_04), within the
+plan's aim of about 2% for the block and the 3% limit. The V6 arrays have a cut pitch of 0.34 by
 0.08 um and the V8 arrays 0.114 um, since the default arrays break the cut spacing rules. M8 and M9 get the resistance of the
 extraction rules (8.4 and 8.9 mohm/um), which the platform leaves out.
 

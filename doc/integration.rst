@@ -6,9 +6,8 @@ encoder. A lane takes row batches from the DMA through a NoC station on its inge
 compacted leaf values to its encoder on two output streams. It is flat, in ASAP7, with 17 SRAM macros, one core clock
 of 941 ps and a register port on half that rate. The ports, registers and stream rules are in levelgen interface.
 
-The layout figures below come from route_03 and the sign-off runs on it, which used a die of 347.76 x 162.00 um. The
-outline is now fixed at a different size, so the layout will be redone and the tables refreshed. Each figure names
-the run that made it.
+The layout figures below come from route_05, the routed block on the fixed outline, and from signoff_04, the whole
+sign-off on it. Each figure names the run that made it.
 
 Outline and pins
 ----------------
@@ -24,7 +23,8 @@ is ingest, levels and then values, with bit 0 westmost within each bus and the s
 ``tuser`` or ``tkeep``, ``tlast``, ``tvalid``, ``tready``). On the north edge ``clk`` sits at the middle, the scan
 ports lie to its west and ``cfg_phase``, ``rst_n``, ``test_mode`` and ``scan_en`` to its east, and the register port
 with ``irq`` is packed against the east end. The pin script centres the south pins and places them from the die width,
-so pin k of the south edge, counted from ``s_ingest_tdata[0]``, lies at x = 7.260 + 0.288 k um on the fixed outline.
+so pin k of the south edge, counted from ``s_ingest_tdata[0]``, lies at x = 7.260 + 0.288 k um. The table is read
+from the routed DEF of route_05.
 
 .. list-table::
    :header-rows: 1
@@ -32,36 +32,27 @@ so pin k of the south edge, counted from ``s_ingest_tdata[0]``, lies at x = 7.26
    * - Interface
      - Edge
      - Pins
-     - x on the fixed outline (um)
-     - x in route_03 (um)
+     - x (um)
    * - ingest, ``s_ingest_*``
      - south
      - 519
      - 7.260 to 156.444
-     - 5.100 to 154.284
    * - levels, ``m_level_*``
      - south
      - 75
      - 156.732 to 178.044
-     - 154.572 to 175.884
    * - values, ``m_value_*``
      - south
      - 579
      - 178.332 to 344.796
-     - 176.172 to 342.636
    * - ``scan_in``, ``scan_out``, ``clk``, ``cfg_phase``, ``rst_n``, ``test_mode``, ``scan_en``
      - north
      - 37
      - 166.812 to 177.180, ``clk`` at 176.028
-     - 164.652 to 175.020, ``clk`` at 173.868
    * - ``s_axil_*`` in port order, then ``irq``
      - north
      - 107
      - 317.532 to 348.060
-     - 313.212 to 343.740
-
-The route_03 column is read from its routed DEF. The fixed-outline column follows from the same rule for the new die
-width and will be confirmed by the next layout.
 
 Clocks and resets
 -----------------
@@ -85,7 +76,7 @@ core edges. A register input that uses its 940 ps would then be captured 941 ps 
 arrives.
 
 The timing models give the insertion delay from the ``clk`` pin to the block's clock sinks, at the least input slew,
-and the sign-off command counts a mean latency of 325.0 ps with 33.8 ps of skew over the registers (signoff_02). The
+and the sign-off command counts a mean latency of 326.0 ps with 27.5 ps of skew over the registers (signoff_04). The
 port budgets count from the mean clock arrival at our registers, so the chip's tree must clock the NoC station's and
 the encoder's registers at about that time, or take the difference out of its share.
 
@@ -97,17 +88,17 @@ the encoder's registers at about that time, or take the difference out of its sh
      - Latest sink (ps)
      - Run
    * - SS, 0.63 V, 100 C
-     - 257.1
-     - 334.9
-     - views of route_03
+     - 261.9
+     - 346.3
+     - views of route_05
    * - TT, 0.70 V, 25 C
-     - 183.6
-     - 236.5
-     - views of route_03
+     - 191.6
+     - 251.6
+     - views of route_05
    * - FF, 0.77 V, 0 C
-     - 142.1
-     - 186.9
-     - views of route_03
+     - 150.1
+     - 199.4
+     - views of route_05
 
 Both resets are synchronous, and levelgen interface, section Resets gives what each clears and when the ports come
 back.
@@ -178,8 +169,7 @@ Power
 -----
 
 Both supplies leave the block as vertical M9 straps, 1.6 um wide and 21.6 um apart, which run the height of the core.
-M8 and M9 carry nothing but the grid. The grid counts the straps from the core's west edge, which stays at 2.16 um,
-so their x positions carry over to the fixed outline.
+M8 and M9 carry nothing but the grid. The 16 pairs are centred on the core.
 
 .. list-table::
    :header-rows: 1
@@ -191,19 +181,19 @@ so their x positions carry over to the fixed outline.
      - Run
    * - VDD
      - 16
-     - 6.56 + 21.6 k to 8.16 + 21.6 k
-     - 2.151 to 159.849
-     - route_03
+     - 14.08 + 21.6 k to 15.68 + 21.6 k
+     - 2.151 to 157.689
+     - route_05
    * - VSS
      - 16
-     - 3.36 + 21.6 k to 4.96 + 21.6 k
-     - 2.151 to 159.849
-     - route_03
+     - 10.88 + 21.6 k to 12.48 + 21.6 k
+     - 2.151 to 157.689
+     - route_05
 
 The static drop is limited to 3% of the 0.7 V supply (21 mV) on each rail, from the chip's supply down to the cells,
 and the block's grid and the chip's grid above the M9 pins share it. The sign-off command feeds each net over all of
-its M9 pins, so the chip must reach every strap. The drop was computed at 195.8 mW (TT, the workload's activity on
-the final netlist), about 280 mA at 0.7 V, of which the macros take 144.3 mW in the sign-off command's count (see
+its M9 pins, so the chip must reach every strap. The drop was computed at 199.1 mW (TT, the workload's activity on
+the final netlist), about 284 mA at 0.7 V, of which the macros take 145.6 mW in the sign-off command's count (see
 Estimates).
 
 .. list-table::
@@ -215,18 +205,18 @@ Estimates).
      - Worst point
      - Run
    * - VDD
-     - 13.3 mV (1.90%)
-     - 7.7 mV (1.10%)
-     - ``u_value_window.u_lane_3.u_macro`` (341.356, 70.944)
-     - route_03, signoff_02
+     - 11.5 mV (1.64%)
+     - 9.5 mV (1.36%)
+     - ``u_value_window.u_lane_3.u_macro`` (345.676, 68.784)
+     - route_05, signoff_04
    * - VSS
-     - 15.9 mV (2.27%)
-     - 5.1 mV (0.73%)
-     - ``u_value_window.u_lane_3.u_macro`` (341.356, 70.56)
-     - route_03, signoff_02
+     - 13.8 mV (1.97%)
+     - 7.2 mV (1.03%)
+     - ``u_value_window.u_lane_3.u_macro`` (345.676, 68.4)
+     - route_05, signoff_04
 
-The plan aimed the block at about 2% and left the split to integration. VSS takes more than that aim, so the chip
-has 0.73% for its own grid on that rail, and the worst point lies at the east end of the value window, where the four
+The plan aimed the block at about 2% and left the split to integration. Both rails stay within that aim, so the chip
+has at least 1.03% for its own grid, and the worst point lies at the east end of the value window, where the four
 register files draw most of the block's current.
 
 Scan
@@ -243,14 +233,14 @@ inverted output and no link holds an inverter, so a chain of odd length inverts.
      - Flops each
      - ``scan_out`` against ``scan_in``
      - Run
-   * - even, 0 to 14
+   * - 0, 3, 6, 9, 12
      - 1,428
      - the same
-     - route_03, ``make scan-flush``
-   * - odd, 1 to 15
+     - route_05, ``make scan-flush``
+   * - 1, 2, 4, 5, 7, 8, 10, 11, 13, 14, 15
      - 1,429
      - inverted
-     - route_03, ``make scan-flush``
+     - route_05, ``make scan-flush``
 
 ``test_mode`` holds the register clock's gate open, so ``clk_cfg`` follows every edge of ``clk`` and the register
 port's flops shift with the rest. Chain 0 starts on them and runs on into flops on ``clk``. ``scan_en`` selects every
@@ -259,7 +249,7 @@ a capture cycle (``scan_en`` 0) the macros run as in function, and a pattern gen
 unknown. In functional use both inputs must be 0.
 
 The scan flush of the routed netlist shifted a pattern through all 16 chains and saw the 34 macro enable pins stay at
-0 for 2,890 cycles (route_03). Shift timing at SS met with +5.33 ns and hold at FF with +6.2 ps (signoff_02).
+0 for 2,890 cycles (route_05). Shift timing at SS met with +5.37 ns and hold at FF with +8.2 ps (signoff_04).
 
 Memory BIST
 -----------
@@ -294,7 +284,7 @@ interface, section Memory BIST. A run goes as follows.
      - the failing macros' bits
 
 The run takes 5,120 cycles of March C- on the 256-word macros and a few of pipeline. The testbench measures 5,131
-cycles of ``clk`` (4.83 us) from the register write to ``irq``, on the RTL and on the routed netlist of route_03,
+cycles of ``clk`` (4.83 us) from the register write to ``irq``, on the RTL and on the routed netlist of route_05,
 where all 17 macros passed. A stuck bit in any one macro fails exactly that macro's bit (``+test=bist_fault``). The
 run resets the datapath when it ends, because it has overwritten the memories. A soft reset written during a run
 waits until the run has ended.
@@ -366,44 +356,41 @@ figure.
    * - SRAM timing
      - The macros' views are typical only and serve SS and FF alike, with 0.90 and 1.10 derates on their arcs
        (218 ps access, 50 ps setup and hold). Every path through a macro is an estimate.
-     - signoff_02
+     - signoff_04
    * - SRAM power
      - The sign-off command adds the specification's figure (4 mW for each ``fakeram_256x64``, 6 mW for each
        ``fakeram7_64x256``, 5 mW for each ``fakeregfile_128x64``) on top of each macro's Liberty power (about 3.0 mW
-       for each RAM and 5.9 mW for each register file). The macros then draw 144.3 mW against the specification's
+       for each RAM and 5.9 mW for each register file). The macros then draw 145.6 mW against the specification's
        82 mW, and the drop above is judged with that sum.
-     - signoff_02
+     - signoff_04
    * - DRC
-     - The deck ran on the sign-off command's sample of 119 of the die's 595 windows and found no violation in the
-       judged rules. 95,275 markers in 14 rules that stock blocks also break were not judged, and the SRAMs were taken
+     - The deck ran on the sign-off command's sample of 116 of the die's 576 windows and found no violation in the
+       judged rules. 97,551 markers in 14 rules that stock blocks also break were not judged, and the SRAMs were taken
        as their LEF pins.
-     - signoff_02 on route_03
+     - signoff_04 on route_05
    * - LVS and antenna
      - ASAP7 has no LVS deck and no antenna rules. The GDS's metal was traced to the cells' pins.
-     - signoff_02
+     - signoff_04
    * - equivalence
      - The final netlist was proved equal to the RTL with ``scan_en`` and ``test_mode`` at 0 and without the scan
-       outputs. 3 of 71,754 compare points (``u_axil_regs.step_q``) rest on 20,000 random cycles.
-     - signoff_02
+       outputs: 695 outputs, the next states, clocks and resets of 22,859 registers and 2,509 macro inputs.
+     - signoff_04
    * - scan
      - The flush ran without delays. No test patterns were generated and no fault coverage was measured. Capture at
        speed was not timed, since ``scan_en`` is constant in the functional and BIST modes, and the shift mode was
        not searched for crossings.
-     - route_03, signoff_02
+     - route_05, signoff_04
    * - static drop only
      - No dynamic drop or current density was judged.
-     - signoff_02
+     - signoff_04
    * - the cost model
      - A batch after the block has been idle pays its start-up in full (about 7 cycles at D = 1 and 30 at D = 4).
        Null lists that skip more child lists at one depth than about four times the batch's model cycles run at that
        depth's offset write rate, 139% of the model in a chain of null lists at D = 4. levelgen design review,
        section Deviations gives both, and the mixed workload runs at 100.8% of the model.
      - ``+test=workload``
-   * - open at sign-off
-     - The SRAM clocks lead their registers by 22.6 ps on average at SS against about 50 ps planned, and hold at the
-       macros' inputs is still met by 31.3 ps at FF. The testbench does not stall the value pipeline at the value
-       ring's wrap, which leaves one mutant alive.
-     - route_03 (``make clock-report``), signoff_02
-   * - the fixed outline
-     - No layout has been run on it yet. Every layout figure on this page is from route_03.
-     -
+   * - SRAM clock lead
+     - The tree taps each SRAM about 30 ps ahead of its registers at SS for hold at the macro inputs: 37.4 to 43.1 ps
+       for the RAMs, 2.3 to 15.4 ps for the register files, which sit under a shallow branch. Hold at the macros'
+       inputs is met by 24.8 ps or more at FF.
+     - route_05 (``make clock-report``)

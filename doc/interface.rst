@@ -460,11 +460,11 @@ soft reset runs is ignored and sets ``ERROR.bist_refused``. A start written duri
 The controller steps through addresses 0 to 255 for all macros at once, and a collar whose macro has fewer words
 skips the higher addresses, so the run lasts as long as the deepest macro needs. The testbench (``+test=bist``)
 measures 5,131 cycles of ``clk`` from the cycle in which the port takes the ``BIST_CTRL`` write to the rise of ``irq``
-with ``IRQ_ENABLE`` bit 8 set, on the RTL and on the routed netlist of route_03.
+with ``IRQ_ENABLE`` bit 8 set, on the RTL and on the routed netlist of route_05.
 
 Each macro has the same bit in ``BIST_PASS`` and ``BIST_FAIL``. The instance paths are those of the netlist, and the
-position is the macro's lower-left corner in the routed layout of route_03 (die 347.76 x 162.00 um), which the
-layout on the fixed outline will replace. The DEF writes R0 as N and MY as FN.
+position is the macro's lower-left corner in the routed layout of route_05 (die 352.08 x 159.84 um). The DEF writes
+R0 as N and MY as FN.
 
 .. list-table::
    :header-rows: 1
@@ -479,103 +479,103 @@ layout on the fixed outline will replace. The DEF writes R0 as N and MY as FN.
      - ``u_offset_window_0.u_even.u_macro``
      - ``fakeram_256x64``
      - offsets of list depth 0, even words
-     - 2.160, 47.520
+     - 2.160, 45.360
      - MY
    * - 1
      - ``u_offset_window_0.u_odd.u_macro``
      - ``fakeram_256x64``
      - offsets of list depth 0, odd words
-     - 28.944, 47.520
+     - 42.984, 45.360
      - R0
    * - 2
      - ``u_offset_window_1.u_even.u_macro``
      - ``fakeram_256x64``
      - offsets of list depth 1, even words
-     - 48.816, 47.520
+     - 62.856, 45.360
      - MY
    * - 3
      - ``u_offset_window_1.u_odd.u_macro``
      - ``fakeram_256x64``
      - offsets of list depth 1, odd words
-     - 75.600, 47.520
+     - 103.680, 45.360
      - R0
    * - 4
      - ``u_offset_window_2.u_even.u_macro``
      - ``fakeram_256x64``
      - offsets of list depth 2, even words
-     - 95.472, 47.520
+     - 123.552, 45.360
      - MY
    * - 5
      - ``u_offset_window_2.u_odd.u_macro``
      - ``fakeram_256x64``
      - offsets of list depth 2, odd words
-     - 122.256, 47.520
+     - 164.376, 45.360
      - R0
    * - 6
      - ``u_offset_window_3.u_even.u_macro``
      - ``fakeram_256x64``
      - offsets of list depth 3, even words
-     - 142.128, 47.520
+     - 184.248, 45.360
      - MY
    * - 7
      - ``u_offset_window_3.u_odd.u_macro``
      - ``fakeram_256x64``
      - offsets of list depth 3, odd words
-     - 168.912, 47.520
+     - 225.072, 45.360
      - R0
    * - 8
      - ``u_bitmap_window_0.u_sram.u_macro``
      - ``fakeram7_64x256``
      - validity of list depth 0
-     - 2.160, 112.320
+     - 2.160, 110.160
      - MY
    * - 9
      - ``u_bitmap_window_1.u_sram.u_macro``
      - ``fakeram7_64x256``
      - validity of list depth 1
-     - 67.608, 112.320
+     - 79.488, 110.160
      - R0
    * - 10
      - ``u_bitmap_window_2.u_sram.u_macro``
      - ``fakeram7_64x256``
      - validity of list depth 2
-     - 103.896, 112.320
+     - 115.776, 110.160
      - MY
    * - 11
      - ``u_bitmap_window_3.u_sram.u_macro``
      - ``fakeram7_64x256``
      - validity of list depth 3
-     - 169.344, 112.320
+     - 193.104, 110.160
      - R0
    * - 12
      - ``u_bitmap_window_4.u_sram.u_macro``
      - ``fakeram7_64x256``
      - leaf validity
-     - 205.632, 112.320
+     - 229.392, 110.160
      - MY
    * - 13
      - ``u_value_window.u_lane_0.u_macro``
      - ``fakeregfile_128x64``
      - values, lanes 0 and 1 of each row
-     - 289.008, 54.000
+     - 293.328, 51.840
      - MY
    * - 14
      - ``u_value_window.u_lane_1.u_macro``
      - ``fakeregfile_128x64``
      - values, lanes 2 and 3 of each row
-     - 307.368, 54.000
+     - 311.688, 51.840
      - R0
    * - 15
      - ``u_value_window.u_lane_2.u_macro``
      - ``fakeregfile_128x64``
      - values, lanes 4 and 5 of each row
-     - 318.816, 54.000
+     - 323.136, 51.840
      - MY
    * - 16
      - ``u_value_window.u_lane_3.u_macro``
      - ``fakeregfile_128x64``
      - values, lanes 6 and 7 of each row
-     - 337.176, 54.000
+     - 341.496, 51.840
      - R0
 
 A ``fakeram_256x64`` holds 256 words of 64 bits (two offsets), a ``fakeram7_64x256`` 64 words of 256 bits and a
