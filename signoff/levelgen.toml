@@ -58,3 +58,9 @@ reason = "no register has a field above bit 9, so the upper write data and its s
 what = "constant_output"
 names = ["s_axil_bresp", "s_axil_rresp"]
 reason = "every register access completes, so the register port always responds OKAY"
+
+# Faults special to this design
+# The value compactor's record of the last row read serves the re-read in a stall and the reuse of a lower row.
+[[fault]]
+patch = "tests/faults/value_last_row.patch"
+fails = "bench"
