@@ -7,9 +7,14 @@ parasitics). The full reports stay in the build folder.
 Timing, every mode and corner
 -----------------------------
 
-The project's timing report, one session for each mode and corner. Its setup figure at SS (+23.9 ps) differs from the
-sign-off command's (+35.6 ps), which reads the same layout with its own extraction. The command's figure
-is the one signed off.
+The project's timing report, one session for each mode and corner. It reads the router's own parasitics
+(``6_final.spef``), so its setup figure at SS (+23.9 ps, at ``u_bitmap_window_4.u_command_queue.head[17]``) is lower
+than the sign-off command's (+35.6 ps, at ``u_offset_window_2.fetch_word[8]``). The router's extraction reads about
+19% more capacitance on the median net than the kit's extraction rules. To trace the difference, the same report was
+run on the same routed database (the release run's, whose report gave the same +23.93 ps) with the slow-corner SPEF
+that ``make views`` extracts with the sign-off rules. It then gave +35.14 ps at ``u_offset_window_2.fetch_word[8]``,
+the command's own worst endpoint, and hold +21.56 ps at SS. The remaining 0.5 ps was not traced. The command's figure
+is the one signed off, and the project's report stays on the router's parasitics as the more pessimistic reading.
 
 ::
 
