@@ -15,5 +15,5 @@ sign-off plants it again.
 The bench run ``+test=directed,ring_wrap`` fails on the planted copy. Its first failure is the RTL's own assertion
 ``a_low_ready`` in the value compactor, which holds the compactor's choice of a reused lower row to a reference
 built from the same ``last_row``. The stale row also sends the re-reads of a stall to the wrong row, so the case
-would fail at the scoreboard as well, but the run stops at the first error and that was not seen. No whole sign-off
-has run with the fault in the configuration yet.
+would fail at the scoreboard as well, but the run stops at the first error and that was not seen. The release run
+(signoff_05) planted it again in a whole sign-off and it was caught there by the same assertion.
