@@ -4,6 +4,7 @@
     "rtl/levelgen_pkg.sv",
     "rtl/stream_queue.sv",
     "rtl/clock_gate.sv",
+    "rtl/clock_gate_strong.sv",
     "rtl/cfg_clock_divider.sv",
     "rtl/reset_pipeline.sv",
     "rtl/axil_regs.sv",

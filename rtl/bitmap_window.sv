@@ -63,6 +63,7 @@ module bitmap_window
     .DEPTH(4)
   ) u_command_queue (
     .clk(clk),
+    .scan_en(scan_en),
     .clear(clear),
     .push(arriving_valid && !command_full),
     .push_data({arriving_close, arriving_start, arriving_close ? arriving_end : arriving_end - arriving_start}),
@@ -268,6 +269,7 @@ module bitmap_window
     .DEPTH(2)
   ) u_output_queue (
     .clk(clk),
+    .scan_en(scan_en),
     .clear(clear),
     .push(emit),
     .push_data(chunk_bits),

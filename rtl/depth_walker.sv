@@ -13,6 +13,7 @@ module depth_walker
   parameter int SETUPS = 3
 ) (
   input  logic clk,
+  input  logic scan_en,
   input  logic core_reset_n,
   input  logic datapath_reset,
   input  logic halt,
@@ -239,6 +240,7 @@ module depth_walker
       .SETUPS(SETUPS)
     ) u_list_reader (
       .clk(clk),
+      .scan_en(scan_en),
       .clear(clear),
       .stop(freeze),
       .setup_valid(setup_push && depth_present[d]),
@@ -308,6 +310,7 @@ module depth_walker
     .DEPTH(SETUPS + 2)
   ) u_order_queue (
     .clk(clk),
+    .scan_en(scan_en),
     .clear(clear),
     .push(setup_push),
     .push_data(2'(front_depth - 3'd1)),
@@ -350,6 +353,7 @@ module depth_walker
     .CHUNKS(CHUNKS)
   ) u_leaf_reader (
     .clk(clk),
+    .scan_en(scan_en),
     .clear(clear),
     .stop(freeze),
     .range_valid(leaf_transfer && !leaf_close),
@@ -396,6 +400,7 @@ module depth_walker
     .DEPTH(SETUPS)
   ) u_walker_setup_queue (
     .clk(clk),
+    .scan_en(scan_en),
     .clear(clear),
     .push(setup_push),
     .push_data(walker_setup_push),

@@ -8,6 +8,7 @@ module leaf_reader
   parameter int CHUNKS = 8
 ) (
   input  logic clk,
+  input  logic scan_en,
   input  logic clear,
   input  logic stop,
 
@@ -48,6 +49,7 @@ module leaf_reader
     .DEPTH(RANGES)
   ) u_range_queue (
     .clk(clk),
+    .scan_en(scan_en),
     .clear(clear),
     .push(range_valid && range_ready),
     .push_data({range_nullable, range_start, range_end - range_start}),
@@ -111,6 +113,7 @@ module leaf_reader
     .DEPTH(CHUNKS)
   ) u_chunk_queue (
     .clk(clk),
+    .scan_en(scan_en),
     .clear(clear),
     .push(cut),
     .push_data({cut_tail, cut_present, cut_count, cut_position}),

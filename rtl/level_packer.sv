@@ -8,6 +8,7 @@ module level_packer
   import levelgen_pkg::*;
 (
   input  logic clk,
+  input  logic scan_en,
   input  logic core_reset_n,
   input  logic datapath_reset,
   input  logic drain,

@@ -285,6 +285,7 @@ module levelgen
   // The three port units take the reset pipeline's copies made for them
   ingest_stager u_ingest_stager (
     .clk,
+    .scan_en,
     .core_reset_n(port_reset_n[0]),
     .datapath_reset(port_datapath_reset[0]),
     .drain(port_drain[0]),
@@ -541,6 +542,7 @@ module levelgen
   // Walk
   depth_walker u_depth_walker (
     .clk,
+    .scan_en,
     .core_reset_n,
     .datapath_reset,
     .halt,
@@ -624,6 +626,7 @@ module levelgen
   // Level stream
   level_packer u_level_packer (
     .clk,
+    .scan_en,
     .core_reset_n(port_reset_n[1]),
     .datapath_reset(port_datapath_reset[1]),
     .drain(port_drain[1]),
@@ -664,6 +667,7 @@ module levelgen
 
   value_compactor u_value_compactor (
     .clk,
+    .scan_en,
     .core_reset_n(port_reset_n[2]),
     .datapath_reset(port_datapath_reset[2]),
     .drain(port_drain[2]),

@@ -10,6 +10,7 @@ module list_reader
   parameter int SETUPS = 2
 ) (
   input  logic clk,
+  input  logic scan_en,
   input  logic clear,
   input  logic stop,
 
@@ -76,6 +77,7 @@ module list_reader
     .DEPTH(SETUPS)
   ) u_setup_queue (
     .clk(clk),
+    .scan_en(scan_en),
     .clear(clear),
     .push(setup_valid && setup_ready),
     .push_data({setup_first_offset, setup_last_offset, setup_nullable, setup_leaf_children,
@@ -220,6 +222,7 @@ module list_reader
     .DEPTH(ENTRIES)
   ) u_entry_queue (
     .clk(clk),
+    .scan_en(scan_en),
     .clear(clear),
     .push(entry_push),
     .push_data({held_null, held_empty, held_last}),

@@ -124,6 +124,7 @@ module offset_window
     .DEPTH(COMMANDS)
   ) u_fetch_queue (
     .clk(clk),
+    .scan_en(scan_en),
     .clear(clear),
     .push(command_push),
     .push_data({command_close, command_seek, command_first_word, command_last_word}),
@@ -372,6 +373,7 @@ module offset_window
     .DEPTH(2)
   ) u_output_queue (
     .clk(clk),
+    .scan_en(scan_en),
     .clear(clear),
     .push(emit_close || emit_list),
     .push_data(out_entry),

@@ -3,9 +3,11 @@ module stream_queue
   import levelgen_pkg::*;
 #(
   parameter int WIDTH = 8,
-  parameter int DEPTH = 4
+  parameter int DEPTH = 4,
+  parameter bit GATED = 1'b1
 ) (
   input  logic clk,
+  input  logic scan_en,
   input  logic clear,
   input  logic push,
   input  logic [WIDTH-1:0] push_data,
@@ -74,12 +76,46 @@ module stream_queue
     end
   end
 
-  // A push that goes straight to the head also lands in the free ring slot,
-  // where it is never read
+  // The pop arrives late, so the head keeps its multiplexer
   always_ff @(posedge clk) begin
     head <= pop ? head_if_pop : head_if_stay;
-    if (push && !full) begin
-      memory[write_pointer] <= push_data;
+  end
+
+  // A push that goes straight to the head also lands in the free ring slot,
+  // where it is never read. Entries of eight bits or more load through a
+  // clock gate of their own.
+  if (GATED && WIDTH >= 8) begin : g_gated
+    for (genvar entry = 0; entry < BEHIND; entry++) begin : g_entry
+      logic entry_load;
+      logic entry_clk;
+
+      assign entry_load = push && !full && write_pointer == POINTER_BITS'(entry);
+
+      if (WIDTH > 32) begin : g_strong
+        clock_gate_strong u_clock_gate (
+          .clk(clk),
+          .enable(entry_load),
+          .test_enable(scan_en),
+          .gated_clk(entry_clk)
+        );
+      end else begin : g_single
+        clock_gate u_clock_gate (
+          .clk(clk),
+          .enable(entry_load),
+          .test_enable(scan_en),
+          .gated_clk(entry_clk)
+        );
+      end
+
+      always_ff @(posedge entry_clk) begin
+        memory[entry] <= push_data;
+      end
+    end
+  end else begin : g_plain
+    always_ff @(posedge clk) begin
+      if (push && !full) begin
+        memory[write_pointer] <= push_data;
+      end
     end
   end
 

@@ -9,6 +9,7 @@ module value_compactor
   import levelgen_pkg::*;
 (
   input  logic clk,
+  input  logic scan_en,
   input  logic core_reset_n,
   input  logic datapath_reset,
   input  logic drain,
