@@ -19,7 +19,7 @@ $(SCAN_FLUSH_DIR)/passed: $(SCAN_NETLIST) $(SCAN_REPORT) scripts/scan_flush.py t
 	touch $@
 
 # Reset check
-RESET_MODELS = $(SRAM_MODELS) tb/models/ICGx1_ASAP7_75t_R.sv
+RESET_MODELS = $(SRAM_MODELS) tb/models/ICGx1_ASAP7_75t_R.sv tb/models/ICGx4_ASAP7_75t_R.sv
 
 $(RESET_CHECK_DIR)/passed: $(RESET_SOURCES) $(RESET_MODELS) tb/reset_check_tb.sv
 	rm -rf $(RESET_CHECK_DIR)
