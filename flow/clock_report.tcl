@@ -25,6 +25,7 @@ if {![file isfile $::env(ODB)]} {
 }
 read_db $::env(ODB)
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # SRAM clock pins
 # Each must sit on a driven net. An open pin would only drop the macro's checks from the timing.
@@ -144,6 +145,90 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
     set edge [sta::time_sta_ui [lindex [$clock waveform] 0]]
     dict lappend latencies [get_name $clock] [expr {[arrival $pin] - $edge}]
     dict lappend slews [get_name $clock] [get_property $pin slew_max]
+  }
+}
+
+# Gated and ungated registers
+# A register is gated when a clock gate lies between it and the clock port, found by walking up
+# its clock net through the tree's buffers and inverters. The skew between the two sets is the
+# largest spread of arrivals across them, either way.
+proc behind_gate {inst_name pin_name} {
+  set iterm [[$::block findInst $inst_name] findITerm $pin_name]
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    set master [[$driver getMaster] getName]
+    if {[regexp {^ICG} $master]} {
+      return 1
+    }
+    if {![regexp {^(BUF|INV|HB|CKINV)} $master]} {
+      return 0
+    }
+    set net "NULL"
+    foreach term [$driver getITerms] {
+      if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+        set net [$term getNet]
+      }
+    }
+  }
+  return 0
+}
+
+set gate_sets [dict create]
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {[on_macro $pin]} {
+    continue
+  }
+  foreach clock [get_property $pin clocks] {
+    set edge [sta::time_sta_ui [lindex [$clock waveform] 0]]
+    set inst_name [get_full_name [get_property $pin instance]]
+    set kind [expr {[behind_gate $inst_name [get_property $pin lib_pin_name]] ? "gated" : "ungated"}]
+    dict lappend gate_sets "[get_name $clock] $kind" [expr {[arrival $pin] - $edge}]
+  }
+}
+
+set gate_rows {}
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set across -
+  if {[dict exists $gate_sets "$name gated"] && [dict exists $gate_sets "$name ungated"]} {
+    set gated [dict get $gate_sets "$name gated"]
+    set ungated [dict get $gate_sets "$name ungated"]
+    set across [format %.1f [tcl::mathfunc::max \
+      [expr {[tcl::mathfunc::max {*}$gated] - [tcl::mathfunc::min {*}$ungated]}] \
+      [expr {[tcl::mathfunc::max {*}$ungated] - [tcl::mathfunc::min {*}$gated]}]]]
+  }
+  foreach kind {ungated gated} {
+    if {![dict exists $gate_sets "$name $kind"]} {
+      lappend gate_rows [format "%-10s %-8s %9d %13s %14s %13s %12s" $name $kind 0 - - - $across]
+      continue
+    }
+    set values [dict get $gate_sets "$name $kind"]
+    lappend gate_rows [format "%-10s %-8s %9d %13.1f %14.1f %13.1f %12s" $name $kind [llength $values] \
+      [tcl::mathfunc::min {*}$values] [mean $values] [tcl::mathfunc::max {*}$values] $across]
+  }
+}
+
+# Hold cells and their area
+set hold_area 0.0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isFiller]} {
+    continue
+  }
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  set cell_area [expr {$cell_area + $area}]
+  if {[regexp {^hold\d+$} [$inst getName]]} {
+    set hold_area [expr {$hold_area + $area}]
   }
 }
 
@@ -267,10 +352,17 @@ puts $file [format "%-42s %10s %7s %9s %13s %9s %10s %12s %13s" pin arrival slew
   hold_slack setup_slack_in setup_slack_out]
 puts $file [join $sram_rows \n]
 puts $file ""
+puts $file "Gated and ungated registers (ps)"
+puts $file [format "%-10s %-8s %9s %13s %14s %13s %12s" clock set registers latency_min latency_mean latency_max \
+  skew_across]
+puts $file [join $gate_rows \n]
+puts $file ""
 puts $file "Inserted cells"
 puts $file "hold_buffers $hold_buffers"
 puts $file "clock_tree_buffers $tree_buffers"
 puts $file "unclocked_registers $unclocked"
+puts $file [format "hold_buffer_area_um2 %.1f" $hold_area]
+puts $file [format "hold_buffer_area_pct %.2f" [expr {100.0 * $hold_area / $cell_area}]]
 puts $file ""
 puts $file "Slack (ps)"
 puts $file [format "setup %.1f" [worst_slack -max]]

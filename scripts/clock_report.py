@@ -39,7 +39,8 @@ def table_rows(rows):
 
 def figures(path, sections):
     """The figures of one corner, in table order."""
-    missing = [title for title in ("Clocks", "SRAM clock pins", "Inserted cells", "Slack") if title not in sections]
+    missing = [title for title in ("Clocks", "Gated and ungated registers", "SRAM clock pins", "Inserted cells", "Slack")
+               if title not in sections]
     if missing:
         raise ValueError(f"{path}: no section {', '.join(missing)}")
     found = {}
@@ -50,6 +51,14 @@ def figures(path, sections):
             f"{clock['latency_min']} / {clock['latency_mean']} / {clock['latency_max']}")
         found[f"{name} skew (ps)"] = clock["skew"]
         found[f"{name} register clock pin slew, worst (ps)"] = clock["slew_max"]
+
+    for row in table_rows(sections["Gated and ungated registers"]):
+        name = f"{row['clock']} {row['set']}"
+        found[f"{name} registers"] = row["registers"]
+        if row["registers"] != "0":
+            found[f"{name} latency min / mean / max (ps)"] = (
+                f"{row['latency_min']} / {row['latency_mean']} / {row['latency_max']}")
+        found[f"{row['clock']} skew across gated and ungated (ps)"] = row["skew_across"]
 
     pins = table_rows(sections["SRAM clock pins"])
     ahead = [(float(pin["ahead"]), pin["pin"]) for pin in pins if pin["ahead"] != "-"]

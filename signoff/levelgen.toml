@@ -14,6 +14,20 @@ synth = "build/synth/levelgen.v"
 def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
 
+# Release 1.1 gates the register clocks: power from the workload on the final netlist, in which each
+# gated clock toggles as the simulation saw it, and the area that the removed multiplexers give back
+[[goal]]
+figure = "power_mw"
+max = 185
+
+[[goal]]
+figure = "cell_area_um2"
+max = 16500
+
+[[goal]]
+figure = "synth_cells"
+max = 88000
+
 # Modes, the functional one first
 [[mode]]
 name = "func"

@@ -16,6 +16,13 @@ clock      registers   latency_min   latency_mean   latency_max     skew     sle
 clk              100         {low}          310.0         330.0     {skew}         40.0
 clk_cfg           10         305.0          306.0         307.0      2.0         20.0
 
+Gated and ungated registers (ps)
+clock      set      registers   latency_min   latency_mean   latency_max  skew_across
+clk        ungated         60         {low}          305.0         330.0         40.0
+clk        gated           40         300.0          318.0         325.0         40.0
+clk_cfg    ungated          0             -              -             -            -
+clk_cfg    gated           10         305.0          306.0         307.0            -
+
 SRAM clock pins (ps)
 pin                    arrival    slew  registers register_mean     ahead hold_slack
 u_ram.u_macro/clk        260.0    60.0         20         310.0      50.0       30.0
@@ -26,6 +33,8 @@ Inserted cells
 hold_buffers 42
 clock_tree_buffers 7
 unclocked_registers 0
+hold_buffer_area_um2 3.1
+hold_buffer_area_pct 0.52
 
 Slack (ps)
 setup 12.5
@@ -68,6 +77,10 @@ def test_corners_side_by_side(tmp_path):
     assert table["SRAM clock pins behind their registers"] == ["1", "1"]
     assert table["SRAM input hold slack, worst (ps)"] == ["25.0", "-2.5"]
     assert table["hold buffers"] == ["42", "42"]
+    assert table["hold buffer area pct"] == ["0.52", "0.52"]
+    assert table["clk gated registers"] == ["40", "40"]
+    assert table["clk skew across gated and ungated (ps)"] == ["40.0", "40.0"]
+    assert table["clk_cfg ungated registers"] == ["0", "0"]
     assert "database results/6_final.odb, parasitics results/6_final.spef" in result.stdout
 
 
@@ -83,3 +96,14 @@ def test_other_files_are_refused(tmp_path):
     result = summarize(paths)
     assert result.returncode == 1
     assert "no section Inserted cells, Slack" in result.stderr
+
+
+def test_report_without_gated_registers_is_refused(tmp_path):
+    paths = write_reports(tmp_path)
+    whole = Path(paths[0]).read_text()
+    start = whole.index("Gated and ungated registers")
+    end = whole.index("SRAM clock pins")
+    Path(paths[0]).write_text(whole[:start] + whole[end:])
+    result = summarize(paths)
+    assert result.returncode == 1
+    assert "no section Gated and ungated registers" in result.stderr
