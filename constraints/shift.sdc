@@ -10,6 +10,17 @@ create_clock -name clk -period 10000 [get_ports clk]
 create_generated_clock -name clk_cfg -source [get_ports clk] -divide_by 1 \
   [get_pins u_cfg_clock_divider.u_clock_gate.*/GCLK]
 
+# Gated register clocks
+# scan_en holds every functional clock gate open as well, so each gate's output gets a clock of
+# the same period, or the flops behind it would be unclocked in shift.
+set functional_gates {}
+foreach gate [get_cells * -filter "ref_name =~ ICG*"] {
+  if {![string match u_cfg_clock_divider.* [get_full_name $gate]]} {
+    lappend functional_gates [get_full_name $gate]/GCLK
+  }
+}
+create_generated_clock -name clk_gated -source [get_ports clk] -divide_by 1 [get_pins $functional_gates]
+
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
