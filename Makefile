@@ -40,10 +40,39 @@ ORFS := $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 all: place report
 
+# Content stamps
+# Each source that a rule reads is judged by a stamp holding its checksum, so that a fresh checkout
+# with a kept build folder redoes nothing. A stamp is rewritten only when the checksum changes, and
+# one that keeps its date keeps the stages after it up to date. The recipes are marked + to run under
+# -n, -q and -t too, since make would otherwise take every stamp as remade.
+STAMPS := $(BUILD)/stamps
+stamped = $(addprefix $(STAMPS)/,$(addsuffix .sum,$(1)))
+
+# Files of a list kept in a variable, with a stamp of their names so that an added or dropped file
+# counts as a change
+stamped_list = $(call stamped,$($(1))) $(STAMPS)/$(1).names
+
+$(STAMPS)/%.sum: % FORCE
+	+@mkdir -p $(@D) && sha256sum $< | cmp -s - $@ || sha256sum $< > $@
+
+# Without this rule the old stamp of a deleted source would pass as up to date.
+$(STAMPS)/%.sum: FORCE
+	+@echo "$*: source not found"; exit 1
+
+$(STAMPS)/%.names: FORCE
+	+@mkdir -p $(@D) && printf '%s\n' $($*) | cmp -s - $@ || printf '%s\n' $($*) > $@
+
+# A stamp that only a pattern rule names would be deleted as an intermediate file, and its stage
+# redone on every run.
+.PRECIOUS: $(STAMPS)/%.sum $(STAMPS)/%.names
+
+.PHONY: FORCE
+FORCE:
+
 # Synthesis
 synth: $(NETLIST)
 
-$(NETLIST): $(SYNTH_SOURCES) $(FUNC_SDC) $(SYNTHESIS_SCRIPT)
+$(NETLIST): $(call stamped_list,SYNTH_SOURCES) $(call stamped,$(FUNC_SDC) $(SYNTHESIS_SCRIPT))
 	mkdir -p $(SYNTH_DIR)
 	$(PIN) $(SYNTHESIS) $(SYNTHESIS_SCRIPT) $(SYNTH_DIR) $(FUNC_SDC) $(THREADS) $(SYNTH_SOURCES) \
 	  > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
@@ -52,13 +81,13 @@ $(NETLIST): $(SYNTH_SOURCES) $(FUNC_SDC) $(SYNTHESIS_SCRIPT)
 # Pin order, from the RTL's port list
 pins: flow/levelgen.pins
 
-flow/levelgen.pins: rtl/levelgen.sv rtl/levelgen_pkg.sv flow/pin_order.py
+flow/levelgen.pins: $(call stamped,rtl/levelgen.sv rtl/levelgen_pkg.sv flow/pin_order.py)
 	python3 flow/pin_order.py
 
 # Floorplan: die, macros, pins, scan flops, taps and power grid
 floorplan: $(RESULTS)/2_floorplan.odb
 
-$(RESULTS)/2_floorplan.odb: $(NETLIST) $(FUNC_SDC) $(FLOW_SCRIPTS)
+$(RESULTS)/2_floorplan.odb: $(NETLIST) $(call stamped,$(FUNC_SDC) $(FLOW_SCRIPTS))
 	rm -rf $(RESULTS) $(REPORTS) $(LOGS)
 	mkdir -p $(RESULTS) $(REPORTS) $(LOGS)
 	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
@@ -70,7 +99,7 @@ $(RESULTS)/2_floorplan.odb: $(NETLIST) $(FUNC_SDC) $(FLOW_SCRIPTS)
 # Placement: global placement, scan chains, repair and legal placement
 place: $(RESULTS)/3_place.def
 
-$(RESULTS)/3_place.def: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl
+$(RESULTS)/3_place.def: $(RESULTS)/2_floorplan.odb $(call stamped,flow/scan_stitch.tcl)
 	$(ORFS) do-place
 	for stage in 3_3_place_gp 3_place; do \
 	  $(PIN) env ODB=$(RESULTS)/$$stage.odb DEF=$(RESULTS)/$$stage.def $(LAYOUT) flow/write_def.tcl \
@@ -80,7 +109,7 @@ $(RESULTS)/3_place.def: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl
 # Clock tree, with timing repair on the built tree
 cts: $(RESULTS)/4_cts.def
 
-$(RESULTS)/4_cts.def: $(RESULTS)/3_place.def $(CTS_SCRIPTS)
+$(RESULTS)/4_cts.def: $(RESULTS)/3_place.def $(call stamped,$(CTS_SCRIPTS))
 	$(ORFS) do-cts
 	$(PIN) env ODB=$(RESULTS)/4_cts.odb DEF=$@ $(LAYOUT) flow/write_def.tcl > $(LOGS)/4_cts_def.log
 
@@ -93,7 +122,7 @@ route: $(RESULTS)/5_route.def
 
 # The router can leave a few violations at macro pins. route_repair.tcl routes the nets that
 # its report names again, and its database takes the place of the router's.
-$(RESULTS)/5_route.def: $(RESULTS)/4_cts.def flow/route_repair.tcl
+$(RESULTS)/5_route.def: $(RESULTS)/4_cts.def $(call stamped,flow/route_repair.tcl)
 	$(ORFS) do-route
 	$(PIN) env PROJECT=$(PROJECT) ODB_IN=$(RESULTS)/5_3_fillcell.odb ODB_OUT=$(RESULTS)/5_4_route_repair.odb \
 	  DRC_REPORT=$(REPORTS)/5_route_drc.rpt DRC_REPORT_OUT=$(REPORTS)/5_4_route_repair_drc.rpt \
@@ -105,7 +134,7 @@ $(RESULTS)/5_route.def: $(RESULTS)/4_cts.def flow/route_repair.tcl
 # Final database, extracted parasitics, netlist and GDS
 final: $(RESULTS)/6_final.gds
 
-$(RESULTS)/6_final.gds: $(RESULTS)/5_route.def flow/layer_rc.tcl
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.def $(call stamped,flow/layer_rc.tcl)
 	$(ORFS) do-finish
 	$(ORFS) do-gds
 
@@ -113,7 +142,7 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_route.def flow/layer_rc.tcl
 report: $(REPORTS)/placed_summary.txt
 
 # A constraint that matches nothing fails here as well as in the report's own checks.
-$(REPORTS)/placed_summary.txt: $(RESULTS)/3_place.def flow/report_placed.tcl $(FUNC_SDC)
+$(REPORTS)/placed_summary.txt: $(RESULTS)/3_place.def $(call stamped,flow/report_placed.tcl $(FUNC_SDC))
 	$(PIN) env RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  $(LAYOUT) flow/report_placed.tcl > $(LOGS)/placed_report.log 2>&1 \
 	  || (tail -30 $(LOGS)/placed_report.log; exit 1)
@@ -124,13 +153,13 @@ $(REPORTS)/placed_summary.txt: $(RESULTS)/3_place.def flow/report_placed.tcl $(F
 picture: doc/layout.png doc/congestion.png
 
 # The picture is drawn large, where every cell shows, and scaled down with ImageMagick.
-doc/layout.png: $(RESULTS)/6_final.gds flow/picture.tcl
+doc/layout.png: $(RESULTS)/6_final.gds $(call stamped,flow/picture.tcl)
 	env DEF=$(RESULTS)/6_final.def IMAGE=$(realpath $(BUILD))/layout_large.png \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash -no_init -gui flow/picture.tcl > $(LOGS)/picture.log 2>&1
 	/usr/bin/magick $(BUILD)/layout_large.png -resize 1000x -colors 64 $@
 
-doc/congestion.png: $(RESULTS)/6_final.gds scripts/congestion_map.py
+doc/congestion.png: $(RESULTS)/6_final.gds $(call stamped,scripts/congestion_map.py)
 	python3 scripts/congestion_map.py --def $(RESULTS)/4_cts.def --report $(REPORTS)/congestion.rpt \
 	  $(addprefix --lef ,$(filter %fakeram_256x64.lef %fakeram7_64x256.lef %fakeregfile_128x64.lef,$(LAYOUT_LEFS))) \
 	  --svg $(BUILD)/congestion.svg --png $@
@@ -158,7 +187,7 @@ scan-flush: $(SCAN_FLUSH_DIR)/passed
 	@cat $(SCAN_FLUSH_DIR)/result.txt
 
 # Each stage writes its DEF after its database, and only the DEF has a make rule.
-$(SCAN_FLUSH_DIR)/levelgen.v: $(SCAN_ODB:.odb=.def) flow/write_netlist.tcl
+$(SCAN_FLUSH_DIR)/levelgen.v: $(SCAN_ODB:.odb=.def) $(call stamped,flow/write_netlist.tcl)
 	mkdir -p $(@D)
 	$(PIN) env ODB=$(SCAN_ODB) NETLIST=$@ $(LAYOUT) flow/write_netlist.tcl > $(@D)/netlist.log 2>&1 \
 	  || (tail -20 $(@D)/netlist.log; exit 1)

@@ -18,7 +18,7 @@ CLOCK_REPORTS := $(foreach corner,slow typical fast,$(CLOCK_REPORT_DIR)/clock_$(
 clock-report: $(CLOCK_REPORT_DIR)/clock_summary.txt
 	@cat $<
 
-$(CLOCK_REPORT_DIR)/clock_summary.txt: $(CLOCK_REPORTS) scripts/clock_report.py
+$(CLOCK_REPORT_DIR)/clock_summary.txt: $(CLOCK_REPORTS) $(call stamped,scripts/clock_report.py)
 	python3 scripts/clock_report.py $(CLOCK_REPORTS) > $@
 
 # The inputs' names are kept in a file that changes only with them, so that naming another
@@ -31,7 +31,7 @@ $(CLOCK_REPORTS): THREADS = 4
 
 # A missing input is left to the report, which names it.
 $(CLOCK_REPORT_DIR)/clock_%.txt: $(wildcard $(CLOCK_ODB) $(CLOCK_SPEF)) $(CLOCK_REPORT_DIR)/clock_inputs.txt \
-  flow/clock_report.tcl flow/layer_rc.tcl $(FUNC_SDC)
+  $(call stamped,flow/clock_report.tcl flow/layer_rc.tcl $(FUNC_SDC))
 	rm -f $@
 	$(PIN) env TIMING_CORNER=$* ODB=$(CLOCK_ODB) SPEF=$(CLOCK_SPEF) SDC=$(FUNC_SDC) REPORT=$@ \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(LAYOUT) flow/clock_report.tcl > $(@D)/clock_$*.log 2>&1 \

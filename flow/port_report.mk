@@ -10,7 +10,7 @@ PORT_LISTING := $(PORT_REPORT_DIR)/ports_slow.txt
 port-report: $(PORT_REPORT_DIR)/port_report.txt
 	@cat $<
 
-$(PORT_REPORT_DIR)/port_report.txt: $(PORT_LISTING) scripts/port_report.py
+$(PORT_REPORT_DIR)/port_report.txt: $(PORT_LISTING) $(call stamped,scripts/port_report.py)
 	python3 scripts/port_report.py $< > $@ || (rm -f $@; exit 1)
 
 # As for the clock report, the inputs' names are kept in a file that changes only with them.
@@ -20,7 +20,7 @@ $(PORT_REPORT_DIR)/port_inputs.txt: port-inputs
 
 # A missing input is left to the listing, which names it.
 $(PORT_LISTING): $(wildcard $(PORT_ODB) $(PORT_SPEF)) $(PORT_REPORT_DIR)/port_inputs.txt \
-  flow/port_report.tcl flow/load_corner.tcl $(FUNC_SDC)
+  $(call stamped,flow/port_report.tcl flow/load_corner.tcl $(FUNC_SDC))
 	rm -f $@
 	$(PIN) env TIMING_CORNER=slow ODB=$(PORT_ODB) SPEF=$(PORT_SPEF) SDC=$(FUNC_SDC) REPORT=$@ \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(LAYOUT) flow/port_report.tcl > $(@D)/ports_slow.log 2>&1 \

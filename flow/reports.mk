@@ -26,7 +26,7 @@ $(ROUTED_REPORTS)/inputs.txt: report-inputs
 timing-report: $(ROUTED_REPORTS)/timing_summary.txt
 	@cat $<
 
-$(ROUTED_REPORTS)/timing_summary.txt: $(TIMING_REPORTS) scripts/timing_summary.py
+$(ROUTED_REPORTS)/timing_summary.txt: $(TIMING_REPORTS) $(call stamped,scripts/timing_summary.py)
 	rm -f $@
 	python3 scripts/timing_summary.py $(TIMING_REPORTS) > $@.part
 	mv $@.part $@
@@ -35,7 +35,8 @@ $(TIMING_REPORTS): THREADS = 4
 
 # A missing input is left to the report, which names it.
 $(ROUTED_REPORTS)/timing_%.txt: $(wildcard $(ROUTED_ODB) $(ROUTED_SPEF)) $(ROUTED_REPORTS)/inputs.txt \
-  flow/timing_report.tcl flow/load_corner.tcl $(addprefix constraints/,$(addsuffix .sdc,$(REPORT_MODES)))
+  $(call stamped,flow/timing_report.tcl flow/load_corner.tcl \
+    $(addprefix constraints/,$(addsuffix .sdc,$(REPORT_MODES))))
 	rm -f $@
 	$(PIN) env TIMING_MODE=$(word 1,$(subst _, ,$*)) TIMING_CORNER=$(word 2,$(subst _, ,$*)) ODB=$(ROUTED_ODB) \
 	  SPEF=$(ROUTED_SPEF) SDC=constraints/$(word 1,$(subst _, ,$*)).sdc REPORT=$@ PLATFORM_DIR=$(REPORT_PLATFORM) \
@@ -46,7 +47,7 @@ ir-report: $(ROUTED_REPORTS)/ir.txt
 	@cat $<
 
 $(ROUTED_REPORTS)/ir.txt: $(wildcard $(IR_REPORT) $(ROUTED_NETLIST)) $(ROUTED_REPORTS)/inputs.txt \
-  scripts/ir_report.py scripts/ir_check.py signoff/levelgen.limits.toml
+  $(call stamped,scripts/ir_report.py scripts/ir_check.py signoff/levelgen.limits.toml)
 	rm -f $@
 	python3 scripts/ir_report.py --report $(IR_REPORT) --netlist $(ROUTED_NETLIST) > $@.part
 	mv $@.part $@
@@ -66,7 +67,7 @@ power-report: $(ROUTED_REPORTS)/power.txt
 	@sed -n '/^Groups/,/^$$/p' $<
 
 $(ROUTED_REPORTS)/power.txt: $(WORKLOAD_DIR)/activity.saif $(wildcard $(ROUTED_ODB) $(ROUTED_SPEF)) \
-  $(ROUTED_REPORTS)/inputs.txt flow/power_report.tcl flow/load_corner.tcl $(FUNC_SDC)
+  $(ROUTED_REPORTS)/inputs.txt $(call stamped,flow/power_report.tcl flow/load_corner.tcl $(FUNC_SDC))
 	rm -f $@
 	$(PIN) env TIMING_CORNER=typical ODB=$(ROUTED_ODB) SPEF=$(ROUTED_SPEF) SDC=$(FUNC_SDC) SAIF=$< \
 	  SAIF_SCOPE=levelgen_tb/dut WINDOW=$(WORKLOAD_DIR)/window.txt REPORT=$@ PLATFORM_DIR=$(REPORT_PLATFORM) \

@@ -36,7 +36,7 @@ VIEWS_CHECK = python3 scripts/views_check.py $(VIEWS_DIR) --layout "$(PIN) $(LAY
   $(addprefix --liberty ,$(VIEWS_CHECK_LIBERTY)) $(addprefix --kit-corner ,$(VIEWS_KIT_CORNERS)) \
   $(addprefix --empty-cell ,$(VIEWS_EMPTY_CELLS)) --pin-layer M5 --supply-layer M9
 
-$(VIEWS_DIR)/levelgen_views.txt: $(VIEWS) scripts/views_check.py scripts/views_sdc.tcl
+$(VIEWS_DIR)/levelgen_views.txt: $(VIEWS) $(call stamped,scripts/views_check.py scripts/views_sdc.tcl)
 	rm -f $@
 	$(VIEWS_CHECK) --out $@ > /dev/null
 
@@ -48,7 +48,7 @@ views-check:
 
 # Netlists, DEF and abstract
 $(VIEWS_DIR)/levelgen.v $(VIEWS_DIR)/levelgen_pg.v $(VIEWS_DIR)/levelgen.def $(VIEWS_DIR)/levelgen.lef &: \
-  $(VIEWS_ODB) flow/views.tcl
+  $(VIEWS_ODB) $(call stamped,flow/views.tcl)
 	mkdir -p $(VIEWS_WORK)
 	$(PIN) env ODB=$(VIEWS_ODB) NETLIST=$(VIEWS_DIR)/levelgen.v POWER_NETLIST=$(VIEWS_DIR)/levelgen_pg.v \
 	  DEF=$(VIEWS_DIR)/levelgen.def LEF=$(VIEWS_DIR)/levelgen.lef $(LAYOUT) flow/views.tcl > $(VIEWS_WORK)/layout.log 2>&1 \
@@ -76,7 +76,7 @@ RC_MODEL_slow := 0
 RC_MODEL_typical := 0
 RC_MODEL_fast := 0
 
-$(VIEWS_DIR)/levelgen_%.spef: $(VIEWS_DIR)/levelgen.def flow/extract.tcl
+$(VIEWS_DIR)/levelgen_%.spef: $(VIEWS_DIR)/levelgen.def $(call stamped,flow/extract.tcl)
 	mkdir -p $(VIEWS_WORK)
 	rm -f $@
 	$(PIN) env LEFS="$(LAYOUT_LEFS)" DEF=$(VIEWS_DIR)/levelgen.def PLATFORM_DIR=$(VIEWS_PLATFORM) CORNER=$* RC_RULES=$(RC_RULES) \
@@ -86,11 +86,12 @@ $(VIEWS_DIR)/levelgen_%.spef: $(VIEWS_DIR)/levelgen.def flow/extract.tcl
 # Timing models, one session a corner
 # With several corners loaded, the fast model takes the slow clock-to-output. The models are
 # written without the input driving cell, which write_timing_model would add to every arc.
-$(VIEWS_WORK)/func_model.sdc: $(FUNC_SDC)
+$(VIEWS_WORK)/func_model.sdc: $(call stamped,$(FUNC_SDC))
 	mkdir -p $(@D)
-	sed '/^\s*set_driving_cell\b/d' $< > $@
+	sed '/^\s*set_driving_cell\b/d' $(FUNC_SDC) > $@
 
-$(VIEWS_DIR)/levelgen_%.lib: $(VIEWS_ODB) $(VIEWS_DIR)/levelgen_%.spef $(VIEWS_WORK)/func_model.sdc flow/views.tcl
+$(VIEWS_DIR)/levelgen_%.lib: $(VIEWS_ODB) $(VIEWS_DIR)/levelgen_%.spef $(VIEWS_WORK)/func_model.sdc \
+  $(call stamped,flow/views.tcl)
 	rm -f $@
 	$(PIN) env TIMING_CORNER=$* ODB=$(VIEWS_ODB) SPEF=$(VIEWS_DIR)/levelgen_$*.spef SDC=$(VIEWS_WORK)/func_model.sdc \
 	  LIB=$@ PLATFORM_DIR=$(VIEWS_PLATFORM) $(LAYOUT) flow/views.tcl > $(VIEWS_WORK)/timing_$*.log 2>&1 \
@@ -99,7 +100,8 @@ $(VIEWS_DIR)/levelgen_%.lib: $(VIEWS_ODB) $(VIEWS_DIR)/levelgen_%.spef $(VIEWS_W
 # Constraints for the chip
 # Each mode's SDC is read on the routed block at SS for the mean early and late clock arrival at
 # the registers of each clock, and the written copy holds its port delays as numbers from them.
-$(VIEWS_WORK)/arrivals_%.txt: $(VIEWS_ODB) $(VIEWS_DIR)/levelgen_slow.spef constraints/%.sdc $(FUNC_SDC) flow/views.tcl
+$(VIEWS_WORK)/arrivals_%.txt: $(VIEWS_ODB) $(VIEWS_DIR)/levelgen_slow.spef \
+  $(call stamped,constraints/%.sdc $(FUNC_SDC) flow/views.tcl)
 	mkdir -p $(@D)
 	rm -f $@
 	$(PIN) env TIMING_CORNER=slow ODB=$(VIEWS_ODB) SPEF=$(VIEWS_DIR)/levelgen_slow.spef SDC=constraints/$*.sdc \
@@ -108,5 +110,6 @@ $(VIEWS_WORK)/arrivals_%.txt: $(VIEWS_ODB) $(VIEWS_DIR)/levelgen_slow.spef const
 
 .SECONDARY: $(foreach mode,$(VIEW_MODES),$(VIEWS_WORK)/arrivals_$(mode).txt)
 
-$(VIEWS_DIR)/levelgen_%.sdc: $(VIEWS_WORK)/arrivals_%.txt constraints/%.sdc $(FUNC_SDC) flow/handoff_sdc.py
+$(VIEWS_DIR)/levelgen_%.sdc: $(VIEWS_WORK)/arrivals_%.txt \
+  $(call stamped,constraints/%.sdc $(FUNC_SDC) flow/handoff_sdc.py)
 	python3 flow/handoff_sdc.py constraints/$*.sdc --arrivals $< --out $@
