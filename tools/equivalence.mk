@@ -27,7 +27,8 @@ define equivalence_run
 	tail -3 $(1)/run.log
 endef
 
-$(BUILD)/equiv/passed: $(RESULTS)/3_place.def $(NETLIST) $(EQUIVALENCE_JOB) flow/write_equiv_netlist.tcl
+$(BUILD)/equiv/passed: $(RESULTS)/3_place.def $(NETLIST) \
+  $(call stamped,$(EQUIVALENCE_JOB) flow/write_equiv_netlist.tcl)
 	rm -rf $(BUILD)/equiv
 	mkdir -p $(BUILD)/equiv/ref $(BUILD)/equiv/net
 	$(call equivalence_reference,$(EQUIV_DIR),--remove-port scan_out)
@@ -44,7 +45,7 @@ EQUIV_SYNTH_DIR = $(realpath $(BUILD))/equiv_synth
 .PHONY: equiv-synth
 equiv-synth: $(BUILD)/equiv_synth/passed
 
-$(BUILD)/equiv_synth/passed: $(NETLIST) $(EQUIVALENCE_JOB)
+$(BUILD)/equiv_synth/passed: $(NETLIST) $(call stamped,$(EQUIVALENCE_JOB))
 	rm -rf $(BUILD)/equiv_synth
 	mkdir -p $(BUILD)/equiv_synth/ref $(BUILD)/equiv_synth/net
 	$(call equivalence_reference,$(EQUIV_SYNTH_DIR),)

@@ -8,7 +8,8 @@ CELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SRAM_MODELS = $(addprefix tb/macros/,fakeram_256x64.sv fakeram7_64x256.sv fakeregfile_128x64.sv)
 
 # Scan flush
-$(SCAN_FLUSH_DIR)/passed: $(SCAN_NETLIST) $(SCAN_REPORT) scripts/scan_flush.py tb/scan_flush_tb.sv $(SRAM_MODELS)
+$(SCAN_FLUSH_DIR)/passed: $(SCAN_NETLIST) $(SCAN_REPORT) \
+  $(call stamped,scripts/scan_flush.py tb/scan_flush_tb.sv $(SRAM_MODELS))
 	rm -rf $@ $(SCAN_FLUSH_DIR)/run
 	python3 scripts/scan_flush.py prepare --netlist $(SCAN_NETLIST) --chains $(SCAN_REPORT) --cells $(CELL_MODELS) \
 	  $(addprefix --macro ,$(SRAM_MODELS)) --bench tb/scan_flush_tb.sv --dir $(SCAN_FLUSH_DIR)/run
@@ -21,10 +22,12 @@ $(SCAN_FLUSH_DIR)/passed: $(SCAN_NETLIST) $(SCAN_REPORT) scripts/scan_flush.py t
 # Reset check
 RESET_MODELS = $(SRAM_MODELS) tb/models/ICGx1_ASAP7_75t_R.sv tb/models/ICGx4_ASAP7_75t_R.sv
 
-$(RESET_CHECK_DIR)/passed: $(RESET_SOURCES) $(RESET_MODELS) tb/reset_check_tb.sv
+RESET_FILES = $(RESET_SOURCES) $(RESET_MODELS) tb/reset_check_tb.sv
+
+$(RESET_CHECK_DIR)/passed: $(call stamped_list,RESET_FILES)
 	rm -rf $(RESET_CHECK_DIR)
 	mkdir -p $(RESET_CHECK_DIR)
-	printf '%s\n' $(abspath $^) > $(RESET_CHECK_DIR)/files.f
+	printf '%s\n' $(abspath $(RESET_FILES)) > $(RESET_CHECK_DIR)/files.f
 	cd $(RESET_CHECK_DIR) && { timeout $(SIMULATION_LIMIT) $(PIN) $(SIMULATOR) -f files.f --top reset_check_tb \
 	  > sim.log 2>&1; echo $$? > sim.status; }
 	cd $(RESET_CHECK_DIR) && status=$$(cat sim.status); grep '^reset check:' sim.log > result.txt; \
@@ -73,8 +76,8 @@ WORKLOAD_PLUSARGS = $(shell python3 -c 'import json; runs = json.load(open("desi
 WORKLOAD_RTL_SOURCES = $(RTL) $(RESET_MODELS) tb/levelgen_tb.sv
 WORKLOAD_NETLIST_SOURCES = rtl/levelgen_pkg.sv $(SRAM_MODELS) $(WORKLOAD_NETLIST) tb/levelgen_tb.sv
 
-$(WORKLOAD_DIR)/activity.saif: $(WORKLOAD_RTL_SOURCES) $(wildcard $(WORKLOAD_NETLIST)) $(SRAM_MODELS) \
-  scripts/workload_window.py
+$(WORKLOAD_DIR)/activity.saif: $(call stamped_list,WORKLOAD_RTL_SOURCES) $(wildcard $(WORKLOAD_NETLIST)) \
+  $(call stamped,$(SRAM_MODELS) scripts/workload_window.py)
 	@test -n "$(WORKLOAD_PLUSARGS)" || { echo "workload: design.json has no run +test=workload"; exit 1; }
 	@test -f "$(WORKLOAD_NETLIST)" || { echo "workload: netlist $(WORKLOAD_NETLIST) is missing"; exit 1; }
 	rm -rf $(WORKLOAD_DIR)
@@ -127,13 +130,13 @@ define bench_runs
 	done < $(1)/runs.txt >> $(1)/result.txt
 endef
 
-$(BENCH_DIR)/passed: $(BENCH_INPUTS)
+$(BENCH_DIR)/passed: $(call stamped_list,BENCH_INPUTS)
 	$(call bench_runs,$(BENCH_DIR),,)
 	@cat $(BENCH_DIR)/result.txt
 	! grep -q '^FAIL' $(BENCH_DIR)/result.txt
 	touch $@
 
-$(RANDOM_START_DIR)/passed: $(BENCH_INPUTS)
+$(RANDOM_START_DIR)/passed: $(call stamped_list,BENCH_INPUTS)
 	rm -rf $(RANDOM_START_DIR)
 	for seed in $(RANDOM_STARTS); do \
 	  $(MAKE) --no-print-directory random-start-seed RANDOM_START_SEED=$$seed || exit 1; \
