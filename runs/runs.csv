@@ -24,3 +24,4 @@ route_04,4ef6cf2,GDS,,,22859,2.1,,12.0,,8.2,25,0,route_04.rst
 route_05,4ef6cf2,GDS,,,22859,,,23.9,,8.0,66,0,route_05.rst
 signoff_04,4ef6cf2,make signoff from a clean checkout of a9b2567 (route_05),112446,17345.0,22859,1.9,59.2,35.6,0.0,8.2,66,0,signoff_04.rst
 signoff_05,4ef6cf2,make signoff --release from a clean checkout of a9fa14d (route_05; release 1.0),112446,17345.0,22859,1.9,59.2,35.6,0.0,8.2,66,0,signoff_05.rst
+gating_01,6229070,enable count on the synthesized netlist and workload activity (release 1.0),97012,14258.8,22858,2.1,,,,,,,gating_01.rst
