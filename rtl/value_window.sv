@@ -53,9 +53,21 @@ module value_window
   assign value_beat_ready = ~&staging_valid;
   assign beat_taken = value_beat_valid & value_beat_ready;
 
-  always_ff @(posedge clk) begin
-    if (beat_taken) begin
-      staging[staging_tail] <= beat_data;
+  for (genvar entry = 0; entry < 2; entry++) begin : g_staging
+    logic staging_load;
+    logic staging_clk;
+
+    assign staging_load = beat_taken & (staging_tail == 1'(entry));
+
+    clock_gate_strong u_clock_gate (
+      .clk(clk),
+      .enable(staging_load),
+      .test_enable(scan_en),
+      .gated_clk(staging_clk)
+    );
+
+    always_ff @(posedge staging_clk) begin
+      staging[entry] <= beat_data;
     end
   end
 
@@ -65,19 +77,36 @@ module value_window
   logic [7:0] fill;
   logic [7:0] fill_up;
   logic [7:0] fill_down;
+  logic fill_load;
+  logic fill_clk;
 
   assign fill_up = fill + 8'd1;
   assign fill_down = fill - 8'd1;
+  assign fill_load = clear_q | (row_write ^ release_step);
+
+  clock_gate u_clock_gate_fill (
+    .clk(clk),
+    .enable(fill_load),
+    .test_enable(scan_en),
+    .gated_clk(fill_clk)
+  );
+
+  always_ff @(posedge fill_clk) begin
+    if (clear_q) begin
+      fill <= '0;
+    end else if (row_write) begin
+      fill <= fill_up;
+    end else begin
+      fill <= fill_down;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (clear_q) begin
-      fill <= '0;
       ring_full <= 1'b0;
     end else if (row_write && !release_step) begin
-      fill <= fill_up;
       ring_full <= (fill == 8'd127);
     end else if (!row_write && release_step) begin
-      fill <= fill_down;
       ring_full <= (fill == 8'd129);
     end else begin
       ring_full <= (fill == 8'd128);
@@ -94,8 +123,6 @@ module value_window
       staging_valid <= '0;
       staging_head <= 1'b0;
       staging_tail <= 1'b0;
-      row_half <= 1'b0;
-      write_pointer <= '0;
     end else begin
       if (beat_taken) begin
         staging_valid[staging_tail] <= 1'b1;
@@ -105,10 +132,29 @@ module value_window
         staging_valid[staging_head] <= 1'b0;
         staging_head <= ~staging_head;
       end
-      if (row_write) begin
-        row_half <= ~row_half;
-        write_pointer <= write_pointer + 8'd1;
-      end
+    end
+  end
+
+  // Write pointer and row half
+  logic row_load;
+  logic row_clk;
+
+  assign row_load = clear_q | row_write;
+
+  clock_gate u_clock_gate_row (
+    .clk(clk),
+    .enable(row_load),
+    .test_enable(scan_en),
+    .gated_clk(row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
+    if (clear_q) begin
+      row_half <= 1'b0;
+      write_pointer <= '0;
+    end else begin
+      row_half <= ~row_half;
+      write_pointer <= write_pointer + 8'd1;
     end
   end
 
