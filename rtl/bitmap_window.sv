@@ -83,13 +83,24 @@ module bitmap_window
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (command_valid && command_ready) begin
-      arriving_close <= command_close;
-      arriving_start <= command_start;
-      arriving_end <= command_end;
-    end
+  logic arriving_load;
+  logic arriving_clk;
+
+  assign arriving_load = command_valid && command_ready;
+
+  clock_gate u_clock_gate_arriving (
+    .clk(clk),
+    .enable(arriving_load),
+    .test_enable(scan_en),
+    .gated_clk(arriving_clk)
+  );
+
+  always_ff @(posedge arriving_clk) begin
+    arriving_close <= command_close;
+    arriving_start <= command_start;
+    arriving_end <= command_end;
   end
+
   assign head_close = command_head[22];
   assign head_start = command_head[21:11];
   assign head_length = command_head[10:0];
@@ -188,12 +199,12 @@ module bitmap_window
       current_tag <= '0;
       next_tag <= '0;
       low_beat <= '0;
-      base <= '0;
     end else begin
       inflight <= read_current || read_next;
       inflight_next <= read_next;
       inflight_tag <= read_tag;
 
+      // The chunk registers load on emit, too late for a clock gate
       if (emit) begin
         started <= !chunk_tail;
         position <= chunk_position + 11'(WIDTH);
@@ -204,7 +215,6 @@ module bitmap_window
         current_valid <= 1'b0;
         next_valid <= 1'b0;
         low_beat <= '0;
-        base <= base + 8'(close_beats);
       end else if (inflight && !inflight_next) begin
         current_valid <= 1'b1;
         current_tag <= inflight_tag;
@@ -220,12 +230,50 @@ module bitmap_window
     end
   end
 
+  // Segment base
+  logic base_load;
+  logic base_clk;
+
+  assign base_load = clear || close_now;
+
+  clock_gate u_clock_gate_base (
+    .clk(clk),
+    .enable(base_load),
+    .test_enable(scan_en),
+    .gated_clk(base_clk)
+  );
+
+  always_ff @(posedge base_clk) begin
+    if (clear) begin
+      base <= '0;
+    end else begin
+      base <= base + 8'(close_beats);
+    end
+  end
+
+  // Word data. The shift into the current word follows the chunk cut's
+  // carry, which settles too late for a clock gate, so that word keeps its
+  // multiplexer.
+  logic next_load;
+  logic next_clk;
+
+  assign next_load = inflight && inflight_next;
+
+  clock_gate_strong u_clock_gate_next (
+    .clk(clk),
+    .enable(next_load),
+    .test_enable(scan_en),
+    .gated_clk(next_clk)
+  );
+
+  always_ff @(posedge next_clk) begin
+    next_data <= read_data;
+  end
+
   always_ff @(posedge clk) begin
     if (inflight && !inflight_next) begin
       current_data <= read_data;
-    end else if (inflight && inflight_next) begin
-      next_data <= read_data;
-    end else if (shift_on_emit || shift_alone) begin
+    end else if (!inflight && (shift_on_emit || shift_alone)) begin
       current_data <= next_data;
     end
   end
@@ -264,9 +312,11 @@ module bitmap_window
   logic out_valid;
   logic out_full;
 
+  // The push is the chunk cut's emit, too late for the ring's clock gate
   stream_queue #(
     .WIDTH(WIDTH),
-    .DEPTH(2)
+    .DEPTH(2),
+    .GATED(1'b0)
   ) u_output_queue (
     .clk(clk),
     .scan_en(scan_en),
@@ -299,6 +349,7 @@ module bitmap_window
   assign beat_written = write_word && half_written;
   assign beat_ready = !staging_full && !clear;
 
+  // The beat count loads behind the read decision, so it stays ungated
   always_ff @(posedge clk) begin
     if (clear) begin
       staging_full <= 1'b0;
@@ -320,10 +371,20 @@ module bitmap_window
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (beat_valid && beat_ready) begin
-      staging_data <= beat_data;
-    end
+  logic staging_load;
+  logic staging_clk;
+
+  assign staging_load = beat_valid && beat_ready;
+
+  clock_gate_strong u_clock_gate_staging (
+    .clk(clk),
+    .enable(staging_load),
+    .test_enable(scan_en),
+    .gated_clk(staging_clk)
+  );
+
+  always_ff @(posedge staging_clk) begin
+    staging_data <= beat_data;
   end
 
   // Macro port
