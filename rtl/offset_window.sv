@@ -72,19 +72,42 @@ module offset_window
   always_ff @(posedge clk) begin
     if (clear) begin
       batch_fresh <= 1'b1;
-      push_base <= '0;
     end else if (command_push) begin
       batch_fresh <= command_close;
-      if (command_close) begin
-        push_base <= next_base;
-      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (command_push) begin
-      pushed_end <= command_end;
+  // Batch base and the last range's end
+  logic push_base_load;
+  logic push_base_clk;
+  logic pushed_end_clk;
+
+  assign push_base_load = clear || (command_push && command_close);
+
+  clock_gate u_clock_gate_push_base (
+    .clk(clk),
+    .enable(push_base_load),
+    .test_enable(scan_en),
+    .gated_clk(push_base_clk)
+  );
+
+  always_ff @(posedge push_base_clk) begin
+    if (clear) begin
+      push_base <= '0;
+    end else begin
+      push_base <= next_base;
     end
+  end
+
+  clock_gate u_clock_gate_pushed_end (
+    .clk(clk),
+    .enable(command_push),
+    .test_enable(scan_en),
+    .gated_clk(pushed_end_clk)
+  );
+
+  always_ff @(posedge pushed_end_clk) begin
+    pushed_end <= command_end;
   end
 
   // Fetch side
@@ -179,6 +202,8 @@ module offset_window
   assign fetch_close_now = fetch_have && fetch_close;
   assign fetch_pop = ((read_single || read_double) && fetch_done) || fetch_skip || fetch_close_now;
 
+  // The fetch registers load on the read decision, which is too late for a
+  // clock gate, so they keep their multiplexers
   always_ff @(posedge clk) begin
     if (clear) begin
       fetch_started <= 1'b0;
@@ -304,6 +329,7 @@ module offset_window
     end
   end
 
+  // The late pop only picks between prepared entries, so the slots stay ungated
   always_ff @(posedge clk) begin
     for (int i = 0; i < COMMANDS; i++) begin
       output_slot[i] <= output_pop ? output_move[i] : output_stay[i];
@@ -347,17 +373,34 @@ module offset_window
 
   always_ff @(posedge clk) begin
     if (clear) begin
+      stale <= 1'b0;
+    end else if (emit_close || drop_stale) begin
+      stale <= 1'b0;
+    end else if (emit_list) begin
+      stale <= list_final && !following_have;
+    end
+  end
+
+  // List position. An emitted list is never a close or a drop.
+  logic list_load;
+  logic list_clk;
+
+  assign list_load = clear || emit_list;
+
+  clock_gate u_clock_gate_list (
+    .clk(clk),
+    .enable(list_load),
+    .test_enable(scan_en),
+    .gated_clk(list_clk)
+  );
+
+  always_ff @(posedge list_clk) begin
+    if (clear) begin
       output_started <= 1'b0;
       output_list <= '0;
-      stale <= 1'b0;
     end else begin
-      if (emit_close || drop_stale) begin
-        stale <= 1'b0;
-      end else if (emit_list) begin
-        output_list <= list_next;
-        output_started <= !list_final;
-        stale <= list_final && !following_have;
-      end
+      output_list <= list_next;
+      output_started <= !list_final;
     end
   end
 
@@ -419,6 +462,8 @@ module offset_window
   assign beat_written = staging_full && even_finished && odd_finished;
   assign beat_ready = !staging_full && !clear;
 
+  // The beat counts load when the last macro write finishes, which depends on
+  // the read decision, so they stay ungated
   always_ff @(posedge clk) begin
     if (clear) begin
       staging_full <= 1'b0;
@@ -447,10 +492,17 @@ module offset_window
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (loading) begin
-      staging_data <= beat_data;
-    end
+  logic staging_clk;
+
+  clock_gate_strong u_clock_gate_staging (
+    .clk(clk),
+    .enable(loading),
+    .test_enable(scan_en),
+    .gated_clk(staging_clk)
+  );
+
+  always_ff @(posedge staging_clk) begin
+    staging_data <= beat_data;
   end
 
   // Macro ports: reads first, then the staged words
