@@ -303,9 +303,24 @@ module axil_regs
     for (int pair = 0; pair < 8; pair++) begin
       level_count = level_count + 4'(level_keep_q[pair]);
     end
-    value_count = '0;
-    for (int lane = 0; lane < 16; lane++) begin
-      value_count = value_count + 5'(value_keep_q[lane]);
+  end
+
+  // Value lanes fill from lane 0, so the count is the first empty lane. A 16-lane population
+  // count here left three of its bits to random cycles in the equivalence of the netlist, since
+  // synthesis builds it as another adder tree than the RTL's.
+  always_comb begin
+    value_count = 5'd16;
+    for (int lane = 15; lane >= 0; lane--) begin
+      if (!value_keep_q[lane]) begin
+        value_count = 5'(lane);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!clear_q && value_accepted) begin
+      assert ((value_lanes & (value_lanes + 16'd1)) == '0)
+        else $error("axil_regs: value tkeep lanes %h do not fill from lane 0", value_lanes);
     end
   end
 
