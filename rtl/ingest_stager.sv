@@ -289,7 +289,7 @@ module ingest_stager
   end
 
   // The lowest free entry takes the next beat. Its select is registered, so
-  // the pins drive the data registers through a plain load enable. The window
+  // it can gate the clock of the data registers at the pins. The window
   // handshake and the port's tvalid come late: the select is found for each
   // of their outcomes, and a beat taken by a window always leaves an entry
   // free, so the handshake only picks between two selects and forces tready.
@@ -357,17 +357,65 @@ module ingest_stager
     end
   end
 
-  // The schema is taken with each beat, so a header sees SCHEMA as it was
-  // when the port accepted it.
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < ENTRIES; i++) begin
-      if (load_select[i]) begin
-        entry_data[i] <= s_ingest_tdata;
-        entry_schema[i] <= {schema_leaf_nullable, schema_list_nullable, schema_depth};
-        entry_header[i] <= (s_ingest_tuser == KIND_HEADER);
-        entry_last[i] <= s_ingest_tlast;
+  // Each entry loads through clock gates of its own, enabled by its
+  // registered select. The schema is taken with each beat, so a header sees
+  // SCHEMA as it was when the port accepted it.
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
+    logic data_clk;
+    logic [511:0] data;
+    logic [7:0] schema;
+    logic header;
+    logic last;
+    logic window_load;
+    logic window_clk;
+    logic [WINDOWS-1:0] window;
+    logic segment;
+    logic fast;
+
+    // Beat and flags
+    clock_gate_strong u_clock_gate_data (
+      .clk(clk),
+      .enable(load_select[i]),
+      .test_enable(scan_en),
+      .gated_clk(data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+      data <= s_ingest_tdata;
+      schema <= {schema_leaf_nullable, schema_list_nullable, schema_depth};
+      header <= (s_ingest_tuser == KIND_HEADER);
+      last <= s_ingest_tlast;
+    end
+
+    // Window and its class
+    assign window_load = load_select[i] | clear_q;
+
+    clock_gate u_clock_gate_window (
+      .clk(clk),
+      .enable(window_load),
+      .test_enable(scan_en),
+      .gated_clk(window_clk)
+    );
+
+    always_ff @(posedge window_clk) begin
+      if (clear_q) begin
+        window <= '0;
+        segment <= 1'b0;
+        fast <= 1'b0;
+      end else begin
+        window <= port_window;
+        segment <= |port_window;
+        fast <= |(port_window & FAST_WINDOWS);
       end
     end
+
+    assign entry_data[i] = data;
+    assign entry_schema[i] = schema;
+    assign entry_header[i] = header;
+    assign entry_last[i] = last;
+    assign entry_window[i] = window;
+    assign entry_segment[i] = segment;
+    assign entry_fast[i] = fast;
   end
 
   always_ff @(posedge clk) begin
@@ -375,18 +423,10 @@ module ingest_stager
       entry_valid <= '0;
       entry_decoded <= '0;
       entry_older <= '0;
-      for (int i = 0; i < ENTRIES; i++) begin
-        entry_window[i] <= '0;
-      end
-      entry_segment <= '0;
-      entry_fast <= '0;
     end else begin
       entry_valid <= entry_valid_next;
       entry_older <= older_next;
-      entry_segment <= segment_next;
-      entry_fast <= fast_next;
       for (int i = 0; i < ENTRIES; i++) begin
-        entry_window[i] <= window_next[i];
         if (load_select[i]) begin
           entry_decoded[i] <= 1'b0;
         end else if (decode_target[i] && segment_fire) begin
