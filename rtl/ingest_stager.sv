@@ -839,6 +839,8 @@ module ingest_stager
     logic [ENTRIES-1:0] member;
     logic slice_offer;
     logic [SLICE_BITS-1:0] slice_data;
+    logic beat_clk;
+    logic [SLICE_BITS-1:0] beat;
 
     always_ff @(posedge clk) begin
       if (clear_q) begin
@@ -874,12 +876,21 @@ module ingest_stager
       end
     end
 
-    // Some entry is picked exactly when some entry may be offered
-    always_ff @(posedge clk) begin
-      if (slice_offer) begin
-        beat_data[SLICE_BITS * s +: SLICE_BITS] <= slice_data;
-      end
+    // Some entry is picked exactly when some entry may be offered. The offer
+    // comes from this slice's own registers, so it is early enough for the
+    // clock gate.
+    clock_gate_strong u_clock_gate_beat (
+      .clk(clk),
+      .enable(slice_offer),
+      .test_enable(scan_en),
+      .gated_clk(beat_clk)
+    );
+
+    always_ff @(posedge beat_clk) begin
+      beat <= slice_data;
     end
+
+    assign beat_data[SLICE_BITS * s +: SLICE_BITS] = beat;
   end
 
   assign pick = slice_pick[0];
