@@ -172,6 +172,11 @@ module ingest_stager
   logic [2:0] captured_depth;
   logic [3:0] captured_list_nullable;
   logic captured_leaf_nullable;
+  logic captured_clk;
+  logic parts_load;
+  logic parts_clk;
+  logic check_load;
+  logic check_clk;
   logic [DEPTHS-1:0][10:0] count_parts;
   logic [DEPTHS-1:0][GROUPS-1:0][1:0] group_borrow;
   logic [DEPTHS-1:0][GROUPS-1:0][1:0] group_upper;
@@ -194,6 +199,8 @@ module ingest_stager
   logic [WINDOWS-1:0][6:0] beats_seen;
   logic [WINDOWS-1:0][6:0] beats_expected;
   logic [WINDOWS-1:0][6:0] beats_expected_next;
+  logic expected_load;
+  logic expected_clk;
   logic length_excess;
   logic length_mismatch;
 
@@ -544,16 +551,21 @@ module ingest_stager
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (header_open) begin
-      captured_rows <= captured_rows_next;
-      captured_repetition <= captured_repetition_next;
-      captured_first <= captured_first_next;
-      captured_last <= captured_last_next;
-      captured_depth <= decode_depth;
-      captured_list_nullable <= decode_schema[6:3];
-      captured_leaf_nullable <= decode_schema[7];
-    end
+  clock_gate_strong u_clock_gate_captured (
+    .clk(clk),
+    .enable(header_open),
+    .test_enable(scan_en),
+    .gated_clk(captured_clk)
+  );
+
+  always_ff @(posedge captured_clk) begin
+    captured_rows <= captured_rows_next;
+    captured_repetition <= captured_repetition_next;
+    captured_first <= captured_first_next;
+    captured_last <= captured_last_next;
+    captured_depth <= decode_depth;
+    captured_list_nullable <= decode_schema[6:3];
+    captured_leaf_nullable <= decode_schema[7];
   end
 
   // Sizing. Each list count is a 32-bit difference, taken in parts of six
@@ -587,39 +599,47 @@ module ingest_stager
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (context_stage == STAGE_PARTS) begin
-      for (int d = 0; d < DEPTHS; d++) begin
-        logic [PART_BITS*PARTS-1:0] last_wide;
-        logic [PART_BITS*PARTS-1:0] first_wide;
-        logic [PART_BITS-1:0] count_low;
-        logic [1:0][4:0] count_high;
-        logic [PARTS-1:0][1:0] borrow;
-        logic [PARTS-1:0][1:0] upper;
-        last_wide = (PART_BITS * PARTS)'(captured_last[d]);
-        first_wide = (PART_BITS * PARTS)'(captured_first[d]);
-        for (int p = 0; p < PARTS; p++) begin
-          for (int b = 0; b < 2; b++) begin
-            logic [PART_BITS:0] part;
-            part = {1'b0, last_wide[PART_BITS * p +: PART_BITS]}
-                   - {1'b0, first_wide[PART_BITS * p +: PART_BITS]} - (PART_BITS + 1)'(b);
-            if (p == 0 && b == 0) begin
-              count_low = part[PART_BITS-1:0];
-            end
-            if (p == 1) begin
-              count_high[b] = part[4:0];
-            end
-            borrow[p][b] = part[PART_BITS];
-            upper[p][b] = (part[PART_BITS-1:0] & UPPER_MASK[p]) != '0;
+  // Differences in parts
+  assign parts_load = (context_stage == STAGE_PARTS);
+
+  clock_gate_strong u_clock_gate_parts (
+    .clk(clk),
+    .enable(parts_load),
+    .test_enable(scan_en),
+    .gated_clk(parts_clk)
+  );
+
+  always_ff @(posedge parts_clk) begin
+    for (int d = 0; d < DEPTHS; d++) begin
+      logic [PART_BITS*PARTS-1:0] last_wide;
+      logic [PART_BITS*PARTS-1:0] first_wide;
+      logic [PART_BITS-1:0] count_low;
+      logic [1:0][4:0] count_high;
+      logic [PARTS-1:0][1:0] borrow;
+      logic [PARTS-1:0][1:0] upper;
+      last_wide = (PART_BITS * PARTS)'(captured_last[d]);
+      first_wide = (PART_BITS * PARTS)'(captured_first[d]);
+      for (int p = 0; p < PARTS; p++) begin
+        for (int b = 0; b < 2; b++) begin
+          logic [PART_BITS:0] part;
+          part = {1'b0, last_wide[PART_BITS * p +: PART_BITS]}
+                 - {1'b0, first_wide[PART_BITS * p +: PART_BITS]} - (PART_BITS + 1)'(b);
+          if (p == 0 && b == 0) begin
+            count_low = part[PART_BITS-1:0];
           end
+          if (p == 1) begin
+            count_high[b] = part[4:0];
+          end
+          borrow[p][b] = part[PART_BITS];
+          upper[p][b] = (part[PART_BITS-1:0] & UPPER_MASK[p]) != '0;
         end
-        count_parts[d] <= {count_high[borrow[0][0]], count_low};
-        for (int g = 0; g < GROUPS; g++) begin
-          for (int b = 0; b < 2; b++) begin
-            if (g > 0 || b == 0) begin
-              group_borrow[d][g][b] <= borrow[2 * g + 1][borrow[2 * g][b]];
-              group_upper[d][g][b] <= upper[2 * g][b] || upper[2 * g + 1][borrow[2 * g][b]];
-            end
+      end
+      count_parts[d] <= {count_high[borrow[0][0]], count_low};
+      for (int g = 0; g < GROUPS; g++) begin
+        for (int b = 0; b < 2; b++) begin
+          if (g > 0 || b == 0) begin
+            group_borrow[d][g][b] <= borrow[2 * g + 1][borrow[2 * g][b]];
+            group_upper[d][g][b] <= upper[2 * g][b] || upper[2 * g + 1][borrow[2 * g][b]];
           end
         end
       end
@@ -669,13 +689,21 @@ module ingest_stager
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (context_stage == STAGE_CHECK) begin
-      child_count <= count_parts;
-      capacity_bad_depth <= capacity_bad_next;
-      repetition_bad <= captured_repetition > {1'b0, captured_depth};
-      leaf_count <= leaf_count_next;
-    end
+  // Borrows and checks
+  assign check_load = (context_stage == STAGE_CHECK);
+
+  clock_gate_strong u_clock_gate_check (
+    .clk(clk),
+    .enable(check_load),
+    .test_enable(scan_en),
+    .gated_clk(check_clk)
+  );
+
+  always_ff @(posedge check_clk) begin
+    child_count <= count_parts;
+    capacity_bad_depth <= capacity_bad_next;
+    repetition_bad <= captured_repetition > {1'b0, captured_depth};
+    leaf_count <= leaf_count_next;
   end
 
   // Depth 0 counts rows, which the header gives directly
@@ -710,10 +738,17 @@ module ingest_stager
     beats_expected_next[VALUE_WINDOW] = value_beats(leaf_count);
   end
 
-  always_ff @(posedge clk) begin
-    if (context_stage == STAGE_COUNTS) begin
-      beats_expected <= beats_expected_next;
-    end
+  assign expected_load = (context_stage == STAGE_COUNTS);
+
+  clock_gate_strong u_clock_gate_expected (
+    .clk(clk),
+    .enable(expected_load),
+    .test_enable(scan_en),
+    .gated_clk(expected_clk)
+  );
+
+  always_ff @(posedge expected_clk) begin
+    beats_expected <= beats_expected_next;
   end
 
   function automatic logic [6:0] bitmap_beats(input logic [10:0] count);
