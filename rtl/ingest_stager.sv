@@ -1007,18 +1007,40 @@ module ingest_stager
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int q = 0; q < QUEUE; q++) begin
-      if (queue_fill[q]) begin
-        queue_rows[q] <= list_count[0];
-        queue_repetition[q] <= captured_repetition;
-        queue_first[q] <= captured_first;
-        queue_last[q] <= captured_last;
-        queue_depth[q] <= captured_depth;
-        queue_list_nullable[q] <= captured_list_nullable;
-        queue_leaf_nullable[q] <= captured_leaf_nullable;
-      end
+  for (genvar q = 0; q < QUEUE; q++) begin : g_descriptor
+    logic descriptor_clk;
+    logic [10:0] rows;
+    logic [3:0] repetition;
+    logic [DEPTHS-1:0][31:0] first;
+    logic [DEPTHS-1:0][31:0] last;
+    logic [2:0] depth;
+    logic [3:0] list_nullable;
+    logic leaf_nullable;
+
+    clock_gate_strong u_clock_gate_descriptor (
+      .clk(clk),
+      .enable(queue_fill[q]),
+      .test_enable(scan_en),
+      .gated_clk(descriptor_clk)
+    );
+
+    always_ff @(posedge descriptor_clk) begin
+      rows <= list_count[0];
+      repetition <= captured_repetition;
+      first <= captured_first;
+      last <= captured_last;
+      depth <= captured_depth;
+      list_nullable <= captured_list_nullable;
+      leaf_nullable <= captured_leaf_nullable;
     end
+
+    assign queue_rows[q] = rows;
+    assign queue_repetition[q] = repetition;
+    assign queue_first[q] = first;
+    assign queue_last[q] = last;
+    assign queue_depth[q] = depth;
+    assign queue_list_nullable[q] = list_nullable;
+    assign queue_leaf_nullable[q] = leaf_nullable;
   end
 
   // The head's valid flag is a register of its own, so the walker's start
