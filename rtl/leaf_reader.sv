@@ -93,12 +93,25 @@ module leaf_reader
   assign bits_ready = cut && head_nullable;
   assign range_pop = cut && cut_tail;
 
-  always_ff @(posedge clk) begin
+  // Cut cursor
+  logic cursor_load;
+  logic cursor_clk;
+
+  assign cursor_load = cut || clear;
+
+  clock_gate u_clock_gate_cursor (
+    .clk(clk),
+    .enable(cursor_load),
+    .test_enable(scan_en),
+    .gated_clk(cursor_clk)
+  );
+
+  always_ff @(posedge cursor_clk) begin
     if (clear) begin
       started <= 1'b0;
       position <= '0;
       left <= '0;
-    end else if (cut) begin
+    end else begin
       started <= !cut_tail;
       position <= cut_position + 11'(SLOTS);
       left <= remaining - 11'(SLOTS);
