@@ -160,27 +160,49 @@ module list_reader
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (capture) begin
-      held_close <= list_close;
-      held_last <= list_last;
-      held_null <= is_null;
-      held_empty <= (list_start == list_end);
-      held_leaf <= leaf_children;
-      held_child_nullable <= child_nullable_setup;
-      held_child_count <= child_count;
-      held_start <= list_start[10:0] - first_offset[10:0];
-      held_end <= list_end[10:0] - first_offset[10:0];
-      held_previous_valid <= previous_valid;
-      for (int c = 0; c < 4; c++) begin
-        held_high_less[c] <= compare_small[c][31:16] < compare_large[c][31:16];
-        held_high_equal[c] <= compare_small[c][31:16] == compare_large[c][31:16];
-        held_low_less[c] <= compare_small[c][15:0] < compare_large[c][15:0];
-      end
-      if (!list_close && !is_null) begin
-        previous_end <= list_end;
-      end
+  // Held list
+  logic held_clk;
+
+  clock_gate_strong u_clock_gate_held (
+    .clk(clk),
+    .enable(capture),
+    .test_enable(scan_en),
+    .gated_clk(held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_close <= list_close;
+    held_last <= list_last;
+    held_null <= is_null;
+    held_empty <= (list_start == list_end);
+    held_leaf <= leaf_children;
+    held_child_nullable <= child_nullable_setup;
+    held_child_count <= child_count;
+    held_start <= list_start[10:0] - first_offset[10:0];
+    held_end <= list_end[10:0] - first_offset[10:0];
+    held_previous_valid <= previous_valid;
+    for (int c = 0; c < 4; c++) begin
+      held_high_less[c] <= compare_small[c][31:16] < compare_large[c][31:16];
+      held_high_equal[c] <= compare_small[c][31:16] == compare_large[c][31:16];
+      held_low_less[c] <= compare_small[c][15:0] < compare_large[c][15:0];
     end
+  end
+
+  // End of the last walked list
+  logic previous_end_load;
+  logic previous_end_clk;
+
+  assign previous_end_load = capture && !list_close && !is_null;
+
+  clock_gate u_clock_gate_previous_end (
+    .clk(clk),
+    .enable(previous_end_load),
+    .test_enable(scan_en),
+    .gated_clk(previous_end_clk)
+  );
+
+  always_ff @(posedge previous_end_clk) begin
+    previous_end <= list_end;
   end
 
   always_comb begin
