@@ -57,7 +57,7 @@ module level_packer
 
   logic [63:0] queue_data [QUEUE];
   logic [7:0] queue_keep [QUEUE];
-  logic [QUEUE-1:0] queue_last;
+  logic queue_last [QUEUE];
   logic [POINTER-1:0] queue_write_pointer;
   logic [POINTER-1:0] queue_read_pointer;
   logic [COUNT-1:0] queue_count;
@@ -142,16 +142,48 @@ module level_packer
     end
   end
 
-  // Beat queue
-  always_ff @(posedge clk) begin
-    for (int q = 0; q < QUEUE; q++) begin
+  // Beat queue. The data select falls back on beat 0 without a hold term,
+  // because an entry's gate opens only for the beat that lands in it.
+  for (genvar q = 0; q < QUEUE; q++) begin : g_beat
+    logic beat_load;
+    logic beat_clk;
+    logic [63:0] beat_data;
+    logic [7:0] beat_keep;
+    logic beat_last;
+
+    always_comb begin
+      beat_load = 1'b0;
       for (int j = 0; j < BURST; j++) begin
         if (2'(j) < beats_made && queue_slot(queue_write_pointer, j) == POINTER'(q)) begin
-          queue_data[q] <= combined[8 * j +: 8];
-          queue_keep[q] <= keep_mask(total, j);
-          queue_last[q] <= pairs_last && (2'(j + 1) == beats_made);
+          beat_load = 1'b1;
         end
       end
+    end
+
+    always_comb begin
+      beat_data = combined[0 +: 8];
+      beat_keep = keep_mask(total, 0);
+      beat_last = pairs_last && (beats_made == 2'd1);
+      for (int j = 1; j < BURST; j++) begin
+        if (queue_slot(queue_write_pointer, j) == POINTER'(q)) begin
+          beat_data = combined[8 * j +: 8];
+          beat_keep = keep_mask(total, j);
+          beat_last = pairs_last && (2'(j + 1) == beats_made);
+        end
+      end
+    end
+
+    clock_gate_strong u_clock_gate (
+      .clk(clk),
+      .enable(beat_load),
+      .test_enable(scan_en),
+      .gated_clk(beat_clk)
+    );
+
+    always_ff @(posedge beat_clk) begin
+      queue_data[q] <= beat_data;
+      queue_keep[q] <= beat_keep;
+      queue_last[q] <= beat_last;
     end
   end
 
@@ -268,9 +300,6 @@ module level_packer
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
       m_level_tvalid <= 1'b0;
-      m_level_tdata <= '0;
-      m_level_tkeep <= '0;
-      m_level_tlast <= 1'b0;
       open_batches <= '0;
       drain_done <= 1'b0;
     end else begin
@@ -278,12 +307,34 @@ module level_packer
       drain_done <= drain && output_load && !open_after_load;
       if (output_load) begin
         m_level_tvalid <= next_valid;
-        if (next_load) begin
-          m_level_tdata <= next_data;
-          m_level_tkeep <= next_keep;
-          m_level_tlast <= next_last;
-        end
       end
+    end
+  end
+
+  // Output beat. The pin's tready drives this gate's enable, which must settle
+  // ahead of the gate's early clock and its setup. That leaves tready about
+  // 340 ps after its 360 ps port budget, against 516 ps at a flop.
+  logic output_beat_load;
+  logic output_clk;
+
+  assign output_beat_load = !core_reset_n || (output_load && next_load);
+
+  clock_gate_strong u_clock_gate_output (
+    .clk(clk),
+    .enable(output_beat_load),
+    .test_enable(scan_en),
+    .gated_clk(output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    if (!core_reset_n) begin
+      m_level_tdata <= '0;
+      m_level_tkeep <= '0;
+      m_level_tlast <= 1'b0;
+    end else begin
+      m_level_tdata <= next_data;
+      m_level_tkeep <= next_keep;
+      m_level_tlast <= next_last;
     end
   end
 
