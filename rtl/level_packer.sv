@@ -142,6 +142,32 @@ module level_packer
     end
   end
 
+  // Beat thresholds. They feed the beat queue's gate enables, which must
+  // settle ahead of the gate's early clock, so they skip the adder behind
+  // beats_made and compare the new count against the one-hot place instead.
+  logic [BURST:1] beats_at_least;
+
+  function automatic logic total_above(input logic [8:0] place, input logic [3:0] count, input int limit);
+    logic above;
+    above = 1'b0;
+    for (int n = 0; n <= 8; n++) begin
+      if (place[n] && int'(count) > limit - n) begin
+        above = 1'b1;
+      end
+    end
+    return above;
+  endfunction
+
+  always_comb begin
+    for (int m = 1; m <= BURST; m++) begin
+      if (pairs_last) begin
+        beats_at_least[m] = transfer && (m == 1 || total_above(accumulator_place, pairs_count, 8 * (m - 1)));
+      end else begin
+        beats_at_least[m] = transfer && total_above(accumulator_place, pairs_count, 8 * m);
+      end
+    end
+  end
+
   // Beat queue. The data select falls back on beat 0 without a hold term,
   // because an entry's gate opens only for the beat that lands in it.
   for (genvar q = 0; q < QUEUE; q++) begin : g_beat
@@ -154,7 +180,7 @@ module level_packer
     always_comb begin
       beat_load = 1'b0;
       for (int j = 0; j < BURST; j++) begin
-        if (2'(j) < beats_made && queue_slot(queue_write_pointer, j) == POINTER'(q)) begin
+        if (beats_at_least[j + 1] && queue_slot(queue_write_pointer, j) == POINTER'(q)) begin
           beat_load = 1'b1;
         end
       end
