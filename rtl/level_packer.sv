@@ -176,6 +176,9 @@ module level_packer
     logic [63:0] beat_data;
     logic [7:0] beat_keep;
     logic beat_last;
+    logic [63:0] data;
+    logic [7:0] keep;
+    logic last;
 
     always_comb begin
       beat_load = 1'b0;
@@ -206,11 +209,17 @@ module level_packer
       .gated_clk(beat_clk)
     );
 
+    // Each entry's registers stay in its own block, so that no array is
+    // written from several gated clocks.
     always_ff @(posedge beat_clk) begin
-      queue_data[q] <= beat_data;
-      queue_keep[q] <= beat_keep;
-      queue_last[q] <= beat_last;
+      data <= beat_data;
+      keep <= beat_keep;
+      last <= beat_last;
     end
+
+    assign queue_data[q] = data;
+    assign queue_keep[q] = keep;
+    assign queue_last[q] = last;
   end
 
   function automatic logic [POINTER-1:0] queue_slot(input logic [POINTER-1:0] base, input int step);
