@@ -128,7 +128,17 @@ module level_packer
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Accumulator, which changes only on a transfer or a clear
+  logic accumulator_clk;
+
+  clock_gate_strong u_clock_gate_accumulator (
+    .clk(clk),
+    .enable(transfer | queue_clear),
+    .test_enable(scan_en),
+    .gated_clk(accumulator_clk)
+  );
+
+  always_ff @(posedge accumulator_clk) begin
     if (queue_clear) begin
       accumulator <= '0;
       accumulator_count <= '0;
