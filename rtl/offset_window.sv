@@ -546,11 +546,10 @@ module offset_window
 
   assign idle = !output_have && word_count == 3'd0 && inflight_count == 2'd0 && !out_valid && !staging_full;
 
-  always_ff @(posedge clk) begin
-    if (!clear) begin
-      assert (occupancy <= 3'(WORDS)) else $error("offset_window: word queue overflow");
-      assert (!(emit_list && list_index > output_final)) else $error("offset_window: list past its range");
-    end
-  end
+  // Checks, off while either reset is asserted
+  a_occupancy : assert property (@(posedge clk) disable iff (!core_reset_n || datapath_reset)
+    occupancy <= 3'(WORDS)) else $error("offset_window: word queue overflow");
+  a_list_range : assert property (@(posedge clk) disable iff (!core_reset_n || datapath_reset)
+    !(emit_list && list_index > output_final)) else $error("offset_window: list past its range");
 
 endmodule
