@@ -91,6 +91,19 @@ module value_compactor
   assign tick = ~skid_valid;
   assign counted = ~m_value_tvalid | m_value_tready;
 
+  // Pipeline flags and the read map, loaded in a tick or a clear
+  logic control_load;
+  logic control_clk;
+
+  assign control_load = tick | clear;
+
+  clock_gate_strong u_clock_gate_control (
+    .clk,
+    .enable(control_load),
+    .test_enable(scan_en),
+    .gated_clk(control_clk)
+  );
+
   // Rows of an incoming group. Slot k sits at lane (lane + k) mod 8 of row
   // offset (lane + k) / 8, so a group touches at most three rows and each
   // macro at most two of them. The rows are picked from base + 0, 1 and 2,
@@ -189,7 +202,8 @@ module value_compactor
   // the pop, which comes late, picks. A push lands in the first free entry
   // after the pop. That entry takes the incoming group's fields even without
   // a push, since a free entry's fields are never used, so only the valid
-  // flags wait for the push.
+  // flags wait for the push. The entries keep their multiplexers instead of
+  // a clock gate, because the pop is too late for a gate's enable.
   group_entry_t queue_kept [QUEUE];
   group_entry_t queue_moved [QUEUE];
   logic [QUEUE-1:0] valid_kept;
@@ -343,12 +357,16 @@ module value_compactor
   assign read_enable = stalled ? last_read : tick_read;
   assign read_row = stalled ? last_row : tick_row;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (clear) begin
       last_read <= '0;
-      gap <= '0;
-    end else if (tick) begin
+    end else begin
       last_read <= tick_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear || tick) begin
       gap <= '0;
     end else begin
       gap <= older(gap, counted);
@@ -425,24 +443,30 @@ module value_compactor
   logic [3:0] issued_previous;
   logic issued_last;
   logic [2:0] issued_age;
+  logic issued_clk;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (clear) begin
       issued_valid <= 1'b0;
       issued_last <= 1'b0;
-    end else if (tick) begin
+    end else begin
       issued_valid <= pop;
       issued_last <= pop & queue[0].last;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (tick) begin
-      issued_lanes <= head_lanes;
-      issued_low <= head_low;
-      issued_count <= queue[0].count;
-      issued_previous <= take_previous;
-    end
+  clock_gate_strong u_clock_gate_issued (
+    .clk,
+    .enable(tick),
+    .test_enable(scan_en),
+    .gated_clk(issued_clk)
+  );
+
+  always_ff @(posedge issued_clk) begin
+    issued_lanes <= head_lanes;
+    issued_low <= head_low;
+    issued_count <= queue[0].count;
+    issued_previous <= take_previous;
   end
 
   // Ages step on when the port counts the cycle, which is known last
@@ -479,14 +503,15 @@ module value_compactor
   logic [3:0] data_count;
   logic data_last;
   logic [2:0] data_age;
+  logic read_clk;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (clear) begin
       data_valid <= 1'b0;
       data_map <= '0;
       data_count <= '0;
       data_last <= 1'b0;
-    end else if (tick) begin
+    end else begin
       data_valid <= issued_valid;
       data_map <= issued_valid ? select_map : '0;
       data_count <= issued_valid ? issued_count : 4'd0;
@@ -494,11 +519,16 @@ module value_compactor
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (tick) begin
-      data_current <= read_data;
-      data_previous <= data_current;
-    end
+  clock_gate_strong u_clock_gate_read (
+    .clk,
+    .enable(tick),
+    .test_enable(scan_en),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    data_current <= read_data;
+    data_previous <= data_current;
   end
 
   always_ff @(posedge clk) begin
@@ -528,23 +558,29 @@ module value_compactor
   logic [3:0] select_count;
   logic select_last;
   logic [2:0] select_age;
+  logic select_clk;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (clear) begin
       select_valid <= 1'b0;
       select_count <= '0;
       select_last <= 1'b0;
-    end else if (tick) begin
+    end else begin
       select_valid <= data_valid;
       select_count <= data_count;
       select_last <= data_last;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (tick) begin
-      select_data <= selected;
-    end
+  clock_gate_strong u_clock_gate_select (
+    .clk,
+    .enable(tick),
+    .test_enable(scan_en),
+    .gated_clk(select_clk)
+  );
+
+  always_ff @(posedge select_clk) begin
+    select_data <= selected;
   end
 
   always_ff @(posedge clk) begin
@@ -580,7 +616,6 @@ module value_compactor
   logic [3:0] pack_shift_next;
   logic emit_full_next;
   logic [SHIFT_LANES-1:0][31:0] shifted;
-  logic [HELD_LANES-1:0][31:0] merged;
   logic [BEAT_LANES-1:0][31:0] beat;
   logic [4:0] total;
   logic flush_due;
@@ -606,7 +641,6 @@ module value_compactor
 
   always_comb begin
     for (int i = 0; i < HELD_LANES; i++) begin
-      merged[i] = held_lanes[i] ? pack_data[i] : shifted[i];
       beat[i] = counted_lanes[i] ? pack_data[i] : (pack_last ? 32'd0 : shifted[i]);
     end
     beat[BEAT_LANES - 1] = pack_last ? 32'd0 : shifted[BEAT_LANES - 1];
@@ -634,11 +668,23 @@ module value_compactor
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (tick) begin
-      for (int i = 0; i < HELD_LANES; i++) begin
-        pack_data[i] <= full_copy[i / COPY_LANES] ? shifted[BEAT_LANES + i] : merged[i];
-      end
+  // Held lanes. A held value stays in its lane until a full beat leaves, so
+  // every lane loads through a clock gate of its own.
+  for (genvar i = 0; i < HELD_LANES; i++) begin : g_pack_lane
+    logic pack_load;
+    logic pack_clk;
+
+    assign pack_load = tick & (full_copy[i / COPY_LANES] | ~held_lanes[i]);
+
+    clock_gate u_clock_gate (
+      .clk,
+      .enable(pack_load),
+      .test_enable(scan_en),
+      .gated_clk(pack_clk)
+    );
+
+    always_ff @(posedge pack_clk) begin
+      pack_data[i] <= full_copy[i / COPY_LANES] ? shifted[BEAT_LANES + i] : shifted[i];
     end
   end
 
