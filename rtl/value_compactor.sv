@@ -387,27 +387,57 @@ module value_compactor
   // tick, since a stall reads them again and a released row can be written.
   logic [7:0] release_target;
   logic release_hold;
+  logic release_target_load;
+  logic release_target_clk;
+  logic release_pointer_load;
+  logic release_pointer_clk;
 
   assign release_step = (release_pointer != release_target) && (release_pointer != write_pointer)
                         && (tick || !release_hold);
 
   always_ff @(posedge clk) begin
     if (clear) begin
-      release_target <= '0;
-      release_pointer <= '0;
       release_hold <= 1'b0;
+    end else if (tick) begin
+      release_hold <= pop && queue[0].last;
+    end
+  end
+
+  // Release target
+  assign release_target_load = clear | (pop & (queue[0].last | (|queue[0].needed)));
+
+  clock_gate u_clock_gate_release_target (
+    .clk,
+    .enable(release_target_load),
+    .test_enable(scan_en),
+    .gated_clk(release_target_clk)
+  );
+
+  always_ff @(posedge release_target_clk) begin
+    if (clear) begin
+      release_target <= '0;
+    end else if (queue[0].last) begin
+      release_target <= queue[0].next_row;
     end else begin
-      if (tick) begin
-        release_hold <= pop && queue[0].last;
-      end
-      if (pop && queue[0].last) begin
-        release_target <= queue[0].next_row;
-      end else if (pop && |queue[0].needed) begin
-        release_target <= queue[0].base_row;
-      end
-      if (release_step) begin
-        release_pointer <= release_pointer + 8'd1;
-      end
+      release_target <= queue[0].base_row;
+    end
+  end
+
+  // Release pointer
+  assign release_pointer_load = clear | release_step;
+
+  clock_gate u_clock_gate_release_pointer (
+    .clk,
+    .enable(release_pointer_load),
+    .test_enable(scan_en),
+    .gated_clk(release_pointer_clk)
+  );
+
+  always_ff @(posedge release_pointer_clk) begin
+    if (clear) begin
+      release_pointer <= '0;
+    end else begin
+      release_pointer <= release_pointer + 8'd1;
     end
   end
 
