@@ -804,6 +804,7 @@ module value_compactor
   logic skid_last;
   logic [2:0] skid_age;
   logic output_load;
+  logic skid_clk;
 
   assign output_load = ~m_value_tvalid | m_value_tready;
 
@@ -829,15 +830,21 @@ module value_compactor
     end
   end
 
+  clock_gate_strong u_clock_gate_skid (
+    .clk,
+    .enable(emit_valid),
+    .test_enable(scan_en),
+    .gated_clk(skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= beat;
+    skid_keep <= emit_keep;
+    skid_last <= emit_last;
+  end
+
   always_ff @(posedge clk) begin
-    if (emit_valid) begin
-      skid_data <= beat;
-      skid_keep <= emit_keep;
-      skid_last <= emit_last;
-      skid_age <= emit_age;
-    end else begin
-      skid_age <= older(skid_age, counted);
-    end
+    skid_age <= emit_valid ? emit_age : older(skid_age, counted);
   end
 
   // Output register, loaded straight from the pin's tready. While draining
@@ -845,7 +852,10 @@ module value_compactor
   // empty tlast beat. Everything that the load chooses between is settled
   // without tready, which only enables the load. The data are loaded in four
   // groups of lanes and the sideband in a fifth, each beside its pins with
-  // its own copy of tvalid, so tready reaches five small enable trees.
+  // its own copy of tvalid and its own clock gate, so tready reaches five
+  // gate enables. A gate's clock runs up to 150 ps early, which leaves
+  // tready about 370 ps from the pin to the enable, so each gate must be
+  // placed next to its group's pins.
   localparam int OUT_GROUPS = 4;
   localparam int GROUP_BITS = 512 / OUT_GROUPS;
 
@@ -864,6 +874,8 @@ module value_compactor
   logic [BEAT_LANES-1:0] next_keep;
   logic next_last;
   logic [OUT_GROUPS:0] out_valid_copy;
+  logic sideband_load;
+  logic sideband_clk;
 
   // Open batches after this cycle, with batch_started chosen last
   assign beat_ended = m_value_tvalid & m_value_tready & m_value_tlast;
@@ -926,27 +938,56 @@ module value_compactor
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
       out_valid_copy[OUT_GROUPS] <= 1'b0;
-      m_value_tlast <= 1'b0;
-      out_keep <= '0;
     end else if (!out_valid_copy[OUT_GROUPS] || m_value_tready) begin
       out_valid_copy[OUT_GROUPS] <= next_valid;
-      if (next_load) begin
-        m_value_tlast <= next_last;
-        out_keep <= next_keep;
-      end
+    end
+  end
+
+  assign sideband_load = ~core_reset_n | ((~out_valid_copy[OUT_GROUPS] | m_value_tready) & next_load);
+
+  clock_gate u_clock_gate_sideband (
+    .clk,
+    .enable(sideband_load),
+    .test_enable(scan_en),
+    .gated_clk(sideband_clk)
+  );
+
+  always_ff @(posedge sideband_clk) begin
+    if (!core_reset_n) begin
+      m_value_tlast <= 1'b0;
+      out_keep <= '0;
+    end else begin
+      m_value_tlast <= next_last;
+      out_keep <= next_keep;
     end
   end
 
   for (genvar g = 0; g < OUT_GROUPS; g++) begin : g_output
+    logic tdata_load;
+    logic tdata_clk;
+
     always_ff @(posedge clk) begin
       if (!core_reset_n) begin
         out_valid_copy[g] <= 1'b0;
-        m_value_tdata[GROUP_BITS * g +: GROUP_BITS] <= '0;
       end else if (!out_valid_copy[g] || m_value_tready) begin
         out_valid_copy[g] <= next_valid;
-        if (next_load) begin
-          m_value_tdata[GROUP_BITS * g +: GROUP_BITS] <= next_data[GROUP_BITS * g +: GROUP_BITS];
-        end
+      end
+    end
+
+    assign tdata_load = ~core_reset_n | ((~out_valid_copy[g] | m_value_tready) & next_load);
+
+    clock_gate_strong u_clock_gate (
+      .clk,
+      .enable(tdata_load),
+      .test_enable(scan_en),
+      .gated_clk(tdata_clk)
+    );
+
+    always_ff @(posedge tdata_clk) begin
+      if (!core_reset_n) begin
+        m_value_tdata[GROUP_BITS * g +: GROUP_BITS] <= '0;
+      end else begin
+        m_value_tdata[GROUP_BITS * g +: GROUP_BITS] <= next_data[GROUP_BITS * g +: GROUP_BITS];
       end
     end
   end
