@@ -13,9 +13,9 @@ set core_y1 [expr {double([$core yMax]) / $dbu}]
 
 set halo $::env(MACRO_HALO)
 set back_to_back [expr {2 * $halo}]
-set bitmap_channel 44.0
-set offset_channel 24.0
-set value_channel 10.0
+set bitmap_channel 35.8
+set offset_channel 20.2
+set value_channel 7.0
 set south_band 43.0
 set register_block 55.0
 

@@ -10,8 +10,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M1 and M2 rails under the rows, M5 and M6 straps for the cells, M7 straps that carry the stack
 # up, and an M8 and M9 mesh whose M9 straps are the block's supply pins. M7 and M8 are twice as
 # dense as M9, because the value window's four register files at the east edge draw over 40 mW
-# from a corner that the M9 straps only partly cover. The M9 pairs are centred on the core, 9.5 um
-# in from either edge, so neither end of the block is farther from a supply pin.
+# from a corner that the M9 straps only partly cover. The M9 pairs are centred on the core, on the
+# 0.08 um M9 grid, so neither end of the block is farther from a supply pin.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
@@ -19,7 +19,11 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.416 -spacing 0.416 -pitch 5.4 -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 9.52
+set core [[ord::get_db_block] getCoreArea]
+set core_width [expr {double([$core dx]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+set m9_pairs [expr {int(($core_width - 4.8) / 21.6) + 1}]
+set m9_offset [expr {0.08 * round(($core_width - ($m9_pairs - 1) * 21.6 - 4.8) / 2 / 0.08)}]
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

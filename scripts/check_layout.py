@@ -20,11 +20,11 @@ SLVT_LIMIT = 32.0
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 SUPPLY_LAYERS = ["M8", "M9"]
 PIN_LAYER = "M5"
-# Channel width in um between a macro's pin edge and the next macro, by master
+# Channel width in um between a macro's pin edge and the next macro, by master, as flow/macros.tcl sets them
 CHANNELS = {
-    "fakeram7_64x256": (43.5, 44.5),
-    "fakeram_256x64": (23.5, 24.5),
-    "fakeregfile_128x64": (9.5, 10.5),
+    "fakeram7_64x256": (35.3, 36.3),
+    "fakeram_256x64": (19.7, 20.7),
+    "fakeregfile_128x64": (6.5, 7.5),
 }
 PASS_THROUGH = re.compile(r"^(BUF|HB|INV)")
 
