@@ -28,8 +28,9 @@ export GDS_ALLOW_EMPTY = fake.*
 
 # Floorplan
 # The outline is fixed for each release, so that a later fix cannot move it (doc/plan.rst, "Core
-# size"). Release 1.1 sized it from the gated netlist with scripts/outline.py. Both die sides are whole multiples of 2.16 um, which is a whole number of rows and of M4
-# tracks, and the core sits one such step inside the die.
+# size"). Release 1.1 sized it from the gated netlist with scripts/outline.py. Both die sides are
+# whole multiples of 2.16 um, which is a whole number of rows and of M4 tracks, and the core sits
+# one such step inside the die.
 export DIE_AREA = 0 0 339.12 153.36
 export CORE_AREA = 2.16 2.16 336.96 151.20
 export PIN_ORDER_FILE = $(PROJECT)/flow/levelgen.pins
@@ -68,10 +69,6 @@ export SKIP_REPORT_METRICS = 1
 export PRE_CTS_TCL = $(PROJECT)/flow/cts_prepare.tcl
 export POST_CTS_TCL = $(PROJECT)/flow/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-
-# The builder would spend skew on setup, and with the clock gates inside the tree that skew comes
-# back as hold buffers, so it is bounded to about 1.0's routed skew.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 25
 export LEVELGEN_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 5
 

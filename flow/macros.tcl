@@ -16,7 +16,9 @@ set back_to_back [expr {2 * $halo}]
 set bitmap_channel 35.8
 set offset_channel 20.2
 set value_channel 7.0
-set south_band 43.0
+# The south band scales with the port units' own cell area, as the channels do with their windows'
+# (43 um in release 1.0).
+set south_band 36.0
 set register_block 55.0
 
 # Find the macros
