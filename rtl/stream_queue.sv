@@ -88,6 +88,7 @@ module stream_queue
     for (genvar entry = 0; entry < BEHIND; entry++) begin : g_entry
       logic entry_load;
       logic entry_clk;
+      logic [WIDTH-1:0] word;
 
       assign entry_load = push && !full && write_pointer == POINTER_BITS'(entry);
 
@@ -108,8 +109,10 @@ module stream_queue
       end
 
       always_ff @(posedge entry_clk) begin
-        memory[entry] <= push_data;
+        word <= push_data;
       end
+
+      assign memory[entry] = word;
     end
   end else begin : g_plain
     always_ff @(posedge clk) begin

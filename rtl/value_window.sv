@@ -56,6 +56,7 @@ module value_window
   for (genvar entry = 0; entry < 2; entry++) begin : g_staging
     logic staging_load;
     logic staging_clk;
+    logic [511:0] word;
 
     assign staging_load = beat_taken & (staging_tail == 1'(entry));
 
@@ -67,8 +68,10 @@ module value_window
     );
 
     always_ff @(posedge staging_clk) begin
-      staging[entry] <= beat_data;
+      word <= beat_data;
     end
+
+    assign staging[entry] = word;
   end
 
   // Row writes. The ring is full when the write pointer is a whole ring
