@@ -15,7 +15,10 @@ set halo $::env(MACRO_HALO)
 set back_to_back [expr {2 * $halo}]
 set bitmap_channel 35.8
 set offset_channel 20.2
-set value_channel 7.0
+# The value channel stays at 1.0's 10 um rather than the 7 um that its window's area gives: its width
+# is set by the pin access of the two facing register files, and at 7 um the router left 373
+# violations at lane 1's M4 pins.
+set value_channel 10.0
 # The south band scales with the port units' own cell area, as the channels do with their windows'
 # (43 um in release 1.0).
 set south_band 36.0

@@ -24,7 +24,7 @@ PIN_LAYER = "M5"
 CHANNELS = {
     "fakeram7_64x256": (35.3, 36.3),
     "fakeram_256x64": (19.7, 20.7),
-    "fakeregfile_128x64": (6.5, 7.5),
+    "fakeregfile_128x64": (9.5, 10.5),
 }
 PASS_THROUGH = re.compile(r"^(BUF|HB|INV)")
 
