@@ -119,11 +119,13 @@ foreach depth {0 1 2 3} {
 set offset_right $right
 
 # Value tile at the east end, over the compactor
-# Two facing pairs of lanes, placed from the east edge of the core. Their tops line up with the
-# offset tiles', which leaves the compactor the extra height below them.
+# Two facing pairs of lanes, placed from the east edge of the core, with their tops one row step
+# (2.16 um) above the offset tiles' tops, and the compactor in the extra height below them. With the
+# tops level, the router's last violation stood at lane 1's read data pins near the tile's bottom
+# edge, over the compactor's read registers.
 set value_width [expr {double([[[dict get $tiles "value 0"] getMaster] getWidth]) / $dbu}]
 set value_height [expr {double([[[dict get $tiles "value 0"] getMaster] getHeight]) / $dbu}]
-set value_y [snap [expr {$middle_y + $offset_height - $value_height}] 2.16 down]
+set value_y [expr {[snap [expr {$middle_y + $offset_height - $value_height}] 2.16 down] + 2.16}]
 set x [snap [expr {$core_x1 - $value_width}] 0.216 down]
 foreach {west east} {2 3 0 1} {
   put [dict get $tiles "value $east"] $x $value_y R0 $halo
