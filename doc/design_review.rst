@@ -188,6 +188,49 @@ data that do not hold), by a reviewer who had no part in the change, given the r
        34.7 ps or more at FF.
      - ``make clock-report`` on ``route_04`` (run record route_04), and the timing reports of ``make signoff``.
 
+The clock gating of release 1.1 was reviewed in the same way, from the requirements and the whole plan, by one
+review that hunted all three kinds of failure. Its findings are C1 to C4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C1
+     - The plan called the functional gates leaves of the one tree. Balanced as sinks, every gated flop arrives a
+       gate and its subtree late (about 50 ps at SS behind ICGx1 into eight flops, 100 to 150 ps behind a buffered
+       subtree): an ungated slot evaluator register into a gated compactor row fails hold by that width at FF,
+       and gated read words into the walker's step lose the same from setup.
+     - medium
+     - The tree is built through every gate and balances the gated flops' insertion delay with the ungated ones';
+       a gate's clock pin is never a sink.
+     - ``make clock-report`` on ``route_09``: latency and skew of gated and ungated registers apart at SS, TT and
+       FF, and the hold-buffer area against 1.0's (``runs/route_09.rst``); hold at FF in ``signoff_06``.
+   * - C2
+     - With ``rst_n`` low in every gate's enable, the port's half-period budget (470.5 ps) less the gate's early
+       clock and its enable setup leaves about 250 to 330 ps to cross up to 340 um of die to every gate.
+     - medium
+     - The reset term is the reset-pipeline register (or the unit's registered clear behind it) that already
+       drives the group's synchronous reset.
+     - the clock-gating checks in the sign-off timing at SS (``signoff_06``), ``+test=resets`` at five seeds and
+       the four-state reset check (``make reset-check``), which need every reset value to arrive through a gate
+   * - C3
+     - 1.0's core was (14,200 + 14,500) / 0.53, about 54,150 um2. Without 15,000 to 17,000 enable multiplexers
+       the gated netlist would start at about 49 to 51% in 1.0's die, and the layout check's 53% would fail.
+     - medium
+     - 1.1 sizes a new outline by 1.0's rule from the gated netlist (``scripts/outline.py``): die 339.12 x 153.36
+       um, 2.211:1, 53.2% at the start, and fixes it again.
+     - ``make check-layout`` on the new constants, and the lock's die area and aspect goals in ``signoff_06``
+   * - C4
+     - Removing about 16% of the cells raises the SLVT share by the ratio of the counts, from 1.9% to about 2.3%.
+     - low
+     - None; the plan states 1.0's share.
+     - ``make cell-mix`` in ``make signoff``
+
 The reviews also worked through the level values and depth-first order at D = 1, 2 and 4, free pops, the window
 capacities at the largest batch, the handover between batches, the walker step's timing, the port timing at the pins,
 the BIST cycle count, the scan chain length, the macro area and core size, the south pin count and pitch, and the

@@ -355,6 +355,57 @@ The flow swaps every flop to an ASAP7 scan flop after the floorplan and stitches
 first global placement, with lengths within 5% of each other. At the planning estimate of about 11,500 flops that is
 about 720 a chain. The first synthesis gives the real count.
 
+Clock gating
+------------
+
+Release 1.0 held every register that keeps its value through a multiplexer in front of the flop, and only the
+divider had a clock gate. In its workload run the registers drew 30.0 mW and the clock network 13.7 mW, more than the
+logic's 8.7 mW, while most of the 22,859 flops load in a few cycles in a hundred (``runs/gating_01.rst``). Release
+1.1 gates those registers' clocks. The function, every cycle at the ports, the port list and the rows stay as in 1.0.
+
+Every group of at least 8 flops that loads under one enable gets a ``clock_gate`` of its own, the kit's latch-based
+gate (ICGx1), or ``clock_gate_strong`` (ICGx4) for a group of more than 32 flops, and its multiplexer goes. The
+gated flops are written with no enable in the RTL. These groups stay as they were: the walker's stack and step
+registers, whose enable is the one-cycle step loop's critical path; the slot evaluator's pipeline, which loads in
+92% of cycles; the divider, the reset pipeline, the BIST controller and the register port on ``clk_cfg`` (43 flops
+in two groups behind the divider's gate); groups under 8 flops; and groups whose enable is too late for a gate
+(below).
+
+=========================================== ======= ============ ===========================================
+unit                                         gates   flops        groups
+=========================================== ======= ============ ===========================================
+ingest stager                                18      3,713        pin buffer entries, broadcast beat quarters,
+                                                                  header capture and sizing, descriptor slots
+offset windows (each of 4)                   8       681          staging, queue entries, range end, list
+bitmap windows (each of 5)                   7       868          staging, next word, arriving command, queues
+value window                                 4       1,041        two staging words, write pointer, fill count
+readers and walker queues                    29      1,348        held lists, last ends, cursors, queue entries
+level packer                                 6       442          accumulator, beat queue entries, output beat
+value compactor                              27      2,548        read words, select, issued lanes, held lanes,
+                                                                  release registers, skid, output beat
+=========================================== ======= ============ ===========================================
+
+Of the 17,968 enable multiplexers of 1.0, 3,052 remain, and 16,156 flops sit behind 151 functional gates.
+
+A gate's clock arrives earlier than its flops', by the gate and its subtree, so its enable must settle before that
+edge and about 60 ps of the gate's setup at SS. Each enable is therefore a register or a few gate levels behind
+one. Groups whose load comes out of a long decision keep their multiplexer: the bitmap windows' current word (its
+shift waits for the chunk-cut carry), the offset windows' fetch and keep words and the write beats behind the read
+decision, the output slots and word slots that a late pop selects, and the compactor's group queue. The output
+registers' enables come from ``tready`` at the pin, so those gates stand beside the value and level pins.
+
+A register with a reset value sees its clock edge while its reset is asserted: its gate's enable is the load OR the
+reset term, and that term is the reset-pipeline register (or the unit's registered clear behind it) that already
+drives the register's synchronous reset, never ``rst_n`` itself. From the port, ``rst_n`` arrives half a period
+late and would have to reach every gate across the die. Queue storage and data registers have no reset value and
+no reset term.
+
+The test enable of every gate is ``scan_en``, so in shift every gate is open, and in capture each follows its
+functional enable, whose logic is then observable. The gates are not scan elements. The timer passes no clock edge
+through a gate whose test enable is held at 1, so the shift constraints put a generated clock ``clk_gated`` of the
+shift period on every functional gate's output, as they do for ``clk_cfg``. Every SRAM clock stays on an ungated
+branch.
+
 Floorplan
 ---------
 
@@ -393,6 +444,22 @@ core                    347.76 x 155.52      2.236     54,084
 The frozen netlist fills 53.1% of that core. The 8,500 um2 of cells in the first plan was an estimate, and the
 netlist came out at 14,212 um2, mainly because of 22,856 flops against about 11,500 planned.
 
+Release 1.1 takes the multiplexers out of the netlist, and sizes its outline once by the same rule from the gated
+netlist. ``scripts/outline.py`` reads the synthesized cell area and the macros' LEF sizes, and of the grids whose
+starting utilization lies within the layout check's 0.5 points of 53% and whose die lies within 1.5% of 2.2:1, it
+takes the aspect nearest 2.2. On 1.0's netlist it gives 1.0's die.
+
+=========================== ==================== ========= ============ ===============
+item                        size (um)            aspect    area (um2)   utilization
+=========================== ==================== ========= ============ ===============
+cells, gated netlist                                        12,018
+core at 53%                                                 50,076
+die, 157 x 71 steps         339.12 x 153.36      2.211     52,007
+core                        334.80 x 149.04      2.246     49,899       53.2%
+=========================== ==================== ========= ============ ===============
+
+The die and core of 1.1 are constants of the flow and of the integration notes, as 1.0's were.
+
 Bands and tiles
 ~~~~~~~~~~~~~~~
 
@@ -410,27 +477,34 @@ runs short of tracks.
    * - Band
      - Contents
    * - north row, 46.8 um
-     - The five bitmap tiles from the west: two facing pairs with 44 um channels, then the leaf validity macro in MY
-       with its pin edge facing east onto the register area, 260.3 um in all. The registers and BIST controller
-       fill the last 87 um, under the north pins.
+     - The five bitmap tiles from the west: two facing pairs with 35.8 um channels (44 um in 1.0), then the leaf
+       validity macro in MY with its pin edge facing east onto the register area, 244.1 um in all. The registers
+       and BIST controller fill the last 90.7 um, under the north pins.
    * - between the rows, 22.8 um
      - Logic that links each bitmap window with the offset window of its depth, and the beat broadcast to the
        north row.
    * - middle row, 42.0 um
-     - The four offset tiles from the west, each a facing pair with a 24 um channel (238.8 um), and at the east end
-       the value tile, two facing pairs with 10 um channels (56.4 um), directly above the compactor.
-   * - south band, 43.2 um
+     - The four offset tiles from the west, each a facing pair with a 20.2 um channel (24 um in 1.0, 224.1 um in
+       all), and at the east end the value tile, two facing pairs with 10 um channels (56.5 um), directly above the
+       compactor. The value tile stands one row step (2.16 um) above the offset tiles' bottom edge.
+   * - south band, 36.7 um (43.2 um in 1.0)
      - Port registers in pin order. The stager's pin buffer in the west under the ingest pins, the walker, slot
        evaluator and level packer at the centre above the level pins, and the value compactor and its output register
        in the east. The registers that ``s_ingest_tuser`` reaches through its kind decode, and the slices' beat
        registers at the end of it, are held by an inclusive region in the band, 20 um either side of the tuser pins.
 
-The bands stack to 43.2 + 42.0 + 22.8 + 46.8 = 154.8 um of the 155.52 um core, and the rest lies above the north
-row. The channels are sized so that each window's own flops fit between the halos at the placer's density of
+The bands stack to 36.7 + 42.0 + 22.8 + 46.8 = 148.3 um of the 149.04 um core, and the rest lies above the north
+row. In release 1.1 each channel was scaled from 1.0's by its window's own cell area, and the south band by the area
+of its port units (``scripts/outline.py``): the bitmap windows fell from 695 to 565 um2 of cells, the offset
+windows from 680 to 571 and the south band's units by 16%. The band between the rows keeps 1.0's 22.8 um. With the
+south band left at 43 um it shrank to 16.3 um, and global routing overflowed on 331 edges over the last offset tile
+(``runs/route_06.rst``). The value window fell from 568 to 400 um2, which gives a 7 um channel, but there the router
+left 373 violations at lane 1's pins, so the value channel keeps 10 um. The channels are sized so that each window's own flops fit between the halos at the placer's density of
 about 60%. The first plan sized them from about 0.36 um2 a scan flop and 790 flops a bitmap window, and gave 16 um to
 an offset pair and 32 um to a bitmap pair. The frozen netlist has 1,174 flops in each offset window and 1,258 in
 each bitmap window (about 0.365 um2 each), so those channels held less than the windows' flops alone, the logic
-spilled across the odd macros, and global routing overflowed at their pin edges.
+spilled across the odd macros, and global routing overflowed at their pin edges. Release 1.0's channels held the
+following.
 
 .. list-table::
    :header-rows: 1
@@ -484,14 +558,15 @@ less 4 um at each end, and the row is centred on the edge:
 
 =================================== ================================================
 pins                                1,173
-widest pitch that fits 344.08 um    floor(344.08 / (1,172 x 0.048)) = 6 tracks
-pitch                               0.288 um
-edge length needed                  1,172 x 0.288 = 337.5 um
-left over                           7.3 um at each end of the 352.08 um die
+widest pitch that fits 331.12 um    floor(331.12 / (1,172 x 0.048)) = 5 tracks
+pitch                               0.240 um
+edge length needed                  1,172 x 0.240 = 281.3 um
+left over                           28.9 um at each end of the 339.12 um die
 =================================== ================================================
 
-The ingest pins cover x = 7.3 to 156.4 um, the level pins 156.7 to 178.0 um and the value pins 178.3 to 344.8 um,
-under the stager, the walker and the compactor in that order. The M5 power straps end inside the core and the pins
+The ingest pins cover x = 28.9 to 153.2 um, the level pins 153.5 to 171.2 um and the value pins 171.5 to 309.9 um,
+under the stager, the walker and the compactor in that order. In release 1.0 the pitch was 6 tracks (0.288 um) on
+the 352.08 um die, and the pins stood 7.3 um from each end. The M5 power straps end inside the core and the pins
 at the die edge stay clear of them. This order keeps each stream's port registers next to its pins. The ingest beat
 crosses the block once, from the broadcast register to the staging in each tile, and the value path stays in the
 south-east between the value tile and the value pins.

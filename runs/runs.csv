@@ -25,3 +25,9 @@ route_05,4ef6cf2,GDS,,,22859,,,23.9,,8.0,66,0,route_05.rst
 signoff_04,4ef6cf2,make signoff from a clean checkout of a9b2567 (route_05),112446,17345.0,22859,1.9,59.2,35.6,0.0,8.2,66,0,signoff_04.rst
 signoff_05,4ef6cf2,make signoff --release from a clean checkout of a9fa14d (route_05; release 1.0),112446,17345.0,22859,1.9,59.2,35.6,0.0,8.2,66,0,signoff_05.rst
 gating_01,6229070,enable count on the synthesized netlist and workload activity (release 1.0),97012,14258.8,22858,2.1,,,,,,,gating_01.rst
+route_06,aa7b6d5,GDS stopped at the final report (316 router violations),,,22859,,,-14.9,,6.3,331,316,route_06.rst
+route_07,aa7b6d5,GDS stopped at the final report (65 router violations),,,22859,,,,,,103,65,route_06.rst
+route_08,578c1ae,GDS stopped at the final report (3 router violations),,,22859,,,,,,148,3,route_06.rst
+route_09,c93c9be,GDS (four threads),91982,15341.9,22859,5.2,,23.1,0.0,6.9,162,0,route_09.rst
+route_10,578c1ae with 10.8 um value channels,GDS (four threads),,,22859,,,,,,151,0,route_09.rst
+route_11,c93c9be,GDS (eight threads; equal to route_09),91982,15341.9,22859,5.2,,23.1,0.0,6.9,162,0,route_09.rst
