@@ -6,25 +6,28 @@ encoder. A lane takes row batches from the DMA through a NoC station on its inge
 compacted leaf values to its encoder on two output streams. It is flat, in ASAP7, with 17 SRAM macros, one core clock
 of 941 ps and a register port on half that rate. The ports, registers and stream rules are in levelgen interface.
 
-The layout figures below come from route_05, the routed block on the fixed outline, and from signoff_04, the whole
-sign-off on it. Each figure names the run that made it.
+Release 1.1 gates the clocks of the registers that hold their value, for power. For the chip it changes the outline,
+the pin positions along both edges and the power, and nothing at the ports: the port list, the pin order, the edges,
+the timing budgets, the registers and every cycle at the ports are as in release 1.0. The layout figures below come
+from route_11, the routed block of release 1.1, and from signoff_06, the whole sign-off on it. Each figure names the
+run that made it. Release 1.0's outline was 352.08 x 159.84 um, with its pins at a pitch of 0.288 um.
 
 Outline and pins
 ----------------
 
-The die is 352.08 x 159.84 um (56,277 um2, 2.20:1) with the long edge south, and the core is 347.76 x 155.52 um,
+The die is 339.12 x 153.36 um (52,007 um2, 2.21:1) with the long edge south, and the core is 334.80 x 149.04 um,
 2.16 um inside the die on every side. Both are whole multiples of 2.16 um, which is eight rows and 45 M4 tracks. The
 abstract blocks every layer from M1 to M9 over the whole die, so the chip routes nothing across the block and reaches
 it only at its pins.
 
 Every signal pin is on M5, 0.024 um wide and 0.084 um deep at the die edge, and the pins of both edges sit at one
-pitch of 0.288 um (six M5 tracks). The 1,173 stream pins run along the south edge in the page encoder's order, which
+pitch of 0.240 um (five M5 tracks). The 1,173 stream pins run along the south edge in the page encoder's order, which
 is ingest, levels and then values, with bit 0 westmost within each bus and the sideband after the data (``tdata``,
 ``tuser`` or ``tkeep``, ``tlast``, ``tvalid``, ``tready``). On the north edge ``clk`` sits at the middle, the scan
 ports lie to its west and ``cfg_phase``, ``rst_n``, ``test_mode`` and ``scan_en`` to its east, and the register port
 with ``irq`` is packed against the east end. The pin script centres the south pins and places them from the die width,
-so pin k of the south edge, counted from ``s_ingest_tdata[0]``, lies at x = 7.260 + 0.288 k um. The table is read
-from the routed DEF of route_05.
+so pin k of the south edge, counted from ``s_ingest_tdata[0]``, lies at x = 28.908 + 0.240 k um. The table gives
+pin centres, read from the routed DEF of route_11.
 
 .. list-table::
    :header-rows: 1
@@ -36,23 +39,23 @@ from the routed DEF of route_05.
    * - ingest, ``s_ingest_*``
      - south
      - 519
-     - 7.260 to 156.444
+     - 28.908 to 153.228
    * - levels, ``m_level_*``
      - south
      - 75
-     - 156.732 to 178.044
+     - 153.468 to 171.228
    * - values, ``m_value_*``
      - south
      - 579
-     - 178.332 to 344.796
+     - 171.468 to 310.188
    * - ``scan_in``, ``scan_out``, ``clk``, ``cfg_phase``, ``rst_n``, ``test_mode``, ``scan_en``
      - north
      - 37
-     - 166.812 to 177.180, ``clk`` at 176.028
+     - 161.868 to 170.508, ``clk`` at 169.548
    * - ``s_axil_*`` in port order, then ``irq``
      - north
      - 107
-     - 317.532 to 348.060
+     - 309.660 to 335.100
 
 Clocks and resets
 -----------------
@@ -88,17 +91,17 @@ the encoder's registers at about that time, or take the difference out of its sh
      - Latest sink (ps)
      - Run
    * - SS, 0.63 V, 100 C
-     - 261.9
-     - 346.3
-     - views of route_05
+     - 294.6
+     - 404.7
+     - views of route_11
    * - TT, 0.70 V, 25 C
-     - 191.6
-     - 251.6
-     - views of route_05
+     - 214.2
+     - 290.1
+     - views of route_11
    * - FF, 0.77 V, 0 C
-     - 150.1
-     - 199.4
-     - views of route_05
+     - 167.0
+     - 227.4
+     - views of route_11
 
 Both resets are synchronous, and levelgen interface, section Resets gives what each clears and when the ports come
 back.
@@ -169,7 +172,7 @@ Power
 -----
 
 Both supplies leave the block as vertical M9 straps, 1.6 um wide and 21.6 um apart, which run the height of the core.
-M8 and M9 carry nothing but the grid. The 16 pairs are centred on the core.
+M8 and M9 carry nothing but the grid. The 16 pairs are centred on the core, on the 0.08 um M9 grid.
 
 .. list-table::
    :header-rows: 1
@@ -181,14 +184,14 @@ M8 and M9 carry nothing but the grid. The 16 pairs are centred on the core.
      - Run
    * - VDD
      - 16
-     - 14.08 + 21.6 k to 15.68 + 21.6 k
-     - 2.151 to 157.689
-     - route_05
+     - 7.60 + 21.6 k to 9.20 + 21.6 k
+     - 2.151 to 151.209
+     - route_11
    * - VSS
      - 16
-     - 10.88 + 21.6 k to 12.48 + 21.6 k
-     - 2.151 to 157.689
-     - route_05
+     - 4.40 + 21.6 k to 6.00 + 21.6 k
+     - 2.151 to 151.209
+     - route_11
 
 The static drop is limited to 3% of the 0.7 V supply (21 mV) on each rail, from the chip's supply down to the cells,
 and the block's grid and the chip's grid above the M9 pins share it. The sign-off command feeds each net over all of

@@ -564,7 +564,7 @@ edge length needed                  1,172 x 0.240 = 281.3 um
 left over                           28.9 um at each end of the 339.12 um die
 =================================== ================================================
 
-The ingest pins cover x = 28.9 to 153.2 um, the level pins 153.5 to 171.2 um and the value pins 171.5 to 309.9 um,
+The ingest pins cover x = 28.9 to 153.2 um, the level pins 153.5 to 171.2 um and the value pins 171.5 to 310.2 um,
 under the stager, the walker and the compactor in that order. In release 1.0 the pitch was 6 tracks (0.288 um) on
 the 352.08 um die, and the pins stood 7.3 um from each end. The M5 power straps end inside the core and the pins
 at the die edge stay clear of them. This order keeps each stream's port registers next to its pins. The ingest beat
