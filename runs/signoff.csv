@@ -4,17 +4,17 @@ levelgen,bench_cycles,6627
 levelgen,bench_inner_rate,7.835
 levelgen,bench_model_cycles_pct,100.8
 levelgen,bench_slots,8
-levelgen,cell_area_um2,17345
-levelgen,core_area_um2,54083.6
-levelgen,die_area_um2,56276.5
-levelgen,die_aspect,2.2027
+levelgen,cell_area_um2,15341.9
+levelgen,core_area_um2,49898.6
+levelgen,die_area_um2,52007.4
+levelgen,die_aspect,2.21127
 levelgen,excepted_endpoints,0
 levelgen,exceptions,4
-levelgen,hold_slack_ns,0.008192
+levelgen,hold_slack_ns,0.006883
 levelgen,inner_rate_share,0.979375
 levelgen,period_ns,0.941
-levelgen,power_mw,199.112
-levelgen,setup_slack_ns,0.035579
-levelgen,synth_cells,97012
+levelgen,power_mw,176.093
+levelgen,setup_slack_ns,0.023076
+levelgen,synth_cells,73732
 levelgen,timed_endpoints,145454
-levelgen,wire_length_um,920484
+levelgen,wire_length_um,895071
