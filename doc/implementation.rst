@@ -67,7 +67,11 @@ every SRAM collar to the BIST controller. ``shift.sdc`` stands alone with the 10
 ``clk_cfg`` is created on the output of the divider's clock gate, with edges 1, 2 and 5 of
 ``clk``. It is high for the first half of every second core cycle, so paths between the two
 clocks are timed over one core period in either direction. In shift mode ``test_mode`` holds
-the gate open, and ``clk_cfg`` is a copy of ``clk`` at the gate's output.
+the gate open, and ``clk_cfg`` is a copy of ``clk`` at the gate's output. ``scan_en`` holds every functional clock
+gate open in shift as well, and the timer passes no edge through a gate whose test enable is held at 1, so
+``shift.sdc`` puts one generated clock of the shift period, ``clk_gated``, on the outputs of all of them. In the
+functional and BIST modes ``scan_en`` is 0 and the gates' setup and hold checks on their enables are timed like any
+other path.
 
 Port budgets count from the mean clock arrival at the registers, through sign-off's procedure, so
 that they stay right once the clock tree exists.
@@ -107,10 +111,14 @@ functional ones in one session.
 Floorplan
 ---------
 
-The die (352.08 x 159.84 um) and the core (347.76 x 155.52 um, one 2.16 um step inside it) are constants in
-``flow/config.mk`` since RTL freeze, derived in the plan (section Core size). Both sides are whole multiples of
-2.16 um, which is eight rows and 45 M4 tracks, so that a macro snapped to that grid keeps its pins on track. The
-frozen netlist fills 53.1% of the core.
+The die (339.12 x 153.36 um) and the core (334.80 x 149.04 um, one 2.16 um step inside it) are constants in
+``flow/config.mk`` for release 1.1, derived in the plan (section Core size) by ``scripts/outline.py`` from the
+synthesized netlist. Both sides are whole multiples of 2.16 um, which is eight rows and 45 M4 tracks, so that a
+macro snapped to that grid keeps its pins on track. The gated netlist fills 53.2% of the core. The same script
+scales each window's channel from release 1.0's by the window's own cell area::
+
+    python3 scripts/outline.py build/synth/count.txt --lef-dir $FLOW_HOME/platforms/asap7/lef \
+      --netlist build/synth/levelgen.v --lib-dir $FLOW_HOME/platforms/asap7/lib/NLDM
 
 Every macro has its pins on one vertical M4 edge, the west one in R0 and the east one in MY.
 Macros therefore stand in facing pairs, MY to the west, with the window's logic in the channel
@@ -125,17 +133,17 @@ between them, and back to back with the next pair, two halos (3 um) apart. Halos
    * - north, against the top of the core
      - bitmap windows 0 and 1, 2 and 3 as facing pairs, then window 4 with its pins to the
        east; the register block and BIST controller take the rest
-     - 44 um
-   * - middle, 43.2 um above the bottom of the core
-     - offset windows 0 to 3, even word macro to the west, with 24 um channels; the value
+     - 35.8 um
+   * - middle, 36.7 um above the bottom of the core
+     - offset windows 0 to 3, even word macro to the west, with 20.2 um channels; the value
        window's four lanes at the east end, as two facing pairs with 10 um channels and their
-       tops in line with the offset tiles
-     - 24 and 10 um
+       tops one row step (2.16 um) above the offset tiles'
+     - 20.2 and 10 um
    * - south band
      - port registers, stager, walker, evaluator and compactor
      -
 
-If the core is too low for the 43 um south band, the middle row moves down against the north
+If the core is too low for the 36 um south band, the middle row moves down against the north
 row and the flow warns (FLW-0902). The same goes for the register block east of the bitmap row
 (FLW-0901).
 
@@ -157,8 +165,9 @@ straps of 0.416 um at 5.4 um that carry the stack up, M8 straps of 1.6 um at 10.
 straps of 1.6 um at 21.6 um, which are the block's supply pins. Each macro gets M5 straps at
 2.7 um over its horizontal M4 supply bars. M7 and M8 were at twice these pitches until the
 first whole sign-off run found 4.6% of drop at the value window's east corner
-(run record route_03). On route_05 they give 1.64% on VDD and 1.97% on VSS (signoff_04), within the
-plan's aim of about 2% for the block and the 3% limit. The V6 arrays have a cut pitch of 0.34 by
+(run record route_03). On route_11 they give 1.48% on VDD and 1.59% on VSS (sign-off ``ir``), within the
+plan's aim of about 2% for the block and the 3% limit. The M9 pairs are centred on the core from its width, on the
+0.08 um M9 grid. The V6 arrays have a cut pitch of 0.34 by
 0.08 um and the V8 arrays 0.114 um, since the default arrays break the cut spacing rules. M8 and M9 get the resistance of the
 extraction rules (8.4 and 8.9 mohm/um), which the platform leaves out.
 
@@ -229,8 +238,10 @@ Clock tree
 ----------
 
 The tree is built with its wires estimated on M5 (``set_wire_rc -clock -layer M5``) and routed on
-M5 to M7, so its buffers see the resistance that they will get. The divider's clock gate hangs on
-the same tree as the registers.
+M5 to M7, so its buffers see the resistance that they will get. The tree is built through the divider's gate and
+the 151 functional clock gates: a gate's clock pin is a point inside the tree and its flops are sinks, so the builder
+balances the gated flops' insertion delay, gate and subtree included, with the ungated ones'. No bound is set on the
+skew, since one of 25 ps made the builder delay the whole tree and add hold buffers (``runs/route_06.rst``).
 
 Before the tree is built, ``flow/cts_prepare.tcl`` takes the 21 clock pins of the 17 macros off
 the clock net, so the tree builder does not put them on a macro branch of their own. After it,
@@ -249,7 +260,9 @@ hold margin 5 ps).
 ``make clock-report`` reads the final database with its parasitics at SS, TT and FF in three
 sessions (``flow/clock_report.tcl``) and writes ``clock_summary.txt``: latency and skew of each
 clock over all its registers, how far each SRAM's clock leads or trails its registers, the hold
-slack at the macros' inputs, clock pin slews and the hold buffer count. It is written here
+slack at the macros' inputs, clock pin slews, the hold buffers with their area, and the latency of the gated and
+the ungated registers apart, with the skew across the two sets. A register counts as gated when a clock gate lies
+on its clock net's way up to the port. It is written here
 because the sign-off command counts the registers of one level only. ``CLOCK_STAGE=cts`` reports
 the built tree before routing.
 
@@ -261,7 +274,9 @@ Global routing repairs setup and hold once more at both corners, and detailed ro
 the macro's own supply bar. ``flow/route_repair.tcl`` then takes the nets that the router's report
 names, removes their wires and routes them again with everything else fixed. Its database
 (``5_4_route_repair.odb``) replaces the router's as ``5_route.odb``. On route_02 the router left
-three violations on one value lane pin, and the repair routed it clean in 10 s.
+three violations on one value lane pin, and the repair routed it clean in 10 s. A round that leaves violations is
+followed by up to two more, which also reroute the nets of the standard cells within 1 um of each violation, and
+the best database stands.
 
 Reset check
 -----------

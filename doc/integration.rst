@@ -195,9 +195,9 @@ M8 and M9 carry nothing but the grid. The 16 pairs are centred on the core, on t
 
 The static drop is limited to 3% of the 0.7 V supply (21 mV) on each rail, from the chip's supply down to the cells,
 and the block's grid and the chip's grid above the M9 pins share it. The sign-off command feeds each net over all of
-its M9 pins, so the chip must reach every strap. The drop was computed at 199.1 mW (TT, the workload's activity on
-the final netlist), about 284 mA at 0.7 V, of which the macros take 145.6 mW in the sign-off command's count (see
-Estimates).
+its M9 pins, so the chip must reach every strap. The drop was computed at 176.1 mW (TT, the workload's activity on
+the final netlist), about 252 mA at 0.7 V, of which the macros take 145.7 mW in the sign-off command's count (see
+Estimates). Release 1.0 drew 199.1 mW; the clock gates took 23 mW off the logic.
 
 .. list-table::
    :header-rows: 1
@@ -208,18 +208,18 @@ Estimates).
      - Worst point
      - Run
    * - VDD
-     - 11.5 mV (1.64%)
-     - 9.5 mV (1.36%)
-     - ``u_value_window.u_lane_3.u_macro`` (345.676, 68.784)
-     - route_05, signoff_04
+     - 10.4 mV (1.48%)
+     - 10.6 mV (1.52%)
+     - ``u_value_window.u_lane_1.u_macro`` (302.908, 64.464)
+     - route_11, sign-off ``ir`` with ``--record``
    * - VSS
-     - 13.8 mV (1.97%)
-     - 7.2 mV (1.03%)
-     - ``u_value_window.u_lane_3.u_macro`` (345.676, 68.4)
-     - route_05, signoff_04
+     - 11.1 mV (1.59%)
+     - 9.9 mV (1.41%)
+     - ``u_value_window.u_lane_3.u_macro`` (332.716, 64.08)
+     - route_11, sign-off ``ir`` with ``--record``
 
 The plan aimed the block at about 2% and left the split to integration. Both rails stay within that aim, so the chip
-has at least 1.03% for its own grid, and the worst point lies at the east end of the value window, where the four
+has at least 1.41% for its own grid, and the worst point lies at the east end of the value window, where the four
 register files draw most of the block's current.
 
 Scan
@@ -239,20 +239,22 @@ inverted output and no link holds an inverter, so a chain of odd length inverts.
    * - 0, 3, 6, 9, 12
      - 1,428
      - the same
-     - route_05, ``make scan-flush``
+     - route_11, ``make scan-flush``
    * - 1, 2, 4, 5, 7, 8, 10, 11, 13, 14, 15
      - 1,429
      - inverted
-     - route_05, ``make scan-flush``
+     - route_11, ``make scan-flush``
 
 ``test_mode`` holds the register clock's gate open, so ``clk_cfg`` follows every edge of ``clk`` and the register
-port's flops shift with the rest. Chain 0 starts on them and runs on into flops on ``clk``. ``scan_en`` selects every
+port's flops shift with the rest. ``scan_en`` is the test enable of the 151 functional clock gates, so in shift every
+gated flop sees every edge too, and in capture each gate follows its functional enable. Chain 0 starts on them and runs on into flops on ``clk``. ``scan_en`` selects every
 flop's scan input and holds the chip, write and read enables of all 17 macros at 0. The wrappers have no bypass, so in
 a capture cycle (``scan_en`` 0) the macros run as in function, and a pattern generator must take their outputs as
 unknown. In functional use both inputs must be 0.
 
 The scan flush of the routed netlist shifted a pattern through all 16 chains and saw the 34 macro enable pins stay at
-0 for 2,890 cycles (route_05). Shift timing at SS met with +5.37 ns and hold at FF with +8.2 ps (signoff_04).
+0 for 2,890 cycles (route_11). Shift timing at SS met with +5.50 ns and hold at FF with +8.9 ps (route_09, sign-off
+``slack``).
 
 Memory BIST
 -----------
@@ -287,7 +289,7 @@ interface, section Memory BIST. A run goes as follows.
      - the failing macros' bits
 
 The run takes 5,120 cycles of March C- on the 256-word macros and a few of pipeline. The testbench measures 5,131
-cycles of ``clk`` (4.83 us) from the register write to ``irq``, on the RTL and on the routed netlist of route_05,
+cycles of ``clk`` (4.83 us) from the register write to ``irq``, on the RTL and on the routed netlist of route_11,
 where all 17 macros passed. A stuck bit in any one macro fails exactly that macro's bit (``+test=bist_fault``). The
 run resets the datapath when it ends, because it has overwritten the memories. A soft reset written during a run
 waits until the run has ended.
@@ -363,9 +365,9 @@ figure.
    * - SRAM power
      - The sign-off command adds the specification's figure (4 mW for each ``fakeram_256x64``, 6 mW for each
        ``fakeram7_64x256``, 5 mW for each ``fakeregfile_128x64``) on top of each macro's Liberty power (about 3.0 mW
-       for each RAM and 5.9 mW for each register file). The macros then draw 145.6 mW against the specification's
+       for each RAM and 5.9 mW for each register file). The macros then draw 145.7 mW against the specification's
        82 mW, and the drop above is judged with that sum.
-     - signoff_04
+     - route_11, sign-off ``power``
    * - DRC
      - The deck ran on the sign-off command's sample of 116 of the die's 576 windows and found no violation in the
        judged rules. 97,551 markers in 14 rules that stock blocks also break were not judged, and the SRAMs were taken
@@ -393,7 +395,7 @@ figure.
        section Deviations gives both, and the mixed workload runs at 100.8% of the model.
      - ``+test=workload``
    * - SRAM clock lead
-     - The tree taps each SRAM about 30 ps ahead of its registers at SS for hold at the macro inputs: 37.4 to 43.1 ps
-       for the RAMs, 2.3 to 15.4 ps for the register files, which sit under a shallow branch. Hold at the macros'
-       inputs is met by 24.8 ps or more at FF.
-     - route_05 (``make clock-report``)
+     - The tree taps each SRAM about 30 ps ahead of its registers at SS for hold at the macro inputs: 21.0 ps on
+       average at SS, from 15.9 ps behind (``u_bitmap_window_1``) to 45.2 ps ahead. Hold at the macros' inputs is met
+       by 14.8 ps or more at FF.
+     - route_11 (``make clock-report``)
