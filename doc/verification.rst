@@ -181,6 +181,25 @@ last tick's rows in every stall cycle, ``last_row`` sets the rows read during a 
 the mutant, started from all ones or from zeros, fails 9 of the 12 runs, ``directed,ring_wrap`` among them, and
 passes only ``bist``, ``bist_fault`` and ``workload``.
 
+Release 1.1
+-----------
+
+Release 1.1 gates the clocks of the registers that hold their value. The testbench of release 1.0 is held fixed for
+it: ``tb/`` equals the locked copy, and the gated design must give every run with 1.0's figures, which it does
+(6,627 cycles in ``workload``, 7.835 pairs a cycle, 100.8% of the cost model, 5,131 BIST cycles with all 17 macros
+passing). The only new file beside it is ``tb/models/ICGx4_ASAP7_75t_R.sv``, the model of the x4 clock gate, written
+like the locked model of the x1 gate. The sign-off command takes the kit's own models of both.
+
+With the level output beat behind its clock gate, the reset check's planted case changed. A copy of the RTL without
+the reset of ``m_level_tkeep`` now passes it, since ``tkeep`` is known within the check's 64 cycles. A copy without
+the reset of ``m_level_tvalid`` leaves ``tvalid`` unknown from the first cycle after release, and
+``tests/test_reset_check.py`` now plants that one.
+
+The value count of the register port (``VALUES_OUT``) now takes the first empty lane of an accepted value beat
+instead of a population count of its lanes, and an assertion holds every accepted beat's lanes to the interface's
+rule that they fill from lane 0. The offset window's checks are concurrent assertions that are off while either
+reset is asserted.
+
 Simulators
 ----------
 
