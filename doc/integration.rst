@@ -253,7 +253,7 @@ a capture cycle (``scan_en`` 0) the macros run as in function, and a pattern gen
 unknown. In functional use both inputs must be 0.
 
 The scan flush of the routed netlist shifted a pattern through all 16 chains and saw the 34 macro enable pins stay at
-0 for 2,890 cycles (route_11). Shift timing at SS met with +5.50 ns and hold at FF with +8.9 ps (route_09, sign-off
+0 for 2,890 cycles (route_11). Shift timing at SS met with +5.34 ns and hold at FF with +6.9 ps (route_11, sign-off
 ``slack``).
 
 Memory BIST

@@ -16,11 +16,11 @@ route_10  45.3 ps      4,495         352 to 397        151           8          
 route_11  33.2 ps      3,447         346 to 380        162           0            0
 ========= ============ ============= ================= ============= ============ ==========
 
-Sign-off's slack check on route_09 (worst of each mode, in ns)::
+Sign-off's slack check, as the record run on route_11 gives it (worst of each mode and corner, in ns)::
 
-    func SS setup 0.0231 hold 0.0192      func FF setup 0.2260 hold 0.0069
-    bist SS setup 0.0231 hold 0.0192      bist FF setup 0.2260 hold 0.0069
-    shift SS setup 5.5006 hold 0.0192     shift FF setup 5.7095 hold 0.0089
+    func   SS setup 0.0231 hold 0.0192   TT setup 0.1571 hold 0.0115   FF setup 0.2260 hold 0.0069
+    bist   SS setup 0.0231 hold 0.0192   TT setup 0.1571 hold 0.0115   FF setup 0.2260 hold 0.0069
+    shift  SS setup 5.3421 hold 0.0192   TT setup 5.5516 hold 0.0115   FF setup 5.6647 hold 0.0069
 
 The worst setup path still runs from ``s_ingest_tuser[0]`` to a slice's beat register, as in 1.0.
 
