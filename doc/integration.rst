@@ -79,7 +79,8 @@ core edges. A register input that uses its 940 ps would then be captured 941 ps 
 arrives.
 
 The timing models give the insertion delay from the ``clk`` pin to the block's clock sinks, at the least input slew,
-and the sign-off command counts a mean latency of 326.0 ps with 27.5 ps of skew over the registers (signoff_04). The
+and the sign-off command counts a mean latency of 353.0 ps at SS with 73.2 ps of skew over the registers
+(signoff_06). The
 port budgets count from the mean clock arrival at our registers, so the chip's tree must clock the NoC station's and
 the encoder's registers at about that time, or take the difference out of its share.
 
@@ -361,7 +362,7 @@ figure.
    * - SRAM timing
      - The macros' views are typical only and serve SS and FF alike, with 0.90 and 1.10 derates on their arcs
        (218 ps access, 50 ps setup and hold). Every path through a macro is an estimate.
-     - signoff_04
+     - signoff_06
    * - SRAM power
      - The sign-off command adds the specification's figure (4 mW for each ``fakeram_256x64``, 6 mW for each
        ``fakeram7_64x256``, 5 mW for each ``fakeregfile_128x64``) on top of each macro's Liberty power (about 3.0 mW
@@ -369,25 +370,25 @@ figure.
        82 mW, and the drop above is judged with that sum.
      - route_11, sign-off ``power``
    * - DRC
-     - The deck ran on the sign-off command's sample of 116 of the die's 576 windows and found no violation in the
-       judged rules. 97,551 markers in 14 rules that stock blocks also break were not judged, and the SRAMs were taken
+     - The deck ran on the sign-off command's sample of 109 of the die's 544 windows and found no violation in the
+       judged rules. 97,024 markers in 14 rules that stock blocks also break were not judged, and the SRAMs were taken
        as their LEF pins.
-     - signoff_04 on route_05
+     - signoff_06 on route_11
    * - LVS and antenna
      - ASAP7 has no LVS deck and no antenna rules. The GDS's metal was traced to the cells' pins.
-     - signoff_04
+     - signoff_06
    * - equivalence
      - The final netlist was proved equal to the RTL with ``scan_en`` and ``test_mode`` at 0 and without the scan
        outputs: 695 outputs, the next states, clocks and resets of 22,859 registers and 2,509 macro inputs.
-     - signoff_04
+     - signoff_06
    * - scan
      - The flush ran without delays. No test patterns were generated and no fault coverage was measured. Capture at
        speed was not timed, since ``scan_en`` is constant in the functional and BIST modes, and the shift mode was
        not searched for crossings.
-     - route_05, signoff_04
+     - route_11, signoff_06
    * - static drop only
      - No dynamic drop or current density was judged.
-     - signoff_04
+     - signoff_06
    * - the cost model
      - A batch after the block has been idle pays its start-up in full (about 7 cycles at D = 1 and 30 at D = 4).
        Null lists that skip more child lists at one depth than about four times the batch's model cycles run at that

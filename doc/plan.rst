@@ -604,7 +604,12 @@ integrated.
 Clock tree
 ----------
 
-The clock wires run on M5 and above. The divider's gate and any functional clock gates are leaves of the one tree.
+The clock wires run on M5 and above. The tree is one tree from ``clk``, built through the divider's gate and every
+functional clock gate to their flops, so a gate's clock pin is a point inside the tree, not a sink balanced with the
+flops. The insertion delay to a gated flop includes its gate and the gate's subtree and is balanced with the ungated
+flops': on route_11 the gated flops arrive 8.1 ps earlier than the ungated ones on average at SS and 4.2 ps at FF,
+and the skew over all registers is 73.2 ps in sign-off's count (27.5 ps in 1.0), paid for with 5,740 hold buffers,
+3.06% of the cell area (``runs/route_09.rst``).
 The SRAM clock pins are taken off the tree before it is built, since the builder would otherwise balance them with the
 registers, and each macro is then hung on a clock buffer of its own, fed from the branch of the register leaf nearest
 to it. The tap is the level, one to three buffers above that leaf, whose late arrival at SS puts the macro closest to
@@ -614,7 +619,8 @@ The lead is there for hold at the macro inputs. The macro model asks for 50 ps o
 input pins, and with the macros balanced at FF most of them would need one to three hold buffers (about 17 ps each),
 150 to 450 um2 spent at the macros alone. An early macro clock adds its lead to every input's hold slack, costs the
 same amount of setup into the macro, and gives it to the paths out of the macro, which have far more than they need.
-The routed block reads as follows (``make clock-report`` on ``route_04``):
+Release 1.0's routed block read as follows (``make clock-report`` on ``route_04``); on route_11 the SRAM clocks
+lead their registers by 21.0 ps on average at SS, and hold at the macro inputs is met by 14.8 ps or more at FF:
 
 ================================================ ====================== ===========================
 figure                                           bitmap and offset      value register files

@@ -32,3 +32,4 @@ route_09,c93c9be,GDS (four threads),91982,15341.9,22859,5.2,,23.1,0.0,6.9,162,0,
 route_10,578c1ae with 10.8 um value channels,GDS (four threads),,,22859,,,,,,151,0,route_09.rst
 route_11,c93c9be,GDS (eight threads; equal to route_09),91982,15341.9,22859,5.2,,23.1,0.0,6.9,162,0,route_09.rst
 gating_02,e610ebe,release 1.1 against 1.0 (route_11),91982,15341.9,22859,5.2,60.2,23.1,0.0,6.9,162,0,gating_02.rst
+signoff_06,e610ebe,make signoff --release from a clean checkout of e610ebe (route_11; release 1.1),91982,15342.0,22859,5.2,60.2,23.1,0.0,6.9,162,0,signoff_06.rst
