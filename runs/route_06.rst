@@ -1,5 +1,5 @@
 route_06 to route_08: first layouts of the gated netlist on release 1.1's outline
-================================================================================
+=================================================================================
 
 The gated netlist (73,732 cells, 12,018 um2) takes the outline that ``scripts/outline.py`` gives for 53%:
 die 339.12 x 153.36 um, core 334.80 x 149.04 um. The channels were first scaled from 1.0's by each window's own cell
