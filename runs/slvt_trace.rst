@@ -28,14 +28,8 @@ then reach 22,859 flop SE pins and the test enables of the 151 functional clock 
 is propagated at the clock-tree step, each clock gate's own clock pin, which sits above its flops in the tree, arrives
 ahead of the mean, and its SE pin loses the difference. The repair in ``flow/cts_finish.tcl`` started from 1,760
 failing endpoints, the worst a clock gate's SE pin at -140.0 ps, and closed them with SLVT buffers, inverters and
-threshold swaps (``4_1_cts.log``)::
-
-    repair_timing -setup_margin 0 -hold_margin 5 -repair_tns 100 -verbose
-    [INFO RSZ-0094] Found 1760 endpoints with setup violations.
-            0 | ... | -140.040 |   -32229.1 |   1760 | u_depth_walker.g_reader\[1\].u_list_reader.u_setup_queue.g_gated.g_entry\[1\].g_strong.u_clock_gate.u_cell/SE
-    [INFO RSZ-0059] Removed 4073 buffers.
-    [INFO RSZ-0040] Inserted 6564 buffers.
-    [INFO RSZ-0051] Resized 32369 instances: 9071 up, 0 up match, 5826 down, 17472 VT
+threshold swaps. It removed 4,073 buffers, inserted 6,564 and resized 32,369 cells, 17,472 of them to another
+threshold (the step's log lines are kept with the tools' log excerpts).
 
 In the repair's progress table the worst endpoint is a clock gate's SE pin in almost every row. One row has an SRAM
 enable (``u_bitmap_window_3.u_sram.u_macro/ce_in``), which ``scan_en`` also holds off. None of the three sign-off
