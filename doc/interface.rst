@@ -353,13 +353,14 @@ in the same cycle return the value before the write.
    * - 0x000
      - ``ID``
      - RO
-     - 0x4C47_0100
-     - identification
+     - 0x4C47_0101
+     - identification; bits 7:0 are the revision (see Releases)
    * - 0x004
      - ``CTRL``
      - RW
      - 0
-     - bit 0 ``enable`` (ingest allowed); bit 1 ``soft_reset``, write 1 to start, reads 1 until done
+     - bit 0 ``enable`` (ingest allowed); bit 1 ``soft_reset``, write 1 to start, reads 1 until done; bit 2
+       ``clear_counters``, write 1 to clear the four counters, reads 0
    * - 0x008
      - ``SCHEMA``
      - RW
@@ -422,7 +423,49 @@ in the same cycle return the value before the write.
      - 0
      - bits 16:0, 1 for each macro that failed the last run
 
-Counters count every accepted beat, the closing beats of a soft reset included, and are cleared by ``rst_n`` only.
+Counters
+~~~~~~~~
+
+A counter counts what its port accepts, wrapping at 2\ :sup:`32`: ``BATCHES_IN`` the ingest beats with ``tlast``,
+``BATCHES_OUT`` the level beats with ``tlast``, ``LEVEL_PAIRS`` the pairs that ``tkeep`` marks and ``VALUES_OUT`` the
+lanes that ``tkeep`` marks. A beat is accepted at the rising edge of ``clk`` that samples ``tvalid`` and ``tready``
+high, and the closing beats of a soft reset are counted like any other. A read whose address handshake
+(``s_axil_arvalid`` and ``s_axil_arready`` high) is sampled at the edge R returns the count of what was accepted at
+edges up to and including R - 5, so the beats of the last four edges are not yet in it.
+
+``rst_n`` clears the counters, and so does writing 1 to ``CTRL.clear_counters`` with ``s_axil_wstrb[0]`` set. The
+soft reset keeps them. Let W be the edge of ``clk`` at which the ``CTRL`` write's handshake is sampled
+(``s_axil_awvalid``, ``s_axil_wvalid``, ``s_axil_awready`` and ``s_axil_wready`` high). W is always an edge of
+``clk_cfg``, and the clear acts at the edge W + 2 on all four counters at once:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Outcome
+   * - a beat accepted at an edge up to and including W + 2
+     - not counted after the clear
+   * - a beat accepted at W + 3 or later
+     - counted
+   * - a read handshaked at W + 2 or earlier
+     - the count before the clear, of what was accepted up to R - 5
+   * - a read handshaked at W + 4 or later
+     - the count of what was accepted at the edges W + 3 to R - 5, which is 0 for W + 4 and W + 6
+
+Every part of a counter is cleared together, carries between its parts included, so no read after the clear returns
+a part of the old count. For example, with the lane idle and ``LEVEL_PAIRS`` at 0x0030_0A10, software writes
+``CTRL`` = 0x5 (``enable`` kept at 1). A read handshaked at W + 2 returns 0x0030_0A10, and every read from W + 4 on
+returns 0 until the next pair is accepted. If the level port instead accepts a beat of 8 pairs at every edge, reads
+at W + 8 and W + 10 return 8 and 24. Because ``enable`` shares the byte, a clear must be written with the value that
+``enable`` is to keep. The clear never changes ``ERROR``, ``STATUS``, the halt, the BIST results or any state of the
+datapath.
+
+Releases
+~~~~~~~~
+
+``ID`` bits 7:0 give the revision. Release 1.1 reads 0x4C47_0100 and ignores ``CTRL`` bit 2, so its counters are
+cleared by ``rst_n`` only. Release 1.2 reads 0x4C47_0101 and has ``CTRL.clear_counters``. Software must check that the
+revision is 1 or more before it relies on the clear.
 
 Where two requests meet on one register or resource, the outcome is as follows.
 
@@ -445,6 +488,22 @@ Where two requests meet on one register or resource, the outcome is as follows.
      - the port stops accepting beats; the beats already accepted are walked and sent
    * - ``SCHEMA`` written while a batch is in the block
      - the batch keeps the schema sampled at its header; the next header takes the new value
+   * - a beat accepted at W + 2, the edge at which ``CTRL.clear_counters`` acts
+     - the beat is not counted; a beat at W + 3 is
+   * - a counter read handshaked at W + 2
+     - the read returns the count before the clear
+   * - ``clear_counters`` written together with ``enable`` or ``soft_reset`` in one ``CTRL`` write
+     - each takes effect as if written alone: ``enable`` from W, the soft reset starts, and the counters count from
+       W + 3, closing beats of the soft reset included
+   * - ``clear_counters`` written during a soft reset
+     - the counters are cleared and count the closing beats accepted from W + 3; the soft reset goes on unchanged
+   * - ``clear_counters`` written during a BIST run
+     - the counters are cleared; the run, ``BIST_STATUS``, ``BIST_PASS`` and ``BIST_FAIL`` are unchanged
+   * - ``clear_counters`` written in the first ``clk_cfg`` cycle after ``rst_n`` or a soft reset ends
+     - the write is served and the counters are cleared as at any other time
+   * - ``clear_counters`` written in either phase of ``clk_cfg`` against a stream of beats
+     - the same outcome, since W is an edge of ``clk_cfg`` and the beats are counted by edges of ``clk``: beats at
+       W + 2 and earlier are cleared, and beats from W + 3 on are counted
 
 Memory BIST
 -----------
