@@ -17,6 +17,18 @@ REPORTS := $(FLOW_DIR)/reports/asap7/levelgen/base
 LOGS := $(FLOW_DIR)/logs/asap7/levelgen/base
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# Release 1.2's engineering change: a patched copy of the sources and a variant of the flow's results
+ECO_PATCH := eco/counter_clear.patch
+ECO_DIR := $(BUILD)/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_COPIED := rtl tb model tests/cases design.json Makefile tools flow scripts constraints
+ECO_SOURCES := $(RTL) $(wildcard tb/*.sv tb/*/*.sv) model/levelgen_model.py design.json
+ECO_NETLIST := $(ECO_SRC)/build/synth/levelgen.v
+ECO_VARIANT := eco
+ECO_RESULTS := $(FLOW_DIR)/results/asap7/levelgen/$(ECO_VARIANT)
+ECO_REPORTS := $(FLOW_DIR)/reports/asap7/levelgen/$(ECO_VARIANT)
+ECO_LOGS := $(FLOW_DIR)/logs/asap7/levelgen/$(ECO_VARIANT)
 SYNTH_SOURCES ?= $(RTL)
 NETLIST := $(SYNTH_DIR)/levelgen.v
 FUNC_SDC := constraints/func.sdc
@@ -254,3 +266,40 @@ check: test signoff-lock place report check-layout equiv early scan-flush reset-
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(BUILD)/equiv $(BUILD)/signoff $(BUILD)/scan_flush $(BUILD)/scan_flush_final \
 	  $(BUILD)/reset_check $(BUILD)/bist_check $(BUILD)/views
+
+# Engineering change of release 1.2
+# Release 1.1's sources and scripts stay as they are, so the stages above still rebuild its routed
+# block. The change is a patch that is applied to a copy of the sources. The copy is synthesized only
+# as the reference for equivalence, and flow/eco.tcl makes the change on 1.1's routed database.
+
+.PHONY: eco-source eco-synth eco
+eco-source: $(ECO_DIR)/design.json
+
+$(ECO_DIR)/design.json: $(call stamped_list,ECO_SOURCES) $(call stamped,$(ECO_PATCH) scripts/eco_design.py)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	tar cf - $(ECO_COPIED) | tar xf - -C $(ECO_SRC)
+	patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch -s < $(ECO_PATCH)
+	python3 scripts/eco_design.py $(ECO_SRC)/design.json $(ECO_SRC) > $@
+
+eco-synth: $(ECO_NETLIST)
+
+$(ECO_NETLIST): $(ECO_DIR)/design.json
+	$(MAKE) --no-print-directory -C $(ECO_SRC) synth THREADS=$(THREADS) CPUS=$(CPUS)
+
+# The change on the routed database, then the flow's final report and GDS of the changed block
+eco: $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.gds $(ECO_NETLIST) $(call stamped,flow/eco.tcl flow/layer_rc.tcl)
+	rm -rf $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	$(PIN) env $(LAYOUT_FLOW_ARGS) PROJECT=$(PROJECT) ODB_IN=$(RESULTS)/6_final.odb SDC_IN=$(RESULTS)/6_final.sdc \
+	  CHAINS_IN=$(REPORTS)/scan_chains.txt ODB_OUT=$(ECO_RESULTS)/6_1_fill.odb REPORTS_DIR=$(ECO_REPORTS) \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(LAYOUT) flow/eco.tcl > $(ECO_LOGS)/6_0_eco.log 2>&1 \
+	  || (tail -30 $(ECO_LOGS)/6_0_eco.log; exit 1)
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_final.sdc do-6_report
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-gds
