@@ -20,20 +20,34 @@ $(SCAN_FLUSH_DIR)/passed: $(SCAN_NETLIST) $(SCAN_REPORT) \
 	touch $@
 
 # Reset check
+# With RESET_NETLIST set, the check runs on that layout netlist with the kit's cell models, as the
+# BIST run does, in place of the RTL.
 RESET_MODELS = $(SRAM_MODELS) tb/models/ICGx1_ASAP7_75t_R.sv tb/models/ICGx4_ASAP7_75t_R.sv
+RESET_NETLIST ?=
 
-RESET_FILES = $(RESET_SOURCES) $(RESET_MODELS) tb/reset_check_tb.sv
+RESET_FILES = $(if $(RESET_NETLIST),rtl/levelgen_pkg.sv $(SRAM_MODELS) $(RESET_NETLIST),$(RESET_SOURCES) $(RESET_MODELS)) \
+  tb/reset_check_tb.sv
 
 $(RESET_CHECK_DIR)/passed: $(call stamped_list,RESET_FILES)
 	rm -rf $(RESET_CHECK_DIR)
-	mkdir -p $(RESET_CHECK_DIR)
-	printf '%s\n' $(abspath $(RESET_FILES)) > $(RESET_CHECK_DIR)/files.f
-	cd $(RESET_CHECK_DIR) && { timeout $(SIMULATION_LIMIT) $(PIN) $(SIMULATOR) -f files.f --top reset_check_tb \
-	  > sim.log 2>&1; echo $$? > sim.status; }
+	mkdir -p $(RESET_CHECK_DIR)/cells
+	$(if $(RESET_NETLIST),for model in $(CELL_MODELS)/*_RVT_*.v $(CELL_MODELS)/empty.v; do echo $$model; \
+	  for vt in L SL; do copy=$(abspath $(RESET_CHECK_DIR))/cells/$$(basename $$model .v)_$$vt.v; \
+	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$model > $$copy; echo $$copy; done; \
+	done > $(RESET_CHECK_DIR)/files.f)
+	printf '%s\n' $(abspath $(RESET_FILES)) >> $(RESET_CHECK_DIR)/files.f
+	cd $(RESET_CHECK_DIR) && { timeout $(SIMULATION_LIMIT) $(PIN) $(if $(RESET_NETLIST),$(NETLIST_SIMULATOR),$(SIMULATOR)) \
+	  -f files.f --top reset_check_tb > sim.log 2>&1; echo $$? > sim.status; }
 	cd $(RESET_CHECK_DIR) && status=$$(cat sim.status); grep '^reset check:' sim.log > result.txt; \
 	  if [ "$$status" = 124 ]; then echo "reset check: FAIL, the simulation timed out" >> result.txt; \
-	  elif [ "$$status" != 0 ] || ! grep -qx 'reset check: PASS' result.txt; then \
+	  elif [ -z "$(RESET_NETLIST)" ] && { [ "$$status" != 0 ] || ! grep -qx 'reset check: PASS' result.txt; }; then \
 	    echo "reset check: FAIL, the simulator exited with $$status (see $(RESET_CHECK_DIR)/sim.log)" >> result.txt; \
+	  elif [ -n "$(RESET_NETLIST)" ] && { [ "$$status" -gt 1 ] || ! grep -q '^reset check: rst_n low for' result.txt; }; then \
+	    echo "reset check: FAIL, the simulator exited with $$status before the summary (see $(RESET_CHECK_DIR)/sim.log)" >> result.txt; \
+	  elif [ -n "$(RESET_NETLIST)" ] && grep ' unknown from cycle' result.txt | grep -qv '^reset check: scan_out unknown'; then \
+	    echo "reset check: FAIL on the netlist" >> result.txt; \
+	  elif [ -n "$(RESET_NETLIST)" ]; then \
+	    echo "reset check: PASS on the netlist, where scan_out is the chains' last flops and holds data" >> result.txt; exit 0; \
 	  else exit 0; fi; cat result.txt; exit 1
 	touch $@
 
