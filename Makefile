@@ -238,8 +238,9 @@ test:
 	python3 -m pytest -q -p no:cacheprovider tests
 
 # Whole sign-off: the block from RTL to GDS, the sign-off command in every mode and the project's
-# own checks. Every check runs even when an earlier one fails, and the target fails unless the
-# command's verdict is SIGNOFF PASS and every own check passes.
+# own checks, for release 1.1's block and then for release 1.2's change of it (eco-signoff, below).
+# Every check runs even when an earlier one fails, and the target fails unless both verdicts are
+# SIGNOFF PASS and every own check passes.
 SIGNOFF_JOBS ?= 4
 # SIGNOFF_ARGS=--record writes the run's main figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
@@ -257,6 +258,7 @@ signoff: final picture
 	  $(MAKE) --no-print-directory $$check SCAN_ODB=$(RESULTS)/6_final.odb SCAN_FLUSH_DIR=$(BUILD)/scan_flush_final \
 	    IR_REPORT=$(SIGNOFF_OUT)/report.json || echo "$$check: failed" >> $(BUILD)/signoff_failed.txt; \
 	done
+	$(MAKE) --no-print-directory eco-signoff || echo "release 1.2: make eco-signoff failed" >> $(BUILD)/signoff_failed.txt
 	@if [ -s $(BUILD)/signoff_failed.txt ]; then echo "make signoff: FAIL"; cat $(BUILD)/signoff_failed.txt; exit 1; fi
 	@echo "make signoff: PASS"
 
@@ -303,3 +305,60 @@ $(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.gds $(ECO_NETLIST) $(call stampe
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_final.sdc do-6_report
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-gds
+
+# Sign-off of release 1.2: the sign-off command on the changed block and the project's own checks of
+# it. The checks that read the testbench or the register package run in the patched copy.
+ECO_SIGNOFF_OUT ?= $(BUILD)/signoff/levelgen_eco
+ECO_CHECKS := eco-check-layout eco-scan-flush eco-reset-check eco-cell-mix eco-ir-check eco-bist-check \
+  eco-clock-report eco-views eco-reports eco-port-report
+ECO_COPY_MAKE = $(MAKE) --no-print-directory -C $(ECO_SRC) THREADS=$(THREADS) CPUS=$(CPUS) \
+  RESULTS=$(abspath $(ECO_RESULTS)) REPORTS=$(abspath $(ECO_REPORTS)) LOGS=$(abspath $(LOGS)) \
+  IR_REPORT=$(abspath $(ECO_SIGNOFF_OUT))/report.json
+
+.PHONY: eco-picture eco-signoff $(ECO_CHECKS)
+
+eco-check-layout: $(ECO_RESULTS)/6_final.gds
+	$(PIN) env ODB=$(ECO_RESULTS)/6_final.odb DEF=$(ECO_DIR)/layout_check.def $(LAYOUT) flow/write_def.tcl \
+	  > $(ECO_DIR)/layout_check.log 2>&1
+	python3 scripts/check_layout.py --def $(ECO_DIR)/layout_check.def --netlist $(ECO_NETLIST) \
+	  $(addprefix --lef ,$(LAYOUT_LEFS)) --pins flow/levelgen.pins --config flow/config.mk
+
+eco-scan-flush: $(ECO_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory scan-flush SCAN_ODB=$(ECO_RESULTS)/6_final.odb SCAN_FLUSH_DIR=$(ECO_DIR)/scan_flush \
+	  SCAN_REPORT=$(ECO_REPORTS)/scan_chains.txt
+
+eco-reset-check: $(ECO_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory reset-check RESET_NETLIST=$(ECO_RESULTS)/6_final.v RESET_CHECK_DIR=$(ECO_DIR)/reset_check
+
+eco-cell-mix: $(ECO_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory cell-mix CELL_MIX_DEF=$(ECO_RESULTS)/6_final.def
+
+eco-ir-check:
+	$(MAKE) --no-print-directory ir-check IR_REPORT=$(ECO_SIGNOFF_OUT)/report.json
+
+eco-bist-check eco-clock-report eco-reports eco-port-report: $(ECO_RESULTS)/6_final.gds
+	$(ECO_COPY_MAKE) $(patsubst eco-%,%,$@)
+
+# Pins and outline are frozen, so the changed block's abstract must equal 1.1's.
+eco-views: $(ECO_RESULTS)/6_final.gds views
+	$(MAKE) --no-print-directory views VIEWS_DIR=$(ECO_DIR)/views VIEWS_RESULTS=$(ECO_RESULTS)
+	cmp $(VIEWS_DIR)/levelgen.lef $(ECO_DIR)/views/levelgen.lef && echo "views: the LEF equals release 1.1's"
+
+eco-picture: $(ECO_RESULTS)/6_final.gds $(call stamped,flow/picture.tcl)
+	env DEF=$(ECO_RESULTS)/6_final.def IMAGE=$(realpath $(BUILD))/eco/layout_large.png \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash -no_init -gui flow/picture.tcl > $(ECO_LOGS)/picture.log 2>&1
+	/usr/bin/magick $(BUILD)/eco/layout_large.png -resize 1000x -colors 64 $(ECO_DIR)/layout.png
+
+eco-signoff: eco eco-picture
+	rm -f $(BUILD)/eco_signoff_failed.txt
+	$(PIN) signoff run signoff/levelgen_eco.toml -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS) \
+	  || echo "sign-off command, release 1.2: exit $$?" >> $(BUILD)/eco_signoff_failed.txt
+	python3 -c 'import json, sys; verdict = json.load(open(sys.argv[1]))["verdict"]; \
+	  sys.exit(0 if verdict == "PASS" else f"sign-off command, release 1.2: SIGNOFF {verdict}")' \
+	  $(ECO_SIGNOFF_OUT)/report.json 2>> $(BUILD)/eco_signoff_failed.txt || true
+	for check in $(ECO_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || echo "$$check: failed" >> $(BUILD)/eco_signoff_failed.txt; \
+	done
+	@if [ -s $(BUILD)/eco_signoff_failed.txt ]; then echo "make eco-signoff: FAIL"; cat $(BUILD)/eco_signoff_failed.txt; exit 1; fi
+	@echo "make eco-signoff: PASS"

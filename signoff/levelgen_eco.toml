@@ -101,3 +101,9 @@ reason = "every register access completes, so the register port always responds 
 patch = "tests/faults/value_last_row.patch"
 build = "make eco-source"
 fails = "bench"
+
+# The change's own fault: the counters' middle segments keep their count through a clear.
+[[fault]]
+name = "counter_clear_segment"
+build = "make eco-source && python3 tests/faults/counter_clear_segment.py build/eco/src/rtl/axil_regs.sv"
+fails = "bench"
