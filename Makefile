@@ -48,7 +48,7 @@ ORFS := $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(THREADS) OPENROAD_EXE=$(LAYOUT_EXE) DONT_USE_CELLS="$(DONT_USE)" $(LAYOUT_FLOW_ARGS) $(FLOW_ARGS)
 
 .PHONY: all synth pins floorplan place report cts groute route final picture equiv early signoff-lock check-layout \
-  scan-flush reset-check bench random-start test check signoff clean
+  scan-flush reset-check bench random-start test check signoff base-signoff clean
 
 all: place report
 
@@ -247,27 +247,34 @@ SIGNOFF_ARGS ?=
 SIGNOFF_OUT ?= $(BUILD)/signoff/levelgen
 SIGNOFF_CHECKS := check-layout scan-flush reset-check cell-mix ir-check bist-check clock-report views reports port-report
 
-signoff: final picture
+signoff:
 	rm -f $(BUILD)/signoff_failed.txt
-	$(PIN) signoff run signoff/levelgen.toml -j $(SIGNOFF_JOBS) -D layout=$(RESULTS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) \
-	  || echo "sign-off command: exit $$?" >> $(BUILD)/signoff_failed.txt
-	python3 -c 'import json, sys; verdict = json.load(open(sys.argv[1]))["verdict"]; \
-	  sys.exit(0 if verdict == "PASS" else f"sign-off command: SIGNOFF {verdict}")' $(SIGNOFF_OUT)/report.json \
-	  2>> $(BUILD)/signoff_failed.txt || true
-	for check in $(SIGNOFF_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check SCAN_ODB=$(RESULTS)/6_final.odb SCAN_FLUSH_DIR=$(BUILD)/scan_flush_final \
-	    IR_REPORT=$(SIGNOFF_OUT)/report.json || echo "$$check: failed" >> $(BUILD)/signoff_failed.txt; \
-	done
+	$(MAKE) --no-print-directory base-signoff || echo "release 1.1: make base-signoff failed" >> $(BUILD)/signoff_failed.txt
 	$(MAKE) --no-print-directory eco-signoff || echo "release 1.2: make eco-signoff failed" >> $(BUILD)/signoff_failed.txt
 	@if [ -s $(BUILD)/signoff_failed.txt ]; then echo "make signoff: FAIL"; cat $(BUILD)/signoff_failed.txt; exit 1; fi
 	@echo "make signoff: PASS"
+
+# Release 1.1's block alone
+base-signoff: final picture
+	rm -f $(BUILD)/base_signoff_failed.txt
+	$(PIN) signoff run signoff/levelgen.toml -j $(SIGNOFF_JOBS) -D layout=$(RESULTS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) \
+	  || echo "sign-off command: exit $$?" >> $(BUILD)/base_signoff_failed.txt
+	python3 -c 'import json, sys; verdict = json.load(open(sys.argv[1]))["verdict"]; \
+	  sys.exit(0 if verdict == "PASS" else f"sign-off command: SIGNOFF {verdict}")' $(SIGNOFF_OUT)/report.json \
+	  2>> $(BUILD)/base_signoff_failed.txt || true
+	for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check SCAN_ODB=$(RESULTS)/6_final.odb SCAN_FLUSH_DIR=$(BUILD)/scan_flush_final \
+	    IR_REPORT=$(SIGNOFF_OUT)/report.json || echo "$$check: failed" >> $(BUILD)/base_signoff_failed.txt; \
+	done
+	@if [ -s $(BUILD)/base_signoff_failed.txt ]; then echo "make base-signoff: FAIL"; cat $(BUILD)/base_signoff_failed.txt; exit 1; fi
+	@echo "make base-signoff: PASS"
 
 # Everything CI runs
 check: test signoff-lock place report check-layout equiv early scan-flush reset-check
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(BUILD)/equiv $(BUILD)/signoff $(BUILD)/scan_flush $(BUILD)/scan_flush_final \
-	  $(BUILD)/reset_check $(BUILD)/bist_check $(BUILD)/views
+	  $(BUILD)/reset_check $(BUILD)/bist_check $(BUILD)/views $(ECO_DIR)
 
 # Engineering change of release 1.2
 # Release 1.1's sources and scripts stay as they are, so the stages above still rebuild its routed
