@@ -317,12 +317,22 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 # it. The checks that read the testbench or the register package run in the patched copy.
 ECO_SIGNOFF_OUT ?= $(BUILD)/signoff/levelgen_eco
 ECO_CHECKS := eco-check-layout eco-scan-flush eco-reset-check eco-cell-mix eco-ir-check eco-bist-check \
-  eco-clock-report eco-views eco-reports eco-port-report
+  eco-clock-report eco-views eco-reports eco-port-report eco-paths
 ECO_COPY_MAKE = $(MAKE) --no-print-directory -C $(ECO_SRC) THREADS=$(THREADS) CPUS=$(CPUS) \
   RESULTS=$(abspath $(ECO_RESULTS)) REPORTS=$(abspath $(ECO_REPORTS)) LOGS=$(abspath $(LOGS)) \
   IR_REPORT=$(abspath $(ECO_SIGNOFF_OUT))/report.json
 
 .PHONY: eco-picture eco-signoff $(ECO_CHECKS)
+
+# Paths through the new cells, setup at SS and hold at FF among them
+eco-paths: $(ECO_RESULTS)/6_final.gds $(call stamped,flow/eco_paths.tcl flow/load_corner.tcl)
+	for corner in slow fast; do \
+	  $(PIN) env PROJECT=$(PROJECT) TIMING_CORNER=$$corner ODB=$(ECO_RESULTS)/6_final.odb SPEF=$(ECO_RESULTS)/6_final.spef \
+	    SDC=$(FUNC_SDC) CHANGES=$(ECO_REPORTS)/eco_changes.txt REPORT=$(ECO_REPORTS)/eco_paths_$$corner.txt \
+	    PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(LAYOUT) flow/eco_paths.tcl > $(ECO_LOGS)/eco_paths_$$corner.log 2>&1 \
+	    || { tail -3 $(ECO_LOGS)/eco_paths_$$corner.log; exit 1; }; \
+	  sed -n '1,/^Startpoint/p' $(ECO_REPORTS)/eco_paths_$$corner.txt | sed '$$d'; \
+	done
 
 eco-check-layout: $(ECO_RESULTS)/6_final.gds
 	$(PIN) env ODB=$(ECO_RESULTS)/6_final.odb DEF=$(ECO_DIR)/layout_check.def $(LAYOUT) flow/write_def.tcl \
