@@ -231,6 +231,56 @@ review that hunted all three kinds of failure. Its findings are C1 to C4.
      - None; the plan states 1.0's share.
      - ``make cell-mix`` in ``make signoff``
 
+Release 1.2's counter clear, made as an engineering change on 1.1's routed block, was reviewed the same way, from
+the requirements and the plan's section Counter clear. Its findings are E1 to E4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - ``LEVEL_PAIRS`` = 0x0030_0A10, the lane idle, ``CTRL`` = 0x5 written. A segment behind a clock gate whose
+       enable is load OR reset sees no enable at the clear's edge and keeps its value, while the read views take
+       zero, so reads return 0x0030_0000, 0x0030_0A00 and 0x0030_0A10 again.
+     - high
+     - The clear joins the counters' own branch of the synchronous reset (``clear_q | counter_clear_q``), so it
+       reaches every counter flop by the path that ``rst_n`` takes. The other registers on ``clear_q`` move to a
+       branch of their own. In 1.1 no counter flop is behind a gate, and the branch would reach one through its
+       enable all the same.
+     - ``+test=counter_clear``: reads in every ``clk_cfg`` cycle around clears with every segment and carry
+       non-zero, on the patched RTL and on the change's final netlist (gate simulation in ``signoff_08``); the
+       planted fault ``counter_clear_segment`` (a middle segment that keeps its count) is caught by it.
+   * - E2
+     - About 259 flops must be zeroed in one cycle. A gate in front of each adds at least 259 cells against the
+       target of 150, and widening each flop's reset gate removes 259 against the target of 20.
+     - medium
+     - The same as E1: one AND gate at the root of the 1.1 reset tree, which becomes the counters' branch. The
+       change adds 18 cells and removes none.
+     - the ``[frozen]`` figures ``cells_added`` (18) and ``cells_removed`` (0) and their goals in the change's
+       sign-off (run eco_01)
+   * - E3
+     - With the counters on ``clk_cfg``, a one-cycle ``clk`` pulse that ends on an odd ``clk`` edge is never seen,
+       so such a part keeps counting while the step registers drop beats.
+     - medium
+     - The plan and the specification state that the counters, their steps, carries and read views run on
+       ``clk``, as the 1.1 RTL has them, and only the bus side and configuration registers on ``clk_cfg``.
+     - ``+test=counter_clear``, which writes the clear in both phases of ``clk_cfg`` against ``cfg_phase`` and
+       beats at every offset around it
+   * - E4
+     - Legalized next to its loads, a new flop finds ``clk_cfg`` and gated leaves nearest. On a ``clk_cfg`` leaf
+       the pulse lasts two ``clk`` cycles, and on a gated leaf it changes only when the gate opens.
+     - low
+     - The clear register takes the ungated ``clk`` leaf of ``clear_q``, and the change's script stops unless that
+       leaf traces back to the ``clk`` port through repeaters alone. The capture register must sample the bus on
+       ``clk_cfg`` and takes the leaf of ``soft_reset_write_q``, the register beside it.
+     - the clock comparison of the equivalence checks (``make eco-equiv``, sign-off ``equiv`` and ``rtl``) and
+       the clock report of the changed block (``make eco-clock-report``)
+
 The reviews also worked through the level values and depth-first order at D = 1, 2 and 4, free pops, the window
 capacities at the largest batch, the handover between batches, the walker step's timing, the port timing at the pins,
 the BIST cycle count, the scan chain length, the macro area and core size, the south pin count and pitch, and the

@@ -12,6 +12,21 @@ the timing budgets, the registers and every cycle at the ports are as in release
 from route_11, the routed block of release 1.1, and from signoff_06, the whole sign-off on it. Each figure names the
 run that made it. Release 1.0's outline was 352.08 x 159.84 um, with its pins at a pitch of 0.288 um.
 
+Release 1.2
+-----------
+
+Release 1.2 adds the counter clear (``CTRL`` bit 2, ``clear_counters``) and reads ``ID`` as 0x4C47_0101, whose low
+byte is the revision. It is an engineering change on release 1.1's routed block, so for the chip it changes the
+register map and nothing else: the ports, the pin order and pin shapes, the outline, the macros, the power grid and
+the clock tree are 1.1's, and the hand-off LEF is 1.1's file exactly (``make eco-views`` compares them). Software tells
+the releases apart by the revision, since 1.1 ignores bit 2. The port budgets, the port registers and their clock
+arrivals are unchanged, because no new cell sits on a port path. Note that the base layers change too. The 1.1 base
+holds no spare cells, so the 18 new cells (two scan flops and 16 gates) are placed in free sites of the register
+block's rows, and the change is not metal-only. A chip that holds 1.1's GDS must take 1.2's in full, with its netlist,
+parasitics and timing models, from ``make views`` on the changed block (``build/eco/views``). The scan chains keep
+their ports, and chains 5 and 15 are one flop longer, at 1,430 flops. The figures for
+release 1.2 come from eco_01 and signoff_08.
+
 Outline and pins
 ----------------
 

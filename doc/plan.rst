@@ -406,6 +406,41 @@ through a gate whose test enable is held at 1, so the shift constraints put a ge
 shift period on every functional gate's output, as they do for ``clk_cfg``. Every SRAM clock stays on an ungated
 branch.
 
+Counter clear (release 1.2)
+---------------------------
+
+Release 1.2 adds ``CTRL.clear_counters`` and the ``ID`` revision 0x01 (levelgen interface, sections Counters and
+Releases). It is made as an engineering change on release 1.1's routed block: the 1.1 RTL, testbench, constraints and
+flow scripts stay as they are, so make still rebuilds that block, and the change is a patch (``eco/``) that make applies
+to a copy of the sources, plus a scripted stage (``flow/eco.tcl``) on the routed database.
+
+The counters, their port-side step registers, the carries between their segments and the read views all run on
+``clk``, and only the bus side and the configuration registers run on ``clk_cfg``. The write reaches ``clk`` the way
+the soft reset's write does. At the write's handshake (edge W) a capture register on ``clk_cfg``
+(``counter_clear_write_q``) takes ``wdata[2]`` beside ``soft_reset_write_q``, since the bus holds the data for that
+``clk_cfg`` cycle alone. The write's one-cycle ``command_pulse`` on ``clk`` then sets the clear register
+(``counter_clear_q``) at W + 1. The counters' reset is ``clear_q | counter_clear_q``, so at W + 2 every counter flop
+is zeroed by the path that ``rst_n`` takes, through the same reset tree.
+
+In the 1.1 netlist ``clear_q`` drives a tree of 15 repeaters with 239 loads: 225 pins in the counters' logic, 13 in
+``command_seen_q``, ``soft_reset_request_q``, ``bist_start_q``, ``error_q`` and ``halt_q``, and one scan input. The
+change keeps the whole tree as the counters' branch and puts one AND gate at its root, driven by ``clear_q`` and the
+clear register. The 13 other pins move to ``clear_q`` itself or to a new inverter of it, so the clear never reaches
+them. Gating the clear into each counter flop would have added about 259 cells, against the target of 150. The clear
+register is clocked from the ungated ``clk`` leaf net of ``clear_q`` and follows it in its scan chain. The capture
+register is clocked from the ``clk_cfg`` leaf net of ``soft_reset_write_q`` and follows that register in its chain.
+
+The ``ID`` revision is bit 0 of read data. ``rdata_q[0]`` keeps its read multiplexer and ORs in a new term that is
+1 when an ``ID`` read is accepted out of reset. The 1.1 ``ID`` has bit 0 at 0, so nothing else changes. Altogether
+the change adds 2 scan flops and 16 gates, removes no cell and reroutes 52 nets (run eco_01).
+
+The base layers hold no spare cells, so the change places new cells in the rows: every 1.1 cell is locked while the
+new ones are legalized next to their loads, fill is cleared only around them and put back after routing, and only the
+nets whose pins changed lose their wires and are routed again. The patched RTL is synthesized only as the reference
+for equivalence. Sign-off reads the change from its own configuration, with the same limits and 1.1's goals, a
+``[frozen]`` table that starts from 1.1's routed block and the change's own targets (at most 150 cells added, 20
+removed and 1,000 nets rerouted).
+
 Floorplan
 ---------
 
