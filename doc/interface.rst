@@ -519,10 +519,11 @@ soft reset runs is ignored and sets ``ERROR.bist_refused``. A start written duri
 The controller steps through addresses 0 to 255 for all macros at once, and a collar whose macro has fewer words
 skips the higher addresses, so the run lasts as long as the deepest macro needs. The testbench (``+test=bist``)
 measures 5,131 cycles of ``clk`` from the cycle in which the port takes the ``BIST_CTRL`` write to the rise of ``irq``
-with ``IRQ_ENABLE`` bit 8 set, on the RTL and on the routed netlist of route_05.
+with ``IRQ_ENABLE`` bit 8 set, on the RTL and on the routed netlists of route_05, route_11 and eco_01.
 
 Each macro has the same bit in ``BIST_PASS`` and ``BIST_FAIL``. The instance paths are those of the netlist, and the
-position is the macro's lower-left corner in the routed layout of route_05 (die 352.08 x 159.84 um). The DEF writes
+position is the macro's lower-left corner in the routed layout of releases 1.1 and 1.2 (route_11 and eco_01, die
+339.12 x 153.36 um). The DEF writes
 R0 as N and MY as FN.
 
 .. list-table::
@@ -538,103 +539,103 @@ R0 as N and MY as FN.
      - ``u_offset_window_0.u_even.u_macro``
      - ``fakeram_256x64``
      - offsets of list depth 0, even words
-     - 2.160, 45.360
+     - 2.160, 38.880
      - MY
    * - 1
      - ``u_offset_window_0.u_odd.u_macro``
      - ``fakeram_256x64``
      - offsets of list depth 0, odd words
-     - 42.984, 45.360
+     - 39.096, 38.880
      - R0
    * - 2
      - ``u_offset_window_1.u_even.u_macro``
      - ``fakeram_256x64``
      - offsets of list depth 1, even words
-     - 62.856, 45.360
+     - 58.968, 38.880
      - MY
    * - 3
      - ``u_offset_window_1.u_odd.u_macro``
      - ``fakeram_256x64``
      - offsets of list depth 1, odd words
-     - 103.680, 45.360
+     - 95.904, 38.880
      - R0
    * - 4
      - ``u_offset_window_2.u_even.u_macro``
      - ``fakeram_256x64``
      - offsets of list depth 2, even words
-     - 123.552, 45.360
+     - 115.776, 38.880
      - MY
    * - 5
      - ``u_offset_window_2.u_odd.u_macro``
      - ``fakeram_256x64``
      - offsets of list depth 2, odd words
-     - 164.376, 45.360
+     - 152.712, 38.880
      - R0
    * - 6
      - ``u_offset_window_3.u_even.u_macro``
      - ``fakeram_256x64``
      - offsets of list depth 3, even words
-     - 184.248, 45.360
+     - 172.584, 38.880
      - MY
    * - 7
      - ``u_offset_window_3.u_odd.u_macro``
      - ``fakeram_256x64``
      - offsets of list depth 3, odd words
-     - 225.072, 45.360
+     - 209.520, 38.880
      - R0
    * - 8
      - ``u_bitmap_window_0.u_sram.u_macro``
      - ``fakeram7_64x256``
      - validity of list depth 0
-     - 2.160, 110.160
+     - 2.160, 103.680
      - MY
    * - 9
      - ``u_bitmap_window_1.u_sram.u_macro``
      - ``fakeram7_64x256``
      - validity of list depth 1
-     - 79.488, 110.160
+     - 71.280, 103.680
      - R0
    * - 10
      - ``u_bitmap_window_2.u_sram.u_macro``
      - ``fakeram7_64x256``
      - validity of list depth 2
-     - 115.776, 110.160
+     - 107.568, 103.680
      - MY
    * - 11
      - ``u_bitmap_window_3.u_sram.u_macro``
      - ``fakeram7_64x256``
      - validity of list depth 3
-     - 193.104, 110.160
+     - 176.688, 103.680
      - R0
    * - 12
      - ``u_bitmap_window_4.u_sram.u_macro``
      - ``fakeram7_64x256``
      - leaf validity
-     - 229.392, 110.160
+     - 212.976, 103.680
      - MY
    * - 13
      - ``u_value_window.u_lane_0.u_macro``
      - ``fakeregfile_128x64``
      - values, lanes 0 and 1 of each row
-     - 293.328, 51.840
+     - 280.368, 47.520
      - MY
    * - 14
      - ``u_value_window.u_lane_1.u_macro``
      - ``fakeregfile_128x64``
      - values, lanes 2 and 3 of each row
-     - 311.688, 51.840
+     - 298.728, 47.520
      - R0
    * - 15
      - ``u_value_window.u_lane_2.u_macro``
      - ``fakeregfile_128x64``
      - values, lanes 4 and 5 of each row
-     - 323.136, 51.840
+     - 310.176, 47.520
      - MY
    * - 16
      - ``u_value_window.u_lane_3.u_macro``
      - ``fakeregfile_128x64``
      - values, lanes 6 and 7 of each row
-     - 341.496, 51.840
+     - 328.536, 47.520
      - R0
 
 A ``fakeram_256x64`` holds 256 words of 64 bits (two offsets), a ``fakeram7_64x256`` 64 words of 256 bits and a
