@@ -48,7 +48,7 @@ ORFS := $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(THREADS) OPENROAD_EXE=$(LAYOUT_EXE) DONT_USE_CELLS="$(DONT_USE)" $(LAYOUT_FLOW_ARGS) $(FLOW_ARGS)
 
 .PHONY: all synth pins floorplan place report cts groute route final picture equiv early signoff-lock check-layout \
-  scan-flush reset-check bench random-start test check signoff base-signoff clean
+  scan-flush reset-check bench random-start test check signoff base-signoff eco-lock clean
 
 all: place report
 
@@ -161,6 +161,11 @@ $(REPORTS)/placed_summary.txt: $(RESULTS)/3_place.def $(call stamped,flow/report
 	! grep -E "WARNING STA-[0-9]+\].* not found" $(LOGS)/1_synth.log $(LOGS)/placed_report.log
 	cat $@
 
+# SLVT cells of every stage database, by step, kind and unit (runs/slvt_trace.rst)
+.PHONY: slvt-trace
+slvt-trace: $(RESULTS)/6_final.gds
+	$(PIN) env RESULTS=$(RESULTS) $(LAYOUT) flow/slvt_trace.tcl
+
 # Pictures of the routed block and of the global router's congestion
 picture: doc/layout.png doc/congestion.png
 
@@ -187,6 +192,10 @@ early: $(RESULTS)/3_place.def
 
 signoff-lock:
 	signoff run signoff/levelgen.toml --only lock,design,bench,mutants,coverage
+
+# The patched copy's bench, with release 1.2's test of the counter clear
+eco-lock: eco-source
+	signoff run signoff/levelgen_eco.toml --only lock,design,bench --out $(BUILD)/signoff/levelgen_eco_lock
 
 # Scan flush through every chain of the placed netlist. SCAN_ODB and SCAN_FLUSH_DIR take it to
 # another stage's database.
@@ -270,7 +279,7 @@ base-signoff: final picture
 	@echo "make base-signoff: PASS"
 
 # Everything CI runs
-check: test signoff-lock place report check-layout equiv early scan-flush reset-check
+check: test signoff-lock eco-lock place report check-layout equiv early scan-flush reset-check
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(BUILD)/equiv $(BUILD)/signoff $(BUILD)/scan_flush $(BUILD)/scan_flush_final \

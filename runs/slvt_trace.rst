@@ -150,10 +150,7 @@ Command
 -------
 
 Every figure above but the timer check comes from one run on the build folder of release 1.1, on two CPUs, in
-about five seconds. ``LAYOUT`` is the layout tool's command line from ``tools/tools.mk``, with ``THREADS=2``::
-
-    taskset -c 13-14 env RESULTS=/var/cache/levelgen/build/flow/results/asap7/levelgen/base \
-      $LAYOUT flow/slvt_trace.tcl
+about five seconds, which ``make slvt-trace THREADS=2 CPUS=13-14`` repeats on the flow's results.
 
 The timer check was a single session on the same block with the project's ``flow/load_corner.tcl`` and a few lines
 of its own, which are not kept in the project.
