@@ -293,9 +293,11 @@ clean:
 .PHONY: eco-source eco-synth eco
 eco-source: $(ECO_DIR)/design.json
 
+# The copy keeps its own build folder, whose content stamps spare a new synthesis when a change of the
+# patch leaves the RTL as it was.
 $(ECO_DIR)/design.json: $(call stamped_list,ECO_SOURCES) $(call stamped,$(ECO_PATCH) scripts/eco_design.py)
-	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
+	find $(ECO_SRC) -mindepth 1 -maxdepth 1 ! -name build -exec rm -rf {} +
 	tar cf - $(ECO_COPIED) | tar xf - -C $(ECO_SRC)
 	patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch -s < $(ECO_PATCH)
 	python3 scripts/eco_design.py $(ECO_SRC)/design.json $(ECO_SRC) > $@

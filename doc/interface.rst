@@ -429,7 +429,8 @@ Counters
 A counter counts what its port accepts, wrapping at 2\ :sup:`32`: ``BATCHES_IN`` the ingest beats with ``tlast``,
 ``BATCHES_OUT`` the level beats with ``tlast``, ``LEVEL_PAIRS`` the pairs that ``tkeep`` marks and ``VALUES_OUT`` the
 lanes that ``tkeep`` marks. A beat is accepted at the rising edge of ``clk`` that samples ``tvalid`` and ``tready``
-high, and the closing beats of a soft reset are counted like any other. A read whose address handshake
+high. The closing beats of a soft reset are counted like any other, and so are the ingest beats that a soft reset
+accepts and discards (its ``tlast`` beat counts in ``BATCHES_IN``). A read whose address handshake
 (``s_axil_arvalid`` and ``s_axil_arready`` high) is sampled at the edge R returns the count of what was accepted at
 edges up to and including R - 5, so the beats of the last four edges are not yet in it.
 
