@@ -200,6 +200,41 @@ instead of a population count of its lanes, and an assertion holds every accepte
 rule that they fill from lane 0. The offset window's checks are concurrent assertions that are off while either
 reset is asserted.
 
+Release 1.2
+-----------
+
+Release 1.2's counter clear is an engineering change, so ``tb/`` and ``model/`` stay as in 1.1 and the patch
+(``eco/counter_clear.patch``) changes a copy. In the copy the testbench compares ``ID`` with its own constant
+0x4C47_0101 from the interface, where 1.1's took the value from the RTL package, and run 4 gains the test
+``counter_clear``. The model gains the counters' read rule with its self-checks, the interface's example included.
+The bench keeps twelve runs, the sign-off command's limit.
+
+``counter_clear`` records the edge of every accepted beat on the three ports and checks every counter read against
+the rule of levelgen interface, section Counters, 33,435 reads in all. It covers the following.
+
+* Clears at every offset from W - 7 to W + 4 against runs of beats on each port, so that each counter sees beats at
+  both W + 2 and W + 3, with the write offered in both phases of ``clk_cfg``.
+* Reads at every ``clk_cfg`` edge from W - 12 to W + 24, and reads throughout a long pump.
+* All three segments of ``LEVEL_PAIRS`` and ``VALUES_OUT`` non-zero at a clear (the pump passes 2\ :sup:`20`), and a
+  carry in flight at several clears on every counter. The batch counters reach 0x403 and 0x402, so their upper
+  segment stays 0, since 2\ :sup:`20` batches are out of reach of a short run.
+* Each new row of the interface's table of collisions: a clear with ``enable`` and with ``soft_reset`` in one write,
+  during a soft reset, during a BIST run, in the first ``clk_cfg`` cycle after ``rst_n`` (swept across the end of a
+  soft reset, whose last cycle the ports do not show), and a halted block whose ``ERROR``, ``STATUS``, ``irq`` and
+  ``tready`` the clear leaves alone. The scoreboard checks every batch in flight across the 51 clears.
+* ``CTRL`` bit 2 reading 0, and a write of bit 2 with ``wstrb[0]`` low clearing nothing.
+
+The test takes 151,964 cycles (1.4 s in the four-state simulator, 2.8 s in the sign-off command's Verilator run) and
+every other run is as in 1.1, with 1.1's figures. Planted in copies of the patched RTL, a middle segment that keeps
+only the ``rst_n`` reset, carries that ignore the clear, an uncleared input stage, a clear one edge late, bit 2
+ignored and the old ``ID`` each made it fail. The sign-off's fault ``counter_clear_segment`` plants the first of these
+again.
+
+The change's final netlist runs every bench run in the sign-off command's gate simulation, and the project runs the
+BIST run, the scan flush through every chain and the four-state reset check on it. On a netlist ``scan_out`` shows
+each chain's last flop, which holds data without a reset value, so the reset check allows ``scan_out`` alone to stay
+unknown there.
+
 Simulators
 ----------
 
