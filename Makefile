@@ -372,11 +372,13 @@ eco-views: $(ECO_RESULTS)/6_final.gds views
 	$(MAKE) --no-print-directory views VIEWS_DIR=$(ECO_DIR)/views VIEWS_RESULTS=$(ECO_RESULTS)
 	cmp $(VIEWS_DIR)/levelgen.lef $(ECO_DIR)/views/levelgen.lef && echo "views: the LEF equals release 1.1's"
 
-eco-picture: $(ECO_RESULTS)/6_final.gds $(call stamped,flow/picture.tcl)
+eco-picture: doc/layout_eco.png
+
+doc/layout_eco.png: $(ECO_RESULTS)/6_final.gds $(call stamped,flow/picture.tcl)
 	env DEF=$(ECO_RESULTS)/6_final.def IMAGE=$(realpath $(BUILD))/eco/layout_large.png \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash -no_init -gui flow/picture.tcl > $(ECO_LOGS)/picture.log 2>&1
-	/usr/bin/magick $(BUILD)/eco/layout_large.png -resize 1000x -colors 64 $(ECO_DIR)/layout.png
+	/usr/bin/magick $(BUILD)/eco/layout_large.png -resize 1000x -colors 64 $@
 
 eco-signoff: eco eco-picture
 	rm -f $(BUILD)/eco_signoff_failed.txt
