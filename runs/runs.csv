@@ -33,3 +33,5 @@ route_10,578c1ae with 10.8 um value channels,GDS (four threads),,,22859,,,,,,151
 route_11,c93c9be,GDS (eight threads; equal to route_09),91982,15341.9,22859,5.2,,23.1,0.0,6.9,162,0,route_09.rst
 gating_02,e610ebe,release 1.1 against 1.0 (route_11),91982,15341.9,22859,5.2,60.2,23.1,0.0,6.9,162,0,gating_02.rst
 signoff_06,e610ebe,make signoff --release from a clean checkout of e610ebe (route_11; release 1.1),91982,15342.0,22859,5.2,60.2,23.1,0.0,6.9,162,0,signoff_06.rst
+eco_01,7d26d68,release 1.2 change on route_11 (18 cells; 52 nets rerouted),92000,15344.3,22861,5.2,60.2,23.7,0.0,6.9,,0,eco_01.rst
+signoff_07,100f5a5,make base-signoff --release from a clean checkout (route_11; release 1.1 unchanged),91982,15341.9,22859,5.2,60.2,23.1,0.0,6.9,162,0,signoff_07.rst
