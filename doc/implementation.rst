@@ -50,12 +50,43 @@ database and as DEF.
      - latency, skew, SRAM clock lead and hold buffers at SS, TT and FF
    * - ``make cell-mix``, ``make ir-check``, ``make bist-check``
      - SLVT share and hold-buffer area, IR drop per rail, and the BIST result per macro
+   * - ``make slvt-trace``
+     - SLVT cells of every stage database, by step, kind and unit
+   * - ``make eco-source``, ``make eco-synth``
+     - release 1.2's patched copy of the sources in ``build/eco/src``, and its synthesis, the reference for
+       equivalence
+   * - ``make eco``
+     - release 1.2's change on release 1.1's routed database, then the final report and GDS of the flow variant
+       ``eco``
+   * - ``make eco-equiv``, ``make eco-paths``
+     - equivalence of the change's final netlist with the patched RTL, and the paths through its new cells
+   * - ``make eco-lock``
+     - the sign-off command's lock, design and testbench checks on the patched copy
    * - ``make check``
      - everything that CI runs
+   * - ``make base-signoff``
+     - release 1.1's block from RTL to GDS, the sign-off command in every mode and every check above
+   * - ``make eco-signoff``
+     - release 1.2's change, its sign-off configuration and the own checks on the changed block
    * - ``make signoff``
-     - the block from RTL to GDS, the sign-off command in every mode and every check above
+     - both of the above, in that order
 
 The flow uses eight threads, pinned to CPUs 0 to 7. ``THREADS`` and ``CPUS`` change both.
+
+Release 1.2's change
+~~~~~~~~~~~~~~~~~~~~
+
+``flow/eco.tcl`` reads 1.1's ``6_final.odb`` and makes the change by queries, so it names registers and ports but no
+net or repair cell of 1.1. It sorts the loads of ``clear_q``'s repeater tree by the registers that their logic
+reaches and stops if a load reaches both counters and other registers. It stops as well if the clear register's
+clock leaf does not trace back to ``clk`` through repeaters, or if the soft reset's capture logic does not depend on
+``wdata[1]``. The new cells start at the mean of their neighbours' places and are legalized with every other cell
+locked, after the filler cells around them are removed. The nets whose pins changed lose their wires, an
+incremental global route and a detailed route connect them, and fill goes back. The chains report gets the two new
+registers after the ones that they follow, so that the scan flush traces the changed chains. The script writes the
+list of new cells and changed nets (``eco_changes.txt``), which ``flow/eco_paths.tcl`` reads. The sign-off
+configuration ``signoff/levelgen_eco.toml`` reads the copy's design description (``build/eco/design.json``, written
+by ``scripts/eco_design.py`` with paths from the repository's root) and the changed block's files.
 
 Constraints
 -----------
