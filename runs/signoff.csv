@@ -16,7 +16,7 @@ levelgen,period_ns,0.941
 levelgen,power_mw,176.093
 levelgen,setup_slack_ns,0.023076
 levelgen,synth_cells,73732
-levelgen,timed_endpoints,145454
+levelgen,timed_endpoints,145679
 levelgen,wire_length_um,895071
 levelgen-eco,bench_bist_cycles,5131
 levelgen-eco,bench_cycles,6627
