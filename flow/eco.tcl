@@ -474,6 +474,41 @@ while {[llength $waiting]} {
   set waiting $still
 }
 
+# Repair of the changed nets
+# Slew, capacitance and fanout are repaired on the changed nets alone, with every other net held,
+# since a net such as clear_q's output now reaches its loads without 1.1's repeaters. The margins
+# allow for the placement estimate, which reads these nets lighter than the routed ones.
+estimate_parasitics -placement
+set held {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch] && [lsearch -exact $touched_nets [$net getName]] < 0} {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
+set existing [dict create]
+foreach inst [$block getInsts] {
+  dict set existing [$inst getName] 1
+}
+repair_design -slew_margin 30 -cap_margin 30
+foreach net $held {
+  $net setDoNotTouch 0
+}
+set repaired 0
+foreach inst [$block getInsts] {
+  if {![dict exists $existing [$inst getName]]} {
+    lappend new_cells $inst
+    incr repaired
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+        touch [$iterm getNet]
+      }
+    }
+  }
+}
+puts "levelgen: repair added $repaired cells on the changed nets"
+global_connect
+
 # Filler cells near the new cells make room for them, and fill goes back after routing.
 set fillers {}
 foreach inst [$block getInsts] {
