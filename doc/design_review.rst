@@ -253,16 +253,16 @@ the requirements and the plan's section Counter clear. Its findings are E1 to E4
        branch of their own. In 1.1 no counter flop is behind a gate, and the branch would reach one through its
        enable all the same.
      - ``+test=counter_clear``: reads in every ``clk_cfg`` cycle around clears with every segment and carry
-       non-zero, on the patched RTL and on the change's final netlist (gate simulation in ``signoff_08``); the
+       non-zero, on the patched RTL and on the change's final netlist (gate simulation in ``signoff_08`` and ``signoff_09``); the
        planted fault ``counter_clear_segment`` (a middle segment that keeps its count) is caught by it.
    * - E2
      - About 259 flops must be zeroed in one cycle. A gate in front of each adds at least 259 cells against the
        target of 150, and widening each flop's reset gate removes 259 against the target of 20.
      - medium
      - The same as E1: one AND gate at the root of the 1.1 reset tree, which becomes the counters' branch. The
-       change adds 18 cells and removes none.
-     - the ``[frozen]`` figures ``cells_added`` (18) and ``cells_removed`` (0) and their goals in the change's
-       sign-off (run eco_01)
+       change adds 20 cells (two of them buffers from its repair round) and removes none.
+     - the ``[frozen]`` figures ``cells_added`` (20) and ``cells_removed`` (0) and their goals in the change's
+       sign-off (runs eco_01 and eco_02)
    * - E3
      - With the counters on ``clk_cfg``, a one-cycle ``clk`` pulse that ends on an odd ``clk`` edge is never seen,
        so such a part keeps counting while the step registers drop beats.

@@ -21,11 +21,11 @@ register map and nothing else: the ports, the pin order and pin shapes, the outl
 the clock tree are 1.1's, and the hand-off LEF is 1.1's file exactly (``make eco-views`` compares them). Software tells
 the releases apart by the revision, since 1.1 ignores bit 2. The port budgets, the port registers and their clock
 arrivals are unchanged, because no new cell sits on a port path. Note that the base layers change too. The 1.1 base
-holds no spare cells, so the 18 new cells (two scan flops and 16 gates) are placed in free sites of the register
+holds no spare cells, so the 20 new cells (two scan flops, 16 gates and two buffers) are placed in free sites of the register
 block's rows, and the change is not metal-only. A chip that holds 1.1's GDS must take 1.2's in full, with its netlist,
 parasitics and timing models, from ``make views`` on the changed block (``build/eco/views``). The scan chains keep
 their ports, and chains 5 and 15 are one flop longer, at 1,430 flops. The figures for
-release 1.2 come from eco_01 and signoff_08.
+release 1.2 come from eco_02 and its sign-off runs signoff_08 and signoff_09.
 
 Outline and pins
 ----------------

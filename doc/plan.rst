@@ -432,7 +432,8 @@ register is clocked from the ``clk_cfg`` leaf net of ``soft_reset_write_q`` and 
 
 The ``ID`` revision is bit 0 of read data. ``rdata_q[0]`` keeps its read multiplexer and ORs in a new term that is
 1 when an ``ID`` read is accepted out of reset. The 1.1 ``ID`` has bit 0 at 0, so nothing else changes. Altogether
-the change adds 2 scan flops and 16 gates, removes no cell and reroutes 52 nets (run eco_01).
+the change adds 2 scan flops and 16 gates, and its repair round two buffers on ``clear_q``'s own output, which
+now reaches its loads without 1.1's repeaters. It removes no cell and reroutes 52 nets (runs eco_01 and eco_02).
 
 The base layers hold no spare cells, so the change places new cells in the rows: every 1.1 cell is locked while the
 new ones are legalized next to their loads, fill is cleared only around them and put back after routing, and only the
