@@ -5,7 +5,7 @@ The change runs as ``make eco`` on release 1.1's routed block (``route_11``, reb
 ``flow/eco.tcl`` edits the netlist in the database, legalizes the new cells with every 1.1 cell locked, routes the
 changed nets, puts fill back and writes ``6_1_fill.odb`` of the flow variant ``eco``. The flow's final report and GDS
 merge then make ``6_final`` beside 1.1's. The whole stage takes about two minutes on eight threads. eco_01 was the first build (commit ``7d26d68``). The release
-run signoff_08 found a slew miss on one of its nets, and eco_02 (commit ``RELEASE12``) adds a repair round for the
+run signoff_08 found a slew miss on one of its nets, and eco_02 (commit ``08cdc87``) adds a repair round for the
 changed nets. The patched RTL
 (``eco/counter_clear.patch``) is synthesized only as the reference for equivalence.
 
@@ -105,7 +105,7 @@ new cells has a timing exception.
 Checks
 ------
 
-``make eco-equiv`` proved the final netlist equal to the patched RTL without don't-care of unknowns (EQUIVALENT, exit
+``make eco-equiv`` proved the final netlists of eco_01 and eco_02 equal to the patched RTL without don't-care of unknowns (EQUIVALENT, exit
 0). As a bad input, 1.1's final netlist against the same RTL ran out of its 1,800 s budget with no answer (exit 2),
 which the rule takes as a failure. The project's own checks on the changed block passed: the layout check (19 of 19),
 the scan flush through all 16 chains, the reset check on the final netlist, cell mix, BIST on the final netlist
@@ -119,9 +119,29 @@ fails.
 Before and after
 ----------------
 
-The figures come from the sign-off runs on each block, with 1.1's from ``signoff_07`` and 1.2's from ``signoff_08``.
+The figures come from the sign-off runs on each block, with 1.1's from ``signoff_07`` and 1.2's from ``signoff_09``
+on eco_02, and the own checks.
 
-BEFORE_AFTER_TABLE
+======================================= ======================= =======================
+figure                                  release 1.1 (route_11)  release 1.2 (eco_02)
+======================================= ======================= =======================
+setup, ``func`` and ``bist``, SS        +23.1 ps                +23.2 ps
+setup, ``shift``, SS                    +5.34 ns                +5.34 ns
+setup, every mode, FF                   +226.0 ps               +228.2 ps
+hold, every mode, SS                    +19.2 ps                +19.2 ps
+hold, every mode, FF                    +6.9 ps                 +6.9 ps
+power (workload)                        176.1 mW                176.1 mW
+cell area                               15,341.9 um2            15,344.5 um2
+standard cells                          91,982                  92,002
+flops                                   22,859                  22,861
+hold buffers                            5,740 (3.06%)           5,740 (3.06%)
+SLVT share                              5.2%                    5.2%
+scan chains                             1,428 to 1,429 flops    1,428 to 1,430 flops
+router violations                       0                       0
+static drop, VDD and VSS                1.48%, 1.59%            1.48%, 1.59%
+clock skew, the command's count         73.2 ps                 73.2 ps
+wire length                             895,071 um              895,485 um
+======================================= ======================= =======================
 
 Setup at SS in ``func`` and ``bist`` lost 2.5 ps by the timing report (20.94 to 18.47 ps). The worst path is the same
 ``s_ingest_tuser[0]`` to ``u_ingest_stager`` path as in 1.1. Its launch is the ingest budget counted from the latest

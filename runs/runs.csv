@@ -35,3 +35,6 @@ gating_02,e610ebe,release 1.1 against 1.0 (route_11),91982,15341.9,22859,5.2,60.
 signoff_06,e610ebe,make signoff --release from a clean checkout of e610ebe (route_11; release 1.1),91982,15342.0,22859,5.2,60.2,23.1,0.0,6.9,162,0,signoff_06.rst
 eco_01,7d26d68,release 1.2 change on route_11 (18 cells; 52 nets rerouted),92000,15344.3,22861,5.2,60.2,23.7,0.0,6.9,,0,eco_01.rst
 signoff_07,100f5a5,make base-signoff --release from a clean checkout (route_11; release 1.1 unchanged),91982,15341.9,22859,5.2,60.2,23.1,0.0,6.9,162,0,signoff_07.rst
+signoff_08,584835f,make eco-signoff --release from a clean checkout (eco_01): FAIL electrical (slew 0.448 ns on clear_q's output),92000,15344.3,22861,5.2,60.2,23.7,0.0,6.9,,0,signoff_08.rst
+eco_02,08cdc87,release 1.2 change with the repair round (20 cells; 52 nets rerouted),92002,15344.5,22861,5.2,60.2,23.2,0.0,6.9,,0,eco_01.rst
+signoff_09,08cdc87,sign-off command with --only on eco_02: every layout check passes,92002,15344.5,22861,5.2,60.2,23.2,0.0,6.9,,0,signoff_08.rst
