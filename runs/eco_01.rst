@@ -143,7 +143,14 @@ clock skew, the command's count         73.2 ps                 73.2 ps
 wire length                             895,071 um              895,485 um
 ======================================= ======================= =======================
 
-Setup at SS in ``func`` and ``bist`` lost 2.5 ps by the timing report (20.94 to 18.47 ps). The worst path is the same
-``s_ingest_tuser[0]`` to ``u_ingest_stager`` path as in 1.1. Its launch is the ingest budget counted from the latest
-port register's clock, and that clock arrives 2.5 ps later in the extraction of the changed block, on a leaf net that
-the change did not touch. It was not traced further.
+Setup at SS in ``func`` and ``bist`` reads 1.9 ps less in the timing report on eco_02 (20.94 to 19.07 ps; 18.47 ps
+on eco_01). The worst path is the same ``s_ingest_tuser[0]`` to ``u_ingest_stager`` path as in 1.1, with the same
+cells and delays from the port on. Its launch is the ingest budget counted from the port reference register, which
+the constraints' ``at_mean_arrival clk`` takes as the register whose clock arrival, midway between early and late,
+lies nearest the mean of all registers of ``clk``. Two registers lie within 0.01 ps of each other there: in 1.1
+``u_bitmap_window_3.u_command_queue.g_gated.g_entry[0].word[6]`` (early 323.89 ps, late 382.24 ps at SS), and in
+the change ``u_offset_window_0.staging_data[500]`` (early 322.02 ps, late 384.14 ps). Each register's own arrivals
+are the same in both layouts to 0.01 ps (a trace session on both final databases with their parasitics, 24 December
+2026); the two new flops and the changed loads moved the mean enough to swap the choice. The reference's late arrival
+is 1.9 ps later, which the input budget's setup check loses and its hold check gains; no path's delay changed. The
+sign-off command, which reads its own extraction, gave +23.1 ps for 1.1 and +23.2 ps for eco_02.
