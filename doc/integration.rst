@@ -19,8 +19,11 @@ Release 1.2 adds the counter clear (``CTRL`` bit 2, ``clear_counters``) and read
 byte is the revision. It is an engineering change on release 1.1's routed block, so for the chip it changes the
 register map and nothing else: the ports, the pin order and pin shapes, the outline, the macros, the power grid and
 the clock tree are 1.1's, and the hand-off LEF is 1.1's file exactly (``make eco-views`` compares them). Software tells
-the releases apart by the revision, since 1.1 ignores bit 2. The port budgets, the port registers and their clock
-arrivals are unchanged, because no new cell sits on a port path. Note that the base layers change too. The 1.1 base
+the releases apart by the revision, since 1.1 ignores bit 2. No new cell sits on a port path, and the port registers'
+clock arrivals are unchanged. In the hand-off SDCs, ``clk``'s port delays are 1.1's; ``clk_cfg``'s mean arrival moves
+0.3 ps later (323.0 ps early and 382.2 ps late at SS, from 322.7 and 381.9), since the new capture register joins
+that clock, and the register port's and ``irq``'s delays move with it (``make views`` on both blocks, eco_02 against
+route_11). Note that the base layers change too. The 1.1 base
 holds no spare cells, so the 20 new cells (two scan flops, 16 gates and two buffers) are placed in free sites of the register
 block's rows, and the change is not metal-only. A chip that holds 1.1's GDS must take 1.2's in full, with its netlist,
 parasitics and timing models, from ``make views`` on the changed block (``build/eco/views``). The scan chains keep
