@@ -22,11 +22,11 @@ the clock tree are 1.1's, and the hand-off LEF is 1.1's file exactly (``make eco
 the releases apart by the revision, since 1.1 ignores bit 2. No new cell sits on a port path, and the port registers'
 clock arrivals are unchanged. In the hand-off SDCs, ``clk``'s port delays are 1.1's; ``clk_cfg``'s mean arrival moves
 0.3 ps later (323.0 ps early and 382.2 ps late at SS, from 322.7 and 381.9), since the new capture register joins
-that clock, and the register port's and ``irq``'s delays move with it (``make views`` on both blocks, eco_02 against
+that clock, and the register port's and ``irq``'s delays move with it (``make views`` and ``make eco-views``, eco_02 against
 route_11). Note that the base layers change too. The 1.1 base
 holds no spare cells, so the 20 new cells (two scan flops, 16 gates and two buffers) are placed in free sites of the register
 block's rows, and the change is not metal-only. A chip that holds 1.1's GDS must take 1.2's in full, with its netlist,
-parasitics and timing models, from ``make views`` on the changed block (``build/eco/views``). The scan chains keep
+parasitics and timing models, from ``make eco-views``, which runs ``make views`` on the changed block (``build/eco/views``). The scan chains keep
 their ports, and chains 5 and 15 are one flop longer, at 1,430 flops. The figures for
 release 1.2 come from eco_02 and its sign-off runs signoff_08 and signoff_09.
 
