@@ -253,7 +253,7 @@ the requirements and the plan's section Counter clear. Its findings are E1 to E4
        branch of their own. In 1.1 no counter flop is behind a gate, and the branch would reach one through its
        enable all the same.
      - ``+test=counter_clear``: reads in every ``clk_cfg`` cycle around clears with every segment and carry
-       non-zero, on the patched RTL and on the change's final netlist (gate simulation in ``signoff_08`` and ``signoff_09``); the
+       non-zero, on the patched RTL and on the change's final netlist (gate simulation in ``signoff_10``); the
        planted fault ``counter_clear_segment`` (a middle segment that keeps its count) is caught by it.
    * - E2
      - About 259 flops must be zeroed in one cycle. A gate in front of each adds at least 259 cells against the

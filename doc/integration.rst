@@ -28,7 +28,7 @@ holds no spare cells, so the 20 new cells (two scan flops, 16 gates and two buff
 block's rows, and the change is not metal-only. A chip that holds 1.1's GDS must take 1.2's in full, with its netlist,
 parasitics and timing models, from ``make eco-views``, which runs ``make views`` on the changed block (``build/eco/views``). The scan chains keep
 their ports, and chains 5 and 15 are one flop longer, at 1,430 flops. The figures for
-release 1.2 come from eco_02 and its sign-off runs signoff_08 and signoff_09.
+release 1.2 come from eco_02 and its release run signoff_10 (``make signoff SIGNOFF_ARGS=--release`` at ``79824a4``: SIGNOFF PASS for both releases).
 
 Outline and pins
 ----------------

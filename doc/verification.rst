@@ -230,7 +230,7 @@ only the ``rst_n`` reset, carries that ignore the clear, an uncleared input stag
 ignored and the old ``ID`` each made it fail. The sign-off's fault ``counter_clear_segment`` plants the first of these
 again.
 
-The change's final netlist runs every bench run in the sign-off command's gate simulation, and the project runs the
+The change's final netlist runs every bench run in the sign-off command's gate simulation (``signoff_10``), and the project runs the
 BIST run, the scan flush through every chain and the four-state reset check on it. On a netlist ``scan_out`` shows
 each chain's last flop, which holds data without a reset value, so the reset check allows ``scan_out`` alone to stay
 unknown there.

@@ -38,3 +38,4 @@ signoff_07,100f5a5,make base-signoff --release from a clean checkout (route_11; 
 signoff_08,584835f,make eco-signoff --release from a clean checkout (eco_01): FAIL electrical (slew 0.448 ns on clear_q's output),92000,15344.3,22861,5.2,60.2,23.7,0.0,6.9,,0,signoff_08.rst
 eco_02,08cdc87,release 1.2 change with the repair round (20 cells; 52 nets rerouted),92002,15344.5,22861,5.2,60.2,23.2,0.0,6.9,,0,eco_01.rst
 signoff_09,08cdc87,sign-off command with --only on eco_02: every layout check passes,92002,15344.5,22861,5.2,60.2,23.2,0.0,6.9,,0,signoff_08.rst
+signoff_10,79824a4,make signoff --release from a clean checkout: SIGNOFF PASS for release 1.1 (route_11) and release 1.2 (eco_02),92002,15344.5,22861,5.2,60.2,23.2,0.0,6.9,,0,signoff_10.rst

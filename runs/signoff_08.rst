@@ -56,5 +56,5 @@ check on the final netlist, cell mix (SLVT 5.2% of 92,002 cells, hold buffers 3.
 netlist (17 of 17 in 5,131 cycles), the clock report (skew 76.2 ps at SS, as in 1.1), the port report, the paths
 through the new cells and the views, whose LEF equals release 1.1's. The drop check on eco_02 reads signoff_09's
 report: VDD 1.48%, VSS 1.59%. The reports of the changed block (``make eco-reports``), which failed in signoff_08
-because the patched copy lacked the limits file, passed once the copy took ``signoff/`` as well. Release 1.2 is therefore not yet signed off as one run: the whole ``make eco-signoff SIGNOFF_ARGS=--release``
-on eco_02 is the next run, and ``signoff/pending`` lists it.
+because the patched copy lacked the limits file, passed once the copy took ``signoff/`` as well. Release 1.2 was then not yet signed off as one run. The whole release run on eco_02 followed as ``signoff_10``
+(``make signoff SIGNOFF_ARGS=--release``, ``runs/signoff_10.rst``), with SIGNOFF PASS.
