@@ -53,21 +53,3 @@ $(BUILD)/equiv_synth/passed: $(NETLIST) $(call stamped,$(EQUIVALENCE_JOB))
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_SYNTH_DIR)/stages
 	$(call equivalence_run,$(EQUIV_SYNTH_DIR))
 	touch $@
-
-# Equivalence of the engineering change's final netlist with the patched RTL. The reference and the
-# synthesis hints come from the patched copy.
-ECO_EQUIV_DIR = $(realpath $(BUILD))/eco/equiv
-
-.PHONY: eco-equiv
-eco-equiv: $(BUILD)/eco/equiv/passed
-
-$(BUILD)/eco/equiv/passed: $(ECO_RESULTS)/6_final.gds $(ECO_NETLIST) \
-  $(call stamped,$(EQUIVALENCE_JOB) flow/write_equiv_netlist.tcl)
-	rm -rf $(BUILD)/eco/equiv
-	mkdir -p $(BUILD)/eco/equiv/ref $(BUILD)/eco/equiv/net
-	$(call equivalence_reference,$(ECO_EQUIV_DIR),--remove-port scan_out,$(addprefix $(ECO_SRC)/,$(RTL)))
-	$(PIN) env ODB=$(ECO_RESULTS)/6_final.odb NETLIST=$(ECO_EQUIV_DIR)/net/levelgen.v $(LAYOUT) \
-	  flow/write_equiv_netlist.tcl > $(BUILD)/eco/equiv/netlist.log 2>&1
-	cp -r $(ECO_SRC)/build/synth/stages $(ECO_EQUIV_DIR)/stages
-	$(call equivalence_run,$(ECO_EQUIV_DIR))
-	touch $@

@@ -3,6 +3,10 @@
 # The netlist runs on the kit's cell models with their timing left out. A run that passes
 # SIMULATION_LIMIT seconds is stopped, and the check then fails as a time-out.
 NETLIST_SIMULATOR = $(SIMULATOR) -nospecify
+
+# Every bench run gets the first clock's period from design.json, last, as the sign-off command
+# gives it.
+BENCH_PERIOD := +period_ns=$(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 SIMULATION_LIMIT ?= 1800
 CELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SRAM_MODELS = $(addprefix tb/macros/,fakeram_256x64.sv fakeram7_64x256.sv fakeregfile_128x64.sv)
@@ -73,7 +77,7 @@ bist-simulation:
 	done > $(BIST_CHECK_DIR)/files.f)
 	printf '%s\n' $(abspath $(BIST_SOURCES)) >> $(BIST_CHECK_DIR)/files.f
 	{ timeout $(BIST_LIMIT) $(PIN) $(if $(BIST_NETLIST),$(NETLIST_SIMULATOR),$(SIMULATOR)) -f $(BIST_CHECK_DIR)/files.f \
-	  --top levelgen_tb $(BIST_PLUSARGS) > $(BIST_CHECK_DIR)/sim.log 2>&1; echo $$? > $(BIST_CHECK_DIR)/sim.status; }
+	  --top levelgen_tb $(BIST_PLUSARGS) $(BENCH_PERIOD) > $(BIST_CHECK_DIR)/sim.log 2>&1; echo $$? > $(BIST_CHECK_DIR)/sim.status; }
 
 # Workload run for the power report
 # The RTL runs the test with a dump, from which the window is taken: the first ingest beat to the
@@ -97,7 +101,7 @@ $(WORKLOAD_DIR)/activity.saif: $(call stamped_list,WORKLOAD_RTL_SOURCES) $(wildc
 	rm -rf $(WORKLOAD_DIR)
 	mkdir -p $(WORKLOAD_DIR)/cells
 	printf '%s\n' $(abspath $(WORKLOAD_RTL_SOURCES)) > $(WORKLOAD_DIR)/rtl.f
-	{ timeout $(WORKLOAD_LIMIT) $(PIN) $(SIMULATOR) -f $(WORKLOAD_DIR)/rtl.f --top levelgen_tb $(WORKLOAD_PLUSARGS) \
+	{ timeout $(WORKLOAD_LIMIT) $(PIN) $(SIMULATOR) -f $(WORKLOAD_DIR)/rtl.f --top levelgen_tb $(WORKLOAD_PLUSARGS) $(BENCH_PERIOD) \
 	  -vcd $(WORKLOAD_DIR)/rtl.vcd > $(WORKLOAD_DIR)/rtl.log 2>&1; echo $$? > $(WORKLOAD_DIR)/rtl.status; }
 	python3 scripts/workload_window.py window --vcd $(WORKLOAD_DIR)/rtl.vcd --log $(WORKLOAD_DIR)/rtl.log \
 	  --status $(WORKLOAD_DIR)/rtl.status --out $(WORKLOAD_DIR)/window.txt
@@ -108,9 +112,9 @@ $(WORKLOAD_DIR)/activity.saif: $(call stamped_list,WORKLOAD_RTL_SOURCES) $(wildc
 	done > $(WORKLOAD_DIR)/files.f
 	printf '%s\n' $(abspath $(WORKLOAD_NETLIST_SOURCES)) >> $(WORKLOAD_DIR)/files.f
 	{ timeout $(WORKLOAD_LIMIT) $(PIN) $(NETLIST_SIMULATOR) -f $(WORKLOAD_DIR)/files.f --top levelgen_tb \
-	  $(WORKLOAD_PLUSARGS) > $(WORKLOAD_DIR)/sim.log 2>&1; echo $$? > $(WORKLOAD_DIR)/sim.status; }
+	  $(WORKLOAD_PLUSARGS) $(BENCH_PERIOD) > $(WORKLOAD_DIR)/sim.log 2>&1; echo $$? > $(WORKLOAD_DIR)/sim.status; }
 	{ timeout $(WORKLOAD_LIMIT) $(PIN) $(NETLIST_SIMULATOR) -f $(WORKLOAD_DIR)/files.f --top levelgen_tb \
-	  $(WORKLOAD_PLUSARGS) --activity $(WORKLOAD_DIR)/window.saif --activity-scope $(WORKLOAD_SCOPE) \
+	  $(WORKLOAD_PLUSARGS) $(BENCH_PERIOD) --activity $(WORKLOAD_DIR)/window.saif --activity-scope $(WORKLOAD_SCOPE) \
 	  --activity-from $$(awk '$$1 == "start_time" {print $$2}' $(WORKLOAD_DIR)/window.txt) \
 	  -timeout $$(awk '$$1 == "end_time" {print $$2}' $(WORKLOAD_DIR)/window.txt) \
 	  > $(WORKLOAD_DIR)/activity.log 2>&1; echo $$? > $(WORKLOAD_DIR)/activity.status; }
@@ -136,7 +140,7 @@ define bench_runs
 	printf '%s\n' $(abspath $(BENCH_SOURCES)) > $(1)/files.f
 	$(BENCH_RUNS) > $(1)/runs.txt
 	index=0; while read -r args; do index=$$((index + 1)); log=$(1)/run$$index.log; \
-	  timeout $(BENCH_LIMIT) $(PIN) $(SIMULATOR) -f $(1)/files.f --top levelgen_tb $(2) $$args < /dev/null \
+	  timeout $(BENCH_LIMIT) $(PIN) $(SIMULATOR) -f $(1)/files.f --top levelgen_tb $(2) $$args $(BENCH_PERIOD) < /dev/null \
 	    > $$log 2>&1; status=$$?; \
 	  if [ $$status = 0 ] && [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then echo "pass  $$args$(3)"; \
 	  elif [ $$status = 124 ]; then echo "FAIL  $$args$(3), timed out (see $$log)"; \
