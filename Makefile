@@ -18,17 +18,6 @@ LOGS := $(FLOW_DIR)/logs/asap7/levelgen/base
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-# Release 1.2's engineering change: a patched copy of the sources and a variant of the flow's results
-ECO_PATCH := eco/counter_clear.patch
-ECO_DIR := $(BUILD)/eco
-ECO_SRC := $(ECO_DIR)/src
-ECO_COPIED := rtl tb model tests/cases design.json Makefile tools flow scripts constraints signoff
-ECO_SOURCES := $(RTL) $(wildcard tb/*.sv tb/*/*.sv) model/levelgen_model.py design.json
-ECO_NETLIST := $(ECO_SRC)/build/synth/levelgen.v
-ECO_VARIANT := eco
-ECO_RESULTS := $(FLOW_DIR)/results/asap7/levelgen/$(ECO_VARIANT)
-ECO_REPORTS := $(FLOW_DIR)/reports/asap7/levelgen/$(ECO_VARIANT)
-ECO_LOGS := $(FLOW_DIR)/logs/asap7/levelgen/$(ECO_VARIANT)
 SYNTH_SOURCES ?= $(RTL)
 NETLIST := $(SYNTH_DIR)/levelgen.v
 FUNC_SDC := constraints/func.sdc
@@ -48,7 +37,7 @@ ORFS := $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(THREADS) OPENROAD_EXE=$(LAYOUT_EXE) DONT_USE_CELLS="$(DONT_USE)" $(LAYOUT_FLOW_ARGS) $(FLOW_ARGS)
 
 .PHONY: all synth pins floorplan place report cts groute route final picture equiv early signoff-lock check-layout \
-  scan-flush reset-check bench random-start test check signoff base-signoff eco-lock clean
+  scan-flush reset-check bench random-start test check signoff clean
 
 all: place report
 
@@ -193,10 +182,6 @@ early: $(RESULTS)/3_place.def
 signoff-lock:
 	signoff run signoff/levelgen.toml --only lock,design,bench,mutants,coverage
 
-# The patched copy's bench, with release 1.2's test of the counter clear
-eco-lock: eco-source
-	signoff run signoff/levelgen_eco.toml --only lock,design,bench --out $(BUILD)/signoff/levelgen_eco_lock
-
 # Scan flush through every chain of the placed netlist. SCAN_ODB and SCAN_FLUSH_DIR take it to
 # another stage's database.
 SCAN_FLUSH_DIR ?= $(BUILD)/scan_flush
@@ -247,148 +232,31 @@ test:
 	python3 -m pytest -q -p no:cacheprovider tests
 
 # Whole sign-off: the block from RTL to GDS, the sign-off command in every mode and the project's
-# own checks, for release 1.1's block and then for release 1.2's change of it (eco-signoff, below).
-# Every check runs even when an earlier one fails, and the target fails unless both verdicts are
-# SIGNOFF PASS and every own check passes.
+# own checks. Every check runs even when an earlier one fails, and the target fails unless the
+# verdict is SIGNOFF PASS and every own check passes.
 SIGNOFF_JOBS ?= 4
 # SIGNOFF_ARGS=--record writes the run's main figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 SIGNOFF_OUT ?= $(BUILD)/signoff/levelgen
 SIGNOFF_CHECKS := check-layout scan-flush reset-check cell-mix ir-check bist-check clock-report views reports port-report
 
-signoff:
+signoff: final picture
 	rm -f $(BUILD)/signoff_failed.txt
-	$(MAKE) --no-print-directory base-signoff || echo "release 1.1: make base-signoff failed" >> $(BUILD)/signoff_failed.txt
-	$(MAKE) --no-print-directory eco-signoff || echo "release 1.2: make eco-signoff failed" >> $(BUILD)/signoff_failed.txt
+	$(PIN) signoff run signoff/levelgen.toml -j $(SIGNOFF_JOBS) -D layout=$(RESULTS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) \
+	  || echo "sign-off command: exit $$?" >> $(BUILD)/signoff_failed.txt
+	python3 -c 'import json, sys; verdict = json.load(open(sys.argv[1]))["verdict"]; \
+	  sys.exit(0 if verdict == "PASS" else f"sign-off command: SIGNOFF {verdict}")' $(SIGNOFF_OUT)/report.json \
+	  2>> $(BUILD)/signoff_failed.txt || true
+	for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check SCAN_ODB=$(RESULTS)/6_final.odb SCAN_FLUSH_DIR=$(BUILD)/scan_flush_final \
+	    IR_REPORT=$(SIGNOFF_OUT)/report.json || echo "$$check: failed" >> $(BUILD)/signoff_failed.txt; \
+	done
 	@if [ -s $(BUILD)/signoff_failed.txt ]; then echo "make signoff: FAIL"; cat $(BUILD)/signoff_failed.txt; exit 1; fi
 	@echo "make signoff: PASS"
 
-# Release 1.1's block alone
-base-signoff: final picture
-	rm -f $(BUILD)/base_signoff_failed.txt
-	$(PIN) signoff run signoff/levelgen.toml -j $(SIGNOFF_JOBS) -D layout=$(RESULTS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) \
-	  || echo "sign-off command: exit $$?" >> $(BUILD)/base_signoff_failed.txt
-	python3 -c 'import json, sys; verdict = json.load(open(sys.argv[1]))["verdict"]; \
-	  sys.exit(0 if verdict == "PASS" else f"sign-off command: SIGNOFF {verdict}")' $(SIGNOFF_OUT)/report.json \
-	  2>> $(BUILD)/base_signoff_failed.txt || true
-	for check in $(SIGNOFF_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check SCAN_ODB=$(RESULTS)/6_final.odb SCAN_FLUSH_DIR=$(BUILD)/scan_flush_final \
-	    IR_REPORT=$(SIGNOFF_OUT)/report.json || echo "$$check: failed" >> $(BUILD)/base_signoff_failed.txt; \
-	done
-	@if [ -s $(BUILD)/base_signoff_failed.txt ]; then echo "make base-signoff: FAIL"; cat $(BUILD)/base_signoff_failed.txt; exit 1; fi
-	@echo "make base-signoff: PASS"
-
 # Everything CI runs
-check: test signoff-lock eco-lock place report check-layout equiv early scan-flush reset-check
+check: test signoff-lock place report check-layout equiv early scan-flush reset-check
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(BUILD)/equiv $(BUILD)/signoff $(BUILD)/scan_flush $(BUILD)/scan_flush_final \
-	  $(BUILD)/reset_check $(BUILD)/bist_check $(BUILD)/views $(ECO_DIR)
-
-# Engineering change of release 1.2
-# Release 1.1's sources and scripts stay as they are, so the stages above still rebuild its routed
-# block. The change is a patch that is applied to a copy of the sources. The copy is synthesized only
-# as the reference for equivalence, and flow/eco.tcl makes the change on 1.1's routed database.
-
-.PHONY: eco-source eco-synth eco
-eco-source: $(ECO_DIR)/design.json
-
-# The copy keeps its own build folder, whose content stamps spare a new synthesis when a change of the
-# patch leaves the RTL as it was.
-$(ECO_DIR)/design.json: $(call stamped_list,ECO_SOURCES) $(call stamped,$(ECO_PATCH) scripts/eco_design.py)
-	mkdir -p $(ECO_SRC)
-	find $(ECO_SRC) -mindepth 1 -maxdepth 1 ! -name build -exec rm -rf {} +
-	tar cf - $(ECO_COPIED) | tar xf - -C $(ECO_SRC)
-	patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch -s < $(ECO_PATCH)
-	python3 scripts/eco_design.py $(ECO_SRC)/design.json $(ECO_SRC) > $@
-
-eco-synth: $(ECO_NETLIST)
-
-$(ECO_NETLIST): $(ECO_DIR)/design.json
-	$(MAKE) --no-print-directory -C $(ECO_SRC) synth THREADS=$(THREADS) CPUS=$(CPUS)
-
-# The change on the routed database, then the flow's final report and GDS of the changed block
-eco: $(ECO_RESULTS)/6_final.gds
-
-$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.gds $(ECO_NETLIST) $(call stamped,flow/eco.tcl flow/layer_rc.tcl)
-	rm -rf $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
-	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	$(PIN) env $(LAYOUT_FLOW_ARGS) PROJECT=$(PROJECT) ODB_IN=$(RESULTS)/6_final.odb SDC_IN=$(RESULTS)/6_final.sdc \
-	  CHAINS_IN=$(REPORTS)/scan_chains.txt ODB_OUT=$(ECO_RESULTS)/6_1_fill.odb REPORTS_DIR=$(ECO_REPORTS) \
-	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(LAYOUT) flow/eco.tcl > $(ECO_LOGS)/6_0_eco.log 2>&1 \
-	  || (tail -30 $(ECO_LOGS)/6_0_eco.log; exit 1)
-
-$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
-	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_final.sdc do-6_report
-	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-gds
-
-# Sign-off of release 1.2: the sign-off command on the changed block and the project's own checks of
-# it. The checks that read the testbench or the register package run in the patched copy.
-ECO_SIGNOFF_OUT ?= $(BUILD)/signoff/levelgen_eco
-ECO_CHECKS := eco-check-layout eco-scan-flush eco-reset-check eco-cell-mix eco-ir-check eco-bist-check \
-  eco-clock-report eco-views eco-reports eco-port-report eco-paths
-ECO_COPY_MAKE = $(MAKE) --no-print-directory -C $(ECO_SRC) THREADS=$(THREADS) CPUS=$(CPUS) \
-  RESULTS=$(abspath $(ECO_RESULTS)) REPORTS=$(abspath $(ECO_REPORTS)) LOGS=$(abspath $(LOGS)) \
-  IR_REPORT=$(abspath $(ECO_SIGNOFF_OUT))/report.json
-
-.PHONY: eco-picture eco-signoff $(ECO_CHECKS)
-
-# Paths through the new cells, setup at SS and hold at FF among them
-eco-paths: $(ECO_RESULTS)/6_final.gds $(call stamped,flow/eco_paths.tcl flow/load_corner.tcl)
-	for corner in slow fast; do \
-	  $(PIN) env PROJECT=$(PROJECT) TIMING_CORNER=$$corner ODB=$(ECO_RESULTS)/6_final.odb SPEF=$(ECO_RESULTS)/6_final.spef \
-	    SDC=$(FUNC_SDC) CHANGES=$(ECO_REPORTS)/eco_changes.txt REPORT=$(ECO_REPORTS)/eco_paths_$$corner.txt \
-	    PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(LAYOUT) flow/eco_paths.tcl > $(ECO_LOGS)/eco_paths_$$corner.log 2>&1 \
-	    || { tail -3 $(ECO_LOGS)/eco_paths_$$corner.log; exit 1; }; \
-	  sed -n '1,/^Startpoint/p' $(ECO_REPORTS)/eco_paths_$$corner.txt | sed '$$d'; \
-	done
-
-eco-check-layout: $(ECO_RESULTS)/6_final.gds
-	$(PIN) env ODB=$(ECO_RESULTS)/6_final.odb DEF=$(ECO_DIR)/layout_check.def $(LAYOUT) flow/write_def.tcl \
-	  > $(ECO_DIR)/layout_check.log 2>&1
-	python3 scripts/check_layout.py --def $(ECO_DIR)/layout_check.def --netlist $(ECO_NETLIST) \
-	  $(addprefix --lef ,$(LAYOUT_LEFS)) --pins flow/levelgen.pins --config flow/config.mk
-
-eco-scan-flush: $(ECO_RESULTS)/6_final.gds
-	$(MAKE) --no-print-directory scan-flush SCAN_ODB=$(ECO_RESULTS)/6_final.odb SCAN_FLUSH_DIR=$(ECO_DIR)/scan_flush \
-	  SCAN_REPORT=$(ECO_REPORTS)/scan_chains.txt
-
-eco-reset-check: $(ECO_RESULTS)/6_final.gds
-	$(MAKE) --no-print-directory reset-check RESET_NETLIST=$(ECO_RESULTS)/6_final.v RESET_CHECK_DIR=$(ECO_DIR)/reset_check
-
-eco-cell-mix: $(ECO_RESULTS)/6_final.gds
-	$(MAKE) --no-print-directory cell-mix CELL_MIX_DEF=$(ECO_RESULTS)/6_final.def
-
-eco-ir-check:
-	$(MAKE) --no-print-directory ir-check IR_REPORT=$(ECO_SIGNOFF_OUT)/report.json
-
-eco-bist-check eco-clock-report eco-reports eco-port-report: $(ECO_RESULTS)/6_final.gds
-	$(ECO_COPY_MAKE) $(patsubst eco-%,%,$@)
-
-# Pins and outline are frozen, so the changed block's abstract must equal 1.1's.
-eco-views: $(ECO_RESULTS)/6_final.gds views
-	$(MAKE) --no-print-directory views VIEWS_DIR=$(ECO_DIR)/views VIEWS_RESULTS=$(ECO_RESULTS)
-	cmp $(VIEWS_DIR)/levelgen.lef $(ECO_DIR)/views/levelgen.lef && echo "views: the LEF equals release 1.1's"
-
-eco-picture: doc/layout_eco.png
-
-doc/layout_eco.png: $(ECO_RESULTS)/6_final.gds $(call stamped,flow/picture.tcl)
-	env DEF=$(ECO_RESULTS)/6_final.def IMAGE=$(realpath $(BUILD))/eco/layout_large.png \
-	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 QT_QPA_PLATFORM=offscreen \
-	  openroad -exit -no_splash -no_init -gui flow/picture.tcl > $(ECO_LOGS)/picture.log 2>&1
-	/usr/bin/magick $(BUILD)/eco/layout_large.png -resize 1000x -colors 64 $@
-
-eco-signoff: eco eco-picture
-	rm -f $(BUILD)/eco_signoff_failed.txt
-	$(PIN) signoff run signoff/levelgen_eco.toml -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS) \
-	  || echo "sign-off command, release 1.2: exit $$?" >> $(BUILD)/eco_signoff_failed.txt
-	python3 -c 'import json, sys; verdict = json.load(open(sys.argv[1]))["verdict"]; \
-	  sys.exit(0 if verdict == "PASS" else f"sign-off command, release 1.2: SIGNOFF {verdict}")' \
-	  $(ECO_SIGNOFF_OUT)/report.json 2>> $(BUILD)/eco_signoff_failed.txt || true
-	for check in $(ECO_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || echo "$$check: failed" >> $(BUILD)/eco_signoff_failed.txt; \
-	done
-	@if [ -s $(BUILD)/eco_signoff_failed.txt ]; then echo "make eco-signoff: FAIL"; cat $(BUILD)/eco_signoff_failed.txt; exit 1; fi
-	@echo "make eco-signoff: PASS"
+	  $(BUILD)/reset_check $(BUILD)/bist_check $(BUILD)/views

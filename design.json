@@ -26,7 +26,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.941, "target_ns": 0.941}
+    {"port": "clk", "period_ns": 0.833, "target_ns": 0.833}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "bench": {
@@ -36,7 +36,7 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "plusargs": ["+test=directed,ring_wrap", "+test=random +seed=1", "+test=random +seed=2",
-                 "+test=phase,empty,malformed,rate",
+                 "+test=phase,empty,malformed,rate,counter_clear",
                  "+test=resets", "+test=resets +seed=3", "+test=resets +seed=4", "+test=resets +seed=13",
                  "+test=resets +seed=15", "+test=bist",
                  "+test=bist_fault +stuck_macro=u_bitmap_window_2 +stuck_bit=5 +stuck_value=1 +late_macro=u_offset_window_3.u_even +late_bit=37 +late_after=5119",

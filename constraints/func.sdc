@@ -1,7 +1,7 @@
 # levelgen functional constraints (ps, fF)
 
 # Core clock
-create_clock -name clk -period 941 [get_ports clk]
+create_clock -name clk -period 833 [get_ports clk]
 
 # Register clock
 # clk_cfg is created on the divider's clock gate output, never on the phase register, so that
@@ -28,6 +28,16 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fake
 # scan shift and the BIST collars included.
 if {![info exists ::env(LEVELGEN_ALL_MODES)]} {
   set_case_analysis 0 [get_ports {test_mode scan_en}]
+}
+
+# The chip changes scan_en and test_mode only while the shift clock runs, and they are held at 0
+# in functional and BIST use. The layout therefore times their paths over twelve core periods
+# (9,996 ps, the shift period less 4 ps) with the shift mode's 4 ns input delay, and keeps their
+# hold check at the same edge. The shift mode's sign-off constraints time the same paths at 10 ns.
+if {[info exists ::env(LEVELGEN_ALL_MODES)]} {
+  set test_controls [get_ports {test_mode scan_en}]
+  set_multicycle_path -setup 12 -from $test_controls
+  set_multicycle_path -hold 11 -from $test_controls
 }
 
 # BIST select registers
@@ -86,12 +96,15 @@ set_input_delay {*}$outside_cfg -max 940 [get_ports {s_axil_*} -filter "directio
 set_input_delay {*}$outside_cfg -min 0 [get_ports {s_axil_*} -filter "direction == input"]
 set_output_delay {*}$outside_cfg -max 940 [get_ports {s_axil_*} -filter "direction == output"]
 set_output_delay {*}$outside_cfg -min 0 [get_ports {s_axil_*} -filter "direction == output"]
-set_output_delay {*}$outside_cfg -max 941 [get_ports irq]
+set_output_delay {*}$outside_cfg -max 833 [get_ports irq]
 set_output_delay {*}$outside_cfg -min 0 [get_ports irq]
 
 # Control and scan ports, half the core period
 set control_inputs [get_ports {cfg_phase rst_n test_mode scan_en scan_in[*]}]
-set_input_delay {*}$outside -max 470.5 $control_inputs
+set_input_delay {*}$outside -max 416.5 $control_inputs
 set_input_delay {*}$outside -min 0 $control_inputs
-set_output_delay {*}$outside -max 470.5 [get_ports {scan_out[*]}]
+if {[info exists ::env(LEVELGEN_ALL_MODES)]} {
+  set_input_delay {*}$outside -max 4000 $test_controls
+}
+set_output_delay {*}$outside -max 416.5 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

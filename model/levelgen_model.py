@@ -509,6 +509,40 @@ def malformed_batches(rng):
     return made, base
 
 
+# Counters
+
+COUNTERS = ("BATCHES_IN", "BATCHES_OUT", "LEVEL_PAIRS", "VALUES_OUT")
+READ_LAG = 5
+CLEAR_LAG = 2
+
+
+def counter_step(counter, keep, last):
+    """What one accepted beat adds to a counter: the batch counters count tlast beats, LEVEL_PAIRS the pairs that
+    tkeep marks and VALUES_OUT the lanes, four tkeep bits each."""
+    if counter in ("BATCHES_IN", "BATCHES_OUT"):
+        return int(bool(last))
+    if counter == "LEVEL_PAIRS":
+        return bin(keep).count("1")
+    if counter == "VALUES_OUT":
+        return bin(keep).count("1") // 4
+    raise ValueError(f"unknown counter {counter}")
+
+
+def counter_read(steps, read_edge, clears=()):
+    """What a counter read returns when its address handshake is sampled at read_edge. steps maps the clk edge at
+    which a beat was accepted to what it adds, and clears holds the W of each CTRL write of clear_counters. A clear
+    acts at W + 2, and a read sees it from W + 4 on. The read returns what was accepted at edges up to read_edge - 5
+    and, once it sees a clear, from that clear's W + 3 on, so reads at W + 4 and W + 6 return 0."""
+    for write_edge in clears:
+        if (read_edge - write_edge) % 2:
+            raise ValueError(f"read at {read_edge} and clear at {write_edge} are not both edges of clk_cfg")
+    seen = [write_edge for write_edge in clears if read_edge >= write_edge + 2 * CLEAR_LAG]
+    first = max(seen) + CLEAR_LAG + 1 if seen else None
+    total = sum(step for edge, step in steps.items()
+                if edge <= read_edge - READ_LAG and (first is None or edge >= first))
+    return total & MASK32
+
+
 # Self-checks from the worked examples
 
 def selftest():
@@ -583,6 +617,35 @@ def selftest():
     # Interleaving keeps value beats at most two apart
     wide = Batch(Schema(1, (True,), True), [list(range(64))] * 16)
     expect("interleaved gap", value_beat_gap(wide.beats("interleaved")), 2)
+
+    # Counter clear: LEVEL_PAIRS at 0x0030_0A10 on an idle lane, CTRL = 0x5 taken at W
+    w = 1000
+    idle = {0: 0x0030_0A10}
+    expect("clear example, read at W + 2", counter_read(idle, w + 2, [w]), 0x0030_0A10)
+    expect("clear example, reads from W + 4", [counter_read(idle, w + step, [w]) for step in range(4, 40, 2)],
+           [0] * 18)
+    busy = dict(idle)
+    busy.update({edge: 8 for edge in range(w - 20, w + 40)})
+    expect("clear example, 8 pairs an edge, reads at W + 8 and W + 10",
+           [counter_read(busy, w + 8, [w]), counter_read(busy, w + 10, [w])], [8, 24])
+    expect("clear example, 8 pairs an edge, reads at W + 4 and W + 6",
+           [counter_read(busy, w + 4, [w]), counter_read(busy, w + 6, [w])], [0, 0])
+    expect("clear example, 8 pairs an edge, read at W + 2", counter_read(busy, w + 2, [w]), 0x0030_0A10 + 8 * 18)
+
+    # The boundary: a beat at W + 2 is cleared, one at W + 3 counted, and a read misses the last four edges
+    expect("beat at W + 2", counter_read({w + 2: 1}, w + 40, [w]), 0)
+    expect("beat at W + 3", counter_read({w + 3: 1}, w + 8, [w]), 1)
+    expect("beat at R - 5 and R - 4", counter_read({w - 5: 3, w - 4: 5}, w), 3)
+    expect("read without a clear", counter_read({10: 2, 20: 3}, w, [w + 2]), 5)
+    expect("second clear", counter_read({w + 3: 1, w + 30: 4, w + 40: 7}, w + 60, [w, w + 36]), 7)
+    expect("counter wrap", counter_read({0: MASK32, 1: 2}, 10), 1)
+    expect("closing beat", [counter_step(name, 0, True) for name in COUNTERS], [1, 1, 0, 0])
+    expect("full value beat", counter_step("VALUES_OUT", (1 << 64) - 1, False), 16)
+    try:
+        counter_read({}, w + 3, [w])
+        failures.append("read at W + 3: no error")
+    except ValueError:
+        pass
 
     for failure in failures:
         print(f"FAIL {failure}")

@@ -36,7 +36,7 @@ package levelgen_pkg;
   localparam logic [11:0] REG_BIST_PASS = 12'h048;
   localparam logic [11:0] REG_BIST_FAIL = 12'h04C;
 
-  localparam logic [31:0] ID_VALUE = 32'h4C47_0100;
+  localparam logic [31:0] ID_VALUE = 32'h4C47_0101;
 
   // Memory BIST broadcast, one pipeline register at each tile
   localparam int MACROS = 17;

@@ -10,22 +10,22 @@ ir_drop_pct = 3                # static drop per rail
 top_layer = "M7"               # signals on M1 to M7
 top_supply_layer = "M9"        # M8 and M9 carry power
 
-[power.macro_mw]               # each macro at full rate
-fakeram_256x64 = 4.0
-fakeram7_64x256 = 6.0
-fakeregfile_128x64 = 5.0
+[power.macro_mw]               # each macro at full rate at 1.2 GHz: 4, 6 and 5 mW at 941 ps, times 941 / 833
+fakeram_256x64 = 4.6
+fakeram7_64x256 = 6.8
+fakeregfile_128x64 = 5.7
 
-# Clocks: core 1.0625 GHz, register port at half of it, scan shift at 100 MHz
+# Clocks: core 1.2 GHz grade, register port at half of it, scan shift at 100 MHz
 [[timing.clock]]
 name = "clk_cfg"
 modes = ["func", "bist"]
-period_ns = 1.882
+period_ns = 1.666
 uncertainty_ns = [0.008, 0.028]
 
 [[timing.clock]]
 name = "clk"
 modes = ["func", "bist"]
-period_ns = 0.941
+period_ns = 0.833
 uncertainty_ns = [0.008, 0.028]
 
 [[timing.clock]]
@@ -101,3 +101,14 @@ figure = "die_aspect"
 value = "die_width_um / die_height_um"
 min = 2.167
 max = 2.233
+
+# Release 1.1's die, kept by the 1.2 GHz grade so that its views replace 1.1's
+[[goal]]
+figure = "die_width_um"
+min = 339.11
+max = 339.13
+
+[[goal]]
+figure = "die_height_um"
+min = 153.35
+max = 153.37

@@ -14,11 +14,12 @@ synth = "build/synth/levelgen.v"
 def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
 
-# Release 1.1 gates the register clocks: power from the workload on the final netlist, in which each
-# gated clock toggles as the simulation saw it, and the area that the removed multiplexers give back
+# The 1.2 GHz grade: power from the workload on the final netlist at 833 ps, in which each gated
+# clock toggles as the simulation saw it, at release 1.1's energy per cycle (185 mW x 941 / 833),
+# and release 1.1's cell area and synthesized cells
 [[goal]]
 figure = "power_mw"
-max = 185
+max = 209
 
 [[goal]]
 figure = "cell_area_um2"
@@ -77,4 +78,10 @@ reason = "every register access completes, so the register port always responds 
 # The value compactor's record of the last row read serves the re-read in a stall and the reuse of a lower row.
 [[fault]]
 patch = "tests/faults/value_last_row.patch"
+fails = "bench"
+
+# The counters' middle segments keep their count through a clear.
+[[fault]]
+name = "counter_clear_segment"
+build = "python3 tests/faults/counter_clear_segment.py rtl/axil_regs.sv"
 fails = "bench"

@@ -27,6 +27,31 @@ module levelgen_tb;
   localparam logic [31:0] ALL_MACROS = 32'h0001_FFFF;
   localparam int REGISTER_TIMEOUT = 2000;
 
+  // Release 1.2
+  localparam logic [31:0] RELEASE_ID = 32'h4C47_0101;
+
+  // Counters, in register order from BATCHES_IN, and the ports that the counter_clear test gates
+  localparam int COUNTER_IN = 0;
+  localparam int COUNTER_OUT = 1;
+  localparam int COUNTER_PAIRS = 2;
+  localparam int COUNTER_VALUES = 3;
+  localparam int PORT_INGEST = 0;
+  localparam int PORT_LEVEL = 1;
+  localparam int PORT_VALUE = 2;
+  localparam int UNLIMITED = 32'h7FFF_FFFF;
+
+  // Counter clear timing: edges of count history kept, reads checked from W - 12 to W + 24, runs of 6 beats
+  localparam int HISTORY = 64;
+  localparam int READ_BEFORE = 12;
+  localparam int READ_AFTER = 24;
+  localparam int RUN = 6;
+  localparam int REQUEST_IDLE = 0;
+  localparam int REQUEST_READ = 1;
+  localparam int REQUEST_WRITE = 2;
+  localparam int REQUEST_CTRL = 3;
+  localparam int REQUEST_BATCH = 4;
+  localparam int REQUEST_CHECK = 5;
+
   // Ports
   logic clk;
   logic cfg_phase;
@@ -230,6 +255,50 @@ module levelgen_tb;
   int bist_ready_cycle;
   bit assertions_held;
   bit rewind_at_reset;
+
+  // Counter clear test: what each counter must hold after every edge, the clears and the port gates
+  int tally [4];
+  int tally_history [HISTORY][4];
+  bit clear_history [HISTORY];
+  int clear_edge;
+  int clear_writes [$];
+  bit gates_on;
+  bit port_held [3];
+  int window_first [3];
+  int window_last [3];
+  int limit [4];
+  int ingest_stop;
+  int batch_repeat [MAX_BATCHES];
+  int drive_repeats;
+  int cfg_parity;
+  int write_delay;
+  int write_shift [2];
+  int reads_until;
+  int reads_checked;
+  int recent_read_edge [16];
+  int recent_read_counter [16];
+  bit read_seen [4][READ_BEFORE + READ_AFTER + 1];
+  int beat_at_clear [4];
+  int beat_after_clear [4];
+  int carry_at_clear [4];
+
+  // Requests to the process that runs the counter_clear test's long tasks
+  bit counter_clear_running;
+  bit request_pending;
+  int request_kind;
+  logic [11:0] request_address;
+  logic [31:0] request_data;
+  logic [3:0] request_strobe;
+  logic [31:0] request_mask;
+  int request_offer;
+  int request_reads;
+  int request_phase;
+  int request_taken;
+  int request_rows;
+  int request_leaves;
+  int request_repeats;
+  bit request_broken;
+  string request_what;
 
   // Failures
 
@@ -574,6 +643,8 @@ module levelgen_tb;
       level_count++;
     end
     count_pairs += pairs;
+    tally[COUNTER_PAIRS] += pairs;
+    tally[COUNTER_OUT] += int'(m_level_tlast);
     if (m_level_tlast) begin
       level_batch_start[level_done % OUTPUT_SIZE] = level_open_start;
       level_batch_end[level_done % OUTPUT_SIZE] = level_count;
@@ -651,6 +722,7 @@ module levelgen_tb;
       value_count++;
     end
     count_values += lanes;
+    tally[COUNTER_VALUES] += lanes;
     if (m_value_tlast) begin
       value_batch_start[value_done % OUTPUT_SIZE] = value_open_start;
       value_batch_end[value_done % OUTPUT_SIZE] = value_count;
@@ -660,6 +732,91 @@ module levelgen_tb;
       resolve();
     end
   endtask
+
+  // Counter record and port gates of the counter_clear test
+
+  // Counts after this edge's beats. A clear acting at this edge drops them, so the history holds what a read
+  // taken five edges later returns.
+  function automatic void record_tally();
+    int slot;
+    int previous;
+    int earlier;
+    slot = cycle % HISTORY;
+    previous = (cycle + HISTORY - 1) % HISTORY;
+    earlier = (cycle + HISTORY - 2) % HISTORY;
+    if (!rst_n) begin
+      for (int counter = 0; counter < 4; counter++) begin
+        tally[counter] = 0;
+      end
+    end
+    if (cycle == clear_edge) begin
+      for (int counter = 0; counter < 4; counter++) begin
+        if (tally[counter] != tally_history[previous][counter]) begin
+          beat_at_clear[counter]++;
+        end
+        if (tally[counter] >> 8 != tally_history[earlier][counter] >> 8) begin
+          carry_at_clear[counter]++;
+        end
+        tally[counter] = 0;
+      end
+    end else if (cycle == clear_edge + 1) begin
+      for (int counter = 0; counter < 4; counter++) begin
+        if (tally[counter] != 0) begin
+          beat_after_clear[counter]++;
+        end
+      end
+    end
+    for (int counter = 0; counter < 4; counter++) begin
+      tally_history[slot][counter] = tally[counter];
+    end
+    clear_history[slot] = cycle == clear_edge;
+  endfunction
+
+  // A held port takes beats only inside its window. Any other port takes a beat only if each counter that the beat
+  // adds to stays below its limit, and an output beat not yet seen is taken to be the largest.
+  function automatic bit window_open(int port);
+    return cycle + 1 >= window_first[port] && cycle + 1 <= window_last[port];
+  endfunction
+
+  function automatic bit fits(int counter, int amount);
+    return tally[counter] + amount < limit[counter];
+  endfunction
+
+  function automatic bit ingest_admits();
+    if (!gates_on || window_open(PORT_INGEST)) begin
+      return 1'b1;
+    end
+    if (port_held[PORT_INGEST]) begin
+      return 1'b0;
+    end
+    return drive_index < ingest_stop && fits(COUNTER_IN, int'(beat_memory[drive_index][516]));
+  endfunction
+
+  function automatic bit level_admits();
+    if (!gates_on || window_open(PORT_LEVEL)) begin
+      return 1'b1;
+    end
+    if (port_held[PORT_LEVEL]) begin
+      return 1'b0;
+    end
+    if (m_level_tvalid === 1'b1 && m_level_tready !== 1'b1) begin
+      return fits(COUNTER_PAIRS, $countones(m_level_tkeep)) && fits(COUNTER_OUT, int'(m_level_tlast === 1'b1));
+    end
+    return fits(COUNTER_PAIRS, 8) && fits(COUNTER_OUT, 1);
+  endfunction
+
+  function automatic bit value_admits();
+    if (!gates_on || window_open(PORT_VALUE)) begin
+      return 1'b1;
+    end
+    if (port_held[PORT_VALUE]) begin
+      return 1'b0;
+    end
+    if (m_value_tvalid === 1'b1 && m_value_tready !== 1'b1) begin
+      return fits(COUNTER_VALUES, $countones(m_value_tkeep) / 4);
+    end
+    return fits(COUNTER_VALUES, 16);
+  endfunction
 
   // Ingest driver
 
@@ -683,10 +840,17 @@ module levelgen_tb;
     if (beat_memory[drive_index][516]) begin
       ingest_last_cycle[batch] = cycle;
       count_ingest_last++;
+      tally[COUNTER_IN]++;
     end
     drive_index++;
     if (drive_index == beat_first[batch + 1]) begin
-      drive_batch++;
+      if (drive_repeats < batch_repeat[batch]) begin
+        drive_repeats++;
+        drive_index = beat_first[batch];
+      end else begin
+        drive_repeats = 0;
+        drive_batch++;
+      end
     end
   endtask
 
@@ -709,6 +873,9 @@ module levelgen_tb;
       end else if (batch_gap(drive_batch) > 0) begin
         random_drive = shuffle(random_drive);
         offer = random_drive % 100 >= batch_gap(drive_batch);
+      end
+      if (offer && !ingest_admits()) begin
+        offer = 1'b0;
       end
     end
     s_ingest_tvalid <= offer;
@@ -800,6 +967,7 @@ module levelgen_tb;
     if (m_value_tvalid === 1'b1 && m_value_tready === 1'b1 && rst_n) begin
       value_beat();
     end
+    record_tally();
 
     // Output ready, with single-cycle drops and longer stalls in the random mode
     if (ready_mode != 0 && level_hold == 0) begin
@@ -813,8 +981,8 @@ module levelgen_tb;
     if (cycle == stall_cycle) begin
       value_hold = stall_hold;
     end
-    level_ready = level_hold == 0;
-    value_ready = value_hold == 0;
+    level_ready = level_hold == 0 && level_admits();
+    value_ready = value_hold == 0 && value_admits();
     if (level_hold > 0) begin
       level_hold--;
     end
@@ -1101,6 +1269,7 @@ module levelgen_tb;
     if (drive_batch < batch_count && drive_index != beat_first[drive_batch]) begin
       drive_batch++;
     end
+    drive_repeats = 0;
     drive_index = beat_first[drive_batch];
     if (drive_limit < drive_index) begin
       drive_limit = drive_index;
@@ -1259,7 +1428,7 @@ module levelgen_tb;
       fail($sformatf("%s: the soft reset ended before the open batch %0d (%s) was taken through its tlast", what, open,
                      batch_name(open)));
     end
-    expect_register(REG_ID, ID_VALUE, 32'hFFFF_FFFF, {what, ": ID after a soft reset"});
+    expect_register(REG_ID, RELEASE_ID, 32'hFFFF_FFFF, {what, ": ID after a soft reset"});
   endtask
 
   // Tests
@@ -1641,7 +1810,7 @@ module levelgen_tb;
       read_busy = 1'b1;
       reset_block(8, round < 2);
       read_address = round[0] ? REG_SCHEMA : REG_ID;
-      wanted = round[0] ? 32'h1 : ID_VALUE;
+      wanted = round[0] ? 32'h1 : RELEASE_ID;
       if (round < 2) begin
         access_held(REG_IRQ_ENABLE, FAULT_BITS, read_address, wanted, what);
         expect_register(REG_IRQ_ENABLE, FAULT_BITS, 32'hFFFF_FFFF, {what, ": IRQ_ENABLE"});
@@ -1805,7 +1974,7 @@ module levelgen_tb;
     int write_cycle;
     int read_cycle;
     bit ok;
-    expect_register(REG_ID, ID_VALUE, 32'hFFFF_FFFF, {what, ": ID"});
+    expect_register(REG_ID, RELEASE_ID, 32'hFFFF_FFFF, {what, ": ID"});
     expect_register(REG_CTRL, 32'h0, 32'hFFFF_FFFF, {what, ": CTRL after reset"});
     expect_register(REG_SCHEMA, 32'h1, 32'hFFFF_FFFF, {what, ": SCHEMA after reset"});
     expect_register(REG_STATUS, 32'h1, 32'hFFFF_FFFF, {what, ": STATUS after reset"});
@@ -1830,7 +1999,7 @@ module levelgen_tb;
 
     // Read-only and unmapped addresses
     write_register(REG_ID, 32'h0);
-    expect_register(REG_ID, ID_VALUE, 32'hFFFF_FFFF, {what, ": ID after a write"});
+    expect_register(REG_ID, RELEASE_ID, 32'hFFFF_FFFF, {what, ": ID after a write"});
     write_register(12'h018, 32'hDEAD_BEEF);
     expect_register(12'h018, 32'h0, 32'hFFFF_FFFF, {what, ": unmapped 018"});
     expect_register(12'h030, 32'h0, 32'hFFFF_FFFF, {what, ": unmapped 030"});
@@ -2146,6 +2315,1008 @@ module levelgen_tb;
     end
   endtask
 
+  // Counter clear test
+
+  function automatic logic [11:0] counter_address(int counter);
+    return REG_BATCHES_IN + 12'(4 * counter);
+  endfunction
+
+  function automatic string counter_name(int counter);
+    case (counter)
+      COUNTER_IN: return "BATCHES_IN";
+      COUNTER_OUT: return "BATCHES_OUT";
+      COUNTER_PAIRS: return "LEVEL_PAIRS";
+      default: return "VALUES_OUT";
+    endcase
+  endfunction
+
+  // An edge relative to W, as W+3 or W-2
+  function automatic string from_w(int offset);
+    return offset < 0 ? $sformatf("W-%0d", -offset) : $sformatf("W+%0d", offset);
+  endfunction
+
+  function automatic void start_batches();
+    batch_count = 0;
+    beat_first[0] = 0;
+    pair_first[0] = 0;
+    value_first[0] = 0;
+  endfunction
+
+  // A batch at depth 1 with nothing nullable: rows - 1 empty lists, then one list of leaves. The driver sends it
+  // repeats more times before the next one. A broken batch ends with a beat of kind 11 instead of its values.
+  function automatic void make_batch(int rows, int leaves, int repeats, string name, bit broken);
+    int batch;
+    int beat;
+    int pair;
+    int value;
+    logic [511:0] data;
+    batch = batch_count;
+    beat = beat_first[batch];
+    pair = pair_first[batch];
+    value = value_first[batch];
+    if (batch + 1 >= MAX_BATCHES || beat + 3 + rows / 16 + leaves / 16 > MAX_BEATS || pair + rows + leaves > MAX_PAIRS
+        || value + leaves > MAX_VALUES) begin
+      $display("cycle %0d: counter_clear: no room for batch %0d", cycle, batch);
+      errors++;
+      return;
+    end
+
+    // Header, offsets and values
+    data = '0;
+    data[31:0] = 32'(rows);
+    data[127:96] = 32'(leaves);
+    beat_memory[beat++] = {4'b0000, KIND_HEADER, data};
+    for (int entry = 0; entry <= rows; entry += 16) begin
+      data = '0;
+      if (rows - entry < 16) begin
+        data[32 * (rows - entry) +: 32] = 32'(leaves);
+      end
+      beat_memory[beat++] = {4'b0000, KIND_OFFSETS0, data};
+    end
+    if (broken) begin
+      beat_memory[beat++] = {4'b0000, 4'd11, 512'h0};
+    end else begin
+      for (int entry = 0; entry < leaves; entry += 16) begin
+        data = '0;
+        for (int lane = 0; lane < 16 && entry + lane < leaves; lane++) begin
+          data[32 * lane +: 32] = {12'(batch), 20'(entry + lane)} ^ 32'h5A3C_0F96;
+          value_memory[value++] = data[32 * lane +: 32];
+        end
+        beat_memory[beat++] = {4'b0000, KIND_VALUES, data};
+      end
+    end
+    beat_memory[beat - 1][516] = 1'b1;
+
+    // Pairs: an empty list is (0, 0), a row's first leaf (0, 1) and every other leaf (1, 1)
+    for (int row = 1; row < rows; row++) begin
+      pair_memory[pair++] = 8'h00;
+    end
+    if (rows > 0 && leaves == 0) begin
+      pair_memory[pair++] = 8'h00;
+    end
+    for (int leaf = 0; leaf < leaves; leaf++) begin
+      pair_memory[pair++] = leaf == 0 ? 8'h10 : 8'h11;
+    end
+    if (broken) begin
+      value = value_first[batch];
+    end
+
+    batch_memory[batch] = '0;
+    batch_memory[batch][15:0] = 16'(beat - beat_first[batch]);
+    batch_memory[batch][31:16] = 16'(pair - pair_first[batch]);
+    batch_memory[batch][47:32] = 16'(value - value_first[batch]);
+    batch_memory[batch][79:64] = 16'h0001;
+    batch_memory[batch][96 + FLAG_LENIENT] = broken;
+    name_memory[batch] = {32{8'h20}};
+    for (int index = 0; index < name.len() && index < 32; index++) begin
+      name_memory[batch][255 - 8 * index -: 8] = name[index];
+    end
+    batch_repeat[batch] = repeats;
+    header_cycle[batch] = -1;
+    ingest_last_cycle[batch] = -1;
+    done_cycle[batch] = -1;
+    first_level_cycle[batch] = -1;
+    batch_count++;
+    beat_first[batch_count] = beat;
+    pair_first[batch_count] = pair;
+    value_first[batch_count] = value;
+  endfunction
+
+  // Gates: every port free, held until its window, or stopped short of a count
+  function automatic void free_ports();
+    gates_on = 1'b1;
+    for (int port = 0; port < 3; port++) begin
+      port_held[port] = 1'b0;
+      window_first[port] = -1;
+      window_last[port] = -1;
+    end
+    for (int counter = 0; counter < 4; counter++) begin
+      limit[counter] = UNLIMITED;
+    end
+    ingest_stop = UNLIMITED;
+  endfunction
+
+  function automatic void hold_port(int port, int first, int length);
+    port_held[port] = 1'b1;
+    window_first[port] = first;
+    window_last[port] = first + length - 1;
+  endfunction
+
+  function automatic int next_cfg_edge(int after);
+    return (after + 1) % 2 == cfg_parity ? after + 1 : after + 2;
+  endfunction
+
+  // The count that a read handshaked at read_edge returns: what was taken up to read_edge - 5, or 0 when a clear
+  // acted at one of the four edges after that
+  function automatic int counter_expected(int counter, int read_edge);
+    for (int back = 1; back <= 4; back++) begin
+      if (clear_history[(read_edge - back) % HISTORY]) begin
+        return 0;
+      end
+    end
+    return tally_history[(read_edge - 5) % HISTORY][counter];
+  endfunction
+
+  task automatic check_counter_read(input logic [11:0] address, input int read_edge, input logic [31:0] data,
+                                    input logic [1:0] response, input string what);
+    int counter;
+    int wanted;
+    counter = int'(address - REG_BATCHES_IN) / 4;
+    wanted = counter_expected(counter, read_edge);
+    reads_checked++;
+    if (response !== 2'b00 || data !== 32'(wanted)) begin
+      fail($sformatf("%s: %s read at edge %0d returns %08h (%b), expected %08h; last clear's W at edge %0d", what,
+                     counter_name(counter), read_edge, data, response, wanted,
+                     clear_writes.size() > 0 ? clear_writes[clear_writes.size() - 1] : -1));
+    end
+    recent_read_edge[reads_checked % 16] = read_edge;
+    recent_read_counter[reads_checked % 16] = counter;
+    if (clear_writes.size() > 0) begin
+      note_read(counter, read_edge, clear_writes[clear_writes.size() - 1]);
+    end
+  endtask
+
+  // Reads around a clear, for the coverage at the end. Reads before W are noted once W is known.
+  function automatic void note_read(int counter, int read_edge, int write_edge);
+    int offset;
+    offset = read_edge - write_edge;
+    if (offset >= -READ_BEFORE && offset <= READ_AFTER) begin
+      read_seen[counter][offset + READ_BEFORE] = 1'b1;
+    end
+  endfunction
+
+  // Counter reads back to back, from the register clock edge before first until one is taken at reads_until or
+  // later, each checked against the counts seen at the ports. The first read goes to counter phase % 4, one
+  // register clock edge later for phase 4 to 7.
+  task automatic counter_reads(input int first, input int phase, input string what);
+    logic [11:0] addresses [$];
+    int edges [$];
+    int counter;
+    int now;
+    int waited;
+    bit offered;
+    bit taken;
+    while (read_busy) begin
+      @(posedge clk);
+    end
+    read_busy = 1'b1;
+    while (cycle < first - 2) begin
+      @(posedge clk);
+    end
+    cfg_tick();
+    if (phase >= 4) begin
+      cfg_tick();
+    end
+    after_edge();
+    counter = phase % 4;
+    s_axil_araddr = counter_address(counter);
+    s_axil_arvalid = 1'b1;
+    s_axil_rready = 1'b1;
+    offered = 1'b1;
+    waited = 0;
+    while (offered || addresses.size() > 0) begin
+      cfg_tick();
+      now = cycle;
+      taken = offered && s_axil_arready === 1'b1;
+      if (s_axil_rvalid === 1'b1) begin
+        if (addresses.size() == 0) begin
+          fail({what, ": read data with no read taken"});
+        end else begin
+          check_counter_read(addresses.pop_front(), edges.pop_front(), s_axil_rdata, s_axil_rresp, what);
+        end
+      end
+      if (taken) begin
+        addresses.push_back(s_axil_araddr);
+        edges.push_back(now);
+        waited = 0;
+      end
+      after_edge();
+      if (taken && now >= reads_until) begin
+        offered = 1'b0;
+        s_axil_arvalid = 1'b0;
+      end else if (taken) begin
+        counter = (counter + 1) % 4;
+        s_axil_araddr = counter_address(counter);
+      end
+      if (++waited > REGISTER_TIMEOUT) begin
+        fail({what, ": counter read not answered"});
+        break;
+      end
+    end
+    s_axil_arvalid = 1'b0;
+    s_axil_rready = 1'b0;
+    read_busy = 1'b0;
+  endtask
+
+  // CTRL write offered after edge offer, or at once for -1, and held until taken. taken is its W, and a write of
+  // clear_counters under strobe 0 is noted to act at W + 2.
+  task automatic ctrl_write(input int offer, input logic [31:0] data, input logic [3:0] strobe, output int taken,
+                            input string what);
+    bit address_done;
+    bit data_done;
+    bit address_now;
+    bit data_now;
+    int waited;
+    taken = -1;
+    while (write_busy) begin
+      @(posedge clk);
+    end
+    write_busy = 1'b1;
+    if (offer >= 0) begin
+      while (cycle < offer) begin
+        @(posedge clk);
+      end
+      after_edge();
+    end
+    s_axil_awaddr = REG_CTRL;
+    s_axil_awvalid = 1'b1;
+    s_axil_wdata = data;
+    s_axil_wstrb = strobe;
+    s_axil_wvalid = 1'b1;
+    s_axil_bready = 1'b1;
+    address_done = 1'b0;
+    data_done = 1'b0;
+    waited = 0;
+    while (!(address_done && data_done) && waited <= REGISTER_TIMEOUT) begin
+      cfg_tick();
+      waited++;
+      address_now = !address_done && s_axil_awready === 1'b1;
+      data_now = !data_done && s_axil_wready === 1'b1;
+      address_done |= address_now;
+      data_done |= data_now;
+      if (address_done && data_done) begin
+        taken = cycle;
+        if (data[2] && strobe[0]) begin
+          clear_edge = taken + 2;
+          clear_writes.push_back(taken);
+          for (int index = 0; index < 16 && index < reads_checked; index++) begin
+            note_read(recent_read_counter[index], recent_read_edge[index], taken);
+          end
+        end
+      end
+      after_edge();
+      if (address_now) begin
+        s_axil_awvalid = 1'b0;
+      end
+      if (data_now) begin
+        s_axil_wvalid = 1'b0;
+      end
+    end
+    waited = 0;
+    while (taken >= 0 && waited <= REGISTER_TIMEOUT) begin
+      cfg_tick();
+      waited++;
+      if (s_axil_bvalid === 1'b1) begin
+        break;
+      end
+    end
+    if (taken < 0 || s_axil_bvalid !== 1'b1) begin
+      fail($sformatf("%s: CTRL write of %08h not served", what, data));
+    end else if (s_axil_bresp !== 2'b00) begin
+      fail($sformatf("%s: write response %b from CTRL is not OKAY", what, s_axil_bresp));
+    end
+    after_edge();
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    s_axil_bready = 1'b0;
+    write_busy = 1'b0;
+  endtask
+
+  // Requests to the process below. The sign-off build expands a task or function at every call, so the long
+  // register tasks, the batch maker and the wait for idle stand once, in that process, and the counter_clear test
+  // posts requests to it.
+  function automatic void post_ctrl(int offer, logic [31:0] data, logic [3:0] strobe, int reads_from, int phase,
+                                    string what);
+    request_kind = REQUEST_CTRL;
+    request_offer = offer;
+    request_data = data;
+    request_strobe = strobe;
+    request_reads = reads_from;
+    request_phase = phase;
+    request_what = what;
+    request_pending = 1'b1;
+  endfunction
+
+  // CTRL write offered after edge offer (at once for -1, none for a zero strobe), with counter reads from edge
+  // reads_from unless it is -1
+  task automatic request_ctrl(input int offer, input logic [31:0] data, input logic [3:0] strobe,
+                              input int reads_from, input int phase, output int taken, input string what);
+    post_ctrl(offer, data, strobe, reads_from, phase, what);
+    wait (!request_pending);
+    taken = request_taken;
+  endtask
+
+  task automatic request_write(input logic [11:0] address, input logic [31:0] data);
+    request_kind = REQUEST_WRITE;
+    request_address = address;
+    request_data = data;
+    request_pending = 1'b1;
+    wait (!request_pending);
+  endtask
+
+  task automatic request_read(input logic [11:0] address, output logic [31:0] data);
+    request_kind = REQUEST_READ;
+    request_address = address;
+    request_pending = 1'b1;
+    wait (!request_pending);
+    data = request_data;
+  endtask
+
+  task automatic request_check(input logic [11:0] address, input logic [31:0] wanted, input logic [31:0] mask,
+                               input string what);
+    request_kind = REQUEST_CHECK;
+    request_address = address;
+    request_data = wanted;
+    request_mask = mask;
+    request_what = what;
+    request_pending = 1'b1;
+    wait (!request_pending);
+  endtask
+
+  task automatic add_batch(input int rows, input int leaves, input int repeats, input string name,
+                           input bit broken = 1'b0);
+    request_kind = REQUEST_BATCH;
+    request_rows = rows;
+    request_leaves = leaves;
+    request_repeats = repeats;
+    request_broken = broken;
+    request_what = name;
+    request_pending = 1'b1;
+    wait (!request_pending);
+  endtask
+
+  task automatic request_idle(input string what);
+    request_kind = REQUEST_IDLE;
+    request_what = what;
+    request_pending = 1'b1;
+    wait (!request_pending);
+  endtask
+
+  task automatic soft_reset_done(input string what);
+    logic [31:0] data;
+    int reads;
+    reads = 0;
+    do begin
+      request_read(REG_CTRL, data);
+      reads++;
+    end while (data[1] === 1'b1 && reads < 200);
+    if (data[1] !== 1'b0) begin
+      fail({what, ": CTRL.soft_reset still reads 1"});
+    end
+  endtask
+
+  initial begin : request_process
+    bit ok;
+    request_pending = 1'b0;
+    forever begin
+      wait (request_pending);
+      case (request_kind)
+        REQUEST_IDLE: wait_idle(40000, request_what);
+        REQUEST_READ: axil_read(request_address, request_data, ok);
+        REQUEST_CHECK: expect_register(request_address, request_data, request_mask, request_what);
+        REQUEST_WRITE: axil_write(request_address, request_data, 4'hF, ok);
+        REQUEST_BATCH: make_batch(request_rows, request_leaves, request_repeats, request_what, request_broken);
+        default: begin
+          request_taken = -1;
+          fork
+            if (request_reads >= 0) begin
+              counter_reads(request_reads, request_phase, request_what);
+            end
+            if (request_strobe != 0) begin
+              ctrl_write(request_offer, request_data, request_strobe, request_taken, request_what);
+            end
+          join
+        end
+      endcase
+      request_pending = 1'b0;
+    end
+  end
+
+  // A clear timed so that its W is the edge target, offered after a register clock edge or, with late, after the
+  // core edge between two of them; reads run from W - 12 to W + 24. A read in flight holds a write back by one
+  // register clock cycle, so the offer is moved by what the same reads did to a trial write.
+  task automatic clear_at(input int target, input bit late, input logic [31:0] data, input int phase,
+                          output int taken, input string what);
+    reads_until = target + READ_AFTER;
+    request_ctrl(target - write_delay - write_shift[phase / 4] - 2 + int'(late), data, 4'hF, target - READ_BEFORE - 4,
+                 phase, taken, what);
+    if (taken != target) begin
+      $display("  %s: W is edge %0d, %0d from the edge aimed at", what, taken, taken - target);
+    end
+  endtask
+
+  task automatic wait_tally(input int counter, input int count, input string what, input int longest = 40000);
+    int waited;
+    waited = 0;
+    while (tally[counter] < count && waited < longest) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (tally[counter] < count) begin
+      fail($sformatf("%s: %s stays at %0d, short of %0d", what, counter_name(counter), tally[counter], count));
+    end
+  endtask
+
+  // Beats on every port from W + offset. Both outputs stop one beat short of a multiple of 256, reached at the end
+  // of one batch so that neither output waits for the other, and the ingest port stops short of a run of empty
+  // batches. Each port then crosses into its window at W + offset.
+  task automatic clear_sweep_round(input int offset, input bit late, input int phase);
+    int pairs_limit;
+    int values_limit;
+    int leaves;
+    int first;
+    int target;
+    int taken;
+    string what;
+    what = $sformatf("clear with beats from %s, %s", from_w(offset),
+                     late ? "offered between register edges" : "offered on a register edge");
+    request_idle(what);
+    values_limit = ((tally[COUNTER_VALUES] + 48) / 256 + 1) * 256;
+    pairs_limit = ((tally[COUNTER_PAIRS] + 48) / 256 + 1) * 256;
+    leaves = values_limit - tally[COUNTER_VALUES];
+    if (pairs_limit - tally[COUNTER_PAIRS] < leaves + 1) begin
+      pairs_limit += 256;
+    end
+    first = batch_count;
+    add_batch(pairs_limit - tally[COUNTER_PAIRS] - leaves, 0, 0, "sweep empty lists");
+    while (leaves > 64) begin
+      add_batch(1, 64, 0, "sweep 64 leaves");
+      leaves -= 64;
+    end
+    add_batch(1, leaves, 0, "sweep crossing");
+    add_batch(1, 64, 0, "sweep 64 leaves");
+    add_batch(1, 9, 0, "sweep 9 leaves");
+    add_batch(3, 0, 0, "sweep 3 empty lists");
+    add_batch(0, 0, RUN, "sweep run");
+    free_ports();
+    limit[COUNTER_IN] = tally[COUNTER_IN] + batch_count - first;
+    limit[COUNTER_PAIRS] = pairs_limit;
+    limit[COUNTER_VALUES] = values_limit;
+    send_through(batch_count - 1);
+    wait_tally(COUNTER_PAIRS, pairs_limit - 8, what);
+    wait_tally(COUNTER_VALUES, values_limit - 16, what);
+    wait_tally(COUNTER_IN, limit[COUNTER_IN] - 1, what);
+    wait_cycles(24);
+    target = next_cfg_edge(cycle + READ_BEFORE + write_delay + 8);
+    for (int port = 0; port < 3; port++) begin
+      hold_port(port, target + offset, RUN);
+    end
+    clear_at(target, late, 32'h5, phase, taken, what);
+    free_ports();
+    request_check(REG_CTRL, 32'h1, 32'hFFFF_FFFF, {what, ": CTRL"});
+  endtask
+
+  // BATCHES_IN and BATCHES_OUT one batch short of a multiple of 256, each crossing it in its window. A clear taken
+  // with three batches held at the outputs leaves BATCHES_OUT three ahead, so that the level port stops three
+  // batches before the ingest port does.
+  task automatic batches_carry_round(input int ingest_offset, input int level_offset, input int phase);
+    int lead;
+    int ahead;
+    int level_batches;
+    int ingest_batches;
+    int target;
+    int taken;
+    string what;
+    what = $sformatf("batch counts crossing 256 at %s in and %s out", from_w(ingest_offset), from_w(level_offset));
+    request_idle(what);
+    free_ports();
+    port_held[PORT_LEVEL] = 1'b1;
+    port_held[PORT_VALUE] = 1'b1;
+    lead = tally[COUNTER_IN] + 3;
+    add_batch(0, 0, 2, "carry lead");
+    send_through(batch_count - 1);
+    wait_tally(COUNTER_IN, lead, what);
+    wait_cycles(8);
+    target = next_cfg_edge(cycle + READ_BEFORE + write_delay + 8);
+    clear_at(target, 1'b0, 32'h5, phase, taken, {what, ", lead"});
+    free_ports();
+    request_idle(what);
+
+    ahead = (tally[COUNTER_OUT] - tally[COUNTER_IN]) % 256;
+    level_batches = (tally[COUNTER_OUT] / 256 + 1) * 256 - tally[COUNTER_OUT];
+    ingest_batches = level_batches + ahead;
+    add_batch(0, 0, ingest_batches + RUN, "carry empty batches");
+    limit[COUNTER_IN] = tally[COUNTER_IN] + ingest_batches;
+    limit[COUNTER_OUT] = tally[COUNTER_OUT] + level_batches;
+    send_through(batch_count - 1);
+    wait_tally(COUNTER_IN, limit[COUNTER_IN] - 1, what);
+    wait_tally(COUNTER_OUT, limit[COUNTER_OUT] - 1, what);
+    wait_cycles(24);
+    target = next_cfg_edge(cycle + READ_BEFORE + write_delay + 8);
+    hold_port(PORT_INGEST, target + ingest_offset, RUN);
+    hold_port(PORT_LEVEL, target + level_offset, RUN);
+    clear_at(target, 1'b0, 32'h5, phase, taken, what);
+    free_ports();
+  endtask
+
+  // CTRL = 0x5 on a disabled block with a batch offered opens the ingest port exactly as CTRL = 0x1 does
+  task automatic enable_round(input bit clear, input int phase, output int delay);
+    int first;
+    int target;
+    int taken;
+    string what;
+    what = clear ? "enable with clear_counters" : "enable alone";
+    request_idle(what);
+    request_write(REG_CTRL, 32'h0);
+    first = batch_count;
+    add_batch(0, 0, 0, "enable first");
+    add_batch(0, 0, 2, "enable empty batches");
+    add_batch(1, 20, 0, "enable 20 leaves");
+    send_through(batch_count - 1);
+    wait_cycles(24);
+    if (s_ingest_tvalid !== 1'b1 || s_ingest_tready !== 1'b0 || header_cycle[first] >= 0) begin
+      fail({what, ": the header is not held with CTRL.enable 0"});
+    end
+    target = next_cfg_edge(cycle + READ_BEFORE + write_delay + 8);
+    clear_at(target, 1'b0, clear ? 32'h5 : 32'h1, phase, taken, what);
+    delay = header_cycle[first] - taken;
+    $display("  %s: the first header is taken at %s", what, from_w(delay));
+    request_check(REG_CTRL, 32'h1, 32'hFFFF_FFFF, {what, ": CTRL"});
+  endtask
+
+  // Outputs stopped with batches inside and a batch open at the ingest port, as a soft reset meets them
+  task automatic fill_for_soft_reset(input string what);
+    int open;
+    request_idle(what);
+    free_ports();
+    port_held[PORT_LEVEL] = 1'b1;
+    port_held[PORT_VALUE] = 1'b1;
+    add_batch(1, 40, 0, "soft reset 40 leaves");
+    add_batch(5, 12, 0, "soft reset 16 pairs");
+    add_batch(1, 24, 0, "soft reset 24 leaves");
+    open = batch_count;
+    add_batch(1, 48, 0, "soft reset open");
+    add_batch(0, 0, 3, "after soft reset");
+    ingest_stop = beat_first[open] + 2;
+    send_through(batch_count - 1);
+    while (drive_index < ingest_stop) begin
+      @(posedge clk);
+    end
+    wait_cycles(30);
+  endtask
+
+  // clear_counters in the same write as soft_reset, with enable kept (0x7) or cleared (0x6). The outputs take
+  // what they hold and the closing beats from W + 1, and the ingest port the rest of the open batch from W + 3.
+  task automatic soft_reset_with_clear(input logic [31:0] data, input int phase);
+    int target;
+    int taken;
+    string what;
+    what = $sformatf("CTRL = %0h", data);
+    fill_for_soft_reset(what);
+    tally_cut = 0;
+    target = next_cfg_edge(cycle + READ_BEFORE + write_delay + 8);
+    hold_port(PORT_LEVEL, target + 1, 40);
+    hold_port(PORT_VALUE, target + 1, 40);
+    hold_port(PORT_INGEST, target + 3, 40);
+    mark_lenient();
+    soft_reset_window = 1'b1;
+    clear_at(target, 1'b0, data, phase, taken, what);
+    soft_reset_window = 1'b0;
+    free_ports();
+    soft_reset_done(what);
+    request_check(REG_CTRL, data & 32'h1, 32'hFFFF_FFFF, {what, ": CTRL after the soft reset"});
+    if (!data[0]) begin
+      request_write(REG_CTRL, 32'h1);
+    end
+    request_idle(what);
+    check_quiet(what);
+    if (tally_cut == 0) begin
+      fail({what, ": no batch was cut short, so the soft reset did not act"});
+    end
+  endtask
+
+  // clear_counters while a soft reset waits for the outputs and for the open batch's tlast, with the closing beats
+  // taken from W + offset
+  task automatic clear_during_soft_reset(input int offset, input int phase);
+    int target;
+    int taken;
+    string what;
+    what = $sformatf("clear during a soft reset, closing beats from %s", from_w(offset));
+    fill_for_soft_reset(what);
+    tally_cut = 0;
+    mark_lenient();
+    soft_reset_window = 1'b1;
+    request_ctrl(-1, 32'h3, 4'hF, -1, 0, taken, what);
+    soft_reset_window = 1'b0;
+    port_held[PORT_INGEST] = 1'b1;
+    wait_cycles(20);
+    request_check(REG_CTRL, 32'h3, 32'hFFFF_FFFF, {what, ": CTRL before the clear"});
+    target = next_cfg_edge(cycle + READ_BEFORE + write_delay + 8);
+    hold_port(PORT_LEVEL, target + offset, RUN);
+    hold_port(PORT_VALUE, target + offset, RUN);
+    clear_at(target, 1'b0, 32'h5, phase, taken, what);
+    request_check(REG_CTRL, 32'h3, 32'hFFFF_FFFF, {what, ": CTRL after the clear"});
+    free_ports();
+    soft_reset_done(what);
+    request_check(REG_CTRL, 32'h1, 32'hFFFF_FFFF, {what, ": CTRL after the soft reset"});
+    request_idle(what);
+    check_quiet(what);
+    if (tally_cut == 0) begin
+      fail({what, ": no batch was cut short"});
+    end
+  endtask
+
+  // A clear at step register cycles after the open batch's tlast lets a soft reset end, so that the steps pass
+  // the first register cycle after its end. The next header shows when it ended.
+  task automatic clear_after_soft_reset(input int step, input int phase);
+    int open;
+    int release_edge;
+    int target;
+    int taken;
+    string what;
+    what = $sformatf("clear %0d register cycles after a soft reset's last beat", step);
+    request_idle(what);
+    free_ports();
+    open = batch_count;
+    add_batch(1, 40, 0, "soft reset open");
+    add_batch(0, 0, 3, "after soft reset");
+    ingest_stop = beat_first[open] + 2;
+    send_through(batch_count - 1);
+    while (drive_index < ingest_stop) begin
+      @(posedge clk);
+    end
+    wait_cycles(8);
+    mark_lenient();
+    soft_reset_window = 1'b1;
+    request_ctrl(-1, 32'h3, 4'hF, -1, 0, taken, what);
+    soft_reset_window = 1'b0;
+    port_held[PORT_INGEST] = 1'b1;
+    release_edge = next_cfg_edge(cycle + 2 * READ_BEFORE);
+    hold_port(PORT_INGEST, release_edge - 2, 1000);
+    target = release_edge + 2 * step;
+    clear_at(target, 1'b0, 32'h5, phase, taken, what);
+    $display("  %s: open batch's tlast at %s, next header at %s", what, from_w(ingest_last_cycle[open] - taken),
+             from_w(header_cycle[open + 1] - taken));
+    free_ports();
+    soft_reset_done(what);
+    request_check(REG_CTRL, 32'h1, 32'hFFFF_FFFF, {what, ": CTRL"});
+    request_idle(what);
+  endtask
+
+  // A clear while the block is halted by an error leaves ERROR, STATUS and the halt as they were
+  task automatic clear_while_halted(input int phase);
+    logic [31:0] status;
+    int waited;
+    int target;
+    int taken;
+    string what;
+    what = "clear while halted";
+    request_idle(what);
+    irq_must_be_low = 1'b0;
+    add_batch(1, 16, 0, "halt kind 11", 1'b1);
+    add_batch(1, 30, 0, "after the halt");
+    send_through(batch_count - 2);
+    waited = 0;
+    do begin
+      request_read(REG_STATUS, status);
+      waited++;
+    end while (status[1] !== 1'b1 && waited < 200);
+    if (status[1] !== 1'b1) begin
+      fail({what, ": the block does not halt on a beat of kind 11"});
+    end
+    send_through(batch_count - 1);
+    wait_cycles(20);
+    request_read(REG_STATUS, status);
+    request_check(REG_ERROR, 32'h1, 32'hFFFF_FFFF, {what, ": ERROR before the clear"});
+    target = next_cfg_edge(cycle + READ_BEFORE + write_delay + 8);
+    clear_at(target, 1'b0, 32'h5, phase, taken, what);
+    request_check(REG_ERROR, 32'h1, 32'hFFFF_FFFF, {what, ": ERROR after the clear"});
+    request_check(REG_STATUS, status, 32'hFFFF_FFFF, {what, ": STATUS after the clear"});
+    request_check(REG_CTRL, 32'h1, 32'hFFFF_FFFF, {what, ": CTRL"});
+    for (int step = 0; step < 40; step++) begin
+      @(posedge clk);
+      if (s_ingest_tready === 1'b1) begin
+        fail({what, ": s_ingest_tready after the clear"});
+        break;
+      end
+    end
+    if (irq !== 1'b1) begin
+      fail({what, ": irq fell with the clear"});
+    end
+    mark_lenient();
+    soft_reset_window = 1'b1;
+    request_ctrl(-1, 32'h3, 4'hF, -1, 0, taken, what);
+    soft_reset_window = 1'b0;
+    soft_reset_done(what);
+    request_check(REG_ID, RELEASE_ID, 32'hFFFF_FFFF, {what, ": ID after the soft reset"});
+    request_check(REG_ERROR, 32'h1, 32'hFFFF_FFFF, {what, ": ERROR after the soft reset"});
+    request_write(REG_ERROR, 32'h1);
+    request_check(REG_ERROR, 32'h0, 32'hFFFF_FFFF, {what, ": ERROR after clearing"});
+    wait_cfg(2);
+    if (irq !== 1'b0) begin
+      fail({what, ": irq stays high after ERROR is cleared"});
+    end
+    irq_must_be_low = 1'b1;
+    request_idle(what);
+  endtask
+
+  // rst_n released with cfg_phase at parity, then clear_counters with enable offered from the first cycle after
+  // it, with empty batches offered as well and counter reads from the next register clock edge
+  task automatic clear_after_rst_n(input int parity, input int phase);
+    int released;
+    int taken;
+    string what;
+    what = $sformatf("clear from the first cycle after rst_n, released with cfg_phase %0d", parity);
+    request_idle(what);
+    request_write(REG_CTRL, 32'h0);
+    add_batch(0, 0, 3, "after rst_n");
+    add_batch(1, 30, 0, "after rst_n 30 leaves");
+    send_through(batch_count - 1);
+    do begin
+      @(posedge clk);
+    end while (cfg_phase !== parity[0]);
+    reset_block(8, 1'b1);
+    released = cycle;
+    reads_until = cycle + READ_AFTER;
+    request_ctrl(-1, 32'h5, 4'hF, cycle, phase, taken, what);
+    $display("  %s: W is %0d cycles after the first edge with rst_n high", what, taken - released);
+    request_write(REG_IRQ_ENABLE, FAULT_BITS);
+    drive_gate_off = 1'b0;
+    request_idle(what);
+    request_check(REG_CTRL, 32'h1, 32'hFFFF_FFFF, {what, ": CTRL"});
+  endtask
+
+  // A write of clear_counters without strobe 0 clears nothing and keeps enable
+  task automatic clear_without_strobe(input int phase);
+    int target;
+    int taken;
+    string what;
+    what = "clear_counters without strobe 0";
+    request_idle(what);
+    add_batch(1, 64, 3, "strobe 64 leaves");
+    add_batch(0, 0, 3, "strobe empty batches");
+    send_through(batch_count - 1);
+    wait_cycles(40);
+    target = next_cfg_edge(cycle + READ_BEFORE + write_delay + 8);
+    reads_until = target + READ_AFTER;
+    request_ctrl(target - write_delay - write_shift[phase / 4] - 2, 32'h0000_0004, 4'b1110, target - READ_BEFORE - 4,
+                 phase, taken, what);
+    request_idle(what);
+    request_check(REG_CTRL, 32'h1, 32'hFFFF_FFFF, {what, ": CTRL"});
+    request_check(REG_BATCHES_IN, tally[COUNTER_IN], 32'hFFFF_FFFF, {what, ": BATCHES_IN"});
+    request_check(REG_LEVEL_PAIRS, tally[COUNTER_PAIRS], 32'hFFFF_FFFF, {what, ": LEVEL_PAIRS"});
+  endtask
+
+  // CTRL = 0x4 clears the counters and enable together. A BIST run takes a clear in its middle and keeps its
+  // length and results, which a clear after the run keeps as well.
+  task automatic clear_with_bist(input int phase);
+    logic [31:0] status;
+    int start;
+    int waited;
+    int target;
+    int taken;
+    string what;
+    what = "clear with BIST";
+    request_idle(what);
+    add_batch(1, 50, 2, "BIST 50 leaves");
+    send_through(batch_count - 1);
+    request_idle(what);
+    target = next_cfg_edge(cycle + READ_BEFORE + write_delay + 8);
+    clear_at(target, 1'b0, 32'h4, phase, taken, {what, ", CTRL = 4"});
+    request_check(REG_CTRL, 32'h0, 32'hFFFF_FFFF, {what, ": CTRL after CTRL = 4"});
+    add_batch(0, 0, 0, "BIST held");
+    send_through(batch_count - 1);
+    wait_cycles(30);
+    if (s_ingest_tready !== 1'b0 || header_cycle[batch_count - 1] >= 0) begin
+      fail({what, ": the ingest port takes a header after CTRL = 4"});
+    end
+    request_write(REG_CTRL, 32'h1);
+    request_idle(what);
+    add_batch(1, 70, 1, "BIST 70 leaves");
+    send_through(batch_count - 1);
+    request_idle(what);
+
+    // Run with a clear in the middle
+    irq_must_be_low = 1'b0;
+    request_write(REG_IRQ_ENABLE, 32'h0000_0100);
+    request_write(REG_CTRL, 32'h0);
+    request_check(REG_STATUS, 32'h1, 32'h0000_001F, {what, ": STATUS before the run"});
+    request_write(REG_BIST_CTRL, 32'h1);
+    start = write_taken_cycle;
+    bist_ready_cycle = -1;
+    bist_active = 1'b1;
+    wait_cycles(1500);
+    request_read(REG_STATUS, status);
+    target = next_cfg_edge(cycle + READ_BEFORE + write_delay + 8);
+    clear_at(target, 1'b0, 32'h4, phase, taken, {what, ", during the run"});
+    request_check(REG_STATUS, status, 32'hFFFF_FFFF, {what, ": STATUS after the clear"});
+    request_check(REG_BIST_STATUS, 32'h1, 32'h0000_0007, {what, ": BIST_STATUS after the clear"});
+    request_check(REG_ERROR, 32'h0, 32'hFFFF_FFFF, {what, ": ERROR after the clear"});
+    waited = 0;
+    while (irq !== 1'b1 && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+    end
+    bist_active = 1'b0;
+    $display("  %s: the run takes %0d cycles, W at %0d", what, cycle - start, taken - start);
+    if (cycle - start != 5131) begin
+      fail($sformatf("%s: the run with a clear takes %0d cycles, 5,131 without", what, cycle - start));
+    end
+    if (bist_ready_cycle >= 0 && bist_ready_cycle < cycle - 8) begin
+      fail($sformatf("%s: s_ingest_tready at cycle %0d, during the run", what, bist_ready_cycle));
+    end
+
+    // Results, and a clear after the run
+    for (int round = 0; round < 2; round++) begin
+      request_check(REG_BIST_STATUS, 32'h6, 32'hFFFF_FFFF, {what, ": BIST_STATUS"});
+      request_check(REG_BIST_PASS, ALL_MACROS, 32'hFFFF_FFFF, {what, ": BIST_PASS"});
+      request_check(REG_BIST_FAIL, 32'h0, 32'hFFFF_FFFF, {what, ": BIST_FAIL"});
+      request_check(REG_ERROR, 32'h0000_0100, 32'hFFFF_FFFF, {what, ": ERROR"});
+      request_check(REG_STATUS, 32'h0000_0011, 32'h0000_001F, {what, ": STATUS"});
+      if (round == 0) begin
+        target = next_cfg_edge(cycle + READ_BEFORE + write_delay + 8);
+        clear_at(target, 1'b0, 32'h4, phase, taken, {what, ", after the run"});
+      end
+    end
+    request_write(REG_ERROR, 32'h0000_0100);
+    wait_cfg(2);
+    if (irq !== 1'b0) begin
+      fail({what, ": irq stays high after ERROR.bist_done is cleared"});
+    end
+    request_write(REG_IRQ_ENABLE, FAULT_BITS);
+    request_write(REG_CTRL, 32'h1);
+    irq_must_be_low = 1'b1;
+    request_idle(what);
+  endtask
+
+  // Both outputs at full rate until LEVEL_PAIRS and VALUES_OUT pass 2^20, then stopped one beat short of
+  // 0x0010_0B00 and crossing it at W + 2 (levels) and W + 1 (values). The batch counts stop near 1,027, so their
+  // upper part stays 0, since 2^20 batches would take far too long.
+  task automatic counter_pump(input int phase);
+    int target;
+    int taken;
+    int pump_batches;
+    string what;
+    what = "long run";
+    pump_batches = 1026;
+    request_idle(what);
+    target = next_cfg_edge(cycle + READ_BEFORE + write_delay + 8);
+    clear_at(target, 1'b0, 32'h5, phase, taken, {what, ", start"});
+    add_batch(6, 1000, 0, "pump 1005 pairs");
+    add_batch(1, 1024, pump_batches - 1, "pump 1024 leaves");
+    add_batch(0, 0, RUN, "pump run");
+    free_ports();
+    limit[COUNTER_IN] = tally[COUNTER_IN] + pump_batches + 2;
+    limit[COUNTER_PAIRS] = tally[COUNTER_PAIRS] + 32'h0010_0B00;
+    limit[COUNTER_VALUES] = tally[COUNTER_VALUES] + 32'h0010_0B00;
+    send_through(batch_count - 1);
+    reads_until = UNLIMITED;
+    post_ctrl(-1, 32'h0, 4'h0, cycle + 8, phase, what);
+    wait_tally(COUNTER_PAIRS, limit[COUNTER_PAIRS] - 8, what, 200000);
+    wait_tally(COUNTER_VALUES, limit[COUNTER_VALUES] - 16, what);
+    wait_tally(COUNTER_IN, limit[COUNTER_IN] - 1, what);
+    reads_until = cycle;
+    wait (!request_pending);
+    wait_cycles(24);
+    $display("  %s: %0d cycles, counts before the clear %08h %08h %08h %08h", what, cycle - taken,
+             tally[COUNTER_IN], tally[COUNTER_OUT], tally[COUNTER_PAIRS], tally[COUNTER_VALUES]);
+    for (int counter = 0; counter < 4; counter++) begin
+      if (tally[counter][7:0] == 0 || tally[counter][19:8] == 0
+          || (counter >= COUNTER_PAIRS && tally[counter][31:20] == 0)) begin
+        fail($sformatf("%s: %s is %08h before the clear", what, counter_name(counter), tally[counter]));
+      end
+    end
+    target = next_cfg_edge(cycle + READ_BEFORE + write_delay + 8);
+    hold_port(PORT_INGEST, target + 2, RUN);
+    hold_port(PORT_LEVEL, target + 2, RUN);
+    hold_port(PORT_VALUE, target + 1, RUN);
+    clear_at(target, 1'b0, 32'h5, phase, taken, what);
+    free_ports();
+    request_idle(what);
+  endtask
+
+  task automatic test_counter_clear();
+    int offer;
+    int taken;
+    int opened [2];
+    string missing;
+    start_batches();
+    start_block();
+    request_check(REG_ID, RELEASE_ID, 32'hFFFF_FFFF, "counter_clear: ID");
+    cfg_tick();
+    cfg_parity = cycle % 2;
+    free_ports();
+
+    // Register write timing, from the first register clock edge that sees the write to its W
+    offer = next_cfg_edge(cycle + 2);
+    request_ctrl(offer, 32'h1, 4'hF, -1, 0, taken, "write timing");
+    write_delay = taken - offer - 2;
+    write_shift = '{0, 0};
+    for (int phase = 0; phase < 8; phase += 4) begin
+      offer = next_cfg_edge(cycle + 40);
+      clear_at(offer, 1'b0, 32'h1, phase, taken, "write timing");
+      write_shift[phase / 4] = taken - offer;
+    end
+    $display("counter_clear: CTRL writes taken %0d cycles after first seen, %0d and %0d more with reads running",
+             write_delay, write_shift[0], write_shift[1]);
+
+    // Clears around runs of beats, with reads in every register cycle around them
+    for (int round = 0; round < 24; round++) begin
+      clear_sweep_round(round % 12 - 7, round >= 12, round % 8);
+    end
+    for (int round = 0; round < 2; round++) begin
+      batches_carry_round(2 - round, 1 + round, 1 + 5 * round);
+    end
+
+    // Clears meeting other requests
+    clear_without_strobe(3);
+    for (int round = 0; round < 2; round++) begin
+      enable_round(round[0], 2, opened[round]);
+    end
+    if (opened[1] != opened[0]) begin
+      fail($sformatf("CTRL = 5 opens the ingest port at %s, CTRL = 1 at %s", from_w(opened[1]), from_w(opened[0])));
+    end
+    for (int round = 0; round < 2; round++) begin
+      soft_reset_with_clear(round == 0 ? 32'h7 : 32'h6, 4 + round);
+    end
+    for (int round = 0; round < 2; round++) begin
+      clear_during_soft_reset(2 * round - 1, 7 * round);
+    end
+    for (int step = 0; step < 10; step++) begin
+      clear_after_soft_reset(step, step % 8);
+    end
+    clear_while_halted(1);
+    for (int round = 0; round < 2; round++) begin
+      clear_after_rst_n(round, 5 * round);
+    end
+    clear_with_bist(2);
+
+    // Past 2^20
+    counter_pump(3);
+    request_idle("counter_clear");
+
+    // Every counter read in every register cycle from W - 12 to W + 24, and a beat at W + 2, at W + 3 and a carry
+    // at some clear
+    $display("counter_clear: %0d counter reads checked, %0d clears", reads_checked, clear_writes.size());
+    for (int counter = 0; counter < 4; counter++) begin
+      missing = "";
+      for (int offset = -READ_BEFORE; offset <= READ_AFTER; offset += 2) begin
+        if (!read_seen[counter][offset + READ_BEFORE]) begin
+          missing = {missing, " ", from_w(offset)};
+        end
+      end
+      $display("  %s beat at W+2 in %0d clears, at W+3 in %0d, carry in %0d, reads missing at:%s",
+               padded(counter_name(counter), 12), beat_at_clear[counter], beat_after_clear[counter],
+               carry_at_clear[counter], missing.len() > 0 ? missing : " none");
+      if (missing.len() > 0 || beat_at_clear[counter] == 0 || beat_after_clear[counter] == 0
+          || carry_at_clear[counter] == 0) begin
+        fail({"counter_clear: not every case was reached for ", counter_name(counter)});
+      end
+    end
+    check_quiet("counter_clear");
+  endtask
+
+  // The counter_clear test runs in a process of its own, so that the sign-off build compiles it apart from the
+  // other tests
+  initial begin : counter_clear_process
+    counter_clear_running = 1'b0;
+    forever begin
+      wait (counter_clear_running);
+      test_counter_clear();
+      counter_clear_running = 1'b0;
+    end
+  end
+
   // Bench state, cleared before each test of a run
   function automatic void clear_bench();
     drive_enable = 1'b0;
@@ -2200,6 +3371,29 @@ module levelgen_tb;
     rewind_at_reset = 1'b0;
     held_batch = -1;
     held_cycles = 0;
+    for (int batch = 0; batch < MAX_BATCHES; batch++) begin
+      batch_repeat[batch] = 0;
+    end
+    drive_repeats = 0;
+    gates_on = 1'b0;
+    for (int port = 0; port < 3; port++) begin
+      port_held[port] = 1'b0;
+      window_first[port] = -1;
+      window_last[port] = -1;
+    end
+    for (int counter = 0; counter < 4; counter++) begin
+      limit[counter] = UNLIMITED;
+      beat_at_clear[counter] = 0;
+      beat_after_clear[counter] = 0;
+      carry_at_clear[counter] = 0;
+      for (int offset = 0; offset <= READ_BEFORE + READ_AFTER; offset++) begin
+        read_seen[counter][offset] = 1'b0;
+      end
+    end
+    ingest_stop = UNLIMITED;
+    clear_edge = -10;
+    clear_writes.delete();
+    reads_checked = 0;
   endfunction
 
   task automatic run_test(input string name);
@@ -2218,6 +3412,10 @@ module levelgen_tb;
       "bist_fault": test_bist_fault();
       "workload": test_workload();
       "rate": test_rate();
+      "counter_clear": begin
+        counter_clear_running = 1'b1;
+        wait (!counter_clear_running);
+      end
       default: fail({"unknown test ", name});
     endcase
     wait_cycles(20);

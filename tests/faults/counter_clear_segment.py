@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Deliberate test bug: the middle segment of every counter ignores CTRL.clear_counters.
 
-Planted in the patched copy of release 1.2, where the segment then keeps only the rst_n reset.
+The segment then keeps only the rst_n reset.
 """
 
 import sys
