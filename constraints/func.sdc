@@ -31,13 +31,14 @@ if {![info exists ::env(LEVELGEN_ALL_MODES)]} {
 }
 
 # The chip changes scan_en and test_mode only while the shift clock runs, and they are held at 0
-# in functional and BIST use. The layout therefore times their paths over twelve core periods
-# (9,996 ps, the shift period less 4 ps) with the shift mode's 4 ns input delay, and keeps their
-# hold check at the same edge. The shift mode's sign-off constraints time the same paths at 10 ns.
+# in functional and BIST use. The layout therefore times their paths over twelve periods of clk,
+# the launching clock also for the register port's flops (9,996 ps, the shift period less 4 ps),
+# with the shift mode's 4 ns input delay, and keeps their hold check at the usual edge. The shift
+# mode's sign-off constraints time the same paths at 10 ns.
 if {[info exists ::env(LEVELGEN_ALL_MODES)]} {
   set test_controls [get_ports {test_mode scan_en}]
-  set_multicycle_path -setup 12 -from $test_controls
-  set_multicycle_path -hold 11 -from $test_controls
+  set_multicycle_path -setup -start 12 -from $test_controls
+  set_multicycle_path -hold -start 11 -from $test_controls
 }
 
 # BIST select registers
