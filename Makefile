@@ -110,7 +110,7 @@ $(RESULTS)/3_place.def: $(RESULTS)/2_floorplan.odb $(call stamped,flow/scan_stit
 # Clock tree, with timing repair on the built tree
 cts: $(RESULTS)/4_cts.def
 
-$(RESULTS)/4_cts.def: $(RESULTS)/3_place.def $(call stamped,$(CTS_SCRIPTS))
+$(RESULTS)/4_cts.def: $(RESULTS)/3_place.def $(call stamped,$(CTS_SCRIPTS) tools/tools.mk)
 	$(ORFS) do-cts
 	$(PIN) env ODB=$(RESULTS)/4_cts.odb DEF=$@ $(LAYOUT) flow/write_def.tcl > $(LOGS)/4_cts_def.log
 
