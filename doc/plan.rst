@@ -5,8 +5,9 @@ levelgen is the repetition and definition level generator of one Parquet column-
 has eight such lanes, and each sits beside its page encoder, which takes both of our outputs. The chip's DMA sends a
 lane row batches of nested list data on a 512-bit AXI4-Stream. We walk every row depth first and send one level pair
 for every leaf slot, null list and empty list on a 64-bit stream, and the present leaf values, compacted, on a 512-bit
-stream. The block is flat, built in ASAP7 with about 50,000 standard cells and 17 SRAM macros, and runs at 1.0625 GHz
-(941 ps) at SS with memory BIST and full scan.
+stream. The block is flat, built in ASAP7 with about 50,000 standard cells and 17 SRAM macros, with memory BIST and
+full scan. It was designed for 1.0625 GHz (941 ps) at SS, and release 1.3 is its 1.2 GHz speed grade (833 ps), which
+this plan now describes (section Speed grade at 1.2 GHz).
 
 The ports, registers, stream format, level rules, resets and errors are given in levelgen interface, and this plan
 does not repeat them. It explains how the block meets them, and derives the sizes and margins of the floorplan,
@@ -328,10 +329,12 @@ Clocks, modes and scan
 
 ``clk`` is the core clock. ``clk_cfg`` is ``clk`` through a kit clock-gate cell (ICGx1) whose enable is ``cfg_phase``
 through one register, and it clocks ``axil_regs``. The chip's clock controller drives ``cfg_phase`` high in every
-second core cycle, in step with its own 531.25 MHz register clock. Our register port's edges are therefore the chip's
-register clock edges, whatever the reset history. If the phase were made inside the block, a reset released one cycle
-later on the chip's side would put ``clk_cfg`` on the other core edges, and an AXI4-Lite input launched by the chip
-with its 940 ps budget would be captured 941 ps later, 1 ps after it arrives. The constraints create ``clk_cfg`` as a
+second core cycle, in step with its own register clock at half the core's rate: 600 MHz in the 1.2 GHz grade, and
+531.25 MHz in releases 1.2 and earlier. Our register port's edges are therefore the chip's register clock edges,
+whatever the reset history. If the phase were made inside the block, a reset released one cycle later on the chip's
+side would put ``clk_cfg`` on the other core edges, and an AXI4-Lite input launched by the chip with its 940 ps budget
+would be captured 833 ps later, before it arrives. The register bus must run at exactly half the core clock: at
+531.25 MHz beside a 1.2 GHz core, ``cfg_phase`` would slip 216 ps against the bus clock every cycle. The constraints create ``clk_cfg`` as a
 generated clock at the gate's output with edges 1, 2 and 5. Paths between ``clk`` and ``clk_cfg`` are synchronous and
 fully timed, with no exception.
 
@@ -341,8 +344,8 @@ during every reset, and the register domain sees its edges while ``rst_n`` is lo
 ======= ========================== ============================================== ===============================
 mode    clocks (ns)                case analysis                                  what it times
 ======= ========================== ============================================== ===============================
-func    ``clk`` 0.941,             ``test_mode`` 0, ``scan_en`` 0,                the function
-        ``clk_cfg`` 1.882          BIST select register 0
+func    ``clk`` 0.833,             ``test_mode`` 0, ``scan_en`` 0,                the function
+        ``clk_cfg`` 1.666          BIST select register 0
 bist    as func                    ``test_mode`` 0, ``scan_en`` 0,                controller, collars and macros
                                    BIST select register 1
 shift   ``clk`` 10.0               ``test_mode`` 1, ``scan_en`` 1                 the scan chains, hold at FF
@@ -406,41 +409,18 @@ through a gate whose test enable is held at 1, so the shift constraints put a ge
 shift period on every functional gate's output, as they do for ``clk_cfg``. Every SRAM clock stays on an ungated
 branch.
 
-Counter clear (release 1.2)
----------------------------
+Counter clear
+-------------
 
-Release 1.2 adds ``CTRL.clear_counters`` and the ``ID`` revision 0x01 (levelgen interface, sections Counters and
-Releases). It is made as an engineering change on release 1.1's routed block: the 1.1 RTL, testbench, constraints and
-flow scripts stay as they are, so make still rebuilds that block, and the change is a patch (``eco/``) that make applies
-to a copy of the sources, plus a scripted stage (``flow/eco.tcl``) on the routed database.
-
-The counters, their port-side step registers, the carries between their segments and the read views all run on
+Release 1.2 added ``CTRL.clear_counters`` and the ``ID`` revision 0x01 (levelgen interface, sections Counters and
+Releases), first as an engineering change on release 1.1's routed block. From release 1.3 on they are part of the
+RTL. The counters, their port-side step registers, the carries between their segments and the read views all run on
 ``clk``, and only the bus side and the configuration registers run on ``clk_cfg``. The write reaches ``clk`` the way
 the soft reset's write does. At the write's handshake (edge W) a capture register on ``clk_cfg``
 (``counter_clear_write_q``) takes ``wdata[2]`` beside ``soft_reset_write_q``, since the bus holds the data for that
 ``clk_cfg`` cycle alone. The write's one-cycle ``command_pulse`` on ``clk`` then sets the clear register
 (``counter_clear_q``) at W + 1. The counters' reset is ``clear_q | counter_clear_q``, so at W + 2 every counter flop
 is zeroed by the path that ``rst_n`` takes, through the same reset tree.
-
-In the 1.1 netlist ``clear_q`` drives a tree of 15 repeaters with 239 loads: 225 pins in the counters' logic, 13 in
-``command_seen_q``, ``soft_reset_request_q``, ``bist_start_q``, ``error_q`` and ``halt_q``, and one scan input. The
-change keeps the whole tree as the counters' branch and puts one AND gate at its root, driven by ``clear_q`` and the
-clear register. The 13 other pins move to ``clear_q`` itself or to a new inverter of it, so the clear never reaches
-them. Gating the clear into each counter flop would have added about 259 cells, against the target of 150. The clear
-register is clocked from the ungated ``clk`` leaf net of ``clear_q`` and follows it in its scan chain. The capture
-register is clocked from the ``clk_cfg`` leaf net of ``soft_reset_write_q`` and follows that register in its chain.
-
-The ``ID`` revision is bit 0 of read data. ``rdata_q[0]`` keeps its read multiplexer and ORs in a new term that is
-1 when an ``ID`` read is accepted out of reset. The 1.1 ``ID`` has bit 0 at 0, so nothing else changes. Altogether
-the change adds 2 scan flops and 16 gates, and its repair round two buffers on ``clear_q``'s own output, which
-now reaches its loads without 1.1's repeaters. It removes no cell and reroutes 52 nets (runs eco_01 and eco_02).
-
-The base layers hold no spare cells, so the change places new cells in the rows: every 1.1 cell is locked while the
-new ones are legalized next to their loads, fill is cleared only around them and put back after routing, and only the
-nets whose pins changed lose their wires and are routed again. The patched RTL is synthesized only as the reference
-for equivalence. Sign-off reads the change from its own configuration, with the same limits and 1.1's goals, a
-``[frozen]`` table that starts from 1.1's routed block and the change's own targets (at most 150 cells added, 20
-removed and 1,000 nets rerouted).
 
 Floorplan
 ---------
@@ -614,16 +594,18 @@ is at the middle, with ``cfg_phase``, ``rst_n``, ``test_mode`` and ``scan_en`` e
 Power
 -----
 
-Signals use M1 to M7, and M8 and M9 carry only power. At full rate the macros draw 82 mW:
+Signals use M1 to M7, and M8 and M9 carry only power. The requirement gives each macro's power at full rate at
+1.0625 GHz. It scales with the clock, so at 1.2 GHz each figure grows by 941 / 833 (rounded up to 0.1 mW), and the
+macros draw 93.6 mW:
 
-======================== ====== ============ ========
-macro                    count  each (mW)    mW
-======================== ====== ============ ========
-``fakeram_256x64``       8      4            32
-``fakeram7_64x256``      5      6            30
-``fakeregfile_128x64``   4      5            20
-total                                        82
-======================== ====== ============ ========
+======================== ====== ==================== =================== ========
+macro                    count  each at 941 ps (mW)  each at 833 ps (mW) mW
+======================== ====== ==================== =================== ========
+``fakeram_256x64``       8      4                    4.6                 36.8
+``fakeram7_64x256``      5      6                    6.8                 34.0
+``fakeregfile_128x64``   4      5                    5.7                 22.8
+total                                                                    93.6
+======================== ====== ==================== =================== ========
 
 For the logic we plan about 70 mW: about 11,500 flops at about 0.75 fJ of clock energy each (ASAP7 TT Liberty) give
 9 mW at 1.0625 GHz, the clock tree about as much again, and the wide data buses the rest. The block then draws about
@@ -675,11 +657,12 @@ and bitmap 0 has the least of it left.
 Timing budgets
 --------------
 
-The port budgets are taken from the mean clock arrival, and every stream port is registered at the pin. What is left
-for the wire and buffers between pin and register is the period, less 28 ps of setup uncertainty, the port budget, and
-the register's setup (input) or clock-to-q (output). The register figures are for the RVT scan flop (SDFHx1) at SS
-with a 20 ps clock slew, from the kit's Liberty: 37 ps of setup and 118 ps of clock-to-q into a pin load (about 6 fF).
-They are estimates until the first routed timing.
+The port budgets are taken from the mean clock arrival. They are absolute, since they are the NoC station's and the
+page encoder's delays, so the 1.2 GHz grade keeps them and loses the 108 ps of the shorter period inside the block.
+What is left for the wire and buffers between pin and register is the period, less 28 ps of setup uncertainty, the
+port budget, and the register's setup (input) or clock-to-q (output). The register figures are for the RVT scan flop
+(SDFHx1) at SS with a 20 ps clock slew, from the kit's Liberty: 37 ps of setup and 118 ps of clock-to-q into a pin
+load (about 6 fF).
 
 .. list-table::
    :header-rows: 1
@@ -691,57 +674,60 @@ They are estimates until the first routed timing.
      - Register
      - Left (ps)
    * - ingest inputs
-     - 941
+     - 833
      - 425
      - setup 37
-     - 451
+     - 343
    * - ``s_ingest_tready``
-     - 941
+     - 833
      - 425
      - clock-to-q 118
-     - 370
-   * - level and value outputs
-     - 941
+     - 262
+   * - level and value outputs, from the queue's select register
+     - 833
      - 360
-     - clock-to-q 118
-     - 435
+     - clock-to-q, select tree and multiplexer
+     - 445
    * - ``m_level_tready``, ``m_value_tready``
-     - 941
+     - 833
      - 360
      - setup 37
-     - 516
+     - 408
    * - AXI4-Lite inputs
-     - 1,882
+     - 1,666
      - 940
      - setup 37
-     - 877
+     - 661
    * - AXI4-Lite outputs
-     - 1,882
+     - 1,666
      - 940
      - clock-to-q 118
-     - 796
+     - 580
    * - register to register
-     - 941
+     - 833
      -
      - clock-to-q 97 (3 fF) and setup 37
-     - 779
+     - 671
 
-Each output's ``tready`` drives its output register's load enable and skid select directly, about 600 loads on the
-value port. The 516 ps left after the 360 ps budget covers a buffer tree of about five levels along the 140 um of
-value pins, with the enable multiplexer in front of each flop. Only the stall sent upstream is registered. The other
-functional ports have half their clock's period and the scan ports 40% of the 10 ns shift period.
+Each stream output is a two-entry queue (section Speed grade at 1.2 GHz), so ``tready`` loads only its select,
+count and valid registers, and the 445 ps of the outputs hold the select register, its tree to about 580
+multiplexers along 167 um of value pins, the multiplexer and the wire to the pin. The other functional ports have
+half their clock's period and the scan ports 40% of the 10 ns shift period.
 
 The macro paths rest on the abstract, typical-only macro model (218 ps access, 50 ps setup and hold), which the
-sign-off timing derates by 10%. They are estimates.
+sign-off timing derates by 10%. They are estimates. The first plan took each macro's clock 50 ps ahead of its
+registers; release 1.1's routed block measured 21 ps on average at SS and about 15 ps at FF, and the budgets use that
+figure. The clock report gives the lead of each macro.
 
 ============================================ ===========================================================
-path                                         left (ps)
+path                                         left at 833 ps (ps)
 ============================================ ===========================================================
-register to macro input, clock 50 ps early   941 - 28 - 50 - 97 - 55 = 711 for collar and wire
-macro output to read register, clock early   941 - 28 + 50 - 240 - 37 = 686 for wire
+register to macro input, clock 21 ps early   833 - 28 - 21 - 97 - 55 = 632 for collar and wire
+macro output to read register, clock early   833 - 28 + 21 - 240 - 37 = 549 for wire
 ============================================ ===========================================================
 
-SLVT cells may make up at most 32% of the cells. The walker step and the two ``tready`` trees are where they go first.
+SLVT cells may make up at most 32% of the cells. They go first to the ingest copies, the output queues' select trees
+and what remains of the walker side.
 
 Targets
 -------
@@ -752,9 +738,10 @@ Targets
 
    * - Target
      - Measured by
-   * - 941 ps at SS, 0.63 V, 100 C, hold also at FF, 28 ps setup and 8 ps hold uncertainty
+   * - 833 ps at SS, 0.63 V, 100 C, hold also at FF, 28 ps setup and 8 ps hold uncertainty (the 1.2 GHz grade
+       of the required 941 ps)
      - sign-off timing (slack, corners, parasitics) in every mode
-   * - AXI4-Lite at 531.25 MHz, synchronous, nothing asynchronous
+   * - AXI4-Lite at half the core clock (600 MHz in the grade), synchronous, nothing asynchronous
      - sign-off timing and crossings, with ``clk_cfg`` generated from ``clk``
    * - modes func, shift at 100 MHz and bist at core speed
      - sign-off timing, with one constraint set for each mode
