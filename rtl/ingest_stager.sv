@@ -1,9 +1,11 @@
 // Ingest stager. Beats from the ingest port land in a four-entry buffer at the
-// pins and are decoded in arrival order against their batch header. Each beat
-// is then offered to its window through one broadcast register, out of arrival
-// order across windows and in order within one, so a window that is busy
-// writing its SRAM never holds up the others. Headers are sized, checked and
-// queued for the walker over the four cycles after their decode.
+// pins and are decoded in arrival order against their batch header, with the
+// kind of a beat read from one register at the tuser pins in the cycle after
+// it arrives. Each beat is then offered to its window through one broadcast
+// register, out of arrival order across windows and in order within one, so a
+// window that is busy writing its SRAM never holds up the others. Headers are
+// sized, checked and queued for the walker over the four cycles after their
+// decode.
 module ingest_stager
   import levelgen_pkg::*;
 (
@@ -114,11 +116,14 @@ module ingest_stager
   logic [ENTRIES-1:0] entry_load;
   logic [ENTRIES-1:0] entry_release;
   logic [ENTRIES-1:0] entry_valid_next;
-  logic [WINDOWS-1:0] port_window;
-  logic [WINDOWS-1:0] window_next [ENTRIES];
-  logic [ENTRIES-1:0] segment_next;
-  logic [ENTRIES-1:0] fast_next;
   logic [ENTRIES-1:0][ENTRIES-1:0] older_next;
+  logic [ENTRIES-1:0] fresh;
+
+  // Sideband of the beat taken at the last edge
+  logic [3:0] port_kind;
+  logic [WINDOWS-1:0] port_window;
+  logic port_header;
+  logic port_last;
 
   // Local reset of everything behind the port guard, a cycle after it
   logic clear_q;
@@ -127,6 +132,7 @@ module ingest_stager
   logic open_batch;
   logic open_batch_next;
   logic port_accept;
+  logic draining;
   logic tready_next;
   logic [ENTRIES-1:0] load_select_next;
 
@@ -141,8 +147,22 @@ module ingest_stager
   logic [ENTRIES-1:0] undecoded;
   logic [ENTRIES-1:0] decode_target;
   logic [ENTRIES-1:0] decode_target_next;
+  logic [ENTRIES-1:0] decode_kept;
+  logic [ENTRIES-1:0] arrival_next;
   logic [ENTRIES-1:0] decode_rest;
   logic decode_advance;
+  logic decode_any;
+  logic decode_arrival;
+  logic [WINDOWS-1:0] kept_window;
+  logic [WINDOWS-1:0] kept_window_next;
+  logic kept_header;
+  logic kept_header_next;
+  logic kept_segment;
+  logic kept_segment_next;
+  logic kept_last;
+  logic kept_last_next;
+  logic [ENTRIES-1:0] schema_bad_next;
+  logic decode_schema_bad;
   logic decode_present;
   logic [WINDOWS-1:0] decode_window;
   logic decode_last;
@@ -225,6 +245,8 @@ module ingest_stager
   logic [ENTRIES-1:0] target_segment_next;
   logic [ENTRIES-1:0] busy_next;
   logic [ENTRIES-1:0][ENTRIES-1:0] beaten_next;
+  logic [ENTRIES-1:0][ENTRIES-1:0] same_window;
+  logic [WINDOWS-1:0] arrival_wins_next;
   logic [SLICES-1:0][ENTRIES-1:0] slice_pick;
   logic [ENTRIES-1:0] pick;
   logic [WINDOWS-1:0] pick_window;
@@ -263,16 +285,34 @@ module ingest_stager
 
   assign frozen = stopped | halt_seen;
 
-  // Window of the beat at the port, kept with the beat as a one-hot word
+  // Sideband at the pins. Each tuser pin drives this register alone, and the
+  // beat's kind is decoded from it in the cycle after the beat is taken. The
+  // beat's last flag is the complement of open_batch, which the port guard has
+  // just loaded from tlast.
+  always_ff @(posedge clk) begin
+    port_kind <= s_ingest_tuser;
+  end
+
   always_comb begin
     for (int w = 0; w < WINDOWS; w++) begin
-      port_window[w] = (s_ingest_tuser == WINDOW_KIND[w]);
+      port_window[w] = (port_kind == WINDOW_KIND[w]);
     end
   end
 
-  // Port acceptance and buffer occupancy. The beat's kind and flags are
-  // written with its data under the load select alone; only the valid flag
-  // waits for tvalid.
+  assign port_header = (port_kind == KIND_HEADER);
+  assign port_last = !open_batch;
+
+  // Entries loaded at the last edge, whose kind is still in the pins' register
+  always_ff @(posedge clk) begin
+    if (clear_q) begin
+      fresh <= '0;
+    end else begin
+      fresh <= load_select;
+    end
+  end
+
+  // Port acceptance and buffer occupancy. The beat is written under the load
+  // select alone; only the valid flag waits for tvalid.
   assign port_accept = s_ingest_tvalid & s_ingest_tready;
   assign entry_load = load_select & {ENTRIES{s_ingest_tvalid}};
   assign entry_release = header_release | entry_taken;
@@ -280,9 +320,6 @@ module ingest_stager
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      window_next[i] = load_select[i] ? port_window : entry_window[i];
-      segment_next[i] = load_select[i] ? |port_window : entry_segment[i];
-      fast_next[i] = load_select[i] ? |(port_window & FAST_WINDOWS) : entry_fast[i];
       for (int j = 0; j < ENTRIES; j++) begin
         if (load_select[i]) begin
           older_next[i][j] = 1'b0;
@@ -355,31 +392,35 @@ module ingest_stager
       s_ingest_tready <= 1'b0;
       load_select <= '0;
       open_batch <= 1'b0;
-      drain_done <= 1'b0;
+      draining <= 1'b0;
     end else begin
       s_ingest_tready <= tready_next;
       load_select <= load_select_next;
       open_batch <= open_batch_next;
-      drain_done <= drain && !open_batch_next;
+      draining <= drain;
     end
   end
 
-  // Each entry loads through clock gates of its own, enabled by its
-  // registered select. The schema is taken with each beat, so a header sees
-  // SCHEMA as it was when the port accepted it.
+  // The drain is done once no batch is open. It is formed after the
+  // registers, so tlast and tvalid stop at open_batch.
+  assign drain_done = draining && !open_batch;
+
+  // Each entry loads through clock gates of its own, enabled by registers. The
+  // schema is taken with each beat, so a header sees SCHEMA as it was when the
+  // port accepted it.
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
     logic data_clk;
     logic [511:0] data;
     logic [7:0] schema;
+    logic kind_load;
+    logic kind_clk;
     logic header;
     logic last;
-    logic window_load;
-    logic window_clk;
     logic [WINDOWS-1:0] window;
     logic segment;
     logic fast;
 
-    // Beat and flags
+    // Beat and schema
     clock_gate_strong u_clock_gate_data (
       .clk(clk),
       .enable(load_select[i]),
@@ -390,26 +431,28 @@ module ingest_stager
     always_ff @(posedge data_clk) begin
       data <= s_ingest_tdata;
       schema <= {schema_leaf_nullable, schema_list_nullable, schema_depth};
-      header <= (s_ingest_tuser == KIND_HEADER);
-      last <= s_ingest_tlast;
     end
 
-    // Window and its class
-    assign window_load = load_select[i] | clear_q;
+    // Kind and last flag, copied from the pins a cycle after the beat
+    assign kind_load = fresh[i] | clear_q;
 
-    clock_gate u_clock_gate_window (
+    clock_gate u_clock_gate_kind (
       .clk(clk),
-      .enable(window_load),
+      .enable(kind_load),
       .test_enable(scan_en),
-      .gated_clk(window_clk)
+      .gated_clk(kind_clk)
     );
 
-    always_ff @(posedge window_clk) begin
+    always_ff @(posedge kind_clk) begin
       if (clear_q) begin
+        header <= 1'b0;
+        last <= 1'b0;
         window <= '0;
         segment <= 1'b0;
         fast <= 1'b0;
       end else begin
+        header <= port_header;
+        last <= port_last;
         window <= port_window;
         segment <= |port_window;
         fast <= |(port_window & FAST_WINDOWS);
@@ -418,11 +461,11 @@ module ingest_stager
 
     assign entry_data[i] = data;
     assign entry_schema[i] = schema;
-    assign entry_header[i] = header;
-    assign entry_last[i] = last;
-    assign entry_window[i] = window;
-    assign entry_segment[i] = segment;
-    assign entry_fast[i] = fast;
+    assign entry_header[i] = fresh[i] ? port_header : header;
+    assign entry_last[i] = fresh[i] ? port_last : last;
+    assign entry_window[i] = fresh[i] ? port_window : window;
+    assign entry_segment[i] = fresh[i] ? |port_window : segment;
+    assign entry_fast[i] = fresh[i] ? |(port_window & FAST_WINDOWS) : fast;
   end
 
   always_ff @(posedge clk) begin
@@ -444,50 +487,83 @@ module ingest_stager
   end
 
   // Oldest undecoded beat, kept in a register. When it is decoded the next
-  // oldest takes its place, or the beat loaded now if none is left.
+  // oldest takes its place, or the beat arriving now if none is left.
   assign undecoded = entry_valid & ~entry_decoded;
   assign decode_rest = undecoded & ~decode_target;
   assign decode_advance = segment_fire | header_capture;
 
   always_comb begin
-    logic [ENTRIES-1:0] kept;
     logic take_load;
     if (decode_advance) begin
-      kept = oldest(decode_rest);
+      decode_kept = oldest(decode_rest);
       take_load = !(|decode_rest);
     end else begin
-      kept = decode_target;
+      decode_kept = decode_target;
       take_load = !(|undecoded);
     end
-    decode_target_next = kept | (load_select & {ENTRIES{take_load && s_ingest_tvalid}});
+    arrival_next = load_select & {ENTRIES{take_load && s_ingest_tvalid}};
+    decode_target_next = decode_kept | arrival_next;
+  end
+
+  // The decode's class and checks are set up with the target, so the error
+  // logic starts from registers rather than from the target's wide select. A
+  // beat decoded as it arrives takes them from the pins' register instead.
+  always_comb begin
+    logic depth_bad;
+    kept_window_next = '0;
+    kept_header_next = 1'b0;
+    kept_segment_next = 1'b0;
+    kept_last_next = 1'b0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      kept_window_next = kept_window_next | (entry_window[i] & {WINDOWS{decode_kept[i]}});
+      kept_header_next = kept_header_next | (entry_header[i] & decode_kept[i]);
+      kept_segment_next = kept_segment_next | (entry_segment[i] & decode_kept[i]);
+      kept_last_next = kept_last_next | (entry_last[i] & decode_kept[i]);
+      depth_bad = (entry_schema[i][2:0] == 3'd0) || (entry_schema[i][2:0] > 3'd4);
+      if (load_select[i]) begin
+        depth_bad = (schema_depth == 3'd0) || (schema_depth > 3'd4);
+      end
+      schema_bad_next[i] = depth_bad;
+    end
   end
 
   always_ff @(posedge clk) begin
     if (clear_q) begin
       decode_target <= '0;
+      decode_any <= 1'b0;
+      decode_arrival <= 1'b0;
+      kept_window <= '0;
+      kept_header <= 1'b0;
+      kept_segment <= 1'b0;
+      kept_last <= 1'b0;
+      decode_schema_bad <= 1'b0;
     end else begin
       decode_target <= decode_target_next;
+      decode_any <= |decode_target_next;
+      decode_arrival <= |arrival_next;
+      kept_window <= kept_window_next;
+      kept_header <= kept_header_next;
+      kept_segment <= kept_segment_next;
+      kept_last <= kept_last_next;
+      decode_schema_bad <= |(decode_target_next & schema_bad_next);
     end
   end
 
+  assign decode_window = kept_window | (port_window & {WINDOWS{decode_arrival}});
+  assign decode_is_header = kept_header || (decode_arrival && port_header);
+  assign decode_is_segment = kept_segment || (decode_arrival && |port_window);
+  assign decode_last = kept_last || (decode_arrival && port_last);
+
   always_comb begin
-    decode_window = '0;
-    decode_is_header = 1'b0;
-    decode_is_segment = 1'b0;
-    decode_last = 1'b0;
     decode_schema = '0;
     for (int i = 0; i < ENTRIES; i++) begin
-      decode_window = decode_window | (entry_window[i] & {WINDOWS{decode_target[i]}});
-      decode_is_header = decode_is_header | (entry_header[i] & decode_target[i]);
-      decode_is_segment = decode_is_segment | (entry_segment[i] & decode_target[i]);
-      decode_last = decode_last | (entry_last[i] & decode_target[i]);
       decode_schema = decode_schema | (entry_schema[i] & {8{decode_target[i]}});
     end
   end
 
   assign decode_depth = decode_schema[2:0];
 
-  assign decode_present = |decode_target && !frozen;
+  assign decode_present = decode_any && !frozen;
   assign decode_is_invalid = !decode_is_header && !decode_is_segment;
 
   // A header waits until the previous batch has been pushed and checked.
@@ -500,7 +576,7 @@ module ingest_stager
   assign kind_error_now = decode_present && decode_is_invalid;
   assign header_error_now = decode_present && ((decode_is_header && in_batch)
                                                || (decode_is_segment && !in_batch));
-  assign schema_error_now = header_capture && (decode_depth == 3'd0 || decode_depth > 3'd4);
+  assign schema_error_now = header_capture && decode_schema_bad;
 
   // Batch state
   always_comb begin
@@ -843,25 +919,54 @@ module ingest_stager
   // its own copy, so each choice drives a quarter of the select. A stopped or
   // halted stager may still choose, since the offer registers drop every
   // choice while it is frozen.
+  //
+  // A beat decoded in the cycle it arrives is the exception, because its kind
+  // is only known from the pins' register in that cycle. Every other candidate
+  // then is an older decoded beat, so for each window we set up whether a beat
+  // of that window would win against them, and the arriving beat's kind picks
+  // one of these ten flags. The entry rows of the pair registers for a beat
+  // being loaded are left as they fall and never used.
   assign window_open = window_ready & ~beat_valid;
 
   always_comb begin
+    logic [ENTRIES-1:0] older_member;
+    logic older_ready;
+    logic older_ready_or_fast;
     for (int i = 0; i < ENTRIES; i++) begin
-      ready_next[i] = |(window_next[i] & window_open);
+      ready_next[i] = |(entry_window[i] & window_open);
       offerable_next[i] = entry_valid[i] && entry_segment[i] && !entry_taken[i]
                           && (entry_decoded[i] || (decode_target[i] && segment_fire));
-      target_segment_next[i] = decode_target_next[i] && segment_next[i];
-      busy_next[i] = !frozen && |(window_next[i] & pick_window);
+      target_segment_next[i] = decode_kept[i] && entry_segment[i];
+      for (int j = 0; j < ENTRIES; j++) begin
+        same_window[i][j] = |(entry_window[i] & entry_window[j]);
+      end
     end
+
+    // Windows offered now are busy in the next cycle
+    for (int i = 0; i < ENTRIES; i++) begin
+      busy_next[i] = !frozen && |(pick & same_window[i]);
+    end
+
     for (int j = 0; j < ENTRIES; j++) begin
       for (int i = 0; i < ENTRIES; i++) begin
         logic better;
         logic same;
         better = (ready_next[j] && !ready_next[i])
-                 || (!ready_next[j] && !ready_next[i] && fast_next[j] && !fast_next[i]);
-        same = (ready_next[j] == ready_next[i]) && (ready_next[j] || (fast_next[j] == fast_next[i]));
+                 || (!ready_next[j] && !ready_next[i] && entry_fast[j] && !entry_fast[i]);
+        same = (ready_next[j] == ready_next[i]) && (ready_next[j] || (entry_fast[j] == entry_fast[i]));
         beaten_next[j][i] = (j != i) && (better || (same && older_next[j][i]));
       end
+    end
+
+    // An arriving beat goes first only if no older candidate ranks as high
+    older_member = offerable_next & ~busy_next;
+    older_ready = |(older_member & ready_next);
+    older_ready_or_fast = |(older_member & (ready_next | entry_fast));
+    for (int w = 0; w < WINDOWS; w++) begin
+      arrival_wins_next[w] = (frozen || !pick_window[w])
+                             && (!(|older_member)
+                                 || (window_open[w] && !older_ready)
+                                 || (FAST_WINDOWS[w] && !window_open[w] && !older_ready_or_fast));
     end
   end
 
@@ -871,7 +976,10 @@ module ingest_stager
     logic in_batch_copy;
     logic [ENTRIES-1:0] busy;
     logic [ENTRIES-1:0][ENTRIES-1:0] beaten;
+    logic [ENTRIES-1:0] arrival;
+    logic [WINDOWS-1:0] arrival_wins;
     logic [ENTRIES-1:0] member;
+    logic arrival_offer;
     logic slice_offer;
     logic [SLICE_BITS-1:0] slice_data;
     logic beat_clk;
@@ -884,25 +992,30 @@ module ingest_stager
         in_batch_copy <= 1'b0;
         busy <= '0;
         beaten <= '0;
+        arrival <= '0;
+        arrival_wins <= '0;
       end else begin
         offerable <= offerable_next;
         target_segment <= target_segment_next;
         in_batch_copy <= in_batch_next;
         busy <= busy_next;
         beaten <= beaten_next;
+        arrival <= arrival_next;
+        arrival_wins <= arrival_wins_next;
       end
     end
 
     always_comb begin
       member = (offerable | (target_segment & {ENTRIES{in_batch_copy}})) & ~busy;
-      slice_offer = |member;
+      arrival_offer = |arrival && in_batch_copy && |(arrival_wins & port_window);
+      slice_offer = |member || arrival_offer;
       for (int i = 0; i < ENTRIES; i++) begin
         logic overtaken;
         overtaken = 1'b0;
         for (int j = 0; j < ENTRIES; j++) begin
           overtaken = overtaken || (member[j] && beaten[j][i]);
         end
-        slice_pick[s][i] = member[i] && !overtaken;
+        slice_pick[s][i] = (member[i] && !overtaken && !arrival_offer) || (arrival[i] && arrival_offer);
       end
       slice_data = '0;
       for (int i = 0; i < ENTRIES; i++) begin
@@ -912,8 +1025,8 @@ module ingest_stager
     end
 
     // Some entry is picked exactly when some entry may be offered. The offer
-    // comes from this slice's own registers, so it is early enough for the
-    // clock gate.
+    // comes from this slice's own registers and the pins' register, so it is
+    // early enough for the clock gate.
     clock_gate_strong u_clock_gate_beat (
       .clk(clk),
       .enable(slice_offer),
@@ -1079,11 +1192,25 @@ module ingest_stager
 
   // Checks on the registers that stand in for decode and offer logic
   logic [ENTRIES-1:0] busy_reference;
+  logic [WINDOWS-1:0] window_reference;
+  logic header_reference;
+  logic segment_reference;
+  logic last_reference;
+  logic schema_bad_reference;
 
   always_comb begin
+    window_reference = '0;
+    header_reference = 1'b0;
+    segment_reference = 1'b0;
+    last_reference = 1'b0;
     for (int i = 0; i < ENTRIES; i++) begin
       busy_reference[i] = |(entry_window[i] & beat_valid);
+      window_reference = window_reference | (entry_window[i] & {WINDOWS{decode_target[i]}});
+      header_reference = header_reference | (entry_header[i] & decode_target[i]);
+      segment_reference = segment_reference | (entry_segment[i] & decode_target[i]);
+      last_reference = last_reference | (entry_last[i] & decode_target[i]);
     end
+    schema_bad_reference = decode_depth == 3'd0 || decode_depth > 3'd4;
   end
 
   a_decode_target : assert property (@(posedge clk) disable iff (!core_reset_n || clear_q)
@@ -1093,7 +1220,19 @@ module ingest_stager
   a_in_batch : assert property (@(posedge clk) disable iff (!core_reset_n || clear_q)
                                 g_slice[0].in_batch_copy == in_batch);
   a_busy : assert property (@(posedge clk) disable iff (!core_reset_n || clear_q)
-                            g_slice[0].busy == busy_reference);
+                            (g_slice[0].busy & ~fresh) == (busy_reference & ~fresh));
+  a_arrival : assert property (@(posedge clk) disable iff (!core_reset_n || clear_q)
+                               g_slice[0].arrival == (decode_target & fresh & {ENTRIES{decode_arrival}}));
+  a_arrival_only : assert property (@(posedge clk) disable iff (!core_reset_n || clear_q)
+                                    decode_arrival |-> (decode_target == g_slice[0].arrival)
+                                                       && !(|g_slice[0].target_segment));
+  a_decode_class : assert property (@(posedge clk) disable iff (!core_reset_n || clear_q)
+                                    decode_any == |decode_target
+                                    && decode_window == window_reference
+                                    && decode_is_header == header_reference
+                                    && decode_is_segment == segment_reference
+                                    && decode_last == last_reference
+                                    && (!decode_any || decode_schema_bad == schema_bad_reference));
   a_header_valid : assert property (@(posedge clk) disable iff (!core_reset_n || clear_q)
                                     header_valid == queue_valid[queue_read_pointer]);
   a_queue_fill : assert property (@(posedge clk) disable iff (!core_reset_n || clear_q)
