@@ -149,6 +149,7 @@ module ingest_stager
   logic [ENTRIES-1:0] decode_target_next;
   logic [ENTRIES-1:0] decode_kept;
   logic [ENTRIES-1:0] arrival_next;
+  logic take_load;
   logic [ENTRIES-1:0] decode_rest;
   logic decode_advance;
   logic decode_any;
@@ -337,6 +338,7 @@ module ingest_stager
   // handshake and the port's tvalid come late: the select is found for each
   // of their outcomes, and a beat taken by a window always leaves an entry
   // free, so the handshake only picks between two selects and forces tready.
+  // tvalid makes the last choice, a gate before the registers.
   always_comb begin
     logic [ENTRIES-1:0] free_kept;
     logic [ENTRIES-1:0] free_loaded;
@@ -344,8 +346,9 @@ module ingest_stager
     logic [1:0][ENTRIES-1:0] free_taken;
     logic [1:0][ENTRIES-1:0] lowest_left;
     logic [1:0][ENTRIES-1:0] lowest_taken;
+    logic [1:0] ready_for;
+    logic [1:0][ENTRIES-1:0] select_for;
     logic port_open;
-    logic space_left;
     free_kept = ~entry_valid | header_release;
     free_loaded = free_kept & ~load_select;
     free_left = {free_loaded, free_kept};
@@ -365,19 +368,22 @@ module ingest_stager
       end
     end
     port_open = !drain && !drain_request && !datapath_reset && ingest_enable && !stopped;
-    space_left = |free_left[s_ingest_tvalid];
+    for (int c = 0; c < 2; c++) begin
+      ready_for[c] = port_open && (beat_accepted || |free_left[c]);
+      if (!port_open) begin
+        select_for[c] = '0;
+      end else if (beat_accepted) begin
+        select_for[c] = lowest_taken[c];
+      end else begin
+        select_for[c] = lowest_left[c];
+      end
+    end
     if (drain || drain_request) begin
       tready_next = open_batch_next;
     end else begin
-      tready_next = port_open && (beat_accepted || space_left);
+      tready_next = s_ingest_tvalid ? ready_for[1] : ready_for[0];
     end
-    if (!port_open) begin
-      load_select_next = '0;
-    end else if (beat_accepted) begin
-      load_select_next = lowest_taken[s_ingest_tvalid];
-    end else begin
-      load_select_next = lowest_left[s_ingest_tvalid];
-    end
+    load_select_next = s_ingest_tvalid ? select_for[1] : select_for[0];
   end
 
   assign open_batch_next = port_accept ? !s_ingest_tlast : open_batch;
@@ -493,7 +499,6 @@ module ingest_stager
   assign decode_advance = segment_fire | header_capture;
 
   always_comb begin
-    logic take_load;
     if (decode_advance) begin
       decode_kept = oldest(decode_rest);
       take_load = !(|decode_rest);
@@ -527,6 +532,7 @@ module ingest_stager
     end
   end
 
+  // The schema flag leaves tvalid out, as it is only read along with a target
   always_ff @(posedge clk) begin
     if (clear_q) begin
       decode_target <= '0;
@@ -545,7 +551,7 @@ module ingest_stager
       kept_header <= kept_header_next;
       kept_segment <= kept_segment_next;
       kept_last <= kept_last_next;
-      decode_schema_bad <= |(decode_target_next & schema_bad_next);
+      decode_schema_bad <= |((decode_kept | (load_select & {ENTRIES{take_load}})) & schema_bad_next);
     end
   end
 
