@@ -704,8 +704,8 @@ module ingest_stager
       for (int p = 0; p < PARTS; p++) begin
         for (int b = 0; b < 2; b++) begin
           logic [PART_BITS:0] part;
-          part = {1'b0, last_wide[PART_BITS * p +: PART_BITS]}
-                 - {1'b0, first_wide[PART_BITS * p +: PART_BITS]} - (PART_BITS + 1)'(b);
+          part = part_difference(last_wide[PART_BITS * p +: PART_BITS],
+                                 first_wide[PART_BITS * p +: PART_BITS], 1'(b));
           if (p == 0 && b == 0) begin
             count_low = part[PART_BITS-1:0];
           end
@@ -713,7 +713,8 @@ module ingest_stager
             count_high[b] = part[4:0];
           end
           borrow[p][b] = part[PART_BITS];
-          upper[p][b] = (part[PART_BITS-1:0] & UPPER_MASK[p]) != '0;
+          upper[p][b] = part_upper(last_wide[PART_BITS * p +: PART_BITS],
+                                   first_wide[PART_BITS * p +: PART_BITS], 1'(b), UPPER_MASK[p], part);
         end
       end
       count_parts[d] <= {count_high[borrow[0][0]], count_low};
@@ -832,6 +833,49 @@ module ingest_stager
   always_ff @(posedge expected_clk) begin
     beats_expected <= beats_expected_next;
   end
+
+  // A part minus a part and a borrow, with the borrow out on top. Each borrow
+  // is found from the bits below it directly. Written as two subtractions, it
+  // became a subtractor feeding a decrementer, the sizing's longest path.
+  function automatic logic [PART_BITS:0] part_difference(input logic [PART_BITS-1:0] minuend,
+                                                         input logic [PART_BITS-1:0] subtrahend,
+                                                         input logic borrow_in);
+    logic [PART_BITS-1:0] borrow_here;
+    logic [PART_BITS-1:0] borrow_through;
+    logic [PART_BITS:0] borrow;
+    borrow_here = ~minuend & subtrahend;
+    borrow_through = ~(minuend ^ subtrahend);
+    for (int k = 0; k <= PART_BITS; k++) begin
+      logic passed;
+      borrow[k] = 1'b0;
+      passed = 1'b1;
+      for (int m = k - 1; m >= 0; m--) begin
+        borrow[k] = borrow[k] || (passed && borrow_here[m]);
+        passed = passed && borrow_through[m];
+      end
+      borrow[k] = borrow[k] || (passed && borrow_in);
+    end
+    return {borrow[PART_BITS], minuend ^ subtrahend ^ borrow[PART_BITS-1:0]};
+  endfunction
+
+  // Whether a part's difference has a bit under the mask. Under a mask of low
+  // bits the difference is zero exactly when the last value equals the first
+  // plus the borrow there, so the flag comes from the operands and not from
+  // the difference, whose top bits come last.
+  function automatic logic part_upper(input logic [PART_BITS-1:0] minuend,
+                                      input logic [PART_BITS-1:0] subtrahend,
+                                      input logic borrow_in,
+                                      input logic [PART_BITS-1:0] mask,
+                                      input logic [PART_BITS:0] difference);
+    logic [PART_BITS-1:0] flipped;
+    if ((mask & (mask + 1'b1)) != '0) begin
+      return (difference[PART_BITS-1:0] & mask) != '0;
+    end
+    for (int k = 0; k < PART_BITS; k++) begin
+      flipped[k] = borrow_in && (&(subtrahend | ~PART_BITS'((1 << k) - 1)));
+    end
+    return ((minuend ^ subtrahend) & mask) != (flipped & mask);
+  endfunction
 
   function automatic logic [6:0] bitmap_beats(input logic [10:0] count);
     if (count == 11'd0) begin
