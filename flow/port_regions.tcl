@@ -1,10 +1,10 @@
-# Beat-kind decode registers beside the tuser pins
+# Kind register beside the tuser pins
 
-# Sourced by macros.tcl, whose core and south band it uses. The paths from s_ingest_tuser through
-# the stager's kind decode into each slice's beat registers were 46 of the block's worst hundred,
-# with those registers 40 to 60 um from the pins. The registers that tuser reaches through up to
-# three gates, and the slices' beat registers at the end of the decode, join an inclusive region
-# in the south band around the tuser pins. Other cells may still use the region.
+# Sourced by macros.tcl, whose core and south band it uses. Each s_ingest_tuser pin feeds exactly
+# one register, the stager's kind register, and the slices take the kind from its output. The
+# register must stand beside the pins, since 343 ps are left from pin to register at 833 ps, so it
+# joins an inclusive region in the south band around the tuser pins. Other cells may still use the
+# region.
 proc port_flop {inst} {
   regexp {^(DFF|SDF)} [[$inst getMaster] getName]
 }
@@ -40,15 +40,8 @@ foreach bterm [$block getBTerms] {
     dict set registers [$inst getName] $inst
   }
 }
-set beat_registers 0
-foreach inst [$block getInsts] {
-  if {[port_flop $inst] && [regexp {^u_ingest_stager\.g_slice\\?\[\d+\\?\]\.beaten\\?\[} [$inst getName]]} {
-    dict set registers [$inst getName] $inst
-    incr beat_registers
-  }
-}
-if {[llength $xs] != 4 || !$beat_registers} {
-  error "port regions: found [llength $xs] tuser pins and $beat_registers slice beat registers"
+if {[llength $xs] != 4 || [dict size $registers] != 4} {
+  error "port regions: found [llength $xs] tuser pins and [dict size $registers] registers behind them, expected 4 and 4"
 }
 
 # The region spans 20 um either side of the pins, up to the middle row's halo
@@ -63,5 +56,5 @@ set group [odb::dbGroup_create $region ingest_kind_registers]
 dict for {name inst} $registers {
   $group addInst $inst
 }
-puts [format "port regions: %d registers behind s_ingest_tuser kept in x %.1f to %.1f um, y %.1f to %.1f um" \
+puts [format "port regions: the %d registers behind s_ingest_tuser kept in x %.1f to %.1f um, y %.1f to %.1f um" \
   [dict size $registers] $x0 $x1 $core_y0 $band_top]
