@@ -232,7 +232,9 @@ review that hunted all three kinds of failure. Its findings are C1 to C4.
      - ``make cell-mix`` in ``make signoff``
 
 Release 1.2's counter clear, made as an engineering change on 1.1's routed block, was reviewed the same way, from
-the requirements and the plan's section Counter clear. Its findings are E1 to E4.
+the requirements and the plan's section Counter clear. Its findings are E1 to E4. The make targets that they name
+(``eco-equiv``, ``eco-clock-report`` and the rest) belong to the change's procedure, which stays at commit ``79824a4``;
+from release 1.3 on the clear is part of the RTL and is covered by the block's own checks.
 
 .. list-table::
    :header-rows: 1
@@ -280,6 +282,63 @@ the requirements and the plan's section Counter clear. Its findings are E1 to E4
        ``clk_cfg`` and takes the leaf of ``soft_reset_write_q``, the register beside it.
      - the clock comparison of the equivalence checks (``make eco-equiv``, sign-off ``equiv`` and ``rtl``) and
        the clock report of the changed block (``make eco-clock-report``)
+
+The 1.2 GHz grade (release 1.3) was reviewed the same way, from the requirements, the whole plan and the measured
+figures of the 1.1 and 1.2 block, by one review that hunted all three kinds of failure. Its findings are G1 to G5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - Beat A is on ``m_value_tdata`` from cycle 1, ``tready`` is 0 in cycle 0 and 1 in cycles 1 and 2. A register
+       that loads on last cycle's ready keeps A at the end of cycle 1 and shows it again in cycle 2, so A is taken
+       twice. With ``tready`` 1 then 0 it loads B over an A that was never taken.
+     - high
+     - Each output is a two-entry queue whose entries drive the pins through a 2:1 multiplexer, with the select
+       and the count in registers. ``tready`` loads only those registers, the entries load from the packer under
+       registered write state, and the stall to the packer comes from the count with no further stage. The
+       select tree, the multiplexer and the pin wire must fit in 445 ps.
+     - ``+test=random``, seeds 1 and 2, with random ``tready`` on both outputs, on the RTL and the netlists, and
+       the output ports in the sign-off timing at SS
+   * - G2
+     - The plan let channels widen but kept 1.1's macro places, while a channel is the gap between the two macros
+       of a pair. 1.1 already has 162 tracks of global-route overflow around the last offset tiles at 60.2%, and
+       the grade's area goal is 62.2% of the same core.
+     - medium
+     - Macros may move inside the fixed die. The LEF's outline, pins and supply pins stay equal to 1.1's.
+     - the view check's comparison of the LEF with 1.1's, and the global-route overflow in every routed run
+       record
+   * - G3
+     - At placement at 941 ps the walker paths had +24.8 ps over 24 levels and +42.4 ps over 23, so about -83 and
+       -66 ps at 833, beyond the 5% line of -42 ps. A compare prepared only in some states keeps the in-cycle
+       32-bit compare in the netlist, which static timing reports in every state, and a second cycle in the other
+       states would move the cost model that the testbench checks.
+     - medium
+     - The end test is prepared a cycle ahead in every state, as a registered flag per depth, so no 32-bit
+       compare lies between the stack registers and their next state. SLVT is not the fix.
+     - the placed timing report at 833 ps by path class (``runs/place_07.rst``), and the workload run's
+       ``model_cycles_pct`` (at most 105)
+   * - G4
+     - The grade's budget table took the macro clock 50 ps early, as the first plan did, while 1.1's tap gives
+       21 ps at SS and about 15 ps at FF, so the read side has 549 ps, not 578.
+     - medium
+     - The budgets use the measured lead, and the clock report gives the lead of each macro. The hold-buffer
+       target of 1.5% stands, since 1.0 reached 1.01% with the same tap method.
+     - ``make clock-report`` (lead per macro) and ``make cell-mix`` (hold-buffer area)
+   * - G5
+     - Two core cycles at 833 ps take 1,666 ps against a 531.25 MHz controller's 1,882 ps, so a ``cfg_phase`` in
+       step with that clock slips 216 ps a cycle and the 940 ps AXI4-Lite budget loses its reference.
+     - low
+     - In the grade the chip's register bus and clock controller run at core / 2, 600 MHz, with ``cfg_phase`` in
+       step with it. The plan and the integration notes say so, and 531.25 MHz stays with releases 1.2 and
+       earlier.
+     - the locked limits (``clk_cfg`` at 1.666 ns) and levelgen integration, section Clocks and resets
 
 The reviews also worked through the level values and depth-first order at D = 1, 2 and 4, free pops, the window
 capacities at the largest batch, the handover between batches, the walker step's timing, the port timing at the pins,
