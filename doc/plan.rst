@@ -324,6 +324,47 @@ pipeline, against the 20,000 allowed. A collar whose macro has fewer words skips
 controller writes the pass and fail bits, sets ``ERROR.bist_done`` and asks ``reset_pipeline`` for a datapath reset,
 because the macros' contents have been overwritten.
 
+Speed grade at 1.2 GHz
+----------------------
+
+The chip's faster bin runs its column-writer lanes at 1.2 GHz, so release 1.3 is this block at 833 ps at SS
+(0.63 V, 100 C), with hold at FF and the same uncertainties and derates. Its function is release 1.2's, with the
+counter clear and ``ID`` 0x4C47_0101, and every cycle that the testbench checks at the ports and registers stays as
+it was: the walker's step closes in one cycle, a value-window read reaches the value port in at most 6 cycles, and
+the workload run keeps its rate (7.835 slots a cycle) and its cost (100.8% of the model). The die, the pins and
+their order, the supply pins and the row plan are release 1.1's, so the chip swaps views without replanning.
+
+The port budgets are absolute, so the 108 ps that the shorter period takes come out of the block's side of every
+port path and out of every register-to-register path (section Timing budgets). Release 1.2's RTL placed at 833 ps
+missed by 100 ps (``runs/place_06.rst``), and its failing paths fell into four classes, each fixed at its cause:
+
+- (a) Ingest sideband. ``s_ingest_tuser`` fanned out from the pins through the kind decode to a register in every
+  slice of the pin buffer, 12 levels. Each tuser pin now feeds one register (``port_kind``) beside the pins, loaded
+  every cycle, and the entry that was loaded at the last edge reads its kind from that register in the next cycle.
+  A beat can still be offered to its window in the cycle after it arrives: each slice keeps, for every window, a
+  registered flag that says whether an arriving beat of that window would win, and the arriving beat's kind picks
+  one of them. ``s_ingest_tvalid`` makes the last choice: the load select and ``tready`` are prepared for both of
+  its values and tvalid picks one. The header sizing builds each part's borrow from per-bit terms rather than a
+  subtractor and a decrementer. ``s_ingest_tlast`` still feeds two registers, the batch flag and ``tready``,
+  because ``tready`` must fall in the cycle after a drain's last beat.
+- (b) Outputs. ``tready`` of each stream loaded every output register and its clock gate, about 600 loads on
+  ``m_value_tready``, and the gates see their early clock. Each output is now a two-entry queue (G1 in levelgen
+  design review): the entries drive the pins through a 2:1 multiplexer whose select is a register, kept once for
+  each group of value pins; ``tready`` loads only the select, count and valid registers; the entries load from the
+  packer under registered write state; and the stall to the packer comes from the count, so one beat a cycle still
+  flows. The select register, its tree, the multiplexer and the wire to the pin fit in 445 ps.
+- (c) Walker side. The 32-bit end compares between the readers' held lists and the stack and queues cost 76 and
+  67 ps. The end test is now prepared a cycle ahead in every state, as a registered flag per depth, so the step
+  reads a flag and no 32-bit compare lies in its loop (G3). SLVT cells are not the fix for this class.
+- (d) Macro inputs. Setup into bitmap 0 and offset 3 pays for the SRAM clock's lead. The budgets use the lead that
+  release 1.1 measured, 21 ps at SS, and the clock report gives each macro's.
+
+The layout's merged constraints timed ``scan_en`` and ``test_mode`` on the functional clock, and built a 2,381-cell
+SLVT tree that no sign-off mode needs (``runs/slvt_trace.rst``). The chip changes both only while the shift clock
+runs, so the layout now times their paths over twelve core periods, the shift period, counted in the launching
+clock, and repairs chain hold at FF as before. The sign-off modes hold them at 0 in func and bist and time them at
+10 ns in shift, unchanged.
+
 Clocks, modes and scan
 ----------------------
 
