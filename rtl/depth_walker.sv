@@ -110,6 +110,7 @@ module depth_walker
   logic [2:0] front_depth;
   logic [DEPTHS-1:0] front_nullable;
   logic front_leaf_nullable;
+  logic [DEPTHS-1:0][10:0] front_counts;
   logic take;
   logic setup_push;
   logic command_push;
@@ -149,16 +150,18 @@ module depth_walker
       front_depth <= header_depth;
       front_nullable <= header_list_nullable;
       front_leaf_nullable <= header_leaf_nullable;
+      for (int d = 0; d < DEPTHS; d++) begin
+        front_counts[d] <= header_last_offset[d][10:0] - header_first_offset[d][10:0];
+      end
     end
   end
 
-  // Counts and definition levels of the batch
-  logic [DEPTHS-1:0][10:0] child_counts;
+  // Counts and definition levels of the batch. The child counts are taken
+  // with the header, so that no subtract lies before the setup queues.
   logic [DEPTHS-1:0] depth_present;
   logic [DEPTHS-1:0] depth_innermost;
   logic [DEPTHS-1:0] child_nullable_of;
   logic [10:0] leaf_count;
-  logic [ROW_BITS-1:0] leaf_rows;
   logic [DEPTHS-1:0][3:0] null_definition;
   logic [DEPTHS-1:0][3:0] empty_definition;
   logic [3:0] leaf_null_definition;
@@ -173,7 +176,6 @@ module depth_walker
     leaf_count = '0;
     leaf_null_definition = '0;
     for (int d = 0; d < DEPTHS; d++) begin
-      child_counts[d] = front_last[d][10:0] - front_first[d][10:0];
       depth_present[d] = (3'(d) < front_depth);
       depth_innermost[d] = (3'(d) == front_depth - 3'd1);
       child_nullable_of[d] = depth_innermost[d] ? front_leaf_nullable : front_nullable[(d < DEPTHS - 1) ? d + 1 : d];
@@ -181,15 +183,17 @@ module depth_walker
       empty_definition[d] = definition_base + 4'(front_nullable[d]);
       definition_base = definition_base + 4'd1 + 4'(front_nullable[d]);
       if (depth_innermost[d]) begin
-        leaf_count = child_counts[d];
+        leaf_count = front_counts[d];
         leaf_null_definition = definition_base;
       end
     end
     leaf_definition = leaf_null_definition + 4'(front_leaf_nullable);
-    leaf_rows = ROW_BITS'((leaf_count + 11'd15) >> 4) << 1;
   end
 
-  assign next_value_row = value_row + leaf_rows;
+  // A batch takes two value rows for every 16 leaves or part of 16. The part
+  // goes in as the carry of the one add, rather than as an add of its own.
+  assign next_value_row = {value_row[ROW_BITS-1:1] + leaf_count[ROW_BITS+2:4] + (ROW_BITS - 1)'(|leaf_count[3:0]),
+                           value_row[0]};
 
   // Setup pushes, and the row range and close for depth 0
   logic [DEPTHS-1:0] setup_ready;
@@ -250,7 +254,7 @@ module depth_walker
       .setup_nullable(front_nullable[d]),
       .setup_leaf_children(depth_innermost[d]),
       .setup_child_nullable(child_nullable_of[d]),
-      .setup_child_count(child_counts[d]),
+      .setup_child_count(front_counts[d]),
       .list_valid(offset_list_valid[d]),
       .list_ready(offset_list_ready[d]),
       .list_close(offset_list_close[d]),
