@@ -234,6 +234,8 @@ module depth_walker
   logic [DEPTHS-1:0] child_close;
   logic [DEPTHS-1:0][10:0] child_start;
   logic [DEPTHS-1:0][10:0] child_end;
+  logic [DEPTHS-1:0][10:0] leaf_start;
+  logic [DEPTHS-1:0][10:0] leaf_length;
   logic [DEPTHS-1:0] reader_error;
   logic [DEPTHS-1:0] reader_idle;
   logic [DEPTHS-1:0] leaf_ready;
@@ -276,6 +278,8 @@ module depth_walker
       .child_close(child_close[d]),
       .child_start(child_start[d]),
       .child_end(child_end[d]),
+      .leaf_start(leaf_start[d]),
+      .leaf_length(leaf_length[d]),
       .error(reader_error[d]),
       .idle(reader_idle[d])
     );
@@ -332,9 +336,12 @@ module depth_walker
   assign leaf_transfer = leaf_go && child_valid[order_head] && child_leaf[order_head];
   assign order_pop = leaf_transfer && leaf_close;
 
+  // Each reader's ready takes its own close and nullable flags rather than
+  // the selected ones, so that they need not go to the leaf feed and back.
   always_comb begin
     for (int d = 0; d < DEPTHS; d++) begin
-      leaf_ready[d] = leaf_go && (order_head == 2'(d));
+      leaf_ready[d] = order_have && !freeze && (order_head == 2'(d)) && (child_close[d] || range_ready)
+                      && (!child_nullable[d] || bitmap_command_ready[DEPTHS]);
     end
   end
 
@@ -362,8 +369,8 @@ module depth_walker
     .stop(freeze),
     .range_valid(leaf_transfer && !leaf_close),
     .range_ready(range_ready),
-    .range_start(child_start[order_head]),
-    .range_end(child_end[order_head]),
+    .range_start(leaf_start[order_head]),
+    .range_length(leaf_length[order_head]),
     .range_nullable(leaf_nullable),
     .bits_valid(bitmap_bits_valid[DEPTHS]),
     .bits_ready(bitmap_bits_ready[DEPTHS]),

@@ -16,7 +16,7 @@ module leaf_reader
   input  logic range_valid,
   output logic range_ready,
   input  logic [10:0] range_start,
-  input  logic [10:0] range_end,
+  input  logic [10:0] range_length,
   input  logic range_nullable,
 
   // Validity chunks from the leaf bitmap window, cut the same way
@@ -39,6 +39,7 @@ module leaf_reader
   logic [22:0] range_head;
   logic range_have;
   logic range_full;
+  logic range_push;
   logic range_pop;
   logic [10:0] head_start;
   logic [10:0] head_length;
@@ -51,18 +52,45 @@ module leaf_reader
     .clk(clk),
     .scan_en(scan_en),
     .clear(clear),
-    .push(range_valid && range_ready),
-    .push_data({range_nullable, range_start, range_end - range_start}),
+    .push(range_push),
+    .push_data({range_nullable, range_start, range_length}),
     .pop(range_pop),
     .head(range_head),
     .head_valid(range_have),
     .full(range_full)
   );
 
-  assign range_ready = !range_full;
+  assign range_push = range_valid && range_ready;
   assign head_nullable = range_head[22];
   assign head_start = range_head[21:11];
   assign head_length = range_head[10:0];
+
+  // Range ready. It is kept by a count of its own, not taken from the
+  // queue's full flag, because the list readers' capture waits on it across
+  // the block and must start at a register with no other load. A push comes
+  // only while ready is set, so only a push into the last free entry can
+  // clear it, and the late push just picks the next value.
+  logic [$clog2(RANGES + 1)-1:0] range_count;
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      range_count <= '0;
+      range_ready <= 1'b1;
+    end else begin
+      if (range_push && !range_pop) begin
+        range_count <= range_count + 1'b1;
+      end else if (range_pop && !range_push) begin
+        range_count <= range_count - 1'b1;
+      end
+      range_ready <= range_pop || (range_push ? (range_count != RANGES - 1) : range_ready);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!clear) begin
+      assert (range_ready == !range_full) else $error("leaf_reader: range count differs from the queue");
+    end
+  end
 
   // Cutting
   logic started;

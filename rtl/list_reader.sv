@@ -51,6 +51,10 @@ module list_reader
   output logic [10:0] child_start,
   output logic [10:0] child_end,
 
+  // Leaf range of the held list, without the close's multiplexer
+  output logic [10:0] leaf_start,
+  output logic [10:0] leaf_length,
+
   output logic error,
   output logic idle
 );
@@ -109,6 +113,7 @@ module list_reader
   logic [10:0] held_child_count;
   logic [10:0] held_start;
   logic [10:0] held_end;
+  logic [10:0] held_length;
   logic [3:0] held_high_less;
   logic [3:0] held_high_equal;
   logic [3:0] held_low_less;
@@ -180,6 +185,7 @@ module list_reader
     held_child_count <= child_count;
     held_start <= list_start[10:0] - first_offset[10:0];
     held_end <= list_end[10:0] - first_offset[10:0];
+    held_length <= list_end[10:0] - list_start[10:0];
     held_previous_valid <= previous_valid;
     for (int c = 0; c < 4; c++) begin
       held_high_less[c] <= compare_small[c][31:16] < compare_large[c][31:16];
@@ -226,6 +232,8 @@ module list_reader
   assign child_close = held_close;
   assign child_start = held_close ? 11'd0 : held_start;
   assign child_end = held_close ? held_child_count : held_end;
+  assign leaf_start = held_start;
+  assign leaf_length = held_length;
   assign error = held && !freeze && !held_close && held_bad;
 
   always_ff @(posedge clk) begin
