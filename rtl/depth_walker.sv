@@ -225,7 +225,7 @@ module depth_walker
   logic [DEPTHS-1:0] entry_valid;
   logic [DEPTHS-1:0] entry_pop;
   logic [DEPTHS-1:0] entry_null;
-  logic [DEPTHS-1:0] entry_empty;
+  logic [DEPTHS-1:0] entry_item;
   logic [DEPTHS-1:0] entry_last;
   logic [DEPTHS-1:0] child_valid;
   logic [DEPTHS-1:0] child_ready;
@@ -269,7 +269,7 @@ module depth_walker
       .entry_valid(entry_valid[d]),
       .entry_pop(entry_pop[d]),
       .entry_null(entry_null[d]),
-      .entry_empty(entry_empty[d]),
+      .entry_item(entry_item[d]),
       .entry_last(entry_last[d]),
       .child_valid(child_valid[d]),
       .child_ready(child_ready[d]),
@@ -430,9 +430,7 @@ module depth_walker
   logic [DEPTHS-2:0] last_flags;
   logic [3:0] repetition;
   logic fresh;
-  logic head_valid;
   logic head_null;
-  logic head_empty;
   logic head_last;
   logic innermost;
   logic item;
@@ -448,13 +446,15 @@ module depth_walker
   logic fire;
   logic fire_empty;
   logic record;
+  logic walk_ready;
+  logic [DEPTHS-1:0] depth_selected;
+  logic [DEPTHS-1:0] depth_leaf;
+  logic [DEPTHS-1:0] depth_fire;
 
-  assign head_valid = entry_valid[depth_index];
   assign head_null = entry_null[depth_index];
-  assign head_empty = entry_empty[depth_index];
   assign head_last = entry_last[depth_index];
+  assign item = entry_item[depth_index];
   assign innermost = ({1'b0, depth_index} == batch_depth - 3'd1);
-  assign item = head_null || head_empty;
   assign leaf_step = !item && innermost;
   assign descend = !item && !innermost;
   assign finish = item || (leaf_step && chunk_last);
@@ -484,17 +484,25 @@ module depth_walker
   assign batch_end = finish && !up_found;
   assign slot_free = !step_valid || step_ready;
   assign fire_empty = walker_have && batch_empty && slot_free && !freeze;
-  assign fire = walker_have && !batch_empty && head_valid && (!leaf_step || chunk_valid)
-                && (descend || slot_free) && !freeze;
-  assign record = fire_empty || (fire && !descend);
-  assign chunk_pop = fire && leaf_step;
-  assign walker_pop = fire_empty || (fire && batch_end);
+  assign walk_ready = walker_have && !batch_empty && !freeze;
 
+  // Fire and the entry pops are worked out for every depth from its own entry
+  // head and only then selected by depth_index. A reader's pop then depends
+  // on its own head and not on the select, which keeps the step loop short.
   always_comb begin
     for (int d = 0; d < DEPTHS; d++) begin
-      entry_pop[d] = fire && (depth_index == 2'(d)) && (item || descend || chunk_last);
+      depth_selected[d] = (depth_index == 2'(d));
+      depth_leaf[d] = (3'(d) == batch_depth - 3'd1);
+      depth_fire[d] = walk_ready && entry_valid[d] && (entry_item[d] || !depth_leaf[d] || chunk_valid)
+                      && ((!entry_item[d] && !depth_leaf[d]) || slot_free);
+      entry_pop[d] = depth_selected[d] && depth_fire[d] && (entry_item[d] || !depth_leaf[d] || chunk_last);
     end
   end
+
+  assign fire = |(depth_selected & depth_fire);
+  assign chunk_pop = |(depth_selected & depth_fire & depth_leaf & ~entry_item);
+  assign record = fire_empty || (fire && !descend);
+  assign walker_pop = fire_empty || (fire && batch_end);
 
   always_ff @(posedge clk) begin
     if (clear) begin

@@ -39,7 +39,7 @@ module list_reader
   output logic entry_valid,
   input  logic entry_pop,
   output logic entry_null,
-  output logic entry_empty,
+  output logic entry_item,
   output logic entry_last,
 
   // Child ranges, and the close of the batch with the child count
@@ -244,7 +244,8 @@ module list_reader
     end
   end
 
-  // Entry queue toward the walker
+  // Entry queue toward the walker. It holds the walker's item test (null or
+  // empty) as one bit, which the walker's step reads without a gate in front.
   logic [2:0] entry_head;
 
   stream_queue #(
@@ -255,7 +256,7 @@ module list_reader
     .scan_en(scan_en),
     .clear(clear),
     .push(entry_push),
-    .push_data({held_null, held_empty, held_last}),
+    .push_data({held_null, !has_children, held_last}),
     .pop(entry_pop),
     .head(entry_head),
     .head_valid(entry_valid),
@@ -263,7 +264,7 @@ module list_reader
   );
 
   assign entry_null = entry_head[2];
-  assign entry_empty = entry_head[1];
+  assign entry_item = entry_head[1];
   assign entry_last = entry_head[0];
 
   assign idle = !held && !setup_have && !entry_valid;
