@@ -110,6 +110,7 @@ module depth_walker
   logic [2:0] front_depth;
   logic [DEPTHS-1:0] front_nullable;
   logic front_leaf_nullable;
+  logic [DEPTHS-1:0][10:0] front_counts;
   logic take;
   logic setup_push;
   logic command_push;
@@ -149,16 +150,18 @@ module depth_walker
       front_depth <= header_depth;
       front_nullable <= header_list_nullable;
       front_leaf_nullable <= header_leaf_nullable;
+      for (int d = 0; d < DEPTHS; d++) begin
+        front_counts[d] <= header_last_offset[d][10:0] - header_first_offset[d][10:0];
+      end
     end
   end
 
-  // Counts and definition levels of the batch
-  logic [DEPTHS-1:0][10:0] child_counts;
+  // Counts and definition levels of the batch. The child counts are taken
+  // with the header, so that no subtract lies before the setup queues.
   logic [DEPTHS-1:0] depth_present;
   logic [DEPTHS-1:0] depth_innermost;
   logic [DEPTHS-1:0] child_nullable_of;
   logic [10:0] leaf_count;
-  logic [ROW_BITS-1:0] leaf_rows;
   logic [DEPTHS-1:0][3:0] null_definition;
   logic [DEPTHS-1:0][3:0] empty_definition;
   logic [3:0] leaf_null_definition;
@@ -173,7 +176,6 @@ module depth_walker
     leaf_count = '0;
     leaf_null_definition = '0;
     for (int d = 0; d < DEPTHS; d++) begin
-      child_counts[d] = front_last[d][10:0] - front_first[d][10:0];
       depth_present[d] = (3'(d) < front_depth);
       depth_innermost[d] = (3'(d) == front_depth - 3'd1);
       child_nullable_of[d] = depth_innermost[d] ? front_leaf_nullable : front_nullable[(d < DEPTHS - 1) ? d + 1 : d];
@@ -181,15 +183,17 @@ module depth_walker
       empty_definition[d] = definition_base + 4'(front_nullable[d]);
       definition_base = definition_base + 4'd1 + 4'(front_nullable[d]);
       if (depth_innermost[d]) begin
-        leaf_count = child_counts[d];
+        leaf_count = front_counts[d];
         leaf_null_definition = definition_base;
       end
     end
     leaf_definition = leaf_null_definition + 4'(front_leaf_nullable);
-    leaf_rows = ROW_BITS'((leaf_count + 11'd15) >> 4) << 1;
   end
 
-  assign next_value_row = value_row + leaf_rows;
+  // A batch takes two value rows for every 16 leaves or part of 16. The part
+  // goes in as the carry of the one add, rather than as an add of its own.
+  assign next_value_row = {value_row[ROW_BITS-1:1] + leaf_count[ROW_BITS+2:4] + (ROW_BITS - 1)'(|leaf_count[3:0]),
+                           value_row[0]};
 
   // Setup pushes, and the row range and close for depth 0
   logic [DEPTHS-1:0] setup_ready;
@@ -221,7 +225,7 @@ module depth_walker
   logic [DEPTHS-1:0] entry_valid;
   logic [DEPTHS-1:0] entry_pop;
   logic [DEPTHS-1:0] entry_null;
-  logic [DEPTHS-1:0] entry_empty;
+  logic [DEPTHS-1:0] entry_item;
   logic [DEPTHS-1:0] entry_last;
   logic [DEPTHS-1:0] child_valid;
   logic [DEPTHS-1:0] child_ready;
@@ -230,6 +234,8 @@ module depth_walker
   logic [DEPTHS-1:0] child_close;
   logic [DEPTHS-1:0][10:0] child_start;
   logic [DEPTHS-1:0][10:0] child_end;
+  logic [DEPTHS-1:0][10:0] leaf_start;
+  logic [DEPTHS-1:0][10:0] leaf_length;
   logic [DEPTHS-1:0] reader_error;
   logic [DEPTHS-1:0] reader_idle;
   logic [DEPTHS-1:0] leaf_ready;
@@ -250,7 +256,7 @@ module depth_walker
       .setup_nullable(front_nullable[d]),
       .setup_leaf_children(depth_innermost[d]),
       .setup_child_nullable(child_nullable_of[d]),
-      .setup_child_count(child_counts[d]),
+      .setup_child_count(front_counts[d]),
       .list_valid(offset_list_valid[d]),
       .list_ready(offset_list_ready[d]),
       .list_close(offset_list_close[d]),
@@ -263,7 +269,7 @@ module depth_walker
       .entry_valid(entry_valid[d]),
       .entry_pop(entry_pop[d]),
       .entry_null(entry_null[d]),
-      .entry_empty(entry_empty[d]),
+      .entry_item(entry_item[d]),
       .entry_last(entry_last[d]),
       .child_valid(child_valid[d]),
       .child_ready(child_ready[d]),
@@ -272,6 +278,8 @@ module depth_walker
       .child_close(child_close[d]),
       .child_start(child_start[d]),
       .child_end(child_end[d]),
+      .leaf_start(leaf_start[d]),
+      .leaf_length(leaf_length[d]),
       .error(reader_error[d]),
       .idle(reader_idle[d])
     );
@@ -328,9 +336,12 @@ module depth_walker
   assign leaf_transfer = leaf_go && child_valid[order_head] && child_leaf[order_head];
   assign order_pop = leaf_transfer && leaf_close;
 
+  // Each reader's ready takes its own close and nullable flags rather than
+  // the selected ones, so that they need not go to the leaf feed and back.
   always_comb begin
     for (int d = 0; d < DEPTHS; d++) begin
-      leaf_ready[d] = leaf_go && (order_head == 2'(d));
+      leaf_ready[d] = order_have && !freeze && (order_head == 2'(d)) && (child_close[d] || range_ready)
+                      && (!child_nullable[d] || bitmap_command_ready[DEPTHS]);
     end
   end
 
@@ -358,8 +369,8 @@ module depth_walker
     .stop(freeze),
     .range_valid(leaf_transfer && !leaf_close),
     .range_ready(range_ready),
-    .range_start(child_start[order_head]),
-    .range_end(child_end[order_head]),
+    .range_start(leaf_start[order_head]),
+    .range_length(leaf_length[order_head]),
     .range_nullable(leaf_nullable),
     .bits_valid(bitmap_bits_valid[DEPTHS]),
     .bits_ready(bitmap_bits_ready[DEPTHS]),
@@ -419,9 +430,7 @@ module depth_walker
   logic [DEPTHS-2:0] last_flags;
   logic [3:0] repetition;
   logic fresh;
-  logic head_valid;
   logic head_null;
-  logic head_empty;
   logic head_last;
   logic innermost;
   logic item;
@@ -437,13 +446,15 @@ module depth_walker
   logic fire;
   logic fire_empty;
   logic record;
+  logic walk_ready;
+  logic [DEPTHS-1:0] depth_selected;
+  logic [DEPTHS-1:0] depth_leaf;
+  logic [DEPTHS-1:0] depth_fire;
 
-  assign head_valid = entry_valid[depth_index];
   assign head_null = entry_null[depth_index];
-  assign head_empty = entry_empty[depth_index];
   assign head_last = entry_last[depth_index];
+  assign item = entry_item[depth_index];
   assign innermost = ({1'b0, depth_index} == batch_depth - 3'd1);
-  assign item = head_null || head_empty;
   assign leaf_step = !item && innermost;
   assign descend = !item && !innermost;
   assign finish = item || (leaf_step && chunk_last);
@@ -473,17 +484,25 @@ module depth_walker
   assign batch_end = finish && !up_found;
   assign slot_free = !step_valid || step_ready;
   assign fire_empty = walker_have && batch_empty && slot_free && !freeze;
-  assign fire = walker_have && !batch_empty && head_valid && (!leaf_step || chunk_valid)
-                && (descend || slot_free) && !freeze;
-  assign record = fire_empty || (fire && !descend);
-  assign chunk_pop = fire && leaf_step;
-  assign walker_pop = fire_empty || (fire && batch_end);
+  assign walk_ready = walker_have && !batch_empty && !freeze;
 
+  // Fire and the entry pops are worked out for every depth from its own entry
+  // head and only then selected by depth_index. A reader's pop then depends
+  // on its own head and not on the select, which keeps the step loop short.
   always_comb begin
     for (int d = 0; d < DEPTHS; d++) begin
-      entry_pop[d] = fire && (depth_index == 2'(d)) && (item || descend || chunk_last);
+      depth_selected[d] = (depth_index == 2'(d));
+      depth_leaf[d] = (3'(d) == batch_depth - 3'd1);
+      depth_fire[d] = walk_ready && entry_valid[d] && (entry_item[d] || !depth_leaf[d] || chunk_valid)
+                      && ((!entry_item[d] && !depth_leaf[d]) || slot_free);
+      entry_pop[d] = depth_selected[d] && depth_fire[d] && (entry_item[d] || !depth_leaf[d] || chunk_last);
     end
   end
+
+  assign fire = |(depth_selected & depth_fire);
+  assign chunk_pop = |(depth_selected & depth_fire & depth_leaf & ~entry_item);
+  assign record = fire_empty || (fire && !descend);
+  assign walker_pop = fire_empty || (fire && batch_end);
 
   always_ff @(posedge clk) begin
     if (clear) begin
