@@ -320,8 +320,11 @@ figures of the 1.1 and 1.2 block, by one review that hunted all three kinds of f
        32-bit compare in the netlist, which static timing reports in every state, and a second cycle in the other
        states would move the cost model that the testbench checks.
      - medium
-     - The end test is prepared a cycle ahead in every state, as a registered flag per depth, so no 32-bit
-       compare lies between the stack registers and their next state. SLVT is not the fix.
+     - The readers already hand the walker registered last-child and last-chunk flags per depth, prepared when
+       they read the offsets in every state, so no 32-bit compare lies in the step loop. The 76 and 67 ps that
+       place_06 measured at 833 ps came from an 11-bit child-count subtract ahead of the setup queue, the close's
+       multiplexer and a subtract ahead of the leaf reader, and a ready that crossed the die and came back; each
+       is now registered or local (levelgen plan, section Speed grade at 1.2 GHz). SLVT is not the fix.
      - the placed timing report at 833 ps by path class (``runs/place_07.rst``), and the workload run's
        ``model_cycles_pct`` (at most 105)
    * - G4

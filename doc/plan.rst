@@ -353,9 +353,16 @@ missed by 100 ps (``runs/place_06.rst``), and its failing paths fell into four c
   each group of value pins; ``tready`` loads only the select, count and valid registers; the entries load from the
   packer under registered write state; and the stall to the packer comes from the count, so one beat a cycle still
   flows. The select register, its tree, the multiplexer and the wire to the pin fit in 445 ps.
-- (c) Walker side. The 32-bit end compares between the readers' held lists and the stack and queues cost 76 and
-  67 ps. The end test is now prepared a cycle ahead in every state, as a registered flag per depth, so the step
-  reads a flag and no 32-bit compare lies in its loop (G3). SLVT cells are not the fix for this class.
+- (c) Walker side. The review of the grade (G3) asked that the end test be prepared a cycle ahead in every state,
+  as a registered flag per depth. The readers already do that: each compares a list's offsets when it reads them and
+  hands the walker registered last-child and last-chunk flags, so no 32-bit compare lies in the step loop (section
+  Deviations of levelgen design review). The 76 and 67 ps lay elsewhere. Each depth's child count (an 11-bit
+  subtract) was formed between the header's front registers and the walker's setup queue, and is now registered as
+  the header is taken, so the next value row is a single 7-bit add. Each reader now holds its list's leaf length and
+  hands it to the leaf reader without the close's multiplexer, the leaf reader's range-ready flag is a register of
+  its own, and each reader's leaf ready uses its own close flag, where one reader's ``held_close`` had crossed the die
+  to the leaf feed and back. The entry queues keep the item test (null or empty) as one bit, and each reader's pop is
+  worked out from its own head before the depth select. SLVT cells are not the fix for this class.
 - (d) Macro inputs. Setup into bitmap 0 and offset 3 pays for the SRAM clock's lead. The budgets use the lead that
   release 1.1 measured, 21 ps at SS, and the clock report gives each macro's.
 
