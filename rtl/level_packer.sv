@@ -1,9 +1,9 @@
 // Level packer. Pair transfers of up to SLOTS pairs are appended to an
 // accumulator of up to eight pairs, and completed beats wait in a short queue
-// in front of the output register. A full accumulator is held until the next
-// pair or the batch end arrives, so the last beat of a batch always carries
-// tlast. The pin's tready loads the output register directly, and only
-// pairs_ready, taken from the queue's free space, is registered.
+// in front of a two-entry output queue. A full accumulator is held until the
+// next pair or the batch end arrives, so the last beat of a batch always
+// carries tlast. The output entries load whenever one is free and reach the
+// pins through a multiplexer, so the pin's tready loads only a few flops.
 module level_packer
   import levelgen_pkg::*;
 (
@@ -73,7 +73,7 @@ module level_packer
   logic [OPEN-1:0] open_batches;
   logic [OPEN-1:0] open_batches_next;
 
-  // Local reset of everything behind the output register
+  // Local reset of the accumulator and the beat queue
   always_ff @(posedge clk) begin
     queue_clear <= ~core_reset_n | datapath_reset | drain;
   end
@@ -250,14 +250,6 @@ module level_packer
     return 8'((1 << left) - 1);
   endfunction
 
-  // The pop follows tready, so the count is found with and without it
-  logic [COUNT-1:0] count_kept;
-  logic [COUNT-1:0] count_popped;
-
-  assign count_kept = queue_count + COUNT'(beats_made);
-  assign count_popped = count_kept - COUNT'(1);
-  assign queue_count_next = queue_pop ? count_popped : count_kept;
-
   // Queue head
   always_comb begin
     head_data = '0;
@@ -272,6 +264,8 @@ module level_packer
     end
   end
 
+  assign queue_count_next = queue_count + COUNT'(beats_made) - COUNT'(queue_pop);
+
   always_ff @(posedge clk) begin
     if (queue_clear) begin
       queue_write_pointer <= '0;
@@ -282,29 +276,34 @@ module level_packer
       queue_write_pointer <= queue_slot(queue_write_pointer, int'(beats_made));
       queue_read_pointer <= queue_slot(queue_read_pointer, int'(queue_pop));
       queue_count <= queue_count_next;
-      pairs_ready <= queue_pop ? (int'(count_popped) + BURST <= QUEUE) : (int'(count_kept) + BURST <= QUEUE);
+      pairs_ready <= int'(queue_count_next) + BURST <= QUEUE;
     end
   end
 
-  // Output register, loaded straight from the pin's tready. While draining it
-  // finishes the beat it offers and then closes every open batch with an
-  // empty tlast beat. Everything that the load chooses between is settled
-  // without tready, which only enables the load.
-  logic head_ready;
-  logic offered_last;
+  // Output queue. The head moves into a free entry whatever tready does, so
+  // with tready high the count stays at one and a beat leaves every cycle.
+  // The pins show the entry under the select, and tready reaches only the
+  // count, select, write pointer, tvalid and batch tracking flops.
+  logic beat_taken;
+  logic [1:0] output_count;
+  logic [1:0] output_count_next;
+  logic output_select;
+  logic output_select_next;
+  logic output_write;
+  logic output_space;
+  logic [63:0] entry_data [2];
+  logic [7:0] entry_keep [2];
+  logic entry_last [2];
   logic [OPEN-1:0] open_up;
   logic [OPEN-1:0] open_down;
+  logic offered_last;
   logic open_after_load;
-  logic next_valid;
-  logic next_load;
-  logic [63:0] next_data;
-  logic [7:0] next_keep;
-  logic next_last;
 
+  assign beat_taken = m_level_tvalid && m_level_tready;
   assign output_load = !m_level_tvalid || m_level_tready;
-  assign beat_ended = m_level_tvalid && m_level_tready && m_level_tlast;
+  assign beat_ended = beat_taken && m_level_tlast;
   assign head_ready = (queue_count != '0) && !halt;
-  assign queue_pop = output_load && head_ready && !drain;
+  assign queue_pop = output_space && head_ready && !drain;
 
   // Open batches after this cycle, with batch_started chosen last
   assign offered_last = m_level_tvalid && m_level_tlast;
@@ -326,62 +325,83 @@ module level_packer
     end
   end
 
+  // A drain keeps the offered beat until it is taken and then offers an
+  // empty tlast beat for each open batch, from whichever entry is not on the
+  // pins. A halt lets only the offered beat leave, so it drops the beat
+  // behind it.
   always_comb begin
     if (drain) begin
-      next_valid = open_after_load;
-      next_load = 1'b1;
-      next_data = '0;
-      next_keep = '0;
-      next_last = 1'b1;
+      output_count_next = {1'b0, (m_level_tvalid && !m_level_tready) || open_after_load};
+    end else if (output_count == 2'd2) begin
+      output_count_next = 2'd2 - 2'(beat_taken) - 2'(halt);
     end else begin
-      next_valid = head_ready;
-      next_load = head_ready;
-      next_data = head_data;
-      next_keep = head_keep;
-      next_last = head_last;
+      output_count_next = output_count + 2'(queue_pop) - 2'(beat_taken);
     end
+    output_select_next = output_select ^ beat_taken;
   end
 
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
       m_level_tvalid <= 1'b0;
+      output_count <= '0;
+      output_select <= 1'b0;
+      output_write <= 1'b0;
+      output_space <= 1'b1;
       open_batches <= '0;
       drain_done <= 1'b0;
     end else begin
+      m_level_tvalid <= output_count_next != '0;
+      output_count <= output_count_next;
+      output_select <= output_select_next;
+      output_write <= output_select_next ^ (output_count_next == 2'd1);
+      output_space <= output_count_next != 2'd2;
       open_batches <= open_batches_next;
       drain_done <= drain && output_load && !open_after_load;
-      if (output_load) begin
-        m_level_tvalid <= next_valid;
+    end
+  end
+
+  // Output entries
+  for (genvar e = 0; e < 2; e++) begin : g_entry
+    logic entry_load;
+    logic entry_clk;
+    logic [63:0] data;
+    logic [7:0] keep;
+    logic last;
+
+    assign entry_load = (queue_pop && output_write == 1'(e))
+                        || (drain && !(m_level_tvalid && output_select == 1'(e)));
+
+    clock_gate_strong u_clock_gate (
+      .clk(clk),
+      .enable(!core_reset_n || entry_load),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (!core_reset_n) begin
+        data <= '0;
+        keep <= '0;
+        last <= 1'b0;
+      end else if (drain) begin
+        data <= '0;
+        keep <= '0;
+        last <= 1'b1;
+      end else begin
+        data <= head_data;
+        keep <= head_keep;
+        last <= head_last;
       end
     end
+
+    assign entry_data[e] = data;
+    assign entry_keep[e] = keep;
+    assign entry_last[e] = last;
   end
 
-  // Output beat. The pin's tready drives this gate's enable, which must settle
-  // ahead of the gate's early clock and its setup. That leaves tready about
-  // 340 ps after its 360 ps port budget, against 516 ps at a flop.
-  logic output_beat_load;
-  logic output_clk;
-
-  assign output_beat_load = !core_reset_n || (output_load && next_load);
-
-  clock_gate_strong u_clock_gate_output (
-    .clk(clk),
-    .enable(output_beat_load),
-    .test_enable(scan_en),
-    .gated_clk(output_clk)
-  );
-
-  always_ff @(posedge output_clk) begin
-    if (!core_reset_n) begin
-      m_level_tdata <= '0;
-      m_level_tkeep <= '0;
-      m_level_tlast <= 1'b0;
-    end else begin
-      m_level_tdata <= next_data;
-      m_level_tkeep <= next_keep;
-      m_level_tlast <= next_last;
-    end
-  end
+  assign m_level_tdata = output_select ? entry_data[1] : entry_data[0];
+  assign m_level_tkeep = output_select ? entry_keep[1] : entry_keep[0];
+  assign m_level_tlast = output_select ? entry_last[1] : entry_last[0];
 
   assign packer_idle = (accumulator_count == '0) && (queue_count == '0) && !m_level_tvalid
                        && (open_batches == '0);
@@ -397,5 +417,9 @@ module level_packer
                                     beat_ended |-> (open_batches != '0) || batch_started);
   a_open_bound : assert property (@(posedge clk) disable iff (!core_reset_n)
                                   batch_started |-> (open_batches != '1) || beat_ended);
+  a_output_state : assert property (@(posedge clk) disable iff (!core_reset_n)
+                                    output_count != 2'd3 && m_level_tvalid == (output_count != '0)
+                                    && output_space == (output_count != 2'd2)
+                                    && output_write == (output_select ^ (output_count == 2'd1)));
 
 endmodule
