@@ -1,10 +1,10 @@
 // Value compactor. Leaf groups from the walker wait in a three-entry queue
 // and each one reads its rows from the value window as it leaves the queue.
 // The read data pass a read register, one select that aligns lanes and drops
-// nulls, the beat packer and the output register. The packer keeps the age of
-// the oldest value it holds and sends a partial beat before that value would
-// miss the port bound. The compactor also releases the window rows behind its
-// reads and guards the value port across a soft reset.
+// nulls, the beat packer and a two-entry output queue. The packer keeps the
+// age of the oldest value it holds and sends a partial beat before that value
+// would miss the port bound. The compactor also releases the window rows
+// behind its reads and guards the value port across a soft reset.
 module value_compactor
   import levelgen_pkg::*;
 (
@@ -44,7 +44,7 @@ module value_compactor
   // Ages count cycles since a value's window read, leaving out cycles in
   // which the port holds a beat with tready low. A value must be at the port
   // by age AGE_LIMIT. One sent by the packer at age FLUSH_AGE still makes it,
-  // by the output register or, after a stall, by the skid register.
+  // from either entry of the output queue.
   localparam int AGE_LIMIT = 6;
   localparam int FLUSH_AGE = AGE_LIMIT - 2;
   localparam int QUEUE = 3;
@@ -78,17 +78,17 @@ module value_compactor
   logic clear;
   logic tick;
   logic counted;
-  logic skid_valid;
+  logic output_full;
   logic stalled;
 
-  // Soft reset and drain clear everything behind the port register, through
-  // a local register. The pipeline moves only while the skid register is
-  // empty, which is the one stall that goes upstream.
+  // Soft reset and drain clear everything behind the output queue, through
+  // a local register. The pipeline moves only while the output queue has a
+  // free entry, which is the one stall that goes upstream.
   always_ff @(posedge clk) begin
     clear <= ~core_reset_n | datapath_reset | drain;
   end
 
-  assign tick = ~skid_valid;
+  assign tick = ~output_full;
   assign counted = ~m_value_tvalid | m_value_tready;
 
   // Pipeline flags and the read map, loaded in a tick or a clear
@@ -796,71 +796,27 @@ module value_compactor
     end
   end
 
-  // Skid register, filled when a beat leaves the packer while the port holds
-  // a beat with tready low. Its data follow every beat that leaves, so only
-  // the valid flag waits for tready.
-  logic [511:0] skid_data;
-  logic [BEAT_LANES-1:0] skid_keep;
-  logic skid_last;
-  logic [2:0] skid_age;
-  logic output_load;
-  logic skid_clk;
-
-  assign output_load = ~m_value_tvalid | m_value_tready;
-
-  always_ff @(posedge clk) begin
-    if (clear) begin
-      skid_valid <= 1'b0;
-    end else if (output_load) begin
-      skid_valid <= 1'b0;
-    end else if (emit_valid) begin
-      skid_valid <= 1'b1;
-    end
-  end
-
-  // Copy of the skid flag for the stall's read selects, which stay off the
-  // tick's wide enable tree to keep the macro address path short
-  always_ff @(posedge clk) begin
-    if (clear) begin
-      stalled <= 1'b0;
-    end else if (output_load) begin
-      stalled <= 1'b0;
-    end else if (emit_valid) begin
-      stalled <= 1'b1;
-    end
-  end
-
-  clock_gate_strong u_clock_gate_skid (
-    .clk,
-    .enable(emit_valid),
-    .test_enable(scan_en),
-    .gated_clk(skid_clk)
-  );
-
-  always_ff @(posedge skid_clk) begin
-    skid_data <= beat;
-    skid_keep <= emit_keep;
-    skid_last <= emit_last;
-  end
-
-  always_ff @(posedge clk) begin
-    skid_age <= emit_valid ? emit_age : older(skid_age, counted);
-  end
-
-  // Output register, loaded straight from the pin's tready. While draining
-  // it finishes the beat it offers and then closes every open batch with an
-  // empty tlast beat. Everything that the load chooses between is settled
-  // without tready, which only enables the load. The data are loaded in four
-  // groups of lanes and the sideband in a fifth, each beside its pins with
-  // its own copy of tvalid and its own clock gate, so tready reaches five
-  // gate enables. A gate's clock runs up to 150 ps early, which leaves
-  // tready about 370 ps from the pin to the enable, so each gate must be
-  // placed next to its group's pins.
+  // Output queue. A beat from the packer goes into the entry under the write
+  // pointer whatever tready does, and the pins show the entry under the
+  // select. tready reaches only the count, select, tvalid, batch tracking and
+  // age flops. The select is kept once for each group of pins, beside them.
   localparam int OUT_GROUPS = 4;
   localparam int GROUP_BITS = 512 / OUT_GROUPS;
 
+  logic beat_taken;
+  logic output_load;
+  logic [1:0] output_count;
+  logic [1:0] output_count_next;
+  logic output_select;
+  logic output_select_next;
+  logic output_write;
+  logic [OUT_GROUPS:0] pin_select;
+  logic [1:0] entry_load;
+  logic [GROUP_BITS-1:0] entry_data [2][OUT_GROUPS];
+  logic [BEAT_LANES-1:0] entry_keep [2];
+  logic entry_last [2];
+  logic [1:0][2:0] entry_age;
   logic [BEAT_LANES-1:0] out_keep;
-  logic [2:0] out_age;
   logic beat_ended;
   logic offered_last;
   logic [OPEN-1:0] open_batches;
@@ -868,17 +824,12 @@ module value_compactor
   logic [OPEN-1:0] open_up;
   logic [OPEN-1:0] open_down;
   logic open_after_load;
-  logic next_valid;
-  logic next_load;
-  logic [511:0] next_data;
-  logic [BEAT_LANES-1:0] next_keep;
-  logic next_last;
-  logic [OUT_GROUPS:0] out_valid_copy;
-  logic sideband_load;
-  logic sideband_clk;
+
+  assign beat_taken = m_value_tvalid & m_value_tready;
+  assign output_load = ~m_value_tvalid | m_value_tready;
 
   // Open batches after this cycle, with batch_started chosen last
-  assign beat_ended = m_value_tvalid & m_value_tready & m_value_tlast;
+  assign beat_ended = beat_taken & m_value_tlast;
   assign offered_last = m_value_tvalid & m_value_tlast;
   assign open_up = open_batches + OPEN'(1);
   assign open_down = open_batches - OPEN'(1);
@@ -898,106 +849,115 @@ module value_compactor
     end
   end
 
+  // A drain keeps the offered beat until it is taken, drops the one behind
+  // it, and then offers an empty tlast beat for each open batch, from
+  // whichever entry is not on the pins
   always_comb begin
     if (drain) begin
-      next_valid = open_after_load;
-      next_load = 1'b1;
-      next_data = '0;
-      next_keep = '0;
-      next_last = 1'b1;
-    end else if (skid_valid) begin
-      next_valid = 1'b1;
-      next_load = 1'b1;
-      next_data = skid_data;
-      next_keep = skid_keep;
-      next_last = skid_last;
+      output_count_next = {1'b0, (m_value_tvalid & ~m_value_tready) | open_after_load};
     end else begin
-      next_valid = emit_valid;
-      next_load = emit_valid;
-      next_data = beat;
-      next_keep = emit_keep;
-      next_last = emit_last;
+      output_count_next = output_count + 2'(emit_valid) - 2'(beat_taken);
     end
+    output_select_next = output_select ^ beat_taken;
   end
 
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
       m_value_tvalid <= 1'b0;
+      output_count <= '0;
+      output_select <= 1'b0;
+      output_write <= 1'b0;
+      pin_select <= '0;
+      output_full <= 1'b0;
       open_batches <= '0;
       drain_done <= 1'b0;
     end else begin
+      m_value_tvalid <= output_count_next != '0;
+      output_count <= output_count_next;
+      output_select <= output_select_next;
+      output_write <= output_select_next ^ (output_count_next == 2'd1);
+      pin_select <= {(OUT_GROUPS + 1){output_select_next}};
+      output_full <= output_count_next == 2'd2;
       open_batches <= open_batches_next;
       drain_done <= drain && output_load && !open_after_load;
-      if (output_load) begin
-        m_value_tvalid <= next_valid;
-      end
     end
   end
 
-  // Sideband, with a copy of tvalid of its own
+  // Copy of the full flag for the stall's read selects, which stay off the
+  // tick's wide enable tree to keep the macro address path short
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
-      out_valid_copy[OUT_GROUPS] <= 1'b0;
-    end else if (!out_valid_copy[OUT_GROUPS] || m_value_tready) begin
-      out_valid_copy[OUT_GROUPS] <= next_valid;
-    end
-  end
-
-  assign sideband_load = ~core_reset_n | ((~out_valid_copy[OUT_GROUPS] | m_value_tready) & next_load);
-
-  clock_gate u_clock_gate_sideband (
-    .clk,
-    .enable(sideband_load),
-    .test_enable(scan_en),
-    .gated_clk(sideband_clk)
-  );
-
-  always_ff @(posedge sideband_clk) begin
-    if (!core_reset_n) begin
-      m_value_tlast <= 1'b0;
-      out_keep <= '0;
+      stalled <= 1'b0;
     end else begin
-      m_value_tlast <= next_last;
-      out_keep <= next_keep;
+      stalled <= output_count_next == 2'd2;
     end
   end
 
-  for (genvar g = 0; g < OUT_GROUPS; g++) begin : g_output
-    logic tdata_load;
-    logic tdata_clk;
+  // Output entries, each with a clock gate for every group of lanes and one
+  // for the sideband
+  for (genvar e = 0; e < 2; e++) begin : g_entry
+    logic entry_enable;
+    logic sideband_clk;
+    logic [BEAT_LANES-1:0] keep;
+    logic last;
 
-    always_ff @(posedge clk) begin
-      if (!core_reset_n) begin
-        out_valid_copy[g] <= 1'b0;
-      end else if (!out_valid_copy[g] || m_value_tready) begin
-        out_valid_copy[g] <= next_valid;
-      end
-    end
+    assign entry_load[e] = drain ? ~(m_value_tvalid & (output_select == 1'(e)))
+                                 : (emit_valid & (output_write == 1'(e)));
+    assign entry_enable = ~core_reset_n | entry_load[e];
 
-    assign tdata_load = ~core_reset_n | ((~out_valid_copy[g] | m_value_tready) & next_load);
-
-    clock_gate_strong u_clock_gate (
+    clock_gate u_clock_gate_sideband (
       .clk,
-      .enable(tdata_load),
+      .enable(entry_enable),
       .test_enable(scan_en),
-      .gated_clk(tdata_clk)
+      .gated_clk(sideband_clk)
     );
 
-    always_ff @(posedge tdata_clk) begin
+    always_ff @(posedge sideband_clk) begin
       if (!core_reset_n) begin
-        m_value_tdata[GROUP_BITS * g +: GROUP_BITS] <= '0;
+        keep <= '0;
+        last <= 1'b0;
+      end else if (drain) begin
+        keep <= '0;
+        last <= 1'b1;
       end else begin
-        m_value_tdata[GROUP_BITS * g +: GROUP_BITS] <= next_data[GROUP_BITS * g +: GROUP_BITS];
+        keep <= emit_keep;
+        last <= emit_last;
       end
+    end
+
+    assign entry_keep[e] = keep;
+    assign entry_last[e] = last;
+
+    for (genvar g = 0; g < OUT_GROUPS; g++) begin : g_group
+      logic group_clk;
+      logic [GROUP_BITS-1:0] data;
+
+      clock_gate_strong u_clock_gate (
+        .clk,
+        .enable(entry_enable),
+        .test_enable(scan_en),
+        .gated_clk(group_clk)
+      );
+
+      always_ff @(posedge group_clk) begin
+        if (!core_reset_n || drain) begin
+          data <= '0;
+        end else begin
+          data <= beat[g * GROUP_BITS / 32 +: GROUP_BITS / 32];
+        end
+      end
+
+      assign entry_data[e][g] = data;
     end
   end
 
-  // Age of the beat at the port, for the check below only
-  always_ff @(posedge clk) begin
-    if (output_load) begin
-      out_age <= skid_valid ? older(skid_age, counted) : older(emit_age, counted);
-    end
+  // Pins
+  for (genvar g = 0; g < OUT_GROUPS; g++) begin : g_pins
+    assign m_value_tdata[GROUP_BITS * g +: GROUP_BITS] = pin_select[g] ? entry_data[1][g] : entry_data[0][g];
   end
+
+  assign out_keep = pin_select[OUT_GROUPS] ? entry_keep[1] : entry_keep[0];
+  assign m_value_tlast = pin_select[OUT_GROUPS] ? entry_last[1] : entry_last[0];
 
   always_comb begin
     for (int i = 0; i < BEAT_LANES; i++) begin
@@ -1005,8 +965,16 @@ module value_compactor
     end
   end
 
+  // Age of each entry's beat, for the check below only. An entry that waits
+  // behind the offered beat ages as the packer's values do.
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 2; e++) begin
+      entry_age[e] <= older(entry_load[e] ? emit_age : entry_age[e], counted);
+    end
+  end
+
   assign compactor_idle = ~|queue_valid & ~issued_valid & ~data_valid & ~select_valid
-                          & (pack_count == '0) & ~pack_last & ~skid_valid & ~m_value_tvalid
+                          & (pack_count == '0) & ~pack_last & ~m_value_tvalid
                           & (open_batches == '0);
 
   // Ages of the data that each macro's read registers actually hold, kept
@@ -1067,15 +1035,17 @@ module value_compactor
                                   (tick && data_valid) |-> sources_in_age);
   a_value_age : assert property (@(posedge clk) disable iff (!core_reset_n)
                                  (m_value_tvalid && out_keep != '0)
-                                 |-> (4'(out_age) + 4'(counted) <= 4'(AGE_LIMIT)));
+                                 |-> (4'(entry_age[output_select]) + 4'(counted) <= 4'(AGE_LIMIT)));
   a_arrival_age : assert property (@(posedge clk) disable iff (!core_reset_n || clear)
                                    (tick && select_count != '0) |-> (select_age < 3'(FLUSH_AGE)));
   a_open_balance : assert property (@(posedge clk) disable iff (!core_reset_n)
                                     beat_ended |-> (open_batches != '0) || batch_started);
   a_open_bound : assert property (@(posedge clk) disable iff (!core_reset_n)
                                   batch_started |-> (open_batches != '1) || beat_ended);
-  a_valid_copies : assert property (@(posedge clk) disable iff (!core_reset_n)
-                                    out_valid_copy == {(OUT_GROUPS + 1){m_value_tvalid}});
-  a_stalled_copy : assert property (@(posedge clk) disable iff (!core_reset_n || clear) stalled == skid_valid);
+  a_output_state : assert property (@(posedge clk) disable iff (!core_reset_n)
+                                    output_count != 2'd3 && m_value_tvalid == (output_count != '0)
+                                    && output_full == (output_count == 2'd2) && stalled == output_full
+                                    && output_write == (output_select ^ (output_count == 2'd1))
+                                    && pin_select == {(OUT_GROUPS + 1){output_select}});
 
 endmodule
