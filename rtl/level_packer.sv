@@ -286,9 +286,7 @@ module level_packer
   // count, select, write pointer, tvalid and batch tracking flops.
   logic beat_taken;
   logic [1:0] output_count;
-  logic [1:0] output_count_next;
   logic output_select;
-  logic output_select_next;
   logic output_write;
   logic output_space;
   logic [63:0] entry_data [2];
@@ -325,19 +323,24 @@ module level_packer
     end
   end
 
-  // A drain keeps the offered beat until it is taken and then offers an
-  // empty tlast beat for each open batch, from whichever entry is not on the
-  // pins. A halt lets only the offered beat leave, so it drops the beat
-  // behind it.
+  // Next state with and without a beat taken, so that tready only picks. A
+  // drain keeps the offered beat until it is taken and then offers an empty
+  // tlast beat for each open batch, from whichever entry is not on the pins.
+  // A halt lets only the offered beat leave, so it drops the beat behind it.
+  logic [1:0] count_kept;
+  logic [1:0] count_taken;
+
   always_comb begin
     if (drain) begin
-      output_count_next = {1'b0, (m_level_tvalid && !m_level_tready) || open_after_load};
+      count_kept = {1'b0, m_level_tvalid || open_after_load};
+      count_taken = {1'b0, open_after_load};
     end else if (output_count == 2'd2) begin
-      output_count_next = 2'd2 - 2'(beat_taken) - 2'(halt);
+      count_kept = halt ? 2'd1 : 2'd2;
+      count_taken = halt ? 2'd0 : 2'd1;
     end else begin
-      output_count_next = output_count + 2'(queue_pop) - 2'(beat_taken);
+      count_kept = output_count + 2'(queue_pop);
+      count_taken = output_count + 2'(queue_pop) - 2'd1;
     end
-    output_select_next = output_select ^ beat_taken;
   end
 
   always_ff @(posedge clk) begin
@@ -350,11 +353,11 @@ module level_packer
       open_batches <= '0;
       drain_done <= 1'b0;
     end else begin
-      m_level_tvalid <= output_count_next != '0;
-      output_count <= output_count_next;
-      output_select <= output_select_next;
-      output_write <= output_select_next ^ (output_count_next == 2'd1);
-      output_space <= output_count_next != 2'd2;
+      m_level_tvalid <= beat_taken ? (count_taken != '0) : (count_kept != '0);
+      output_count <= beat_taken ? count_taken : count_kept;
+      output_select <= output_select ^ beat_taken;
+      output_write <= beat_taken ? (!output_select ^ (count_taken == 2'd1)) : (output_select ^ (count_kept == 2'd1));
+      output_space <= beat_taken ? (count_taken != 2'd2) : (count_kept != 2'd2);
       open_batches <= open_batches_next;
       drain_done <= drain && output_load && !open_after_load;
     end

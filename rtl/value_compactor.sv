@@ -806,9 +806,7 @@ module value_compactor
   logic beat_taken;
   logic output_load;
   logic [1:0] output_count;
-  logic [1:0] output_count_next;
   logic output_select;
-  logic output_select_next;
   logic output_write;
   logic [OUT_GROUPS:0] pin_select;
   logic [1:0] entry_load;
@@ -849,18 +847,26 @@ module value_compactor
     end
   end
 
-  // A drain keeps the offered beat until it is taken, drops the one behind
-  // it, and then offers an empty tlast beat for each open batch, from
-  // whichever entry is not on the pins
+  // Next state with and without a beat taken, so that tready only picks. A
+  // drain keeps the offered beat until it is taken, drops the one behind it,
+  // and then offers an empty tlast beat for each open batch, from whichever
+  // entry is not on the pins.
+  logic [1:0] count_kept;
+  logic [1:0] count_taken;
+
   always_comb begin
     if (drain) begin
-      output_count_next = {1'b0, (m_value_tvalid & ~m_value_tready) | open_after_load};
+      count_kept = {1'b0, m_value_tvalid | open_after_load};
+      count_taken = {1'b0, open_after_load};
     end else begin
-      output_count_next = output_count + 2'(emit_valid) - 2'(beat_taken);
+      count_kept = output_count + 2'(emit_valid);
+      count_taken = output_count + 2'(emit_valid) - 2'd1;
     end
-    output_select_next = output_select ^ beat_taken;
   end
 
+  // The full flag is kept twice. The copy (stalled) drives only the read
+  // selects, which stay off the tick's wide enable tree to keep the macro
+  // address path short.
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
       m_value_tvalid <= 1'b0;
@@ -869,27 +875,19 @@ module value_compactor
       output_write <= 1'b0;
       pin_select <= '0;
       output_full <= 1'b0;
+      stalled <= 1'b0;
       open_batches <= '0;
       drain_done <= 1'b0;
     end else begin
-      m_value_tvalid <= output_count_next != '0;
-      output_count <= output_count_next;
-      output_select <= output_select_next;
-      output_write <= output_select_next ^ (output_count_next == 2'd1);
-      pin_select <= {(OUT_GROUPS + 1){output_select_next}};
-      output_full <= output_count_next == 2'd2;
+      m_value_tvalid <= beat_taken ? (count_taken != '0) : (count_kept != '0);
+      output_count <= beat_taken ? count_taken : count_kept;
+      output_select <= output_select ^ beat_taken;
+      output_write <= beat_taken ? (~output_select ^ (count_taken == 2'd1)) : (output_select ^ (count_kept == 2'd1));
+      pin_select <= {(OUT_GROUPS + 1){output_select ^ beat_taken}};
+      output_full <= beat_taken ? (count_taken == 2'd2) : (count_kept == 2'd2);
+      stalled <= beat_taken ? (count_taken == 2'd2) : (count_kept == 2'd2);
       open_batches <= open_batches_next;
       drain_done <= drain && output_load && !open_after_load;
-    end
-  end
-
-  // Copy of the full flag for the stall's read selects, which stay off the
-  // tick's wide enable tree to keep the macro address path short
-  always_ff @(posedge clk) begin
-    if (!core_reset_n) begin
-      stalled <= 1'b0;
-    end else begin
-      stalled <= output_count_next == 2'd2;
     end
   end
 
