@@ -285,6 +285,7 @@ module level_packer
   // The pins show the entry under the select, and tready reaches only the
   // count, select, write pointer, tvalid and batch tracking flops.
   logic beat_taken;
+  logic head_ready;
   logic [1:0] output_count;
   logic output_select;
   logic output_write;
