@@ -21,7 +21,7 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 SYNTH_SOURCES ?= $(RTL)
 NETLIST := $(SYNTH_DIR)/levelgen.v
 FUNC_SDC := constraints/func.sdc
-FLOW_SCRIPTS := $(addprefix flow/,pins.tcl scan_swap.tcl macros.tcl port_regions.tcl pdn.tcl layer_rc.tcl \
+FLOW_SCRIPTS := $(addprefix flow/,pins.tcl scan_swap.tcl macros.tcl pdn.tcl layer_rc.tcl \
   write_def.tcl config.mk levelgen.pins)
 CTS_SCRIPTS := $(addprefix flow/,cts_prepare.tcl cts_finish.tcl)
 

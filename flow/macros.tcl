@@ -138,6 +138,3 @@ if {$x + $value_width + $back_to_back < $offset_right + 20.0} {
 }
 
 puts [format "macros: north row ends %.1f um from the east edge, middle row at y %.2f um" $north_free $middle_y]
-
-# Port registers of the streams, in the south band under their pins
-source [file join [file dirname [info script]] port_regions.tcl]
