@@ -21,8 +21,9 @@ data that do not hold), by a reviewer who had no part in the change, given the r
        offered. The output register loads beat B on the stale ready and A is lost, and when ready returns A is sent
        twice.
      - high
-     - The pin's ``tready`` drives the output register's load enable and skid select directly (about 600 loads,
-       516 ps left). Only the stall sent upstream is registered.
+     - The pin's ``tready`` acts on the output directly, never through a register of its own. From release 1.3
+       on it loads only the select and count registers of a two-entry output queue (G1), and the stall sent
+       upstream comes from the count.
      - ``+test=random``, seeds 1 and 2, with random ``tready`` on both outputs, single-cycle drops included. The
        scoreboard checks every beat exactly once.
    * - R2

@@ -179,7 +179,7 @@ no two value beats are more than two cycles apart. With the segments sent one af
 30 idle cycles of the value window's write port in a batch of 128 lists of 8 leaves, and about 6.4 leaves a cycle.
 
 The page encoder takes both outputs and pairs them by batch, since every batch ends both streams with a ``tlast``
-beat. Each ``tready`` drives the block's output register directly, about 600 loads on the value port, and leaves the
+beat. Each ``tready`` loads only the select, count and valid registers of the block's output queue, and leaves the
 encoder 360 ps, so the encoder must drive ``tready`` from a register near its pins. A skid buffer of one beat at each
 encoder input lets it do so at the full rate. A value reaches the port within 6 cycles of its read from the value
 window, not counting the cycles in which the port holds a beat with ``tready`` low. The compactor therefore sends

@@ -272,8 +272,9 @@ Every batch ends the value stream with a ``tlast`` beat, so both outputs carry t
 outside ``tkeep`` are zero. While ``m_value_tvalid`` is 0, ``m_value_tdata``, ``m_value_tkeep`` and ``m_value_tlast``
 are undefined and must be ignored.
 
-Both outputs are registered at the pin. ``tvalid`` and the data of an offered beat do not change until it is
-accepted.
+Each output's pins are driven from a two-entry queue through a 2:1 multiplexer whose select is a register, so every
+output pin changes only after a rising edge of ``clk``. ``tvalid`` and the data of an offered beat do not change until
+it is accepted.
 
 Rate
 ----

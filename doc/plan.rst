@@ -73,7 +73,7 @@ The slot evaluator turns each walker step into level pairs and value selects, th
    * - level packer, value compactor
      - ``level_packer``, ``value_compactor``
      -
-     - Pack pairs into 8-pair beats and values into 16-value beats, each with its output register.
+     - Pack pairs into 8-pair beats and values into 16-value beats, each with its two-entry output queue.
    * - registers
      - ``axil_regs``
      -
@@ -170,7 +170,7 @@ checks the age of every value.
 
 A macro's read data are valid only in the cycle after a read, as in the kit's models, and are unknown after any cycle
 without one. The read register takes a macro's word only in the cycle after a read of it. The compactor's pipeline
-moves in every cycle (a tick) except while the skid register holds a beat. In those stall cycles it reads the rows of
+moves in every cycle (a tick) except while the output queue holds two beats. In those stall cycles it reads the rows of
 the last tick again, so that the read register finds the same word at the macro outputs in the first tick after the
 stall. A value's age counts from its first read, so the repeated reads of a stall do not reset it. The compactor reads
 nothing in a tick without a group.
@@ -181,7 +181,7 @@ takes an extra tick in which macro 1 reads row r alone, and each later group fin
 read for the group before.
 
 ===== ============ ============= ============= ============ =============== ===============
-cycle window read  macro outputs read register select       packer          output register
+cycle window read  macro outputs read register select       packer          output queue
 ===== ============ ============= ============= ============ =============== ===============
 0     r (macro 1)
 1     r + 1, r     r (macro 1)
@@ -199,12 +199,12 @@ first read, when the word is at the macro outputs, and leaves out the cycles in 
 for the next list's values and leave at age 4 at the latest, which brings them to the port at age 5.
 
 Now let the port hold its first beat for four cycles in a longer list from the same lane. The group of leaves 48 to
-55 is read in the tick just before the packer fills the skid register.
+55 is read in the tick just before the packer fills the output queue's second entry.
 
 ===== ========================= ================== ============= ========================
 cycle port                      window read        macro outputs read register
 ===== ========================= ================== ============= ========================
-7     0-15 waits, 16-31 to skid r + 7, r + 6       r + 6, r + 5  leaves 32-39
+7     0-15 waits, 16-31 queued  r + 7, r + 6       r + 6, r + 5  leaves 32-39
 8     waits                     r + 7, r + 6 again r + 7, r + 6  leaves 40-47
 9     waits                     r + 7, r + 6 again r + 7, r + 6  leaves 40-47
 10    0-15 taken                r + 7, r + 6 again r + 7, r + 6  leaves 40-47
@@ -433,7 +433,7 @@ value window                                 4       1,041        two staging wo
 readers and walker queues                    29      1,348        held lists, last ends, cursors, queue entries
 level packer                                 6       442          accumulator, beat queue entries, output beat
 value compactor                              27      2,548        read words, select, issued lanes, held lanes,
-                                                                  release registers, skid, output beat
+                                                                  release registers, output queue entries
 =========================================== ======= ============ ===========================================
 
 Of the 17,968 enable multiplexers of 1.0, 3,052 remain, and 16,156 flops sit behind 151 functional gates.
@@ -443,7 +443,8 @@ edge and about 60 ps of the gate's setup at SS. Each enable is therefore a regis
 one. Groups whose load comes out of a long decision keep their multiplexer: the bitmap windows' current word (its
 shift waits for the chunk-cut carry), the offset windows' fetch and keep words and the write beats behind the read
 decision, the output slots and word slots that a late pop selects, and the compactor's group queue. The output
-registers' enables come from ``tready`` at the pin, so those gates stand beside the value and level pins.
+queues' entries load under the queue's registered count and write pointer, never under ``tready``, so their gates'
+enables start from registers (section Speed grade at 1.2 GHz).
 
 A register with a reset value sees its clock edge while its reset is asserted: its gate's enable is the load OR the
 reset term, and that term is the reset-pipeline register (or the unit's registered clear behind it) that already
@@ -553,7 +554,7 @@ runs short of tracks.
        compactor. The value tile stands one row step (2.16 um) above the offset tiles' bottom edge.
    * - south band, 36.7 um (43.2 um in 1.0)
      - Port registers in pin order. The stager's pin buffer in the west under the ingest pins, the walker, slot
-       evaluator and level packer at the centre above the level pins, and the value compactor and its output register
+       evaluator and level packer at the centre above the level pins, and the value compactor and its output queue
        in the east. The registers that ``s_ingest_tuser`` reaches through its kind decode, and the slices' beat
        registers at the end of it, are held by an inclusive region in the band, 20 um either side of the tuser pins.
 
