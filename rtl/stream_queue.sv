@@ -27,10 +27,13 @@ module stream_queue
   logic [POINTER_BITS-1:0] read_index;
   logic [COUNT_BITS-1:0] behind_count;
   logic behind_any;
-  logic goes_behind;
   logic leaves_behind;
   logic [WIDTH-1:0] head_if_pop;
   logic [WIDTH-1:0] head_if_stay;
+  logic [COUNT_BITS-1:0] count_if_pop;
+  logic [COUNT_BITS-1:0] count_if_stay;
+  logic [POINTER_BITS-1:0] write_if_pop;
+  logic [POINTER_BITS-1:0] write_if_stay;
 
   assign behind_any = (behind_count != '0);
   assign full = head_valid && behind_count == COUNT_BITS'(BEHIND);
@@ -47,12 +50,17 @@ module stream_queue
   // The pop arrives late, so it only selects between prepared values
   assign head_if_pop = behind_any ? memory[read_index] : push_data;
   assign head_if_stay = head_valid ? head : push_data;
-  assign goes_behind = push && (pop ? behind_any : head_valid);
   assign leaves_behind = pop && behind_any;
 
   function automatic logic [POINTER_BITS-1:0] step(input logic [POINTER_BITS-1:0] pointer);
     return (pointer == POINTER_BITS'(BEHIND - 1)) ? '0 : pointer + POINTER_BITS'(1);
   endfunction
+
+  // Count and write pointer for either pop, so that the pop picks last
+  assign count_if_pop = (behind_any && !push) ? behind_count - COUNT_BITS'(1) : behind_count;
+  assign count_if_stay = (push && head_valid) ? behind_count + COUNT_BITS'(1) : behind_count;
+  assign write_if_pop = (push && behind_any) ? step(write_pointer) : write_pointer;
+  assign write_if_stay = (push && head_valid) ? step(write_pointer) : write_pointer;
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -62,14 +70,8 @@ module stream_queue
       write_pointer <= '0;
     end else begin
       head_valid <= pop ? (behind_any || push) : (head_valid || push);
-      if (goes_behind && !leaves_behind) begin
-        behind_count <= behind_count + COUNT_BITS'(1);
-      end else if (leaves_behind && !goes_behind) begin
-        behind_count <= behind_count - COUNT_BITS'(1);
-      end
-      if (goes_behind) begin
-        write_pointer <= step(write_pointer);
-      end
+      behind_count <= pop ? count_if_pop : count_if_stay;
+      write_pointer <= pop ? write_if_pop : write_if_stay;
       if (leaves_behind) begin
         read_pointer <= step(read_pointer);
       end
