@@ -4,31 +4,29 @@ levelgen integration
 levelgen is a hard block of one Parquet column-writer lane, and the chip places eight of them, each beside its page
 encoder. A lane takes row batches from the DMA through a NoC station on its ingest stream and sends level pairs and
 compacted leaf values to its encoder on two output streams. It is flat, in ASAP7, with 17 SRAM macros, one core clock
-of 941 ps and a register port on half that rate. The ports, registers and stream rules are in levelgen interface.
+and a register port on half that rate. The ports, registers and stream rules are in levelgen interface.
 
-Release 1.1 gates the clocks of the registers that hold their value, for power. For the chip it changes the outline,
-the pin positions along both edges and the power, and nothing at the ports: the port list, the pin order, the edges,
-the timing budgets, the registers and every cycle at the ports are as in release 1.0. The layout figures below come
-from route_11, the routed block of release 1.1, and from signoff_06, the whole sign-off on it. Each figure names the
-run that made it. Release 1.0's outline was 352.08 x 159.84 um, with its pins at a pitch of 0.288 um.
+Release 1.3 is the 1.2 GHz speed grade: a core clock of 833 ps at SS and a register port at 1,666 ps, so the chip's
+register bus runs at 600 MHz beside it. For the chip it changes the clock rates, the timing models and the power, and
+nothing else at the block's edge: the outline, the pin positions and their order, the supply pins and the port
+budgets are release 1.1's, the register map and every cycle at the ports are release 1.2's, and the hand-off LEF's
+outline, pins and supply pins must equal 1.1's. Inside, the output streams are driven from two-entry queues
+(levelgen plan, section Speed grade at 1.2 GHz), which the ports show only as the same cycles as before.
+
+Release 1.3 is not signed off yet. Until its release run, the layout figures below are those of releases 1.1 and 1.2,
+from route_11 and eco_02 and their sign-off runs signoff_06 and signoff_10, and each names the run that made it.
+Release 1.2 is commit ``79824a4``, release 1.1 ``e610ebe`` and release 1.0 ``a9fa14d``, and each builds and signs off
+from its own checkout, release 1.2's views by ``make eco-views`` there.
 
 Release 1.2
 -----------
 
-Release 1.2 adds the counter clear (``CTRL`` bit 2, ``clear_counters``) and reads ``ID`` as 0x4C47_0101, whose low
-byte is the revision. It is an engineering change on release 1.1's routed block, so for the chip it changes the
-register map and nothing else: the ports, the pin order and pin shapes, the outline, the macros, the power grid and
-the clock tree are 1.1's, and the hand-off LEF is 1.1's file exactly (``make eco-views`` compares them). Software tells
-the releases apart by the revision, since 1.1 ignores bit 2. No new cell sits on a port path, and the port registers'
-clock arrivals are unchanged. In the hand-off SDCs, ``clk``'s port delays are 1.1's; ``clk_cfg``'s mean arrival moves
-0.3 ps later (323.0 ps early and 382.2 ps late at SS, from 322.7 and 381.9), since the new capture register joins
-that clock, and the register port's and ``irq``'s delays move with it (``make views`` and ``make eco-views``, eco_02 against
-route_11). Note that the base layers change too. The 1.1 base
-holds no spare cells, so the 20 new cells (two scan flops, 16 gates and two buffers) are placed in free sites of the register
-block's rows, and the change is not metal-only. A chip that holds 1.1's GDS must take 1.2's in full, with its netlist,
-parasitics and timing models, from ``make eco-views``, which runs ``make views`` on the changed block (``build/eco/views``). The scan chains keep
-their ports, and chains 5 and 15 are one flop longer, at 1,430 flops. The figures for
-release 1.2 come from eco_02 and its release run signoff_10 (``make signoff SIGNOFF_ARGS=--release`` at ``79824a4``: SIGNOFF PASS for both releases).
+Release 1.2 added the counter clear (``CTRL`` bit 2, ``clear_counters``) and reads ``ID`` as 0x4C47_0101, whose low
+byte is the revision. It was an engineering change on release 1.1's routed block, so for the chip it changed the
+register map and nothing else, and its hand-off LEF was 1.1's file exactly. Software tells the releases apart by the
+revision, since 1.1 ignores bit 2. The 1.2 base layers differ from 1.1's (20 new cells in free sites of the register
+block's rows), so a chip that holds 1.1's GDS must take 1.2's in full. From release 1.3 on the clear is part of the
+RTL.
 
 Outline and pins
 ----------------
@@ -78,8 +76,11 @@ pin centres, read from the routed DEF of route_11.
 Clocks and resets
 -----------------
 
-``clk`` is the core clock, 941 ps at SS. The chip's clock controller also drives ``cfg_phase``, which is high in the
-core cycle that begins at each rising edge of its own 531.25 MHz register clock. The block samples ``cfg_phase`` on
+``clk`` is the core clock, 833 ps at SS in release 1.3 (941 ps in releases 1.2 and earlier). The chip's clock
+controller also drives ``cfg_phase``, which is high in the core cycle that begins at each rising edge of its own
+register clock. That clock must run at exactly half the core clock: 600 MHz beside the 1.2 GHz grade, and 531.25 MHz
+beside releases 1.2 and earlier. At 531.25 MHz beside a 1.2 GHz core, ``cfg_phase`` would slip 216 ps against the
+register clock in every cycle. The block samples ``cfg_phase`` on
 every rising edge of ``clk`` and opens a clock gate with it, so the register clock inside the block (``clk_cfg``)
 rises on the next edge of ``clk`` after a sample of 1. That is the next rising edge of the chip's register clock. In
 the example below ``cfg_phase`` is sampled 1 at edge 2, and ``clk_cfg`` rises at edge 3::
@@ -93,7 +94,7 @@ the example below ``cfg_phase`` is sampled 1 at edge 2, and ``clk_cfg`` rises at
 register port. The two clocks are synchronous and every path between them is timed. The divider has no reset, so
 ``cfg_phase`` must alternate in every cycle, during reset as well. The phase comes from the chip rather than from
 inside the block because a reset released one cycle later on one side would otherwise put ``clk_cfg`` on the other
-core edges. A register input that uses its 940 ps would then be captured 941 ps after its launch, 1 ps after it
+core edges. A register input that uses its 940 ps would then be captured one core period after its launch, before it
 arrives.
 
 The timing models give the insertion delay from the ``clk`` pin to the block's clock sinks, at the least input slew,
@@ -141,7 +142,8 @@ back.
 Port budgets
 ------------
 
-Every stream port is registered at the pin. The budget is the part of the cycle that the chip's side may take, and it
+Every stream input is registered at the pin, and every stream output is driven from its queue's registers through
+one 2:1 multiplexer. The budget is the part of the cycle that the chip's side may take, and it
 is constrained as the maximum input or output delay, counted from the mean clock arrival at the block's registers. The
 minimum delay is 0 on every port, so the block meets hold on its inputs with no delay outside, and the chip's side
 must meet its own hold from the block's earliest output. The constraints take a BUFx2 (RVT) driving every input and a
@@ -154,20 +156,20 @@ load of 4 fF on every output, so a larger load or a weaker driver eats into the 
      - Clock
      - Chip's share (ps)
    * - ``s_ingest_*``, both directions
-     - ``clk``, 941 ps
+     - ``clk``, 833 ps
      - 425
    * - ``m_level_*``, ``m_value_*``, both directions
-     - ``clk``, 941 ps
+     - ``clk``, 833 ps
      - 360
    * - ``s_axil_*``
-     - ``clk_cfg``, 1,882 ps
+     - ``clk_cfg``, 1,666 ps
      - 940
    * - ``irq``
-     - ``clk_cfg``, 1,882 ps
-     - 941, half the period
+     - ``clk_cfg``, 1,666 ps
+     - 833, half the period
    * - ``cfg_phase``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
-     - ``clk``, 941 ps
-     - 470.5, half the period
+     - ``clk``, 833 ps
+     - 416.5, half the period
    * - every port in scan shift
      - ``clk``, 10 ns
      - 4,000, 40% of the period
