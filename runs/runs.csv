@@ -41,3 +41,4 @@ signoff_09,08cdc87,sign-off command with --only on eco_02: every layout check pa
 signoff_10,79824a4,make signoff --release from a clean checkout: SIGNOFF PASS for release 1.1 (route_11) and release 1.2 (eco_02),92002,15344.5,22861,5.2,60.2,23.2,0.0,6.9,,0,signoff_10.rst
 place_06,0e9a7ae,release 1.2 RTL placed at 833 ps,82998,14388.8,22861,8.7,57.9,-100.2,-5533.5,,,,place_06.rst
 route_12,ca24a98,release 1.2 RTL at 833 ps to GDS with the balanced tree,88253,15134.8,22861,3.5,,19.8,0.0,4.0,161,0,clock_01.rst
+route_13,ed3d220,the grade's RTL to GDS (four threads),90092,15302.5,23115,3.0,,35.0,0.0,6.4,109,0,route_13.rst
