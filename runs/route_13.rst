@@ -52,3 +52,8 @@ Setup closes with margin at SS after the flow's repair. The tree is the open ite
 hold buffers (2.86%) are far over the grade's 1.5%. The tree builder picked RVT buffers for this tree (clock_01 had
 LVT), which added about 50 ps of latency. Global routing still leaves 109 tracks over the adjusted capacity, around the
 offset tiles' channel mouths and at bitmap 4, all on edges with free tracks, which the detailed router cleared.
+
+The overflow is counted on the first global route. The incremental routes of the repair after it end at 67 tracks,
+which is what the detailed router starts from. With the placer's target density at 0.58, the placed utilization,
+in place of 0.62, the same RTL's first global route left 85 tracks (46 after the repair), so the flow now places at
+0.58. The rest lies at the top corners of the offset tiles' channels, where each channel's logic turns north.
