@@ -32,11 +32,16 @@ VIEWS_KIT_CORNERS ?= slow=$(VIEWS_LIBERTY_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_22012
 # geometry, and the chip merges the memories' own layouts by these names.
 VIEWS_EMPTY_CELLS ?= fakeram_256x64 fakeram7_64x256 fakeregfile_128x64
 
+# Releases from 1.3 on keep release 1.1's outline, pins and supply pins, so that the chip swaps views
+# without replanning. VIEWS_ABSTRACT= leaves the comparison out.
+VIEWS_ABSTRACT ?= flow/levelgen_abstract.txt
+
 VIEWS_CHECK = python3 scripts/views_check.py $(VIEWS_DIR) --layout "$(PIN) $(LAYOUT)" \
   $(addprefix --liberty ,$(VIEWS_CHECK_LIBERTY)) $(addprefix --kit-corner ,$(VIEWS_KIT_CORNERS)) \
-  $(addprefix --empty-cell ,$(VIEWS_EMPTY_CELLS)) --pin-layer M5 --supply-layer M9
+  $(addprefix --empty-cell ,$(VIEWS_EMPTY_CELLS)) --pin-layer M5 --supply-layer M9 \
+  $(addprefix --abstract ,$(VIEWS_ABSTRACT))
 
-$(VIEWS_DIR)/levelgen_views.txt: $(VIEWS) $(call stamped,scripts/views_check.py scripts/views_sdc.tcl)
+$(VIEWS_DIR)/levelgen_views.txt: $(VIEWS) $(call stamped,scripts/views_check.py scripts/views_sdc.tcl $(VIEWS_ABSTRACT))
 	rm -f $@
 	$(VIEWS_CHECK) --out $@ > /dev/null
 

@@ -192,6 +192,52 @@ def along(rects, edge):
     return min(coordinates)
 
 
+# Abstract of an earlier release
+# The outline, the pins and the supply pins of a LEF, one line each, so that a later release's LEF can
+# be held to an earlier one's.
+
+def abstract_lines(size, pins):
+    lines = [f"size {size[0]:.3f} {size[1]:.3f}"]
+    for name in sorted(pins):
+        pin = pins[name]
+        shapes = " ".join(f"{layer} {x1:.3f} {y1:.3f} {x2:.3f} {y2:.3f}" for layer, x1, y1, x2, y2 in sorted(pin["rects"]))
+        lines.append(f"pin {name} {pin['direction']} {pin['use']} {shapes}")
+    return lines
+
+
+def read_abstract(path):
+    lines = [line for line in path.read_text().splitlines() if line and not line.startswith("#")]
+    if not lines or not lines[0].startswith("size "):
+        raise ViewError(f"{path}: no size line")
+    if not any(line.startswith("pin ") for line in lines):
+        raise ViewError(f"{path}: no pin lines")
+    for line in lines[1:]:
+        if not line.startswith("pin "):
+            raise ViewError(f"{path}: cannot read the line {line[:60]!r}")
+    return lines
+
+
+def compare_abstract(size, pins, reference_path):
+    reference = read_abstract(reference_path)
+    current = abstract_lines(size, pins)
+    failures = []
+    if current[0] != reference[0]:
+        failures.append(f"levelgen.lef: outline {current[0]!r}, where the reference has {reference[0]!r}")
+    named = {line.split()[1]: line for line in reference[1:]}
+    found = {line.split()[1]: line for line in current[1:]}
+    missing = sorted(set(named) - set(found))
+    extra = sorted(set(found) - set(named))
+    changed = sorted(name for name in set(named) & set(found) if named[name] != found[name])
+    if missing:
+        failures.append(f"levelgen.lef lacks {len(missing)} pins of the reference abstract, such as {missing[:3]}")
+    if extra:
+        failures.append(f"levelgen.lef has {len(extra)} pins that the reference abstract lacks, such as {extra[:3]}")
+    if changed:
+        failures.append(f"levelgen.lef: {len(changed)} pins differ from the reference abstract in direction, use or "
+                        f"shapes, such as {changed[0]}")
+    return failures
+
+
 # Netlists
 
 def netlist_ports(path):
@@ -459,6 +505,9 @@ def check(folder, options):
             if layers != [options.pin_layer]:
                 failures.append(f"levelgen.lef: {name} is on {layers or 'no layer'}, where pins are on "
                                 f"{options.pin_layer}")
+        if options.abstract:
+            failures += attempt(compare_abstract, size, pins, options.abstract) or []
+            lines.append(f"  outline, pins and supply pins compared with {options.abstract}")
         if order is not None:
             listed = [pin for edge in order.values() for pin in edge]
             missing = sorted(set(listed) - set(signals))
@@ -634,7 +683,9 @@ def compare_ports(name, ports, directions):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("folder", type=Path)
+    parser.add_argument("folder", type=Path, nargs="?")
+    parser.add_argument("--abstract", type=Path, help="reference abstract that the LEF's outline and pins must equal")
+    parser.add_argument("--write-abstract", type=Path, metavar="LEF", help="print the abstract of a LEF and stop")
     parser.add_argument("--layout", help="command of the layout tool, for loading each SDC on the netlist")
     parser.add_argument("--liberty", action="append", default=[], type=Path, help="cell libraries for that")
     parser.add_argument("--kit-corner", action="append", default=[], help="CORNER=LIBERTY, a kit library of the corner")
@@ -648,6 +699,13 @@ def main():
     parser.add_argument("--register-input", default="s_axil_awaddr[0]")
     parser.add_argument("--out", type=Path, help="listing file, written only when every view passes")
     arguments = parser.parse_args()
+
+    if arguments.write_abstract:
+        size, pins, _ = read_lef(arguments.write_abstract)
+        print("\n".join(abstract_lines(size, pins)))
+        return 0
+    if arguments.folder is None:
+        parser.error("the views' folder is needed")
 
     lines, failures = check(arguments.folder, arguments)
     text = "\n".join(lines) + "\n"

@@ -276,12 +276,13 @@ def kit(tmp_path):
     return cells, corners
 
 
-def check(tmp_path, folder, *options):
+def check(tmp_path, folder, *options, abstract=None):
     """The check as make runs it, with the layout tool loading each SDC."""
     cells, corners = kit(tmp_path)
     command = ["make", "-s", "--no-print-directory", "-C", str(ROOT), "views-check", f"VIEWS_DIR={folder}",
                f"VIEWS_CHECK_LIBERTY={cells}", f"VIEWS_KIT_CORNERS={' '.join(corners)}",
-               "VIEWS_EMPTY_CELLS=fakeram_256x64", "THREADS=1", f"VIEWS_CHECK_ARGS={' '.join(options)}"]
+               "VIEWS_EMPTY_CELLS=fakeram_256x64", "THREADS=1", f"VIEWS_CHECK_ARGS={' '.join(options)}",
+               f"VIEWS_ABSTRACT={abstract or ''}"]
     return subprocess.run(command, capture_output=True, text=True, timeout=600)
 
 
@@ -355,6 +356,44 @@ def test_abstract_out_of_pin_order(tmp_path):
         in result.stderr
     assert "levelgen.lef: clk is on the ['south'] edge, where the pin order file puts it on the north" in result.stderr
     assert "levelgen.lef has no VSS pin with USE GROUND" in result.stderr
+
+
+def write_abstract(tmp_path, lef_path):
+    result = subprocess.run(["python3", str(ROOT / "scripts" / "views_check.py"), "--write-abstract", str(lef_path)],
+                            capture_output=True, text=True, check=True)
+    path = tmp_path / "abstract.txt"
+    path.write_text("# earlier release\n" + result.stdout)
+    return path
+
+
+def test_abstract_equal_to_the_earlier_release(tmp_path):
+    folder = make_views(tmp_path / "views")
+    abstract = write_abstract(tmp_path, folder / "levelgen.lef")
+    result = check(tmp_path, folder, abstract=abstract)
+    assert result.returncode == 0, result.stderr
+    assert f"outline, pins and supply pins compared with {abstract}" in result.stdout
+
+
+def test_abstract_that_moves_a_pin_and_the_outline(tmp_path):
+    folder = make_views(tmp_path / "views")
+    abstract = write_abstract(tmp_path, folder / "levelgen.lef")
+    ports = [list(port) for port in PORTS]
+    ports[-1][3] += 0.5
+    (folder / "levelgen.lef").write_text(lef(ports=[tuple(port) for port in ports]).replace("SIZE 20 BY 10", "SIZE 20 BY 11"))
+    result = check(tmp_path, folder, abstract=abstract)
+    assert result.returncode != 0
+    assert "levelgen.lef: outline 'size 20.000 11.000', where the reference has 'size 20.000 10.000'" in result.stderr
+    assert f"levelgen.lef: 1 pins differ from the reference abstract in direction, use or shapes, such as {PORTS[-1][0]}" \
+        in result.stderr
+
+
+def test_abstract_that_cannot_be_read(tmp_path):
+    folder = make_views(tmp_path / "views")
+    abstract = tmp_path / "abstract.txt"
+    abstract.write_text("# nothing\n")
+    result = check(tmp_path, folder, abstract=abstract)
+    assert result.returncode != 0
+    assert "no size line" in result.stderr
 
 
 def test_netlist_and_model_that_differ_from_the_abstract(tmp_path):
