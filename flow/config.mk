@@ -55,10 +55,7 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # Placement
-# The target density sits at the placed utilization (58%), so the placer spreads the logic evenly
-# rather than packing the channels' mouths: on the grade's RTL global routing left 85 tracks over
-# capacity at 0.58 against 109 at 0.62 (runs/route_13.rst).
-export PLACE_DENSITY = 0.58
+export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/scan_stitch.tcl

@@ -53,7 +53,8 @@ hold buffers (2.86%) are far over the grade's 1.5%. The tree builder picked RVT 
 LVT), which added about 50 ps of latency. Global routing still leaves 109 tracks over the adjusted capacity, around the
 offset tiles' channel mouths and at bitmap 4, all on edges with free tracks, which the detailed router cleared.
 
-The overflow is counted on the first global route. The incremental routes of the repair after it end at 67 tracks,
-which is what the detailed router starts from. With the placer's target density at 0.58, the placed utilization,
-in place of 0.62, the same RTL's first global route left 85 tracks (46 after the repair), so the flow now places at
-0.58. The rest lies at the top corners of the offset tiles' channels, where each channel's logic turns north.
+The overflow is counted on the first global route; the incremental routes of the repair after it end at 67 tracks,
+which is what the detailed router starts from. A placer target density of 0.58, the placed utilization, in place of
+0.62 left 85 tracks (46 after the repair) on the same RTL, but it spread the windows' logic out of their channels:
+placed WNS fell to -176.8 ps (bitmap window 1's command queue, offset window 2's fetch queue) against -58.5 ps at
+0.62. The flow keeps 0.62, and the overflow stays open.
