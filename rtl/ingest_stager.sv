@@ -62,6 +62,7 @@ module ingest_stager
   localparam int WINDOWS = 10;
   localparam int VALUE_WINDOW = 9;
   localparam int QUEUE = 2;
+  localparam int KINDS = 16;
 
   // Windows 0-3 take offsets, 4-8 validity bitmaps and 9 values
   localparam logic [WINDOWS-1:0][3:0] WINDOW_KIND = {
@@ -245,9 +246,10 @@ module ingest_stager
   logic [ENTRIES-1:0] offerable_next;
   logic [ENTRIES-1:0] target_segment_next;
   logic [ENTRIES-1:0] busy_next;
+  logic [ENTRIES-1:0] member_next;
   logic [ENTRIES-1:0][ENTRIES-1:0] beaten_next;
   logic [ENTRIES-1:0][ENTRIES-1:0] same_window;
-  logic [WINDOWS-1:0] arrival_wins_next;
+  logic [KINDS-1:0] arrival_wins_next;
   logic [SLICES-1:0][ENTRIES-1:0] slice_pick;
   logic [ENTRIES-1:0] pick;
   logic [WINDOWS-1:0] pick_window;
@@ -963,19 +965,21 @@ module ingest_stager
   // which keeps each window's beats in order.
   //
   // Everything the choice needs is set up a cycle ahead in registers: which
-  // decoded segment beats may be offered, which beat is being decoded, whether
-  // a batch is open, which windows have an offer now, and for each pair of
-  // entries which one goes first. Each quarter of the broadcast register keeps
-  // its own copy, so each choice drives a quarter of the select. A stopped or
+  // beats may be offered (decoded segment beats, and the beat being decoded
+  // while a batch is open, less those whose window has an offer now), which
+  // beat is arriving, whether a batch is open, and for each pair of entries
+  // which one goes first. Each quarter of the broadcast register keeps its own
+  // copy, so each choice drives a quarter of the select. A stopped or
   // halted stager may still choose, since the offer registers drop every
   // choice while it is frozen.
   //
   // A beat decoded in the cycle it arrives is the exception, because its kind
   // is only known from the pins' register in that cycle. Every other candidate
-  // then is an older decoded beat, so for each window we set up whether a beat
-  // of that window would win against them, and the arriving beat's kind picks
-  // one of these ten flags. The entry rows of the pair registers for a beat
-  // being loaded are left as they fall and never used.
+  // then is an older decoded beat, so for each kind code we set up whether a
+  // beat of that kind would win against them, and the arriving beat's kind
+  // reads its flag directly, without the window decode. The entry rows of the
+  // pair registers for a beat being loaded are left as they fall and never
+  // used.
   assign window_open = window_ready & ~beat_valid;
 
   always_comb begin
@@ -996,6 +1000,7 @@ module ingest_stager
     for (int i = 0; i < ENTRIES; i++) begin
       busy_next[i] = !frozen && |(pick & same_window[i]);
     end
+    member_next = (offerable_next | (target_segment_next & {ENTRIES{in_batch_next}})) & ~busy_next;
 
     for (int j = 0; j < ENTRIES; j++) begin
       for (int i = 0; i < ENTRIES; i++) begin
@@ -1008,56 +1013,56 @@ module ingest_stager
       end
     end
 
-    // An arriving beat goes first only if no older candidate ranks as high
+    // An arriving beat goes first only if no older candidate ranks as high.
+    // Codes of no window (the header and 11 to 15) never win.
     older_member = offerable_next & ~busy_next;
     older_ready = |(older_member & ready_next);
     older_ready_or_fast = |(older_member & (ready_next | entry_fast));
+    arrival_wins_next = '0;
     for (int w = 0; w < WINDOWS; w++) begin
-      arrival_wins_next[w] = (frozen || !pick_window[w])
-                             && (!(|older_member)
-                                 || (window_open[w] && !older_ready)
-                                 || (FAST_WINDOWS[w] && !window_open[w] && !older_ready_or_fast));
+      arrival_wins_next[WINDOW_KIND[w]] = (frozen || !pick_window[w])
+                                          && (!(|older_member)
+                                              || (window_open[w] && !older_ready)
+                                              || (FAST_WINDOWS[w] && !window_open[w]
+                                                  && !older_ready_or_fast));
     end
   end
 
   for (genvar s = 0; s < SLICES; s++) begin : g_slice
-    logic [ENTRIES-1:0] offerable;
-    logic [ENTRIES-1:0] target_segment;
+    logic [ENTRIES-1:0] member;
     logic in_batch_copy;
-    logic [ENTRIES-1:0] busy;
     logic [ENTRIES-1:0][ENTRIES-1:0] beaten;
     logic [ENTRIES-1:0] arrival;
-    logic [WINDOWS-1:0] arrival_wins;
-    logic [ENTRIES-1:0] member;
+    logic [KINDS-1:0] arrival_wins;
+    logic [ENTRIES-1:0] member_pick;
     logic arrival_offer;
     logic slice_offer;
+    logic [SLICE_BITS-1:0] member_data;
+    logic [SLICE_BITS-1:0] arrival_data;
     logic [SLICE_BITS-1:0] slice_data;
     logic beat_clk;
     logic [SLICE_BITS-1:0] beat;
 
     always_ff @(posedge clk) begin
       if (clear_q) begin
-        offerable <= '0;
-        target_segment <= '0;
+        member <= '0;
         in_batch_copy <= 1'b0;
-        busy <= '0;
         beaten <= '0;
         arrival <= '0;
         arrival_wins <= '0;
       end else begin
-        offerable <= offerable_next;
-        target_segment <= target_segment_next;
+        member <= member_next;
         in_batch_copy <= in_batch_next;
-        busy <= busy_next;
         beaten <= beaten_next;
         arrival <= arrival_next;
         arrival_wins <= arrival_wins_next;
       end
     end
 
+    // Both candidates' data are selected from registers alone, and the
+    // arriving beat's kind only picks between them at the end.
     always_comb begin
-      member = (offerable | (target_segment & {ENTRIES{in_batch_copy}})) & ~busy;
-      arrival_offer = |arrival && in_batch_copy && |(arrival_wins & port_window);
+      arrival_offer = |arrival && in_batch_copy && arrival_wins[port_kind];
       slice_offer = |member || arrival_offer;
       for (int i = 0; i < ENTRIES; i++) begin
         logic overtaken;
@@ -1065,13 +1070,18 @@ module ingest_stager
         for (int j = 0; j < ENTRIES; j++) begin
           overtaken = overtaken || (member[j] && beaten[j][i]);
         end
-        slice_pick[s][i] = (member[i] && !overtaken && !arrival_offer) || (arrival[i] && arrival_offer);
+        member_pick[i] = member[i] && !overtaken;
       end
-      slice_data = '0;
+      slice_pick[s] = arrival_offer ? arrival : member_pick;
+      member_data = '0;
+      arrival_data = '0;
       for (int i = 0; i < ENTRIES; i++) begin
-        slice_data = slice_data
-                     | (entry_data[i][SLICE_BITS * s +: SLICE_BITS] & {SLICE_BITS{slice_pick[s][i]}});
+        logic [SLICE_BITS-1:0] entry_slice;
+        entry_slice = entry_data[i][SLICE_BITS * s +: SLICE_BITS];
+        member_data = member_data | (entry_slice & {SLICE_BITS{member_pick[i]}});
+        arrival_data = arrival_data | (entry_slice & {SLICE_BITS{arrival[i]}});
       end
+      slice_data = arrival_offer ? arrival_data : member_data;
     end
 
     // Some entry is picked exactly when some entry may be offered. The offer
@@ -1265,17 +1275,17 @@ module ingest_stager
 
   a_decode_target : assert property (@(posedge clk) disable iff (!core_reset_n || clear_q)
                                      decode_target == oldest(entry_valid & ~entry_decoded));
-  a_offerable : assert property (@(posedge clk) disable iff (!core_reset_n || clear_q)
-                                 g_slice[0].offerable == (entry_valid & entry_segment & entry_decoded));
+  a_member : assert property (@(posedge clk) disable iff (!core_reset_n || clear_q)
+                              g_slice[0].member == (((entry_valid & entry_segment & entry_decoded)
+                                                     | (decode_target & ~g_slice[0].arrival & entry_segment
+                                                        & {ENTRIES{in_batch}}))
+                                                    & ~busy_reference));
   a_in_batch : assert property (@(posedge clk) disable iff (!core_reset_n || clear_q)
                                 g_slice[0].in_batch_copy == in_batch);
-  a_busy : assert property (@(posedge clk) disable iff (!core_reset_n || clear_q)
-                            (g_slice[0].busy & ~fresh) == (busy_reference & ~fresh));
   a_arrival : assert property (@(posedge clk) disable iff (!core_reset_n || clear_q)
                                g_slice[0].arrival == (decode_target & fresh & {ENTRIES{decode_arrival}}));
   a_arrival_only : assert property (@(posedge clk) disable iff (!core_reset_n || clear_q)
-                                    decode_arrival |-> (decode_target == g_slice[0].arrival)
-                                                       && !(|g_slice[0].target_segment));
+                                    decode_arrival |-> decode_target == g_slice[0].arrival);
   a_decode_class : assert property (@(posedge clk) disable iff (!core_reset_n || clear_q)
                                     decode_any == |decode_target
                                     && decode_window == window_reference
