@@ -83,6 +83,7 @@ module depth_walker
   logic halt_held;
   logic stopped;
   logic freeze;
+  logic [DEPTHS-1:0] reader_error;
 
   assign clear = !core_reset_n || datapath_reset;
   assign freeze = halt_held || stopped;
@@ -114,11 +115,36 @@ module depth_walker
   logic take;
   logic setup_push;
   logic command_push;
+  logic front_open_next;
+  logic stager_open;
+  logic started_open;
+  logic take_open;
 
   assign front_busy = setups_pending || range_pending || close_pending;
-  assign header_ready = !front_busy && !freeze && !clear;
-  assign take = header_valid && header_ready;
-  assign batch_started = take;
+
+  // The ready is split by where its terms come from. The setups and the
+  // freeze are kept as a register, three times over, so the stager, the
+  // output units and the front registers' enable tree each have a copy of
+  // their own. The row range and the close wait on window 0, far from the
+  // stager, so their flags join after these registers. Each copy clears on
+  // a take and equals !setups_pending && !freeze.
+  assign front_open_next = !(setups_pending && !setup_push) && !halt && !stopped && !(|reader_error);
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      stager_open <= 1'b1;
+      started_open <= 1'b1;
+      take_open <= 1'b1;
+    end else begin
+      stager_open <= front_open_next && !(header_valid && stager_open && !range_pending && !close_pending);
+      started_open <= front_open_next && !(header_valid && started_open && !range_pending && !close_pending);
+      take_open <= front_open_next && !(header_valid && take_open && !range_pending && !close_pending);
+    end
+  end
+
+  assign header_ready = stager_open && !range_pending && !close_pending && !clear;
+  assign batch_started = header_valid && started_open && !range_pending && !close_pending && !clear;
+  assign take = header_valid && take_open && !range_pending && !close_pending && !clear;
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -236,7 +262,6 @@ module depth_walker
   logic [DEPTHS-1:0][10:0] child_end;
   logic [DEPTHS-1:0][10:0] leaf_start;
   logic [DEPTHS-1:0][10:0] leaf_length;
-  logic [DEPTHS-1:0] reader_error;
   logic [DEPTHS-1:0] reader_idle;
   logic [DEPTHS-1:0] leaf_ready;
 
@@ -572,6 +597,10 @@ module depth_walker
       error_offsets <= (|reader_error) && !stopped;
     end
   end
+
+  a_open_copies : assert property (@(posedge clk) disable iff (clear)
+                                   stager_open == (!setups_pending && !freeze) && started_open == stager_open
+                                   && take_open == stager_open);
 
   assign walker_idle = !front_busy && !order_have && (&reader_idle) && leaf_idle && !walker_have
                        && !step_valid && evaluator_idle && (&offset_window_idle) && (&bitmap_window_idle);

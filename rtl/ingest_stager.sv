@@ -257,6 +257,12 @@ module ingest_stager
   // Descriptor queue
   logic [QUEUE-1:0] queue_valid;
   logic [QUEUE-1:0] queue_valid_next;
+  logic [QUEUE-1:0] queue_valid_kept;
+  logic [QUEUE-1:0] queue_valid_popped;
+  logic [QUEUE-1:0] fill_kept;
+  logic [QUEUE-1:0] fill_popped;
+  logic header_valid_kept;
+  logic header_valid_popped;
   logic queue_read_pointer_next;
   logic queue_write;
   logic [QUEUE-1:0] queue_fill;
@@ -1132,16 +1138,36 @@ module ingest_stager
   // waits for the checks, only marks it valid.
   assign queue_write = descriptor_push;
 
+  // The walker's ready comes from across the die, so the queue's next state
+  // is worked out for either value of it, and header_ready picks last.
+  assign queue_pop = header_valid && header_ready;
+
+  always_comb begin
+    queue_valid_kept = queue_valid;
+    if (queue_write) begin
+      queue_valid_kept[queue_write_pointer] = 1'b1;
+    end
+    queue_valid_popped = queue_valid_kept;
+    if (header_valid) begin
+      queue_valid_popped[queue_read_pointer] = 1'b0;
+    end
+    queue_valid_next = header_ready ? queue_valid_popped : queue_valid_kept;
+    queue_read_pointer_next = queue_read_pointer ^ queue_pop;
+  end
+
   // The fill of each slot is a register of its own, set a cycle ahead, so the
   // wide load starts from a register.
   always_comb begin
     logic write_pointer_next;
+    logic fill_stage;
     write_pointer_next = queue_write ? !queue_write_pointer : queue_write_pointer;
+    fill_stage = (context_stage_next == STAGE_COUNTS || context_stage_next == STAGE_SIZES)
+                 && descriptor_pending_next;
     for (int q = 0; q < QUEUE; q++) begin
-      queue_fill_next[q] = (context_stage_next == STAGE_COUNTS || context_stage_next == STAGE_SIZES)
-                           && descriptor_pending_next && !queue_valid_next[q]
-                           && (write_pointer_next == 1'(q));
+      fill_kept[q] = fill_stage && !queue_valid_kept[q] && (write_pointer_next == 1'(q));
+      fill_popped[q] = fill_stage && !queue_valid_popped[q] && (write_pointer_next == 1'(q));
     end
+    queue_fill_next = header_ready ? fill_popped : fill_kept;
   end
 
   always_ff @(posedge clk) begin
@@ -1149,20 +1175,6 @@ module ingest_stager
       queue_fill <= '0;
     end else begin
       queue_fill <= queue_fill_next;
-    end
-  end
-
-  assign queue_pop = header_valid && header_ready;
-
-  always_comb begin
-    queue_valid_next = queue_valid;
-    queue_read_pointer_next = queue_read_pointer;
-    if (queue_write) begin
-      queue_valid_next[queue_write_pointer] = 1'b1;
-    end
-    if (queue_pop) begin
-      queue_valid_next[queue_read_pointer] = 1'b0;
-      queue_read_pointer_next = !queue_read_pointer;
     end
   end
 
@@ -1218,11 +1230,16 @@ module ingest_stager
 
   // The head's valid flag is a register of its own, so the walker's start
   // does not wait for the pointer's select.
+  always_comb begin
+    header_valid_kept = queue_valid_kept[queue_read_pointer];
+    header_valid_popped = header_valid ? queue_valid_kept[!queue_read_pointer] : header_valid_kept;
+  end
+
   always_ff @(posedge clk) begin
     if (clear_q) begin
       header_valid <= 1'b0;
     end else begin
-      header_valid <= queue_valid_next[queue_read_pointer_next];
+      header_valid <= header_ready ? header_valid_popped : header_valid_kept;
     end
   end
 
