@@ -42,3 +42,4 @@ signoff_10,79824a4,make signoff --release from a clean checkout: SIGNOFF PASS fo
 place_06,0e9a7ae,release 1.2 RTL placed at 833 ps,82998,14388.8,22861,8.7,57.9,-100.2,-5533.5,,,,place_06.rst
 route_12,ca24a98,release 1.2 RTL at 833 ps to GDS with the balanced tree,88253,15134.8,22861,3.5,,19.8,0.0,4.0,161,0,clock_01.rst
 route_13,ed3d220,the grade's RTL to GDS (four threads),90092,15302.5,23115,3.0,,35.0,0.0,6.4,109,0,route_13.rst
+place_07,3f31abb,the grade's RTL with the kind register's candidates and the walker's ready copies,85320,14743.9,23110,8.1,58.7,-91.4,-6468.9,,,,place_07.rst
