@@ -224,9 +224,10 @@ LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
 LAYOUT_LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach macro,fakeram_256x64 fakeram7_64x256 fakeregfile_128x64,$(LEF_DIR)/$(macro).lef)
 
+# An item that signoff/pending names (layout-ITEM) is still checked, and prints OPEN while it fails.
 check-layout: $(REPORTS)/placed_summary.txt
 	python3 scripts/check_layout.py --def $(RESULTS)/3_place.def --netlist $(NETLIST) \
-	  $(addprefix --lef ,$(LAYOUT_LEFS)) --pins flow/levelgen.pins --config flow/config.mk
+	  $(addprefix --lef ,$(LAYOUT_LEFS)) --pins flow/levelgen.pins --config flow/config.mk --pending signoff/pending
 
 test:
 	python3 -m pytest -q -p no:cacheprovider tests

@@ -218,16 +218,45 @@ def read_def(path):
 # Checks
 
 class Report:
-    def __init__(self):
+    """Counts the items. An item that a pending row names is still checked: it prints OPEN while it fails and
+    does not fail the check, and its row must go once it passes."""
+
+    def __init__(self, pending=None):
         self.passed = 0
         self.failed = 0
+        self.open = 0
+        self.pending = pending or {}
+        self.seen = set()
 
     def check(self, name, good, detail):
-        print(f"{'PASS' if good else 'FAIL'} {name}: {detail}")
-        if good:
-            self.passed += 1
-        else:
+        key = "layout-" + name.replace(" ", "-")
+        self.seen.add(key)
+        if key in self.pending and not good:
+            print(f"OPEN {name}: {detail} (signoff/pending: {self.pending[key]})")
+            self.open += 1
+        elif key in self.pending:
+            print(f"FAIL {name}: {detail}, and the pending row {key} must go, since the item passes")
             self.failed += 1
+        else:
+            print(f"{'PASS' if good else 'FAIL'} {name}: {detail}")
+            if good:
+                self.passed += 1
+            else:
+                self.failed += 1
+
+
+def read_pending(path):
+    """Rows of the pending list whose key names an item of this check (layout-ITEM), with their reasons."""
+    rows = {}
+    if path is None:
+        return rows
+    for line in Path(path).read_text().splitlines():
+        words = line.split(None, 1)
+        if words and words[0].startswith("layout-"):
+            if len(words) < 2:
+                raise InputError(f"{path}: the row {words[0]} gives no figure or reason")
+            rows[words[0]] = words[1].strip()
+    return rows
 
 
 def core_box(design, sites):
@@ -476,9 +505,15 @@ def main():
     parser.add_argument("--lef", action="append", required=True, help="LEF files with sites, cells and macros")
     parser.add_argument("--pins", required=True, help="pin order file")
     parser.add_argument("--config", required=True, help="the flow's settings")
+    parser.add_argument("--pending", help="the pending list, whose layout-ITEM rows hold open items")
     arguments = parser.parse_args()
 
-    report = Report()
+    try:
+        report = Report(read_pending(arguments.pending))
+    except (InputError, OSError) as error:
+        print(f"FAIL input: {error}")
+        print("0 passed, 1 failed")
+        return 1
     try:
         settings = read_config(arguments.config)
         order = read_pin_order(arguments.pins)
@@ -495,7 +530,11 @@ def main():
     except InputError as error:
         print(f"FAIL input: {error}")
         report.failed += 1
-    print(f"{report.passed} passed, {report.failed} failed")
+    unknown = sorted(set(report.pending) - report.seen)
+    if unknown and not report.failed:
+        print(f"FAIL pending: rows that name no item of this check: {unknown}")
+        report.failed += 1
+    print(f"{report.passed} passed, {report.open} open, {report.failed} failed")
     return 1 if report.failed else 0
 
 

@@ -9,12 +9,12 @@ CASES = ROOT / "tests" / "cases"
 LEF = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7" / "lef"
 
 
-def run_check(def_file, pins, netlist=CASES / "small_netlist.v", config=CASES / "small_config.mk"):
+def run_check(def_file, pins, netlist=CASES / "small_netlist.v", config=CASES / "small_config.mk", pending=None):
     command = [
         sys.executable, str(ROOT / "scripts" / "check_layout.py"),
         "--def", str(def_file), "--netlist", str(netlist), "--pins", str(pins), "--config", str(config),
         "--lef", str(LEF / "asap7_tech_1x_201209.lef"), "--lef", str(LEF / "asap7sc7p5t_28_R_1x_220121a.lef"),
-    ]
+    ] + (["--pending", str(pending)] if pending else [])
     return subprocess.run(command, capture_output=True, text=True)
 
 
@@ -46,3 +46,27 @@ def test_unparsed_pin_line_fails(tmp_path):
     result = run_check(CASES / "swapped_pins.def", pins)
     assert result.returncode == 1
     assert "unparsed line 'south a[1]'" in result.stdout
+
+
+def test_pending_item_is_open(tmp_path):
+    pending = tmp_path / "pending"
+    pending.write_text("layout-south-pin-order  the pins of a[1] and a[0] are swapped on purpose\n")
+    result = run_check(CASES / "swapped_pins.def", CASES / "swapped_pins.pins", pending=pending)
+    assert "OPEN south pin order: 3 pins west to east; first out of order a[1]" in result.stdout
+    assert "FAIL south pin order" not in result.stdout
+
+
+def test_pending_row_of_a_passing_item_fails(tmp_path):
+    pending = tmp_path / "pending"
+    pending.write_text("layout-pin-sides  not failing\n")
+    result = run_check(CASES / "swapped_pins.def", CASES / "swapped_pins.pins", pending=pending)
+    assert result.returncode == 1
+    assert "and the pending row layout-pin-sides must go, since the item passes" in result.stdout
+
+
+def test_pending_row_without_reason_fails(tmp_path):
+    pending = tmp_path / "pending"
+    pending.write_text("layout-pin-sides\n")
+    result = run_check(CASES / "swapped_pins.def", CASES / "swapped_pins.pins", pending=pending)
+    assert result.returncode == 1
+    assert "gives no figure or reason" in result.stdout
