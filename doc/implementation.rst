@@ -1,7 +1,7 @@
 Implementation
 ==============
 
-levelgen is built flat in ASAP7 at the slow corner (0.63 V, 100 C) for a 941 ps core clock. This
+levelgen is built flat in ASAP7 at the slow corner (0.63 V, 100 C) for an 833 ps core clock, the 1.2 GHz grade. This
 page explains how the constraints, floorplan, power grid and scan chains follow from the plan,
 and how to run each step. The tools behind each step are listed in ``tools/README.rst``.
 
@@ -52,41 +52,15 @@ database and as DEF.
      - SLVT share and hold-buffer area, IR drop per rail, and the BIST result per macro
    * - ``make slvt-trace``
      - SLVT cells of every stage database, by step, kind and unit
-   * - ``make eco-source``, ``make eco-synth``
-     - release 1.2's patched copy of the sources in ``build/eco/src``, and its synthesis, the reference for
-       equivalence
-   * - ``make eco``
-     - release 1.2's change on release 1.1's routed database, then the final report and GDS of the flow variant
-       ``eco``
-   * - ``make eco-equiv``, ``make eco-paths``
-     - equivalence of the change's final netlist with the patched RTL, and the paths through its new cells
-   * - ``make eco-lock``
-     - the sign-off command's lock, design and testbench checks on the patched copy
    * - ``make check``
      - everything that CI runs
-   * - ``make base-signoff``
-     - release 1.1's block from RTL to GDS, the sign-off command in every mode and every check above
-   * - ``make eco-signoff``
-     - release 1.2's change, its sign-off configuration and the own checks on the changed block
    * - ``make signoff``
-     - both of the above, in that order
+     - the block from RTL to GDS, the sign-off command in every mode and every check above
 
 The flow uses eight threads, pinned to CPUs 0 to 7. ``THREADS`` and ``CPUS`` change both.
 
-Release 1.2's change
-~~~~~~~~~~~~~~~~~~~~
-
-``flow/eco.tcl`` reads 1.1's ``6_final.odb`` and makes the change by queries, so it names registers and ports but no
-net or repair cell of 1.1. It sorts the loads of ``clear_q``'s repeater tree by the registers that their logic
-reaches and stops if a load reaches both counters and other registers. It stops as well if the clear register's
-clock leaf does not trace back to ``clk`` through repeaters, or if the soft reset's capture logic does not depend on
-``wdata[1]``. The new cells start at the mean of their neighbours' places and are legalized with every other cell
-locked, after the filler cells around them are removed. The nets whose pins changed lose their wires, an
-incremental global route and a detailed route connect them, and fill goes back. The chains report gets the two new
-registers after the ones that they follow, so that the scan flush traces the changed chains. The script writes the
-list of new cells and changed nets (``eco_changes.txt``), which ``flow/eco_paths.tcl`` reads. The sign-off
-configuration ``signoff/levelgen_eco.toml`` reads the copy's design description (``build/eco/design.json``, written
-by ``scripts/eco_design.py`` with paths from the repository's root) and the changed block's files.
+Release 1.2's change on release 1.1's routed block, with its patch, scripts, sign-off configuration and make
+targets, stays at commit ``79824a4``. From release 1.3 on the change is part of the RTL.
 
 Constraints
 -----------
@@ -124,20 +98,24 @@ that they stay right once the clock tree exists.
      - 940
    * - ``irq``
      - ``clk_cfg``
-     - 941, half of 1,882
+     - 833, half of 1,666
    * - ``cfg_phase``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - ``clk``
-     - 470.5, half of 941
+     - 416.5, half of 833
    * - every port in shift mode
      - ``clk``
      - 4,000, 40% of 10 ns
 
-The case analysis is the only kind of exception in the three files. Each SRAM wrapper's BIST
+The case analysis is the only kind of exception in the three sign-off files. Each SRAM wrapper's BIST
 select register is held at 0 in the functional mode and at 1 in the BIST mode. ASAP7 flops drive
 only ``QN``, so the constraint goes on that pin with the complement. No SRAM path has a false or
 multicycle path. The flow itself leaves ``test_mode``, ``scan_en`` and the BIST selects free
 (``LEVELGEN_ALL_MODES``), so that the shift and BIST paths are timed and repaired along with the
-functional ones in one session.
+functional ones in one session. Because the chip changes ``test_mode`` and ``scan_en`` only while the shift clock
+runs, the flow times their paths as the shift mode does: a 4,000 ps input delay and twelve periods of ``clk``
+(9,996 ps), counted in the launching clock with ``set_multicycle_path -start``, with the hold check left at the usual
+edge. This is a layout constraint alone. Timed at the core period instead, ``scan_en`` had a 2,381-cell SLVT tree
+(``runs/slvt_trace.rst``); now it has 10 SLVT cells (``runs/route_13.rst``).
 
 Floorplan
 ---------
