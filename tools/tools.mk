@@ -20,5 +20,11 @@ SIMULATOR = poppy sim
 # otherwise spends skew on timing and lets the repairs after it rework the tree, which moved the
 # SRAM clocks that cts_finish.tcl had tapped: -max_skew 0 builds a balanced tree that later steps
 # keep (runs/clock_01.rst).
-CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 0
+#
+# The builder otherwise picks a threshold for the tree by itself, and the pick changed from run to
+# run (RVT once, with 372 ps of mean latency). The tree is built from SLVT buffers alone, which
+# gave the shortest latency and the least skew at SS of the three thresholds (runs/clock_02.rst).
+CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL \
+  BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 0 -buf_list {$(CTS_BUFFERS)}
 LAYOUT_FLOW_ARGS = PNR_AIM=1 CTS_ARGS="$(CTS_ARGS)"
