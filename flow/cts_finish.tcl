@@ -56,14 +56,17 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # SRAM clocks
-# Each macro gets a clock buffer of its own beside its clock pins, so the macro pins' load stays
-# off the tree's nets. The buffer taps the branch of the leaf net whose driver stands nearest to
-# the macro, at the level (one to three buffers above that leaf) whose late arrival at SS puts the
-# macro's clock closest to sram_lead ps ahead of the leaf's registers. The lead gives the macro
-# inputs, which need 50 ps of hold, their margin without hold buffers. Setup out of the macros
-# has over 300 ps to spare, so only setup into them pays for it.
+# Each macro gets a branch of its own, tapped from the tree one to five buffers above the leaf net
+# whose driver stands nearest to the macro, at the level (and with up to two extra repeaters) that
+# puts its clock nearest sram_lead ps ahead of that leaf's registers at SS. The lead gives the
+# macro inputs, which need 50 ps of hold, their margin without hold buffers, and setup into the
+# macros pays for it. The branch starts beside the tapped net's driver and has a repeater every
+# sram_spacing um, so the long wire to the macro loads no tree net (a 60 um stub had made the
+# subtree under its tap 15 ps late) and the branch's delay is mostly cells, which keeps the lead
+# at FF.
 set sram_lead 30.0
-set buffer_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]
+set sram_spacing 60.0
+set buffer_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
 
 proc late_arrival {pin_name} {
   get_property [get_pins $pin_name] arrival_max_rise
@@ -78,6 +81,45 @@ proc leaf_arrival {net} {
     }
   }
   expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+# Buffers from the tapped net's driver to the point beside the clock pins, evenly spaced, the
+# last one driving the macro's net
+proc build_branch {base tap macro_net end_x end_y master spacing extra} {
+  set block [ord::get_db_block]
+  lassign [driver_location [$block findNet $tap]] x y
+  set length [expr {abs($end_x - $x) + abs($end_y - $y)}]
+  set count [expr {1 + $extra + int(ceil($length / ($spacing * [$block getDbUnitsPerMicron])))}]
+  set input [$block findNet $tap]
+  set cells {}
+  for {set index 1} {$index <= $count} {incr index} {
+    set fraction [expr {$count == 1 ? 1.0 : ($index - 1) / double($count - 1)}]
+    if {$index == $count} {
+      set cell_name "${base}_clock_buffer"
+      set output $macro_net
+    } else {
+      set cell_name "${base}_clock_repeater_$index"
+      set output [odb::dbNet_create $block "${base}_clock_$index"]
+      $output setSigType CLOCK
+    }
+    set cell [odb::dbInst_create $block $master $cell_name]
+    [$cell findITerm A] connect $input
+    [$cell findITerm Y] connect $output
+    $cell setLocation [expr {round($x + $fraction * ($end_x - $x))}] [expr {round($y + $fraction * ($end_y - $y))}]
+    $cell setPlacementStatus PLACED
+    lappend cells $cell
+    set input $output
+  }
+  return $cells
+}
+
+proc remove_branch {cells} {
+  foreach cell [lrange $cells 0 end-1] {
+    set net [[$cell findITerm Y] getNet]
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $net
+  }
+  odb::dbInst_destroy [lindex $cells end]
 }
 
 set macros [dict create]
@@ -113,7 +155,7 @@ dict for {name entries} $macros {
   }
   set taps {}
   set source $best
-  foreach level {1 2 3} {
+  foreach level {1 2 3 4 5} {
     if {[dict get $parents $source] eq ""} {
       break
     }
@@ -127,44 +169,45 @@ dict for {name entries} $macros {
   regsub -all {[^A-Za-z0-9_]} $name _ base
   set net [odb::dbNet_create $block "${base}_clock"]
   $net setSigType CLOCK
-  set buffer [odb::dbInst_create $block $buffer_master "${base}_clock_buffer"]
   foreach entry $entries {
     [lindex $entry 0] connect $net
   }
-  [$buffer findITerm Y] connect $net
   set outline [[$first getInst] getBBox]
   if {$x < ([$outline xMin] + [$outline xMax]) / 2} {
-    set buffer_x [expr {[$outline xMin] - 3 * $dbu}]
+    set end_x [expr {[$outline xMin] - 3 * $dbu}]
   } else {
-    set buffer_x [expr {[$outline xMax] + 3 * $dbu}]
+    set end_x [expr {[$outline xMax] + 3 * $dbu}]
   }
-  $buffer setLocation $buffer_x $y
-  $buffer setPlacementStatus PLACED
 
   # Try each tap and keep the one nearest the lead
   set clock_pin $name/[[$first getMTerm] getName]
   set registers [leaf_arrival [$block findNet $best]]
   set chosen ""
+  set chosen_extra 0
   set chosen_lead 0
   foreach tap $taps {
-    set input [$buffer findITerm A]
-    if {[$input getNet] ne "NULL"} {
-      $input disconnect
-    }
-    $input connect [$block findNet $tap]
-    estimate_parasitics -placement
-    set lead [expr {$registers - [late_arrival $clock_pin]}]
-    if {$chosen eq "" || abs($lead - $sram_lead) < abs($chosen_lead - $sram_lead)} {
-      set chosen $tap
-      set chosen_lead $lead
+    foreach extra {0 1 2} {
+      set cells [build_branch $base $tap $net $end_x $y $buffer_master $sram_spacing $extra]
+      estimate_parasitics -placement
+      set lead [expr {$registers - [late_arrival $clock_pin]}]
+      remove_branch $cells
+      if {$chosen eq "" || abs($lead - $sram_lead) < abs($chosen_lead - $sram_lead)} {
+        set chosen $tap
+        set chosen_extra $extra
+        set chosen_lead $lead
+      }
+      if {$lead < $sram_lead} {
+        break
+      }
     }
   }
-  [$buffer findITerm A] disconnect
-  [$buffer findITerm A] connect [$block findNet $chosen]
-  set_dont_touch [get_cells "${base}_clock_buffer"]
-  set_dont_touch [get_nets "${base}_clock"]
-  puts [format "levelgen: %s clocked from %s through %s_clock_buffer, leaf %s at %.1f um, %.1f ps ahead at SS" \
-    $name $chosen $base $best [expr {double($best_distance) / $dbu}] $chosen_lead]
+  set cells [build_branch $base $chosen $net $end_x $y $buffer_master $sram_spacing $chosen_extra]
+  foreach cell $cells {
+    set_dont_touch [get_cells [$cell getName]]
+    set_dont_touch [get_nets [[[$cell findITerm Y] getNet] getName]]
+  }
+  puts [format "levelgen: %s clocked from %s through %d buffers, leaf %s at %.1f um, %.1f ps ahead at SS" \
+    $name $chosen [llength $cells] $best [expr {double($best_distance) / $dbu}] $chosen_lead]
 }
 detailed_placement
 
