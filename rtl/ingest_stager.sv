@@ -193,9 +193,7 @@ module ingest_stager
   logic [2:0] captured_depth;
   logic [3:0] captured_list_nullable;
   logic captured_leaf_nullable;
-  logic captured_clk;
   logic parts_load;
-  logic parts_clk;
   logic check_load;
   logic check_clk;
   logic [DEPTHS-1:0][10:0] count_parts;
@@ -413,10 +411,12 @@ module ingest_stager
 
   // Each entry loads through clock gates of its own, enabled by registers. The
   // schema is taken with each beat, so a header sees SCHEMA as it was when the
-  // port accepted it.
+  // port accepted it. The beat has a gate for each slice, since the slices lie
+  // under their own stretches of the ingest pins, and the schema, which lies by
+  // the register block, has one of its own.
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
-    logic data_clk;
     logic [511:0] data;
+    logic schema_clk;
     logic [7:0] schema;
     logic kind_load;
     logic kind_clk;
@@ -427,15 +427,32 @@ module ingest_stager
     logic fast;
 
     // Beat and schema
-    clock_gate_strong u_clock_gate_data (
+    for (genvar s = 0; s < SLICES; s++) begin : g_part
+      logic data_clk;
+      logic [SLICE_BITS-1:0] word;
+
+      clock_gate_strong u_clock_gate_data (
+        .clk(clk),
+        .enable(load_select[i]),
+        .test_enable(scan_en),
+        .gated_clk(data_clk)
+      );
+
+      always_ff @(posedge data_clk) begin
+        word <= s_ingest_tdata[SLICE_BITS * s +: SLICE_BITS];
+      end
+
+      assign data[SLICE_BITS * s +: SLICE_BITS] = word;
+    end
+
+    clock_gate u_clock_gate_schema (
       .clk(clk),
       .enable(load_select[i]),
       .test_enable(scan_en),
-      .gated_clk(data_clk)
+      .gated_clk(schema_clk)
     );
 
-    always_ff @(posedge data_clk) begin
-      data <= s_ingest_tdata;
+    always_ff @(posedge schema_clk) begin
       schema <= {schema_leaf_nullable, schema_list_nullable, schema_depth};
     end
 
@@ -633,6 +650,10 @@ module ingest_stager
     end
   end
 
+  // Each depth's list range lies beside that depth's list reader, so each has a
+  // gate of its own, as do the parts and the descriptors below.
+  logic captured_clk;
+
   clock_gate_strong u_clock_gate_captured (
     .clk(clk),
     .enable(header_open),
@@ -643,11 +664,30 @@ module ingest_stager
   always_ff @(posedge captured_clk) begin
     captured_rows <= captured_rows_next;
     captured_repetition <= captured_repetition_next;
-    captured_first <= captured_first_next;
-    captured_last <= captured_last_next;
     captured_depth <= decode_depth;
     captured_list_nullable <= decode_schema[6:3];
     captured_leaf_nullable <= decode_schema[7];
+  end
+
+  for (genvar d = 0; d < DEPTHS; d++) begin : g_captured
+    logic range_clk;
+    logic [31:0] first;
+    logic [31:0] last;
+
+    clock_gate_strong u_clock_gate_range (
+      .clk(clk),
+      .enable(header_open),
+      .test_enable(scan_en),
+      .gated_clk(range_clk)
+    );
+
+    always_ff @(posedge range_clk) begin
+      first <= captured_first_next[d];
+      last <= captured_last_next[d];
+    end
+
+    assign captured_first[d] = first;
+    assign captured_last[d] = last;
   end
 
   // Sizing. Each list count is a 32-bit difference, taken in parts of six
@@ -684,15 +724,20 @@ module ingest_stager
   // Differences in parts
   assign parts_load = (context_stage == STAGE_PARTS);
 
-  clock_gate_strong u_clock_gate_parts (
-    .clk(clk),
-    .enable(parts_load),
-    .test_enable(scan_en),
-    .gated_clk(parts_clk)
-  );
+  for (genvar d = 0; d < DEPTHS; d++) begin : g_parts
+    logic parts_clk;
+    logic [10:0] count;
+    logic [GROUPS-1:0][1:0] borrow_q;
+    logic [GROUPS-1:0][1:0] upper_q;
 
-  always_ff @(posedge parts_clk) begin
-    for (int d = 0; d < DEPTHS; d++) begin
+    clock_gate u_clock_gate_parts (
+      .clk(clk),
+      .enable(parts_load),
+      .test_enable(scan_en),
+      .gated_clk(parts_clk)
+    );
+
+    always_ff @(posedge parts_clk) begin
       logic [PART_BITS*PARTS-1:0] last_wide;
       logic [PART_BITS*PARTS-1:0] first_wide;
       logic [PART_BITS-1:0] count_low;
@@ -717,16 +762,20 @@ module ingest_stager
                                    first_wide[PART_BITS * p +: PART_BITS], 1'(b), UPPER_MASK[p], part);
         end
       end
-      count_parts[d] <= {count_high[borrow[0][0]], count_low};
+      count <= {count_high[borrow[0][0]], count_low};
       for (int g = 0; g < GROUPS; g++) begin
         for (int b = 0; b < 2; b++) begin
           if (g > 0 || b == 0) begin
-            group_borrow[d][g][b] <= borrow[2 * g + 1][borrow[2 * g][b]];
-            group_upper[d][g][b] <= upper[2 * g][b] || upper[2 * g + 1][borrow[2 * g][b]];
+            borrow_q[g][b] <= borrow[2 * g + 1][borrow[2 * g][b]];
+            upper_q[g][b] <= upper[2 * g][b] || upper[2 * g + 1][borrow[2 * g][b]];
           end
         end
       end
     end
+
+    assign count_parts[d] = count;
+    assign group_borrow[d] = borrow_q;
+    assign group_upper[d] = upper_q;
   end
 
   // The low 11 bits of a difference are its count. The count is over the
@@ -1032,8 +1081,6 @@ module ingest_stager
     logic arrival_offer;
     logic slice_offer;
     logic [SLICE_BITS-1:0] slice_data;
-    logic beat_clk;
-    logic [SLICE_BITS-1:0] beat;
 
     always_ff @(posedge clk) begin
       if (clear_q) begin
@@ -1076,19 +1123,25 @@ module ingest_stager
 
     // Some entry is picked exactly when some entry may be offered. The offer
     // comes from this slice's own registers and the pins' register, so it is
-    // early enough for the clock gate.
-    clock_gate_strong u_clock_gate_beat (
-      .clk(clk),
-      .enable(slice_offer),
-      .test_enable(scan_en),
-      .gated_clk(beat_clk)
-    );
+    // early enough for the clock gates. Each half of the slice has its own,
+    // since the halves can lie in different tiles.
+    for (genvar h = 0; h < 2; h++) begin : g_half
+      logic beat_clk;
+      logic [SLICE_BITS/2-1:0] beat;
 
-    always_ff @(posedge beat_clk) begin
-      beat <= slice_data;
+      clock_gate_strong u_clock_gate_beat (
+        .clk(clk),
+        .enable(slice_offer),
+        .test_enable(scan_en),
+        .gated_clk(beat_clk)
+      );
+
+      always_ff @(posedge beat_clk) begin
+        beat <= slice_data[SLICE_BITS / 2 * h +: SLICE_BITS / 2];
+      end
+
+      assign beat_data[SLICE_BITS * s + SLICE_BITS / 2 * h +: SLICE_BITS / 2] = beat;
     end
-
-    assign beat_data[SLICE_BITS * s +: SLICE_BITS] = beat;
   end
 
   assign pick = slice_pick[0];
@@ -1180,7 +1233,7 @@ module ingest_stager
     logic [3:0] list_nullable;
     logic leaf_nullable;
 
-    clock_gate_strong u_clock_gate_descriptor (
+    clock_gate u_clock_gate_descriptor (
       .clk(clk),
       .enable(queue_fill[q]),
       .test_enable(scan_en),
@@ -1190,11 +1243,30 @@ module ingest_stager
     always_ff @(posedge descriptor_clk) begin
       rows <= list_count[0];
       repetition <= captured_repetition;
-      first <= captured_first;
-      last <= captured_last;
       depth <= captured_depth;
       list_nullable <= captured_list_nullable;
       leaf_nullable <= captured_leaf_nullable;
+    end
+
+    for (genvar d = 0; d < DEPTHS; d++) begin : g_range
+      logic range_clk;
+      logic [31:0] range_first;
+      logic [31:0] range_last;
+
+      clock_gate_strong u_clock_gate_range (
+        .clk(clk),
+        .enable(queue_fill[q]),
+        .test_enable(scan_en),
+        .gated_clk(range_clk)
+      );
+
+      always_ff @(posedge range_clk) begin
+        range_first <= captured_first[d];
+        range_last <= captured_last[d];
+      end
+
+      assign first[d] = range_first;
+      assign last[d] = range_last;
     end
 
     assign queue_rows[q] = rows;
