@@ -492,17 +492,28 @@ module offset_window
     end
   end
 
-  logic staging_clk;
+  // The even words go to the west macro and the odd words to the east one, and
+  // each set has its own gate beside that macro's pins.
+  for (genvar side = 0; side < 2; side++) begin : g_staging
+    logic staging_clk;
+    logic [3:0][63:0] words;
 
-  clock_gate_strong u_clock_gate_staging (
-    .clk(clk),
-    .enable(loading),
-    .test_enable(scan_en),
-    .gated_clk(staging_clk)
-  );
+    clock_gate_strong u_clock_gate_staging (
+      .clk(clk),
+      .enable(loading),
+      .test_enable(scan_en),
+      .gated_clk(staging_clk)
+    );
 
-  always_ff @(posedge staging_clk) begin
-    staging_data <= beat_data;
+    always_ff @(posedge staging_clk) begin
+      for (int w = 0; w < 4; w++) begin
+        words[w] <= beat_data[128 * w + 64 * side +: 64];
+      end
+    end
+
+    for (genvar w = 0; w < 4; w++) begin : g_word
+      assign staging_data[128 * w + 64 * side +: 64] = words[w];
+    end
   end
 
   // Macro ports: reads first, then the staged words
