@@ -651,10 +651,24 @@ module ingest_stager
   end
 
   // Each depth's list range lies beside that depth's list reader, so each has a
-  // gate of its own, as do the parts and the descriptors below.
+  // gate of its own, as do the parts and the descriptors below. The row count
+  // lies by the first reader and the other fields by the walker, so they are
+  // gated apart too.
+  logic rows_clk;
   logic captured_clk;
 
-  clock_gate_strong u_clock_gate_captured (
+  clock_gate u_clock_gate_rows (
+    .clk(clk),
+    .enable(header_open),
+    .test_enable(scan_en),
+    .gated_clk(rows_clk)
+  );
+
+  always_ff @(posedge rows_clk) begin
+    captured_rows <= captured_rows_next;
+  end
+
+  clock_gate u_clock_gate_captured (
     .clk(clk),
     .enable(header_open),
     .test_enable(scan_en),
@@ -662,7 +676,6 @@ module ingest_stager
   );
 
   always_ff @(posedge captured_clk) begin
-    captured_rows <= captured_rows_next;
     captured_repetition <= captured_repetition_next;
     captured_depth <= decode_depth;
     captured_list_nullable <= decode_schema[6:3];
@@ -1224,6 +1237,7 @@ module ingest_stager
   end
 
   for (genvar q = 0; q < QUEUE; q++) begin : g_descriptor
+    logic rows_clk;
     logic descriptor_clk;
     logic [10:0] rows;
     logic [3:0] repetition;
@@ -1233,6 +1247,17 @@ module ingest_stager
     logic [3:0] list_nullable;
     logic leaf_nullable;
 
+    clock_gate u_clock_gate_rows (
+      .clk(clk),
+      .enable(queue_fill[q]),
+      .test_enable(scan_en),
+      .gated_clk(rows_clk)
+    );
+
+    always_ff @(posedge rows_clk) begin
+      rows <= list_count[0];
+    end
+
     clock_gate u_clock_gate_descriptor (
       .clk(clk),
       .enable(queue_fill[q]),
@@ -1241,7 +1266,6 @@ module ingest_stager
     );
 
     always_ff @(posedge descriptor_clk) begin
-      rows <= list_count[0];
       repetition <= captured_repetition;
       depth <= captured_depth;
       list_nullable <= captured_list_nullable;
