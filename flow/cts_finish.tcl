@@ -57,16 +57,19 @@ estimate_parasitics -placement
 
 # SRAM clocks
 # Each macro gets a branch of its own, tapped from the tree one to five buffers above the leaf net
-# whose driver stands nearest to the macro, at the level (and with up to two extra repeaters) that
-# puts its clock nearest sram_lead ps ahead of that leaf's registers at SS. The lead gives the
-# macro inputs, which need 50 ps of hold, their margin without hold buffers, and setup into the
-# macros pays for it. The branch starts beside the tapped net's driver and has a repeater every
-# sram_spacing um, so the long wire to the macro loads no tree net (a 60 um stub had made the
-# subtree under its tap 15 ps late) and the branch's delay is mostly cells, which keeps the lead
-# at FF.
+# whose driver stands nearest to the macro, at the level that puts its clock nearest sram_lead ps
+# ahead of that leaf's registers at SS. Up to two extra repeaters and the buffers' threshold give
+# finer steps than a level. The lead gives the macro inputs, which need 50 ps of hold, their
+# margin without hold buffers, and setup into the macros pays for it. The branch starts beside
+# the tapped net's driver and has a repeater every sram_spacing um, so the long wire to the macro
+# loads no tree net (a 60 um stub had made the subtree under its tap 15 ps late) and the branch's
+# delay is mostly cells, which keeps the lead at FF.
 set sram_lead 30.0
 set sram_spacing 60.0
-set buffer_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+set buffer_masters {}
+foreach threshold {SL L R} {
+  lappend buffer_masters [[ord::get_db] findMaster BUFx6f_ASAP7_75t_$threshold]
+}
 
 proc late_arrival {pin_name} {
   get_property [get_pins $pin_name] arrival_max_rise
@@ -183,17 +186,22 @@ dict for {name entries} $macros {
   set clock_pin $name/[[$first getMTerm] getName]
   set registers [leaf_arrival [$block findNet $best]]
   set chosen ""
-  set chosen_extra 0
   set chosen_lead 0
   foreach tap $taps {
+    set options {}
     foreach extra {0 1 2} {
-      set cells [build_branch $base $tap $net $end_x $y $buffer_master $sram_spacing $extra]
+      foreach master $buffer_masters {
+        lappend options [list $extra $master]
+      }
+    }
+    foreach option $options {
+      lassign $option extra master
+      set cells [build_branch $base $tap $net $end_x $y $master $sram_spacing $extra]
       estimate_parasitics -placement
       set lead [expr {$registers - [late_arrival $clock_pin]}]
       remove_branch $cells
       if {$chosen eq "" || abs($lead - $sram_lead) < abs($chosen_lead - $sram_lead)} {
-        set chosen $tap
-        set chosen_extra $extra
+        set chosen [list $tap $extra $master]
         set chosen_lead $lead
       }
       if {$lead < $sram_lead} {
@@ -201,13 +209,14 @@ dict for {name entries} $macros {
       }
     }
   }
-  set cells [build_branch $base $chosen $net $end_x $y $buffer_master $sram_spacing $chosen_extra]
+  lassign $chosen tap extra master
+  set cells [build_branch $base $tap $net $end_x $y $master $sram_spacing $extra]
   foreach cell $cells {
     set_dont_touch [get_cells [$cell getName]]
     set_dont_touch [get_nets [[[$cell findITerm Y] getNet] getName]]
   }
   puts [format "levelgen: %s clocked from %s through %d buffers, leaf %s at %.1f um, %.1f ps ahead at SS" \
-    $name $chosen [llength $cells] $best [expr {double($best_distance) / $dbu}] $chosen_lead]
+    $name $tap [llength $cells] $best [expr {double($best_distance) / $dbu}] $chosen_lead]
 }
 detailed_placement
 
