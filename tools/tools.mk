@@ -16,15 +16,14 @@ EQUIVALENCE_JOB = tools/equivalence.yaml.in
 # Simulation
 SIMULATOR = poppy sim
 
-# Every layout step times and repairs against the sign-off's reading of the paths. The tree builder
-# otherwise spends skew on timing and lets the repairs after it rework the tree, which moved the
-# SRAM clocks that cts_finish.tcl had tapped: -max_skew 0 builds a balanced tree that later steps
-# keep (runs/clock_01.rst).
+# Every layout step times and repairs against the sign-off's reading of the paths.
 #
-# The builder otherwise picks a threshold for the tree by itself, and the pick changed from run to
-# run (RVT once, with 372 ps of mean latency). The tree is built from SLVT buffers alone, which
-# gave the shortest latency and the least skew at SS of the three thresholds (runs/clock_02.rst).
+# The builder picks a threshold for the tree by itself unless it is given a list, and the pick
+# changed from run to run, so the tree takes SLVT buffers alone, which gave the least latency and
+# skew. A skew limit of 20 ps has the builder count its reserve for routing in (CTS-0911): the
+# tree kept 31 ps after routing where -max_skew 0 ended at 37 ps. The repairs may rework a tree
+# under a limit, but the SRAM clock branches of cts_finish.tcl are kept (runs/clock_02.rst).
 CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL \
   BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
-CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 0 -buf_list {$(CTS_BUFFERS)}
+CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 20 -buf_list {$(CTS_BUFFERS)}
 LAYOUT_FLOW_ARGS = PNR_AIM=1 CTS_ARGS="$(CTS_ARGS)"
