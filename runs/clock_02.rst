@@ -6,7 +6,7 @@ area, on the routed block. Release 1.1 had 76.2 ps, 353.1 ps of mean latency, SR
 5,740 hold buffers (3.03%). The last routed block before this work, route_12 in ``runs/clock_01.rst``, had 38.0 ps and
 2.08%.
 
-The block now ends at 30.8 ps of skew at SS and 1,884 hold buffers (1.05%) after routing (route_18, commit
+The block now ends at 30.8 ps of skew at SS and 1,884 hold buffers (1.05%) after routing (route_19, commit
 ``9b35185``). Three changes carry it: the tree is built from SLVT buffers alone, each SRAM macro gets a repeated clock
 branch of its own instead of a stub on a tree net, and the builder works to a skew limit of 20 ps. The clock gate
 groups of the stager and the offset windows were split by tile in the RTL.
@@ -234,11 +234,11 @@ Routed runs
 
    * - Figure
      - release 1.1
-     - route_13
      - route_14
      - route_15
-     - route_17
+     - route_16
      - route_18
+     - route_19
    * - commit, placement
      - ``e610ebe``
      - ``7a3a9ae``, first
@@ -290,11 +290,11 @@ Routed runs
      - 149 / 147
 
 The hold shares are those of ``make cell-mix``. Slacks are the clock report's worst at SS and FF in the functional
-mode. For route_13 and route_18 ``make timing-report`` agreed in the functional mode and found no failing endpoint in
-any mode. The detailed router left 3 violations in route_18, which the route repair cleared. route_16 was route_17
+mode. For route_14 and route_19 ``make timing-report`` agreed in the functional mode and found no failing endpoint in
+any mode. The detailed router left 3 violations in route_19, which the route repair cleared. route_17 was route_18
 without the threshold choice (19.8 ps, 1.66%, and a lead of 1.1 ps at bitmap window 0).
 
-route_18's report::
+route_19's report::
 
     clk latency min / mean / max (ps)                         244.2 / 257.7 / 275.0  184.6 / 197.8 / 210.1  152.0 / 165.9 / 178.0
     clk skew (ps)                                             30.8                   25.5                   26.0
@@ -318,6 +318,6 @@ will move with the RTL that is changing elsewhere. If it closes, the 15 ps limit
 The tree builder has a command of its own that evens out a standing tree, but it is not an OpenROAD command, so it
 would need a hook in ``tools/``.
 
-Not checked: sign-off timing and power on route_18, and whether the old and new RTL are equivalent register for
+Not checked: sign-off timing and power on route_19, and whether the old and new RTL are equivalent register for
 register (the checker ran out of its 30-minute budget on the old RTL against the new netlist, with registers
 unpaired). The bench, the reset check and the synthesized netlist's equivalence with the new RTL passed.

@@ -43,9 +43,9 @@ place_06,0e9a7ae,release 1.2 RTL placed at 833 ps,82998,14388.8,22861,8.7,57.9,-
 route_12,ca24a98,release 1.2 RTL at 833 ps to GDS with the balanced tree,88253,15134.8,22861,3.5,,19.8,0.0,4.0,161,0,clock_01.rst
 route_13,ed3d220,the grade's RTL to GDS (four threads),90092,15302.5,23115,3.0,,35.0,0.0,6.4,109,0,route_13.rst
 place_07,3f31abb,the grade's RTL with the kind register's candidates and the walker's ready copies,85320,14743.9,23110,8.1,58.7,-91.4,-6468.9,,,,place_07.rst
-route_13,7a3a9ae,SLVT tree with a clock branch for each SRAM macro to GDS,87758,14958.6,22941,4.6,,33.7,0.0,1.3,223,0,clock_02.rst
-route_14,24d29ab,clock gates split by tile in the stager and offset windows to GDS,87251,14926.7,22941,4.8,,46.1,0.0,0.7,115,,clock_02.rst
-route_15,3b2e245,row counts gated apart in the stager to GDS,88231,15074.6,22941,4.3,,29.6,0.0,-1.4,178,,clock_02.rst
-route_16,3b2e245,tree with a 15 ps skew limit to GDS,88986,15199.5,22941,5.4,,22.3,0.0,5.5,180,,clock_02.rst
-route_17,3b2e245,15 ps skew limit with the SRAM branches' threshold choice to GDS,88685,15171.3,22941,5.2,,7.7,0.0,-1.1,165,,clock_02.rst
-route_18,9b35185,tree with a 20 ps skew limit to GDS,87317,15005.1,22941,4.5,59.6,20.8,0.0,6.5,149,0,clock_02.rst
+route_14,7a3a9ae,SLVT tree with a clock branch for each SRAM macro to GDS,87758,14958.6,22941,4.6,,33.7,0.0,1.3,223,0,clock_02.rst
+route_15,24d29ab,clock gates split by tile in the stager and offset windows to GDS,87251,14926.7,22941,4.8,,46.1,0.0,0.7,115,,clock_02.rst
+route_16,3b2e245,row counts gated apart in the stager to GDS,88231,15074.6,22941,4.3,,29.6,0.0,-1.4,178,,clock_02.rst
+route_17,3b2e245,tree with a 15 ps skew limit to GDS,88986,15199.5,22941,5.4,,22.3,0.0,5.5,180,,clock_02.rst
+route_18,3b2e245,15 ps skew limit with the SRAM branches' threshold choice to GDS,88685,15171.3,22941,5.2,,7.7,0.0,-1.1,165,,clock_02.rst
+route_19,9b35185,tree with a 20 ps skew limit to GDS,87317,15005.1,22941,4.5,59.6,20.8,0.0,6.5,149,0,clock_02.rst
