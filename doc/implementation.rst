@@ -246,21 +246,22 @@ SCAN_FLUSH_DIR=build/scan_flush_routed``.
 Clock tree
 ----------
 
-The tree is built with its wires estimated on M5 (``set_wire_rc -clock -layer M5``) and routed on
-M5 to M7, so its buffers see the resistance that they will get. The tree is built through the divider's gate and
-the 151 functional clock gates: a gate's clock pin is a point inside the tree and its flops are sinks, so the builder
-balances the gated flops' insertion delay, gate and subtree included, with the ungated ones'. No bound is set on the
-skew, since one of 25 ps made the builder delay the whole tree and add hold buffers (``runs/route_06.rst``).
+The tree is built with its wires estimated on M5 and routed on M5 to M7. It is built through the divider's gate
+and the functional clock gates: a gate's clock pin is a point inside the tree and its flops are sinks, so the builder
+balances the gated flops' insertion delay, gate and subtree included, with the ungated ones'. The tools' settings
+(``tools/tools.mk``) give the builder SLVT buffers alone and a skew limit of 20 ps, which it counts with a reserve for
+routing. Before the tree is built, ``flow/cts_prepare.tcl`` moves every clock gate to the centroid of its registers
+and legalizes it (``runs/clock_02.rst``).
 
-Before the tree is built, ``flow/cts_prepare.tcl`` takes the 21 clock pins of the 17 macros off
-the clock net, so the tree builder does not put them on a macro branch of their own. After it,
-``flow/cts_finish.tcl`` gives every macro a BUFx6f clock buffer 3 um outside its pin edge. The
-buffer is driven from the tree net two levels above the leaf net whose buffer stands nearest
-the macro, so the macro is clocked about one buffer delay ahead of the registers around it. The
-macros' input pins need about 50 ps of hold, and this lead covers most of it without hold
-buffers. The buffer also keeps the macro's clock pins (about 25 fF each) off the tree's own nets.
-The run with the pins hung straight onto the tree (``runs/route_01.rst``) slowed one branch and
-missed hold by 87 ps.
+``flow/cts_prepare.tcl`` also takes the 21 clock pins of the 17 macros off the clock net, so the tree builder does not
+put them on a macro branch of their own. After the tree, ``flow/cts_finish.tcl`` gives every macro a clock branch:
+a buffer beside the driver of a tree net one to five levels above the register leaf nearest the macro, a repeater
+every 60 um, and a buffer beside the macro's clock pins. The tap level, up to two more repeaters and the branch's
+threshold are chosen for a lead nearest 30 ps at SS over the registers of that leaf. The macros' input pins need
+about 50 ps of hold, and this lead covers most of it without hold buffers. The branch cells are kept from the later
+repairs. The run with the pins hung straight onto the tree (``runs/route_01.rst``) slowed one branch and missed hold
+by 87 ps, and a single buffer beside each macro on a long stub of a tree net slowed that net's registers by up to
+16 ps (``runs/clock_02.rst``).
 
 The hook then marks the tree as built, reads the SDC again, so the port budgets count from the
 real clock arrival, and repairs setup and hold with both corners loaded (``CORNERS = slow fast``,

@@ -674,34 +674,36 @@ Clock tree
 The clock wires run on M5 and above. The tree is one tree from ``clk``, built through the divider's gate and every
 functional clock gate to their flops, so a gate's clock pin is a point inside the tree, not a sink balanced with the
 flops. The insertion delay to a gated flop includes its gate and the gate's subtree and is balanced with the ungated
-flops': on route_11 the gated flops arrive 8.1 ps earlier than the ungated ones on average at SS and 4.2 ps at FF,
-and the skew over all registers is 73.2 ps in sign-off's count (27.5 ps in 1.0), paid for with 5,740 hold buffers,
-3.06% of the cell area (``runs/route_09.rst``).
+flops'. Release 1.1's tree had 76.2 ps of skew at SS over all ``clk`` registers and 5,740 hold buffers (3.06% of the
+cell area), 9% of the grade's period. The grade brings it to at most 35 ps and the hold buffers under 1.5%
+(``runs/clock_01.rst``, ``runs/clock_02.rst``):
+
+- the tree is built from SLVT buffers alone, since the builder's own choice of threshold changed from run to run and
+  an RVT tree was 100 ps slower;
+- the builder works to a skew limit of 20 ps, which it counts with a reserve for routing, and the repairs after it
+  keep the tree;
+- each functional clock gate is moved to the centroid of its registers before the tree is built, and a group whose
+  registers span more than one tile has a gate for each tile in the RTL (the stager's pin buffer by slice, its
+  capture and descriptors by depth, its broadcast beat by half slice, and each offset window's staging by macro);
+- each SRAM macro is clocked by a branch of its own, described below.
+
+On route_20 the skew is 27.4 ps at SS (25.9 ps at TT, 26.4 ps at FF) and the hold buffers are 1.14% of the cell area.
+
 The SRAM clock pins are taken off the tree before it is built, since the builder would otherwise balance them with the
-registers, and each macro is then hung on a clock buffer of its own, fed from the branch of the register leaf nearest
-to it. The tap is the level, one to three buffers above that leaf, whose late arrival at SS puts the macro closest to
-30 ps ahead of the leaf's registers.
+registers. Each macro then gets a branch of its own: a buffer beside the driver of a tree net one to five buffers
+above the register leaf nearest to it, a repeater every 60 um, and a last buffer beside the clock pins. The tap level,
+up to two more repeaters and the branch's threshold are chosen for the late arrival at SS that puts the macro closest
+to 30 ps ahead of the leaf's registers. A single buffer at the macro on a long stub of a tree net had slowed that net's
+registers by up to 16 ps, and left the bitmap macros behind their registers at FF.
 
 The lead is there for hold at the macro inputs. The macro model asks for 50 ps of hold on each of the about 2,500
 input pins, and with the macros balanced at FF most of them would need one to three hold buffers (about 17 ps each),
 150 to 450 um2 spent at the macros alone. An early macro clock adds its lead to every input's hold slack, costs the
 same amount of setup into the macro, and gives it to the paths out of the macro, which have far more than they need.
-Release 1.0's routed block read as follows (``make clock-report`` on ``route_04``); on route_11 the SRAM clocks
-lead their registers by 21.0 ps on average at SS, and hold at the macro inputs is met by 14.8 ps or more at FF:
-
-================================================ ====================== ===========================
-figure                                           bitmap and offset      value register files
-================================================ ====================== ===========================
-lead at SS                                       39.9 to 47.6 ps        1.1 to 12.9 ps
-setup into the macro at SS, worst                21.4 ps (bitmap 0)     146.5 ps
-setup out of the macro at SS, worst              369.2 ps               352.7 ps
-hold at the macro inputs at FF, worst            23.8 ps (bitmap 3)     34.7 ps
-================================================ ====================== ===========================
-
-The lead at the routed block is larger than the 30 ps chosen at the tree step, because the step reads wires
-estimated from placement. The value register files sit below a shallow part of the tree, where even the highest tap
-gives them only about 12 ps, and their inputs meet hold without more. Setup into the macros is the price of the lead,
-and bitmap 0 has the least of it left.
+On route_20 the SRAM clocks lead their registers by 20.2 to 37.3 ps at SS (29.8 ps on average) and by 14.5 to
+38.6 ps at FF, and none trails them (``make clock-report``, which lists each macro's lead). Setup into the macros is
+the price of the lead. Release 1.0 and 1.1 measured 21 to 48 ps and 21 ps on average with a single buffer at each
+macro.
 
 Timing budgets
 --------------
