@@ -3,8 +3,8 @@ mutants_04: the mutant check on the grade's RTL
 
 The mutant draw follows the RTL, so the grade's changes gave a new one. ``signoff run signoff/levelgen.toml --only
 lock,design,bench,mutants,coverage,faults`` ran twice: on the merged RTL of the ingest, output and walker changes
-(commit ``ed3d220`` with the stream queue change) and on that RTL with the kind register's candidates, the walker's
-ready copies and the clock gates split by tile (``3976f08``, a trial merge of the clock-tree branch). Both gave::
+(commit ``3797925``; the stream queue's change was made while that run went on, so which of the two forms it read is not known) and on that RTL with the kind register's candidates, the walker's
+ready copies and the clock gates split by tile (the RTL of commit ``3eff0e4``). Both gave::
 
     FAIL  mutants      1 of 2 items passed
       fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside)
