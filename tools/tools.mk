@@ -26,4 +26,6 @@ SIMULATOR = poppy sim
 CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL \
   BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 20 -buf_list {$(CTS_BUFFERS)}
-LAYOUT_FLOW_ARGS = PNR_AIM=1 CTS_ARGS="$(CTS_ARGS)"
+# The routed block's last timing repair runs in the router's step (tools/routed_timing.tcl).
+ROUTED_TIMING_SCRIPT = tools/routed_timing.tcl
+LAYOUT_FLOW_ARGS = PNR_AIM=1 CTS_ARGS="$(CTS_ARGS)" POST_DETAIL_ROUTE_TCL=$(PROJECT)/$(ROUTED_TIMING_SCRIPT)
