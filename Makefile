@@ -98,10 +98,14 @@ $(RESULTS)/2_floorplan.odb: $(NETLIST) $(call stamped,$(FUNC_SDC) $(FLOW_SCRIPTS
 	  > $(LOGS)/2_def.log
 
 # Placement: global placement, scan chains, repair and legal placement
+# The flow's placement repairs slew and load only, and left weak cells on long wires that set the
+# placed timing (runs/place_07.rst). Its stage 3_6_place_repair_timing repairs setup on the legal
+# placement with estimated wires, and its database takes the place of 3_place.odb for the tree.
 place: $(RESULTS)/3_place.def
 
 $(RESULTS)/3_place.def: $(RESULTS)/2_floorplan.odb $(call stamped,flow/scan_stitch.tcl)
-	$(ORFS) do-place
+	$(ORFS) do-place do-3_6_place_repair_timing
+	cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb
 	for stage in 3_3_place_gp 3_place; do \
 	  $(PIN) env ODB=$(RESULTS)/$$stage.odb DEF=$(RESULTS)/$$stage.def $(LAYOUT) flow/write_def.tcl \
 	    > $(LOGS)/$${stage}_def.log || exit 1; \
@@ -123,7 +127,7 @@ route: $(RESULTS)/5_route.def
 
 # The router can leave a few violations at macro pins. route_repair.tcl routes the nets that
 # its report names again, and its database takes the place of the router's.
-$(RESULTS)/5_route.def: $(RESULTS)/4_cts.def $(call stamped,flow/route_repair.tcl)
+$(RESULTS)/5_route.def: $(RESULTS)/4_cts.def $(call stamped,flow/route_repair.tcl $(ROUTED_TIMING_SCRIPT))
 	$(ORFS) do-route
 	$(PIN) env PROJECT=$(PROJECT) ODB_IN=$(RESULTS)/5_3_fillcell.odb ODB_OUT=$(RESULTS)/5_4_route_repair.odb \
 	  DRC_REPORT=$(REPORTS)/5_route_drc.rpt DRC_REPORT_OUT=$(REPORTS)/5_4_route_repair_drc.rpt \
