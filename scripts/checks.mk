@@ -4,7 +4,7 @@
 
 # SLVT share and hold-buffer area
 CELL_MIX_DEF ?= $(RESULTS)/6_final.def
-CELL_MIX_LOGS ?= $(LOGS)/4_1_cts.log $(LOGS)/5_1_grt.log
+CELL_MIX_LOGS ?= $(LOGS)/4_1_cts.log $(LOGS)/5_1_grt.log $(LOGS)/5_2_route.log
 
 cell-mix:
 	python3 scripts/cell_mix.py --def $(CELL_MIX_DEF) $(addprefix --lef ,$(LAYOUT_LEFS)) \
