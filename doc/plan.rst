@@ -366,6 +366,15 @@ missed by 100 ps (``runs/place_06.rst``), and its failing paths fell into four c
 - (d) Macro inputs. Setup into bitmap 0 and offset 3 pays for the SRAM clock's lead. The budgets use the lead that
   release 1.1 measured, 21 ps at SS, and the clock report gives each macro's.
 
+With the four classes gone, the placed WNS still moved between -22.8 and -231.6 ps between netlists that differed in
+a unit far away (``runs/place_07.rst``): the flow's placement stage repaired slew and load only, and the weak cells
+that it left on long wires set the figure. Placement now ends with the flow's setup repair on the legal placement,
+with estimated wires, and the tree is built on its result. On route_20's netlist the block then places at +32.8 ps
+WNS and 0 TNS at SS (before: -231.6 ps, TNS -2,778 ps), so the grade's RTL freeze is declared at this RTL (as merged
+in commit ``3eff0e4`` and unchanged since): a later RTL change needs a reason from a report, a review finding or a
+failing test. After detailed routing, a last repair on extracted wires closes the few paths that the router
+lengthens and the hold that it costs (``runs/route_21.rst``).
+
 The layout's merged constraints timed ``scan_en`` and ``test_mode`` on the functional clock, and built a 2,381-cell
 SLVT tree that no sign-off mode needs (``runs/slvt_trace.rst``). The chip changes both only while the shift clock
 runs, so the layout now times their paths over twelve core periods, the shift period, counted in the launching

@@ -51,3 +51,5 @@ route_18,3b2e245,15 ps skew limit with the SRAM branches' threshold choice to GD
 route_19,9b35185,tree with a 20 ps skew limit to GDS,87317,15005.1,22941,4.5,59.6,20.8,0.0,6.5,149,0,clock_02.rst
 route_20,47362e1,the grade's RTL with the tile-split gates and the SLVT tree with SRAM branches to GDS (four threads),88572,15391.7,23110,3.8,,14.3,0.0,1.0,114,0,route_20.rst
 signoff_11,3a8bb24 (route_13),sign-off command on route_13: 28 passed; mutants and record failed,90092,15302.5,23115,3.0,,33.7,0.0,6.1,109,0,signoff_11.rst
+place_08,1470f3c,route_20's RTL with the flow's setup repair at the end of placement,85112,14558.4,23110,4.4,58.3,32.8,0.0,,,,route_21.rst
+route_21,1470f3c,placement and routed timing repairs to GDS (four threads; sign-off slack +39.4 ps SS and +7.3 ps FF),87631,14930.2,23110,4.0,,-19.2,-19.2,7.3,139,0,route_21.rst
