@@ -24,7 +24,7 @@ database and as DEF.
    * - ``make floorplan``
      - die, macros, pins, scan flops, taps and power grid
    * - ``make place``
-     - global placement, scan chains, repair and legal placement
+     - global placement, scan chains, repair, legal placement, and setup repair on the legal placement
    * - ``make report``
      - placed timing in the functional mode, and the checks that stop the flow
    * - ``make check-layout``
@@ -40,8 +40,8 @@ database and as DEF.
    * - ``make cts``
      - clock tree, SRAM clock buffers, and timing repair on the built tree
    * - ``make route``
-     - global routing with repair, detailed routing, filler cells, and the repair of the router's
-       last violations
+     - global routing with repair, detailed routing, timing repair on extracted wires, filler cells,
+       and the repair of the router's last violations
    * - ``make final``
      - the final database, extracted parasitics, netlist and GDS
    * - ``make picture``
@@ -190,6 +190,12 @@ as it goes. Ports get buffers, and the repair step after the scan chains fixes s
 capacitance and fan-out. On place_03 the timing-driven placer took the worst path between
 registers from -502 ps to +31 ps for 6% more cell area (``runs/place_04.rst``).
 
+That repair step sizes for slew and load only, and in the grade the cells that it left weak on long wires set the
+placed timing, which moved by over 150 ps between netlists (``runs/place_07.rst``). Placement therefore ends with the
+flow's own setup repair on the legal placement with estimated wires (its stage ``3_6_place_repair_timing``), and the
+clock tree starts from that database. On route_20's netlist it took the placed WNS at SS from -231.6 to +32.8 ps in
+10 s (``runs/route_21.rst``).
+
 Scan
 ----
 
@@ -280,7 +286,10 @@ Routing
 -------
 
 Global routing repairs setup and hold once more at both corners, and detailed routing runs up to
-64 iterations. The router can leave a few violations where a wire reaches a macro pin next to
+64 iterations. The router's step then repairs timing once more on the routed block: it extracts the wires with the
+platform's rules, repairs setup at SS with a 5 ps margin and hold at FF with the flow's 5 ps, routes the changed nets
+again, and undoes a round that makes timing worse. On route_21 it took hold at FF from -2.2 to +7.3 ps with 147
+buffers and left the router with no violation. The router can leave a few violations where a wire reaches a macro pin next to
 the macro's own supply bar. ``flow/route_repair.tcl`` then takes the nets that the router's report
 names, removes their wires and routes them again with everything else fixed. Its database
 (``5_4_route_repair.odb``) replaces the router's as ``5_route.odb``. On route_02 the router left

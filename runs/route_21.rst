@@ -89,10 +89,11 @@ command's slack check passes every mode and corner on this block.
 
 Our timing report disagrees with the sign-off command on one path: bitmap window 0's arriving command register
 through the 11-bit length subtract into the command queue's head (``arriving_close`` to ``head[10]``, nine full
-adders) reads -19.2 ps at SS there, and -13.3 ps with the sign-off command's own SS parasitics, while the
-sign-off command's timer and the router's repair (+31.3 ps) both have the block's worst setup slack above +30 ps.
-The difference lies in the timer and its libraries, not in the parasitics; our report is the project's own stand-in
-and does not gate, and the sign-off command's slack check decides. The cause was not found.
+adders) reads -19.2 ps at SS there, and -13.3 ps with the sign-off command's own SS parasitics and also with its
+copies of the sequential libraries, while the sign-off command's timer and the router's repair (+31.3 ps) both have
+the block's worst setup slack above +30 ps. The difference therefore lies in how our report's timer reads this path,
+not in the parasitics or the libraries. The cause was not found; our report is the project's own stand-in and does
+not gate, and the sign-off command's slack check decides.
 
 Global routing
 --------------
