@@ -326,7 +326,8 @@ figures of the 1.1 and 1.2 block, by one review that hunted all three kinds of f
        place_06 measured at 833 ps came from an 11-bit child-count subtract ahead of the setup queue, the close's
        multiplexer and a subtract ahead of the leaf reader, and a ready that crossed the die and came back; each
        is now registered or local (levelgen plan, section Speed grade at 1.2 GHz). SLVT is not the fix.
-     - the placed timing report at 833 ps by path class (``runs/place_07.rst``), and the workload run's
+     - the placed timing report at 833 ps by path class (``runs/place_07.rst``), the placed block of route_21
+       (WNS +32.8 ps at SS, at list reader 0's held length, every path met), and the workload run's
        ``model_cycles_pct`` (at most 105)
    * - G4
      - The grade's budget table took the macro clock 50 ps early, as the first plan did, while 1.1's tap gives
