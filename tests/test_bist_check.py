@@ -1,4 +1,5 @@
 """The BIST check fails on failing macros, unknown bits, a time-out and a log without a result."""
+import os
 import subprocess
 import sys
 from pathlib import Path
@@ -90,7 +91,7 @@ def test_time_out_and_failed_bench_fail(tmp_path):
 
 def test_fault_run_on_the_rtl_fails(tmp_path):
     command = ["make", "-s", "--no-print-directory", "-C", str(ROOT), "-f", "Makefile", "-f", "scripts/checks.mk",
-               "bist-check", "BIST_NETLIST=", "BIST_RUN=bist_fault", f"BIST_CHECK_DIR={tmp_path / 'run'}", "CPUS=0-3"]
+               "bist-check", "BIST_NETLIST=", "BIST_RUN=bist_fault", f"BIST_CHECK_DIR={tmp_path / 'run'}", f"CPUS={os.environ.get('CPUS', '0-3')}"]
     result = subprocess.run(command, capture_output=True, text=True, timeout=600)
     assert result.returncode != 0
     assert failing_lines(result.stdout) == [

@@ -1,5 +1,6 @@
 """The four-state reset check fails on an RTL copy with one reset assignment removed."""
 import json
+import os
 import re
 import subprocess
 from pathlib import Path
@@ -22,7 +23,7 @@ def test_missing_reset_fails(tmp_path):
     assert removed == 1, "the reset of m_level_tvalid was not found in the level packer"
 
     command = ["make", "-s", "--no-print-directory", "-C", str(ROOT), "reset-check", f"RESET_SOURCES={' '.join(sources)}",
-               f"RESET_CHECK_DIR={tmp_path / 'run'}", "CPUS=0-6"]
+               f"RESET_CHECK_DIR={tmp_path / 'run'}", f"CPUS={os.environ.get('CPUS', '0-6')}"]
     result = subprocess.run(command, capture_output=True, text=True, timeout=600)
     assert result.returncode != 0
     assert "reset check: m_level_tvalid unknown from cycle 0 after release" in result.stdout

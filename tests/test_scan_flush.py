@@ -84,7 +84,7 @@ def swap_links(netlist, first, second):
 
 def run_flush(tmp_path, netlist, report):
     command = ["make", "-s", "--no-print-directory", "-C", str(ROOT), "scan-flush", f"SCAN_NETLIST={netlist}",
-               f"SCAN_REPORT={report}", f"SCAN_FLUSH_DIR={tmp_path / 'flush'}", "CPUS=0-6"]
+               f"SCAN_REPORT={report}", f"SCAN_FLUSH_DIR={tmp_path / 'flush'}", f"CPUS={os.environ.get('CPUS', '0-6')}"]
     return subprocess.run(command, capture_output=True, text=True, timeout=600)
 
 
