@@ -4,20 +4,20 @@ levelgen,bench_cycles,6627
 levelgen,bench_inner_rate,7.835
 levelgen,bench_model_cycles_pct,100.8
 levelgen,bench_slots,8
-levelgen,cell_area_um2,15341.9
+levelgen,cell_area_um2,14930.2
 levelgen,core_area_um2,49898.6
 levelgen,die_area_um2,52007.4
 levelgen,die_aspect,2.21127
 levelgen,excepted_endpoints,0
 levelgen,exceptions,4
-levelgen,hold_slack_ns,0.006883
+levelgen,hold_slack_ns,0.007271
 levelgen,inner_rate_share,0.979375
-levelgen,period_ns,0.941
-levelgen,power_mw,176.093
-levelgen,setup_slack_ns,0.023076
-levelgen,synth_cells,73732
-levelgen,timed_endpoints,145679
-levelgen,wire_length_um,895071
+levelgen,period_ns,0.833
+levelgen,power_mw,200.012
+levelgen,setup_slack_ns,0.039445
+levelgen,synth_cells,76061
+levelgen,timed_endpoints,147254
+levelgen,wire_length_um,881036
 levelgen-eco,bench_bist_cycles,5131
 levelgen-eco,bench_cycles,6627
 levelgen-eco,bench_inner_rate,7.835
