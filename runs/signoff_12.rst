@@ -1,5 +1,5 @@
 signoff_12: the whole sign-off of the grade on route_21's block, writing the record
-==================================================================================
+===================================================================================
 
 signoff_12 is ``make signoff SIGNOFF_ARGS=--record`` on a clone of ``d2701e2`` at 4 threads for the flow and
 ``-j 4`` for the sign-off command, on CPUs 0 to 7. The layout came from the same commit's build at 4 threads, whose
