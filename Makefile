@@ -230,7 +230,7 @@ LAYOUT_LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(LEF_DIR
 
 # An item that signoff/pending names (layout-ITEM) is still checked, and prints OPEN while it fails.
 check-layout: $(REPORTS)/placed_summary.txt
-	python3 scripts/check_layout.py --def $(RESULTS)/3_place.def --netlist $(NETLIST) \
+	python3 scripts/check_layout.py --def $(RESULTS)/3_place.def --floorplan-def $(RESULTS)/2_floorplan.def \
 	  $(addprefix --lef ,$(LAYOUT_LEFS)) --pins flow/levelgen.pins --config flow/config.mk --pending signoff/pending
 
 test:

@@ -92,30 +92,6 @@ def read_lef_sizes(paths):
     return sizes, sites
 
 
-def read_netlist_masters(path):
-    """Master of every instance in a flat gate netlist."""
-    masters = []
-    in_header = False
-    skip = re.compile(r"^\s*(endmodule|input|output|inout|wire|assign|\.|\);|/\*|//|$)")
-    instance = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$\[\].]*)\s*\($")
-    for number, line in enumerate(read(path).splitlines(), 1):
-        if line.startswith("module "):
-            in_header = not line.rstrip().endswith(");")
-            continue
-        if in_header:
-            in_header = not line.rstrip().endswith(");")
-            continue
-        if skip.match(line):
-            continue
-        match = instance.match(line)
-        if not match:
-            raise InputError(f"{path}:{number}: unparsed line {line!r}")
-        masters.append(match.group(1))
-    if not masters:
-        raise InputError(f"{path}: no instances")
-    return masters
-
-
 def statements(lines, path, section):
     """Statements of a DEF section, each from '-' to ';'."""
     current = []
@@ -294,16 +270,29 @@ def check_outline(report, design, settings, sites):
                  f"{settings['CORE_AREA']}, long edge south")
 
 
-def check_utilization(report, design, sizes, sites, masters):
+def check_utilization(report, design, floorplan, sizes, sites):
+    """Utilization at the start of placement: every instance of the floorplan's database (cells after the scan
+    swap, tap cells and macros) over the core."""
+    masters = [component["master"] for component in floorplan["components"].values()]
+    if not masters:
+        raise InputError("the floorplan DEF has no components")
     missing = sorted({master for master in masters if master not in sizes})
     if missing:
-        raise InputError(f"netlist cells without a LEF size: {missing[:5]}")
-    area = sum(sizes[master][0] * sizes[master][1] for master in masters)
+        raise InputError(f"floorplan cells without a LEF size: {missing[:5]}")
+    area = defaultdict(float)
+    for master in masters:
+        kind = "macros" if not master.endswith(("_R", "_L", "_SL")) else "taps" if master.startswith("TAPCELL") \
+            else "scan flops" if master.startswith("SDF") else "cells"
+        area[kind] += sizes[master][0] * sizes[master][1]
     x0, y0, x1, y1 = core_box(design, sites)
     core = (x1 - x0) * (y1 - y0) / design["dbu"] ** 2
-    utilization = 100.0 * area / core
+    if core_box(floorplan, sites) != (x0, y0, x1, y1):
+        raise InputError("the floorplan DEF and the placed DEF have different cores")
+    utilization = 100.0 * sum(area.values()) / core
+    parts = ", ".join(f"{kind} {area[kind]:,.1f}" for kind in ("cells", "scan flops", "taps", "macros"))
     report.check("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                 f"{utilization:.2f}% of the core at the start, target {UTILIZATION:.0f}%")
+                 f"{utilization:.2f}% of the core at the start of placement ({parts} um2 over {core:,.0f} um2), "
+                 f"target {UTILIZATION:.0f}%")
     return x0, y0, x1, y1
 
 
@@ -501,7 +490,7 @@ def check_thresholds(report, design):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
-    parser.add_argument("--netlist", required=True, help="synthesized netlist")
+    parser.add_argument("--floorplan-def", required=True, help="DEF of the floorplan, which placement starts from")
     parser.add_argument("--lef", action="append", required=True, help="LEF files with sites, cells and macros")
     parser.add_argument("--pins", required=True, help="pin order file")
     parser.add_argument("--config", required=True, help="the flow's settings")
@@ -518,10 +507,10 @@ def main():
         settings = read_config(arguments.config)
         order = read_pin_order(arguments.pins)
         sizes, sites = read_lef_sizes(arguments.lef)
-        masters = read_netlist_masters(arguments.netlist)
         design = read_def(arguments.def_file)
+        floorplan = read_def(arguments.floorplan_def)
         check_outline(report, design, settings, sites)
-        core = check_utilization(report, design, sizes, sites, masters)
+        core = check_utilization(report, design, floorplan, sizes, sites)
         check_macros(report, design, sizes, settings, core)
         check_pins(report, design, order)
         check_chains(report, design, settings)

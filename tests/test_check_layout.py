@@ -1,4 +1,5 @@
-"""The layout check fails on a wrong pin order, a moved outline, a missing input and a line it cannot read."""
+"""The layout check fails on a wrong pin order, a moved outline, a full floorplan, a missing input and a line it cannot
+read."""
 import os
 import subprocess
 import sys
@@ -9,10 +10,10 @@ CASES = ROOT / "tests" / "cases"
 LEF = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7" / "lef"
 
 
-def run_check(def_file, pins, netlist=CASES / "small_netlist.v", config=CASES / "small_config.mk", pending=None):
+def run_check(def_file, pins, floorplan=CASES / "swapped_pins.def", config=CASES / "small_config.mk", pending=None):
     command = [
         sys.executable, str(ROOT / "scripts" / "check_layout.py"),
-        "--def", str(def_file), "--netlist", str(netlist), "--pins", str(pins), "--config", str(config),
+        "--def", str(def_file), "--floorplan-def", str(floorplan), "--pins", str(pins), "--config", str(config),
         "--lef", str(LEF / "asap7_tech_1x_201209.lef"), "--lef", str(LEF / "asap7sc7p5t_28_R_1x_220121a.lef"),
     ] + (["--pending", str(pending)] if pending else [])
     return subprocess.run(command, capture_output=True, text=True)
@@ -70,3 +71,29 @@ def test_pending_row_without_reason_fails(tmp_path):
     result = run_check(CASES / "swapped_pins.def", CASES / "swapped_pins.pins", pending=pending)
     assert result.returncode == 1
     assert "gives no figure or reason" in result.stdout
+
+
+def test_utilization_counts_the_floorplan(tmp_path):
+    # Two BUFx2 fill 1.32% of the small core. The same floorplan with ten scan flops in their place starts at
+    # 32.89%, and it is the floorplan, not the placed DEF, that sets the figure.
+    result = run_check(CASES / "swapped_pins.def", CASES / "swapped_pins.pins")
+    assert "FAIL utilization: 1.32% of the core at the start of placement" in result.stdout
+    lines = (CASES / "swapped_pins.def").read_text().splitlines()
+    components = [line for line in lines if "BUFx2_ASAP7_75t_R +" in line]
+    flops = [f"    - u_flop_{index} SDFHx1_ASAP7_75t_R + PLACED ( {3024 + 1620 * index} 2160 ) N ;" for index in range(10)]
+    floorplan = tmp_path / "floorplan.def"
+    text = "\n".join(lines).replace("COMPONENTS 2 ;", "COMPONENTS 10 ;")
+    for line in components:
+        text = text.replace(line + "\n", "")
+    floorplan.write_text(text.replace("END COMPONENTS", "\n".join(flops) + "\nEND COMPONENTS") + "\n")
+    result = run_check(CASES / "swapped_pins.def", CASES / "swapped_pins.pins", floorplan=floorplan)
+    assert result.returncode == 1
+    assert "FAIL utilization: 32.89% of the core at the start of placement" in result.stdout, result.stdout
+
+
+def test_unknown_floorplan_cell_fails(tmp_path):
+    floorplan = tmp_path / "floorplan.def"
+    floorplan.write_text((CASES / "swapped_pins.def").read_text().replace("u_second BUFx2_ASAP7_75t_R", "u_second NOCELL"))
+    result = run_check(CASES / "swapped_pins.def", CASES / "swapped_pins.pins", floorplan=floorplan)
+    assert result.returncode == 1
+    assert "FAIL input: floorplan cells without a LEF size: ['NOCELL']" in result.stdout
