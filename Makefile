@@ -223,6 +223,7 @@ include scripts/checks.mk
 include flow/views.mk
 include flow/reports.mk
 include flow/port_report.mk
+include flow/macro_exceptions.mk
 
 LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
 LAYOUT_LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -243,7 +244,8 @@ SIGNOFF_JOBS ?= 4
 # SIGNOFF_ARGS=--record writes the run's main figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 SIGNOFF_OUT ?= $(BUILD)/signoff/levelgen
-SIGNOFF_CHECKS := check-layout scan-flush reset-check cell-mix ir-check bist-check clock-report views reports port-report
+SIGNOFF_CHECKS := check-layout scan-flush reset-check cell-mix ir-check bist-check clock-report views reports port-report \
+  macro-exceptions
 
 signoff: final picture
 	rm -f $(BUILD)/signoff_failed.txt
@@ -254,13 +256,14 @@ signoff: final picture
 	  2>> $(BUILD)/signoff_failed.txt || true
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check SCAN_ODB=$(RESULTS)/6_final.odb SCAN_FLUSH_DIR=$(BUILD)/scan_flush_final \
-	    IR_REPORT=$(SIGNOFF_OUT)/report.json || echo "$$check: failed" >> $(BUILD)/signoff_failed.txt; \
+	    IR_REPORT=$(SIGNOFF_OUT)/report.json MACRO_EXCEPTIONS_ODB=$(RESULTS)/6_final.odb \
+	    MACRO_EXCEPTIONS_DIR=$(REPORTS)/macro_exceptions_final || echo "$$check: failed" >> $(BUILD)/signoff_failed.txt; \
 	done
 	@if [ -s $(BUILD)/signoff_failed.txt ]; then echo "make signoff: FAIL"; cat $(BUILD)/signoff_failed.txt; exit 1; fi
 	@echo "make signoff: PASS"
 
 # Everything CI runs
-check: test signoff-lock place report check-layout equiv early scan-flush reset-check
+check: test signoff-lock place macro-exceptions report check-layout equiv early scan-flush reset-check
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(BUILD)/equiv $(BUILD)/signoff $(BUILD)/scan_flush $(BUILD)/scan_flush_final \

@@ -42,8 +42,9 @@ if {[info exists ::env(LEVELGEN_ALL_MODES)]} {
 }
 
 # BIST select registers
-# Each SRAM wrapper's collar multiplexer follows its own select register, which is 0 here. ASAP7
-# flops drive QN, so that pin is held at the complement where the register has been mapped.
+# Each SRAM wrapper's collar multiplexer follows its own select register, which is 0 throughout
+# functional use. ASAP7 flops drive QN, so that pin is held at the complement where the register
+# has been mapped. The BIST mode sets free_bist_selects before it reads this file, to keep them free.
 proc hold_register {pattern value} {
   set cells [get_cells -quiet $pattern]
   if {![llength $cells]} {
@@ -61,7 +62,7 @@ proc hold_register {pattern value} {
 }
 set bist_selects {u_offset_window_*.u_even.bist_select* u_offset_window_*.u_odd.bist_select*
   u_bitmap_window_*.u_sram.bist_select* u_value_window.u_lane_*.bist_select*}
-if {![info exists ::env(LEVELGEN_ALL_MODES)]} {
+if {![info exists ::env(LEVELGEN_ALL_MODES)] && ![info exists free_bist_selects]} {
   foreach pattern $bist_selects {
     hold_register $pattern 0
   }
