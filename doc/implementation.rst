@@ -29,6 +29,9 @@ database and as DEF.
      - placed timing in the functional mode, and the checks that stop the flow
    * - ``make check-layout``
      - the placed block against the floorplan and scan targets
+   * - ``make macro-exceptions``
+     - path exceptions and timed paths at the SRAM macro pins in the functional and BIST modes, on the
+       placed database or on ``MACRO_EXCEPTIONS_ODB``
    * - ``make equiv``
      - equivalence of the placed netlist with the RTL
    * - ``make early``
@@ -66,8 +69,8 @@ Constraints
 -----------
 
 There is one SDC for each mode. ``func.sdc`` has the core clock and the register clock, the
-derates, the drivers and loads, and the port budgets. ``bist.sdc`` reads it and then switches
-every SRAM collar to the BIST controller. ``shift.sdc`` stands alone with the 10 ns shift clock.
+derates, the drivers and loads, and the port budgets. ``bist.sdc`` reads it with the BIST select
+registers left free. ``shift.sdc`` stands alone with the 10 ns shift clock.
 
 ``clk_cfg`` is created on the output of the divider's clock gate, with edges 1, 2 and 5 of
 ``clk``. It is high for the first half of every second core cycle, so paths between the two
@@ -106,16 +109,40 @@ that they stay right once the clock tree exists.
      - ``clk``
      - 4,000, 40% of 10 ns
 
-The case analysis is the only kind of exception in the three sign-off files. Each SRAM wrapper's BIST
-select register is held at 0 in the functional mode and at 1 in the BIST mode. ASAP7 flops drive
-only ``QN``, so the constraint goes on that pin with the complement. No SRAM path has a false or
-multicycle path. The flow itself leaves ``test_mode``, ``scan_en`` and the BIST selects free
-(``LEVELGEN_ALL_MODES``), so that the shift and BIST paths are timed and repaired along with the
-functional ones in one session. Because the chip changes ``test_mode`` and ``scan_en`` only while the shift clock
-runs, the flow times their paths as the shift mode does: a 4,000 ps input delay and twelve periods of ``clk``
-(9,996 ps), counted in the launching clock with ``set_multicycle_path -start``, with the hold check left at the usual
-edge. This is a layout constraint alone. Timed at the core period instead, ``scan_en`` had a 2,381-cell SLVT tree
-(``runs/slvt_trace.rst``); now it has 10 SLVT cells (``runs/route_13.rst``).
+The case analysis is the only kind of exception in the three sign-off files. Each SRAM wrapper's BIST select
+register is held at 0 in the functional mode, where it never changes. ASAP7 flops drive only ``QN``, so the
+constraint goes on that pin with the complement. The BIST mode sets ``free_bist_selects`` before it reads
+``func.sdc`` and leaves the selects free. A select goes to 1 at the first operation of a run and back to 0 at its
+end, and the macro takes its inputs at the next edge, so the path from the select through the collar multiplexer
+into the macro is a one-cycle path that a run uses from its first operation on. With the selects free, the BIST mode
+times it at the core clock together with both inputs of every multiplexer. No SRAM path has a false or multicycle
+path, which ``make macro-exceptions`` checks on the layout.
+
+The flow itself leaves ``test_mode``, ``scan_en`` and the BIST selects free (``LEVELGEN_ALL_MODES``), so that the
+shift and BIST paths are timed and repaired along with the functional ones in one session. Because the chip changes
+``test_mode`` and ``scan_en`` only while the shift clock runs, the flow times their paths as the shift mode does: a
+4,000 ps input delay and twelve periods of ``clk`` (9,996 ps), counted in the launching clock with
+``set_multicycle_path -start``, with the hold check left at the usual edge. This is a layout constraint alone. Timed
+at the core period instead, ``scan_en`` had a 2,381-cell SLVT tree (``runs/slvt_trace.rst``); now it has 10 SLVT
+cells (``runs/route_13.rst``).
+
+``make macro-exceptions`` reads the database with the slow Liberty, once with ``func.sdc`` and once with
+``bist.sdc``, each in a session of its own, and a mode passes when both of the following hold.
+
+- No false path, multicycle path, minimum or maximum delay, disabled arc or clock group of the mode covers a path
+  that ends at a macro input or starts at a macro output. The check reads the exceptions back from the timer and
+  counts one as soon as each of its lists reaches some macro pin, so it errs towards a failure.
+- Every register or port in the fan-in of a macro input (address, data, enables and masks, not the clock) has a
+  timed path to each such pin that it reaches, captured by ``clk`` one period after its launch and without a path
+  delay.
+
+Some startpoints may have no path. In ``func`` these are the BIST-only registers, which are the select and command
+registers of each collar and the controller's registers, because the held selects keep every collar on its
+functional inputs. In both modes ``test_mode`` and ``scan_en`` may have none, since they are held at 0 there and the
+shift mode times them. Tie cells hold some pins constant and start no path. Each mode writes its report to
+``build/flow/reports/asap7/levelgen/base/macro_exceptions/``, and the target prints one line for each mode and then
+``macro exceptions: PASS`` or ``FAIL``. A missing database, Liberty or SDC, a block without macro pins, or a session
+that stops early is a failure. ``runs/checks_03.rst`` has the figures of the baseline placement.
 
 Floorplan
 ---------

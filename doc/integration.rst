@@ -353,8 +353,11 @@ made.
 The three SDCs are written from the block's constraints by ``flow/handoff_sdc.py``. They hold the clocks, 28 ps of
 setup and 8 ps of hold uncertainty, derates of 0.95 and 1.05 on cells and nets and of 0.90 and 1.10 on the SRAMs'
 arcs, the BUFx2 drivers and 4 fF loads, and the port budgets above as plain numbers taken from the routed block's
-clock arrivals at SS. They source nothing, and every object that they name is in ``levelgen.v``. Each timing model is
-written from the functional constraints without the drivers, in a session of its own with its corner's parasitics.
+clock arrivals at SS. They source nothing, and every object that they name is in ``levelgen.v``. The functional SDC
+holds each SRAM collar's BIST select register at 0, and the BIST SDC leaves it free, so that the paths from the
+select through the collar into the macro, which a BIST run uses from its first operation, are timed at the core
+clock. Each timing model is written from the functional constraints without the drivers, in a session of its own
+with its corner's parasitics.
 
 The chip adds the following.
 

@@ -403,10 +403,14 @@ mode    clocks (ns)                case analysis                                
 ======= ========================== ============================================== ===============================
 func    ``clk`` 0.833,             ``test_mode`` 0, ``scan_en`` 0,                the function
         ``clk_cfg`` 1.666          BIST select register 0
-bist    as func                    ``test_mode`` 0, ``scan_en`` 0,                controller, collars and macros
-                                   BIST select register 1
+bist    as func                    ``test_mode`` 0, ``scan_en`` 0                 controller, collars and macros,
+                                                                                  both inputs of each collar multiplexer
 shift   ``clk`` 10.0               ``test_mode`` 1, ``scan_en`` 1                 the scan chains, hold at FF
 ======= ========================== ============================================== ===============================
+
+The BIST select registers are held at 0 in func, where they never change, and are free in bist. A select changes at
+the first operation of a run and at its end, and the macro takes its inputs at the next edge, so its path through
+the collar multiplexer into the macro is a one-cycle path that bist times at the core clock.
 
 In ``test_mode`` the divider's gate is forced on and every flop shifts on ``clk``. The SRAM enables are held off while
 ``scan_en`` is high. In capture cycles (``scan_en`` low) the macros see the function's enables.
@@ -824,7 +828,9 @@ Targets
    * - BIST of all 17 macros with a March-class algorithm in under 20,000 cycles, pass per macro
      - ``+test=bist`` (``bist_cycles``) and ``+test=bist_fault``, through the register port
    * - no functional SRAM path with a timing exception
-     - our check that no constraint exception in func or bist reaches a macro pin, and sign-off exceptions for
+     - ``make macro-exceptions`` on the placed and the final block, which fails on any path exception of func or
+       bist at a macro pin and on any register or port in a macro input's fan-in without a one-period path at
+       ``clk`` to it (the BIST-only registers in func and the held test ports aside), and sign-off exceptions for
        the written reasons
    * - 8 leaf slots a cycle inside innermost lists
      - ``+test=workload`` (``inner_rate`` at least 95% of min(``SLOTS``, 8))

@@ -55,3 +55,4 @@ place_08,1470f3c,route_20's RTL with the flow's setup repair at the end of place
 route_21,1470f3c,placement and routed timing repairs to GDS (four threads; sign-off slack +39.4 ps SS and +7.3 ps FF),87631,14930.2,23110,4.0,,-19.2,-19.2,7.3,139,0,route_21.rst
 signoff_12,d2701e2 (route_21),whole sign-off with --record on route_21: 28 passed; mutants open (25 of 30),87631,14930.2,23110,4.0,,39.4,0.0,7.3,139,0,signoff_12.rst
 signoff_13,63b05f1 (route_21),release run from a clean checkout: 29 passed; mutants failed (25 of 30),87631,14930.2,23110,4.0,,39.4,0.0,7.3,139,0,signoff_13.rst
+macro_01,b22415c,exceptions and timed paths at the macro pins in func and bist on the baseline placement,,,,,,,,,,,checks_03.rst
