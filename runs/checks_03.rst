@@ -113,7 +113,8 @@ Not checked
 -----------
 
 - The whole sign-off command was not run on the new ``bist.sdc``. Its timing of the bist mode was only approximated
-  with the layout timer's report above.
+  with the layout timer's report above. OpenROAD, which the command runs, read both files on the placed DEF and set
+  19 case analyses in func (the two test ports and 17 selects) and 2 in bist.
 - The timed-path half looks at setup paths only. Hold on these paths is left to the sign-off command, and a
   hold-only exception is caught by the exception half alone.
 - The exception half errs towards a failure. A clock in an exception's list counts as reaching every macro pin,
