@@ -60,8 +60,10 @@ Runs
    * - ``+test=phase,empty,malformed,rate``
      - ``cfg_phase`` from power-up on the other parity and ``rst_n`` released on either parity with every register
        checked, batches of no rows and of no value between normal ones, every row of the error table followed by a
-       soft reset and a good batch, and back-to-back batches of null lists held to the model's cycles
-     - R6, R9, R12, R16, the errors, ``first_repetition`` above D
+       soft reset and a good batch, and back-to-back batches held to 105% of the model's cycles from the end of
+       each group's first batch. The groups are batches of null lists sent four times and short batches of
+       one-cycle lists at D = 1, 2 and 4, with and without nullable levels, sent twelve times.
+     - R6, R9, R12, R16, the errors, ``first_repetition`` above D, the rate back to back
    * - ``+test=resets``, seeds 1, 3, 4, 13 and 15
      - The resets, listed in the next section
      - R7, R14, the reset requirements
@@ -250,3 +252,7 @@ Open points
   still held the port 4 cycles, because the drain handshake takes that long, and the traffic after it still passed.
 * The ``first_repetition`` cases need the header check of levelgen interface, section Errors, in the RTL. Without
   it the ``phase,empty,malformed,rate`` run fails at ``first_repetition 3 at D 2``, whose batch goes through.
+* The short back-to-back groups of the ``rate`` test fail on the current RTL, which loses cycles at each batch
+  boundary. At D = 1 with the list and the leaf nullable, batches of 16, 32 and 64 rows of 8 leaves end 21, 37 and 69
+  cycles apart (model 16, 32 and 64), 16 rows with nothing nullable take 17, and the nullable groups at D = 2
+  and D = 4 take 21 (model 18 and 19).

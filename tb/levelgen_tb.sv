@@ -2286,11 +2286,15 @@ module levelgen_tb;
     $display("workload: %0d batches, %0d model cycles, %0d measured", batch_count, model_cycles, measured);
   endtask
 
+  // A group passes when its batches after the first end within 105% of the model's cycles each. The figures are
+  // printed for every group before any failure, because the eighth failure ends the run.
   task automatic test_rate();
     int group_first;
     int group_last;
-    int steady;
-    int bound;
+    int batches;
+    longint span;
+    longint model_span;
+    string slow [$];
     load_cases("rate");
     start_block();
     run_batches(0, batch_count - 1, 200000);
@@ -2302,16 +2306,21 @@ module levelgen_tb;
         group_last++;
       end
       if (group_last > group_first) begin
-        steady = (done_cycle[group_last] - done_cycle[group_first]) / (group_last - group_first);
-        bound = (batch_cycles(group_first) * 105 + 99) / 100;
-        $display("RATE %s model %0d measured %0d per batch", padded(batch_name(group_first), 32), batch_cycles(group_first),
-                 steady);
-        if (steady > bound) begin
-          fail($sformatf("%s: %0d cycles a batch back to back, the cost model gives %0d", batch_name(group_first),
-                         steady, batch_cycles(group_first)));
+        batches = group_last - group_first;
+        span = done_cycle[group_last] - done_cycle[group_first];
+        model_span = longint'(batches) * batch_cycles(group_first);
+        $display("RATE %s model %0d measured %0.2f per batch", padded(batch_name(group_first), 32),
+                 batch_cycles(group_first), real'(span) / real'(batches));
+        if (span * 100 > model_span * 105) begin
+          slow.push_back($sformatf("%s: %0d cycles for %0d batches back to back, %0.1f%% of the model's %0d",
+                                   batch_name(group_first), span, batches, 100.0 * real'(span) / real'(model_span),
+                                   model_span));
         end
       end
       group_first = group_last + 1;
+    end
+    foreach (slow[index]) begin
+      fail(slow[index]);
     end
   endtask
 

@@ -496,7 +496,8 @@ def skipped_lists(schema, rows):
 
 
 def rate_set(rng):
-    """Batches whose walker cost is held to the cost rule, each sent four times back to back."""
+    """Batches whose walker cost is held to the cost rule, each sent four times back to back, or twelve times for the
+    short ones."""
     cases = CaseSet("rate")
     group = 0
 
@@ -526,7 +527,44 @@ def rate_set(rng):
     four = Schema(4)
     add(Batch(four, [empty_at(4, level) for level in range(4)] * 60, name="D4 empties", seed=2))
     add(Batch(four, [single_chain(rng, 4) for _ in range(60)], name="D4 singles", seed=3))
+
+    # Short batches of one-cycle lists, twelve back to back
+    def add_back_to_back(schema, rows, widths):
+        nonlocal group
+        group += 1
+        name = f"{schema!r} {rows} row{'s' if rows > 1 else ''} of {'x'.join(str(width) for width in widths)}"
+        if len(name) > 32:
+            raise AssertionError(f"{name}: longer than 32 characters")
+        batch = Batch(schema, [branch(rng, widths) for _ in range(rows)], name=name, seed=rng.getrandbits(32))
+        for copy in range(12):
+            entry = cases.add(batch, "interleaved", CHAINED, group=group, rng=rng)
+        lists = sum(batch.columns.count(depth) for depth in range(schema.depth))
+        if entry.result.cycles != lists:
+            raise AssertionError(f"{name}: {entry.result.cycles} cycles for {lists} lists")
+        if len(entry.beats) > entry.result.cycles:
+            raise AssertionError(f"{name}: {len(entry.beats)} beats for {entry.result.cycles} cycles")
+        gap = model.value_beat_gap(entry.beats)
+        if gap > 2:
+            raise AssertionError(f"{name}: value beats {gap} apart")
+
+    one = Schema(1, (True,), True)
+    for rows in (16, 32, 64, 128):
+        add_back_to_back(one, rows, (8,))
+    add_back_to_back(Schema(1, (False,), True), 64, (8,))
+    for rows in (16, 64):
+        add_back_to_back(Schema(1), rows, (8,))
+    for nullable in (True, False):
+        add_back_to_back(Schema(2, (nullable,) * 2, nullable), 2, (8, 8))
+        add_back_to_back(Schema(4, (nullable,) * 4, nullable), 1, (1, 1, 16, 8))
     return cases
+
+
+def branch(rng, widths):
+    """A list of widths[0] children, each of them a list of widths[1] children and so on, with widths[-1] leaves
+    in every innermost list."""
+    if len(widths) == 1:
+        return values(rng, widths[0])
+    return [branch(rng, widths[1:]) for _ in range(widths[0])]
 
 
 def present_values(rows):
