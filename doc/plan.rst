@@ -141,9 +141,29 @@ together with its flags (null, empty, innermost, last child).
 A null list over a non-empty range therefore still costs one cycle. At D = 4 a skip needs chained reads (the depth-1
 offsets give the depth-2 position, which gives the depth-3 position), but these run while the walker is still on
 earlier lists. A reader reads at least one list a cycle, even across re-seeks, and the walker takes at most one list a
-cycle. The queues therefore stay ahead once they have filled at the start of a batch. That start-up of a few cycles
-overlaps the previous batch when batches come back to back. Any cost that the RTL leaves beyond the model is measured
-by the directed D = 4 cases and listed as a deviation in levelgen design review.
+cycle. The queues stay ahead once they have filled at the start of a batch, and that start-up of a few cycles overlaps
+the previous batch when batches come back to back. Any cost that the RTL leaves beyond the model is measured by the
+directed D = 4 cases and listed as a deviation in levelgen design review.
+
+Note that the readers and windows hand on at most one list or chunk a cycle, which is also the walker's rate. A unit
+that spends a cycle on something else therefore builds no lead, and at D = 1 with lists of 8 leaves the walker loses
+that cycle. The close of a batch is the one such item, so we never give it a cycle of its own when there is a range
+for it to ride on:
+
+- The front sends depth 0 its row range and the close as one command.
+- An offset window sets the close flag on the last pair of a closing range. It sends a close alone only for a batch
+  with no range at its depth.
+- A list reader hands on that pair's entry, its child range and the close in the same cycle, and the leaf feed passes
+  the range and the close on together.
+- A bitmap window closes on the last chunk of the closing range. As soon as it sees that the batch's last range ends in
+  its current word, in the arriving register or at the head of the queue, it reads word 0 of the next batch's segment
+  into its next-word register. The next batch then finds its first word in place.
+- An offset window reads one word further ahead after a close, for the next batch's first words, while the closed
+  batch's last list still holds its two words. It does not read that far ahead all the time because every extra read
+  takes a write cycle from the stager.
+
+A D = 1 batch of 16 lists of 8 leaves, with the list and the leaf nullable, then takes 16 cycles back to back, as
+the model gives.
 
 Stack step
 ~~~~~~~~~~
@@ -360,7 +380,7 @@ missed by 100 ps (``runs/place_06.rst``), and its failing paths fell into four c
   subtract) was formed between the header's front registers and the walker's setup queue, and is now registered as
   the header is taken, so the next value row is a single 7-bit add. Each reader now holds its list's leaf length and
   hands it to the leaf reader without the close's multiplexer, the leaf reader's range-ready flag is a register of
-  its own, and each reader's leaf ready uses its own close flag, where one reader's ``held_close`` had crossed the die
+  its own, and each reader's leaf ready uses its own range flag, where one reader's ``held_close`` had crossed the die
   to the leaf feed and back. The entry queues keep the item test (null or empty) as one bit, and each reader's pop is
   worked out from its own head before the depth select. SLVT cells are not the fix for this class.
 - (d) Macro inputs. Setup into bitmap 0 and offset 3 pays for the SRAM clock's lead. The budgets use the lead that

@@ -20,12 +20,15 @@ module bitmap_window
   input  logic beat_valid,
   output logic beat_ready,
 
-  // Ranges, or the close of a batch with its bit count in command_end
+  // Ranges, and the close of a batch with its bit count, alone or after the
+  // batch's last range
   input  logic command_valid,
   output logic command_ready,
   input  logic command_close,
+  input  logic command_range,
   input  logic [10:0] command_start,
   input  logic [10:0] command_end,
+  input  logic [10:0] command_count,
 
   // Bits of each chunk, lowest position in bit 0, zero past the range
   output logic bits_valid,
@@ -44,29 +47,40 @@ module bitmap_window
 
   // Command queue. Commands come from across the block, so they are taken
   // into a register first. The queue then keeps a range as its start and
-  // length, and the chunk cut needs no subtraction.
+  // length, and the chunk cut needs no subtraction. It also keeps the word
+  // of the range's last bit and the beats of a closed batch.
   logic arriving_valid;
   logic arriving_close;
+  logic arriving_range;
   logic [10:0] arriving_start;
   logic [10:0] arriving_end;
-  logic [22:0] command_head;
+  logic [10:0] arriving_count;
+  logic [10:0] arriving_last_bit;
+  logic [1:0] arriving_beats;
+  logic [28:0] command_head;
   logic command_have;
   logic command_full;
   logic command_pop;
   logic head_close;
+  logic head_range;
+  logic [1:0] head_beats;
+  logic [2:0] head_last_word;
   logic [10:0] head_start;
   logic [10:0] head_length;
-  logic [10:0] head_count;
+
+  assign arriving_last_bit = arriving_end - 11'd1;
+  assign arriving_beats = 2'((arriving_count + 11'd511) >> 9);
 
   stream_queue #(
-    .WIDTH(23),
+    .WIDTH(29),
     .DEPTH(4)
   ) u_command_queue (
     .clk(clk),
     .scan_en(scan_en),
     .clear(clear),
     .push(arriving_valid && !command_full),
-    .push_data({arriving_close, arriving_start, arriving_close ? arriving_end : arriving_end - arriving_start}),
+    .push_data({arriving_close, arriving_range, arriving_beats, arriving_last_bit[10:8], arriving_start,
+                arriving_end - arriving_start}),
     .pop(command_pop),
     .head(command_head),
     .head_valid(command_have),
@@ -74,6 +88,18 @@ module bitmap_window
   );
 
   assign command_ready = (!arriving_valid || !command_full) && !clear;
+
+  // Closes in the queue
+  logic [2:0] queued_closes;
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      queued_closes <= '0;
+    end else begin
+      queued_closes <= queued_closes + 3'(arriving_valid && !command_full && arriving_close)
+                       - 3'(command_pop && head_close);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -97,14 +123,18 @@ module bitmap_window
 
   always_ff @(posedge arriving_clk) begin
     arriving_close <= command_close;
+    arriving_range <= command_range;
     arriving_start <= command_start;
     arriving_end <= command_end;
+    arriving_count <= command_count;
   end
 
-  assign head_close = command_head[22];
+  assign head_close = command_head[28];
+  assign head_range = command_head[27];
+  assign head_beats = command_head[26:25];
+  assign head_last_word = command_head[24:22];
   assign head_start = command_head[21:11];
   assign head_length = command_head[10:0];
-  assign head_count = command_head[10:0];
 
   // Chunk at the current position
   logic started;
@@ -131,60 +161,90 @@ module bitmap_window
   assign chunk_spans = chunk_reach > 9'd256;
   assign chunk_leaves_word = chunk_reach[8];
 
-  // Word registers, tagged with the word's index in the batch's segment
+  // Word registers, tagged with the word's index in the batch's segment. The
+  // next word can instead hold word 0 of the next batch's segment, marked
+  // fresh, which becomes the current word when the batch closes.
   logic [255:0] current_data;
   logic [255:0] next_data;
   logic [2:0] current_tag;
   logic [2:0] next_tag;
   logic current_valid;
   logic next_valid;
+  logic next_fresh;
   logic current_hit;
   logic next_usable;
+  logic last_in_current;
+  logic arriving_in_current;
   logic [255:0] read_data;
 
   assign current_hit = current_valid && current_tag == chunk_word;
-  assign next_usable = next_valid && next_tag == current_tag + 3'd1;
+  assign next_usable = next_valid && !next_fresh && next_tag == current_tag + 3'd1;
+  assign last_in_current = current_valid && current_tag == head_last_word;
+
+  // A batch's last range that waits in the arriving register with no close
+  // ahead of it belongs to the current word's batch
+  assign arriving_in_current = arriving_valid && arriving_close && arriving_range && queued_closes == 3'd0
+                               && current_valid && {1'b0, arriving_end} <= {4'(current_tag) + 4'd1, 8'd0};
 
   logic emit;
   logic out_space;
   logic shift_on_emit;
   logic shift_alone;
+  logic close_on_emit;
 
-  assign emit = command_have && !head_close && current_hit && (!chunk_spans || next_usable) && out_space;
+  assign emit = command_have && head_range && current_hit && (!chunk_spans || next_usable) && out_space;
   assign shift_on_emit = emit && chunk_leaves_word && next_usable;
-  assign shift_alone = command_have && !head_close && !current_hit && next_valid && next_tag == chunk_word;
+  assign shift_alone = command_have && head_range && !current_hit && next_valid && !next_fresh
+                       && next_tag == chunk_word;
+  assign close_on_emit = emit && chunk_tail && head_close;
 
   // A read fetches the word at the position when the current one misses, or
   // else the word after the current one as soon as the stager has written it
   logic [7:0] base;
+  logic [7:0] base_after;
   logic [7:0] release_beat;
   logic [1:0] low_beat;
   logic signed [6:0] written_beats;
+  logic signed [6:0] written_closed;
   logic signed [6:0] written_if_none;
   logic signed [6:0] written_if_beat;
   logic inflight;
   logic inflight_next;
+  logic inflight_fresh;
   logic [2:0] inflight_tag;
   logic read_current;
   logic read_next;
+  logic read_fresh;
+  logic batch_in_current;
+  logic [1:0] fresh_beats;
   logic [2:0] read_tag;
   logic close_now;
-  logic [1:0] close_beats;
+  logic close_fire;
   logic beat_written;
 
-  assign read_current = command_have && !head_close && !current_hit && !shift_alone && !inflight
+  assign read_current = command_have && head_range && !current_hit && !shift_alone && !inflight
                         && written_beats > $signed({5'd0, chunk_word[2:1]});
-  assign read_next = !read_current && !inflight && current_valid && !next_usable && !shift_alone
-                     && !(command_have && head_close)
+  assign read_next = !read_current && !inflight && current_valid && !next_usable && !next_fresh && !shift_alone
+                     && !(command_have && head_close && (!head_range || last_in_current)) && !arriving_in_current
                      && written_beats > $signed({5'd0, read_tag[2:1]});
   assign read_tag = read_current ? chunk_word : current_tag + 3'd1;
-  assign close_now = command_have && head_close && !inflight;
-  assign close_beats = 2'((head_count + 11'd511) >> 9);
+
+  // Once the batch's last range is known to end in the current word, word 0
+  // of the next segment is read into the next word, so that the next batch
+  // finds it in place. A read in the close's own cycle goes to the current
+  // word.
+  assign batch_in_current = (command_have && head_close && head_range && last_in_current) || arriving_in_current;
+  assign fresh_beats = (queued_closes != 3'd0) ? head_beats : arriving_beats;
+  assign read_fresh = batch_in_current && !inflight && !next_fresh && written_beats > $signed({5'd0, fresh_beats});
+  assign close_now = command_have && head_close && !head_range && !inflight;
+  assign close_fire = close_now || close_on_emit;
   assign command_pop = (emit && chunk_tail) || close_now;
 
-  // Both counts are ready before the write decision, which comes late
-  assign written_if_none = written_beats - (close_now ? 7'(close_beats) : 7'd0);
-  assign written_if_beat = written_if_none + 7'd1;
+  // The counts for either close are ready before the write decision, which
+  // comes late
+  assign written_closed = written_beats - 7'(head_beats);
+  assign written_if_none = close_fire ? written_closed : written_beats;
+  assign written_if_beat = close_fire ? written_closed + 7'd1 : written_beats + 7'd1;
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -193,16 +253,19 @@ module bitmap_window
       left <= '0;
       inflight <= 1'b0;
       inflight_next <= 1'b0;
+      inflight_fresh <= 1'b0;
       inflight_tag <= '0;
       current_valid <= 1'b0;
       next_valid <= 1'b0;
+      next_fresh <= 1'b0;
       current_tag <= '0;
       next_tag <= '0;
       low_beat <= '0;
     end else begin
-      inflight <= read_current || read_next;
-      inflight_next <= read_next;
-      inflight_tag <= read_tag;
+      inflight <= read_current || read_next || read_fresh;
+      inflight_next <= read_next || (read_fresh && !read_current && !close_on_emit);
+      inflight_fresh <= read_fresh && !read_current && !close_on_emit;
+      inflight_tag <= (read_current || read_next) ? read_tag : 3'd0;
 
       // The chunk registers load on emit, too late for a clock gate
       if (emit) begin
@@ -211,9 +274,11 @@ module bitmap_window
         left <= remaining - 11'(WIDTH);
       end
 
-      if (close_now) begin
-        current_valid <= 1'b0;
+      if (close_fire) begin
+        current_valid <= inflight_fresh || next_fresh;
+        current_tag <= '0;
         next_valid <= 1'b0;
+        next_fresh <= 1'b0;
         low_beat <= '0;
       end else if (inflight && !inflight_next) begin
         current_valid <= 1'b1;
@@ -222,6 +287,7 @@ module bitmap_window
       end else if (inflight && inflight_next) begin
         next_valid <= 1'b1;
         next_tag <= inflight_tag;
+        next_fresh <= inflight_fresh;
       end else if (shift_on_emit || shift_alone) begin
         current_tag <= next_tag;
         low_beat <= next_tag[2:1];
@@ -230,24 +296,14 @@ module bitmap_window
     end
   end
 
-  // Segment base
-  logic base_load;
-  logic base_clk;
+  // Segment base. It moves on the chunk cut's emit, too late for a clock gate.
+  assign base_after = base + 8'(head_beats);
 
-  assign base_load = clear || close_now;
-
-  clock_gate u_clock_gate_base (
-    .clk(clk),
-    .enable(base_load),
-    .test_enable(scan_en),
-    .gated_clk(base_clk)
-  );
-
-  always_ff @(posedge base_clk) begin
+  always_ff @(posedge clk) begin
     if (clear) begin
       base <= '0;
-    end else begin
-      base <= base + 8'(close_beats);
+    end else if (close_fire) begin
+      base <= base_after;
     end
   end
 
@@ -271,9 +327,9 @@ module bitmap_window
   end
 
   always_ff @(posedge clk) begin
-    if (inflight && !inflight_next) begin
+    if (inflight && (!inflight_next || (inflight_fresh && close_on_emit))) begin
       current_data <= read_data;
-    end else if (!inflight && (shift_on_emit || shift_alone)) begin
+    end else if (close_on_emit || (!inflight && (shift_on_emit || shift_alone))) begin
       current_data <= next_data;
     end
   end
@@ -345,7 +401,7 @@ module bitmap_window
   assign ahead = write_beat - release_beat;
   assign write_beat_after = write_beat + 8'd1;
   assign space_ok = $signed(ahead) < $signed(8'(RING_BEATS));
-  assign write_word = staging_full && !read_current && !read_next && space_ok;
+  assign write_word = staging_full && !read_current && !read_next && !read_fresh && space_ok;
   assign beat_written = write_word && half_written;
   assign beat_ready = !staging_full && !clear;
 
@@ -389,18 +445,20 @@ module bitmap_window
 
   // Macro port
   logic [5:0] read_row;
+  logic [5:0] fresh_row;
   logic [5:0] write_row;
 
   assign read_row = {base[4:0], 1'b0} + 6'(read_tag);
+  assign fresh_row = {base[4:0] + 5'(fresh_beats), 1'b0};
   assign write_row = {write_beat[4:0], half_written};
 
   sram_64x256 u_sram (
     .clk(clk),
     .core_reset_n(core_reset_n),
     .scan_en(scan_en),
-    .chip_enable(read_current || read_next || write_word),
+    .chip_enable(read_current || read_next || read_fresh || write_word),
     .write_enable(write_word),
-    .address((read_current || read_next) ? read_row : write_row),
+    .address((read_current || read_next) ? read_row : (read_fresh ? fresh_row : write_row)),
     .write_data(half_written ? staging_data[511:256] : staging_data[255:0]),
     .read_data(read_data),
     .bist_command(bist_command),

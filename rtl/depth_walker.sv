@@ -31,8 +31,10 @@ module depth_walker
 
   // Commands to the windows, one bus for each level (level 4 is the leaf)
   output logic [LEVELS-1:0] command_close,
+  output logic [LEVELS-1:0] command_range,
   output logic [LEVELS-1:0][10:0] command_start,
   output logic [LEVELS-1:0][10:0] command_end,
+  output logic [LEVELS-1:0][10:0] command_count,
   output logic [DEPTHS-1:0] offset_command_valid,
   input  logic [DEPTHS-1:0] offset_command_ready,
   output logic [LEVELS-1:0] bitmap_command_valid,
@@ -98,11 +100,12 @@ module depth_walker
     end
   end
 
-  // Descriptor register. The setups, the row range and the close go out
-  // independently, so the setup push waits on nothing outside this module.
+  // Descriptor register. The setups and the command with the row range and
+  // the close go out independently, so the setup push waits on nothing
+  // outside this module.
   logic setups_pending;
   logic range_pending;
-  logic close_pending;
+  logic command_pending;
   logic front_busy;
   logic [10:0] front_rows;
   logic [3:0] front_repetition;
@@ -120,14 +123,14 @@ module depth_walker
   logic started_open;
   logic take_open;
 
-  assign front_busy = setups_pending || range_pending || close_pending;
+  assign front_busy = setups_pending || command_pending;
 
   // The ready is split by where its terms come from. The setups and the
   // freeze are kept as a register, three times over, so the stager, the
   // output units and the front registers' enable tree each have a copy of
-  // their own. The row range and the close wait on window 0, far from the
-  // stager, so their flags join after these registers. Each copy clears on
-  // a take and equals !setups_pending && !freeze.
+  // their own. The depth 0 command waits on window 0, far from the
+  // stager, so its flag joins after these registers. Each copy clears on a
+  // take and equals !setups_pending && !freeze.
   assign front_open_next = !(setups_pending && !setup_push) && !halt && !stopped && !(|reader_error);
 
   always_ff @(posedge clk) begin
@@ -136,33 +139,32 @@ module depth_walker
       started_open <= 1'b1;
       take_open <= 1'b1;
     end else begin
-      stager_open <= front_open_next && !(header_valid && stager_open && !range_pending && !close_pending);
-      started_open <= front_open_next && !(header_valid && started_open && !range_pending && !close_pending);
-      take_open <= front_open_next && !(header_valid && take_open && !range_pending && !close_pending);
+      stager_open <= front_open_next && !(header_valid && stager_open && !command_pending);
+      started_open <= front_open_next && !(header_valid && started_open && !command_pending);
+      take_open <= front_open_next && !(header_valid && take_open && !command_pending);
     end
   end
 
-  assign header_ready = stager_open && !range_pending && !close_pending && !clear;
-  assign batch_started = header_valid && started_open && !range_pending && !close_pending && !clear;
-  assign take = header_valid && take_open && !range_pending && !close_pending && !clear;
+  assign header_ready = stager_open && !command_pending && !clear;
+  assign batch_started = header_valid && started_open && !command_pending && !clear;
+  assign take = header_valid && take_open && !command_pending && !clear;
 
   always_ff @(posedge clk) begin
     if (clear) begin
       setups_pending <= 1'b0;
       range_pending <= 1'b0;
-      close_pending <= 1'b0;
+      command_pending <= 1'b0;
     end else if (take) begin
       setups_pending <= 1'b1;
       range_pending <= (header_rows != 11'd0);
-      close_pending <= 1'b1;
+      command_pending <= 1'b1;
     end else begin
       if (setup_push) begin
         setups_pending <= 1'b0;
       end
-      if (command_push && range_pending) begin
+      if (command_push) begin
         range_pending <= 1'b0;
-      end else if (command_push) begin
-        close_pending <= 1'b0;
+        command_pending <= 1'b0;
       end
     end
   end
@@ -221,7 +223,7 @@ module depth_walker
   assign next_value_row = {value_row[ROW_BITS-1:1] + leaf_count[ROW_BITS+2:4] + (ROW_BITS - 1)'(|leaf_count[3:0]),
                            value_row[0]};
 
-  // Setup pushes, and the row range and close for depth 0
+  // Setup pushes, and the command for depth 0
   logic [DEPTHS-1:0] setup_ready;
   logic readers_ready;
   logic walker_setup_ready;
@@ -231,11 +233,13 @@ module depth_walker
   assign readers_ready = &(setup_ready | ~depth_present);
   assign setup_push = setups_pending && !freeze && readers_ready && walker_setup_ready && order_ready;
   assign window_zero_ready = offset_command_ready[0] && (!front_nullable[0] || bitmap_command_ready[0]);
-  assign command_push = (range_pending || close_pending) && !freeze && window_zero_ready;
+  assign command_push = command_pending && !freeze && window_zero_ready;
 
-  assign command_close[0] = !range_pending;
+  assign command_close[0] = 1'b1;
+  assign command_range[0] = range_pending;
   assign command_start[0] = 11'd0;
   assign command_end[0] = front_rows;
+  assign command_count[0] = front_rows;
   assign offset_command_valid[0] = command_push;
   assign bitmap_command_valid[0] = command_push && front_nullable[0];
 
@@ -258,8 +262,10 @@ module depth_walker
   logic [DEPTHS-1:0] child_leaf;
   logic [DEPTHS-1:0] child_nullable;
   logic [DEPTHS-1:0] child_close;
+  logic [DEPTHS-1:0] child_range;
   logic [DEPTHS-1:0][10:0] child_start;
   logic [DEPTHS-1:0][10:0] child_end;
+  logic [DEPTHS-1:0][10:0] child_count;
   logic [DEPTHS-1:0][10:0] leaf_start;
   logic [DEPTHS-1:0][10:0] leaf_length;
   logic [DEPTHS-1:0] reader_idle;
@@ -301,8 +307,10 @@ module depth_walker
       .child_leaf(child_leaf[d]),
       .child_nullable(child_nullable[d]),
       .child_close(child_close[d]),
+      .child_range(child_range[d]),
       .child_start(child_start[d]),
       .child_end(child_end[d]),
+      .child_count(child_count[d]),
       .leaf_start(leaf_start[d]),
       .leaf_length(leaf_length[d]),
       .error(reader_error[d]),
@@ -319,8 +327,10 @@ module depth_walker
       assign offset_command_valid[d + 1] = child_valid[d] && !child_leaf[d] && pair_ready;
       assign bitmap_command_valid[d + 1] = child_valid[d] && !child_leaf[d] && child_nullable[d] && pair_ready;
       assign command_close[d + 1] = child_close[d];
+      assign command_range[d + 1] = child_range[d];
       assign command_start[d + 1] = child_start[d];
       assign command_end[d + 1] = child_end[d];
+      assign command_count[d + 1] = child_count[d];
     end else begin : g_last
       assign child_ready[d] = child_leaf[d] && leaf_ready[d];
     end
@@ -335,6 +345,7 @@ module depth_walker
   logic leaf_go;
   logic leaf_transfer;
   logic leaf_close;
+  logic leaf_range;
   logic leaf_nullable;
   logic range_ready;
 
@@ -355,24 +366,27 @@ module depth_walker
 
   assign order_ready = !order_full;
   assign leaf_close = child_close[order_head];
+  assign leaf_range = child_range[order_head];
   assign leaf_nullable = child_nullable[order_head];
-  assign leaf_go = order_have && !freeze && (leaf_close || range_ready)
+  assign leaf_go = order_have && !freeze && (!leaf_range || range_ready)
                    && (!leaf_nullable || bitmap_command_ready[DEPTHS]);
   assign leaf_transfer = leaf_go && child_valid[order_head] && child_leaf[order_head];
   assign order_pop = leaf_transfer && leaf_close;
 
-  // Each reader's ready takes its own close and nullable flags rather than
+  // Each reader's ready takes its own range and nullable flags rather than
   // the selected ones, so that they need not go to the leaf feed and back.
   always_comb begin
     for (int d = 0; d < DEPTHS; d++) begin
-      leaf_ready[d] = order_have && !freeze && (order_head == 2'(d)) && (child_close[d] || range_ready)
+      leaf_ready[d] = order_have && !freeze && (order_head == 2'(d)) && (!child_range[d] || range_ready)
                       && (!child_nullable[d] || bitmap_command_ready[DEPTHS]);
     end
   end
 
   assign command_close[DEPTHS] = leaf_close;
+  assign command_range[DEPTHS] = leaf_range;
   assign command_start[DEPTHS] = child_start[order_head];
   assign command_end[DEPTHS] = child_end[order_head];
+  assign command_count[DEPTHS] = child_count[order_head];
   assign bitmap_command_valid[DEPTHS] = leaf_transfer && leaf_nullable;
 
   // Leaf reader
@@ -392,7 +406,7 @@ module depth_walker
     .scan_en(scan_en),
     .clear(clear),
     .stop(freeze),
-    .range_valid(leaf_transfer && !leaf_close),
+    .range_valid(leaf_transfer && leaf_range),
     .range_ready(range_ready),
     .range_start(leaf_start[order_head]),
     .range_length(leaf_length[order_head]),

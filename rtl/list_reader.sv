@@ -24,7 +24,8 @@ module list_reader
   input  logic setup_child_nullable,
   input  logic [10:0] setup_child_count,
 
-  // Offset pairs and validity of this depth
+  // Offset pairs and validity of this depth. A close comes alone, or on the
+  // last pair of the batch's last range (list_close with list_last).
   input  logic list_valid,
   output logic list_ready,
   input  logic list_close,
@@ -42,16 +43,19 @@ module list_reader
   output logic entry_item,
   output logic entry_last,
 
-  // Child ranges, and the close of the batch with the child count
+  // Child ranges, and the close of the batch with the child count, either
+  // alone or after the range in the same command
   output logic child_valid,
   input  logic child_ready,
   output logic child_leaf,
   output logic child_nullable,
   output logic child_close,
+  output logic child_range,
   output logic [10:0] child_start,
   output logic [10:0] child_end,
+  output logic [10:0] child_count,
 
-  // Leaf range of the held list, without the close's multiplexer
+  // Leaf range of the held list
   output logic [10:0] leaf_start,
   output logic [10:0] leaf_length,
 
@@ -74,7 +78,7 @@ module list_reader
   logic nullable;
   logic leaf_children;
   logic child_nullable_setup;
-  logic [10:0] child_count;
+  logic [10:0] batch_child_count;
 
   stream_queue #(
     .WIDTH(78),
@@ -98,12 +102,13 @@ module list_reader
   assign nullable = setup_head[13];
   assign leaf_children = setup_head[12];
   assign child_nullable_setup = setup_head[11];
-  assign child_count = setup_head[10:0];
+  assign batch_child_count = setup_head[10:0];
 
   // Capture. The range checks are split into 16-bit halves on the way into
   // the held register and joined there, to keep the wide compares apart
   // from the wires that bring the offsets across the block.
   logic held;
+  logic held_pair;
   logic held_close;
   logic held_last;
   logic held_null;
@@ -122,13 +127,15 @@ module list_reader
   logic [31:0] previous_end;
   logic capture;
   logic advance;
+  logic pair;
   logic need_bit;
   logic is_null;
   logic [3:0][31:0] compare_small;
   logic [3:0][31:0] compare_large;
   logic held_bad;
 
-  assign need_bit = !list_close && nullable;
+  assign pair = !list_close || list_last;
+  assign need_bit = pair && nullable;
   assign capture = !freeze && setup_have && list_valid && (!need_bit || bit_valid) && (!held || advance);
   assign list_ready = capture;
   assign bit_ready = capture && need_bit;
@@ -176,13 +183,14 @@ module list_reader
   );
 
   always_ff @(posedge held_clk) begin
+    held_pair <= pair;
     held_close <= list_close;
     held_last <= list_last;
     held_null <= is_null;
     held_empty <= (list_start == list_end);
     held_leaf <= leaf_children;
     held_child_nullable <= child_nullable_setup;
-    held_child_count <= child_count;
+    held_child_count <= batch_child_count;
     held_start <= list_start[10:0] - first_offset[10:0];
     held_end <= list_end[10:0] - first_offset[10:0];
     held_length <= list_end[10:0] - list_start[10:0];
@@ -198,7 +206,7 @@ module list_reader
   logic previous_end_load;
   logic previous_end_clk;
 
-  assign previous_end_load = capture && !list_close && !is_null;
+  assign previous_end_load = capture && pair && !is_null;
 
   clock_gate u_clock_gate_previous_end (
     .clk(clk),
@@ -217,24 +225,29 @@ module list_reader
     held_bad = !held_null && (less[0] || less[1] || less[2] || (held_previous_valid && less[3]));
   end
 
-  // Action on the held list
+  // Action on the held list. A pair that closes the batch sends its entry,
+  // its child range and the close together.
   logic entry_full;
   logic has_children;
+  logic pair_clear;
   logic entry_push;
 
   assign has_children = !held_null && !held_empty;
-  assign child_valid = held && !freeze && (held_close || (!held_bad && has_children && !entry_full));
-  assign entry_push = held && !freeze && !held_close && !held_bad && !entry_full
-                      && (!has_children || child_ready);
-  assign advance = (child_valid && child_ready && held_close) || entry_push;
+  assign pair_clear = !held_pair || (!held_bad && !entry_full);
+  assign child_valid = held && !freeze && (held_close || (held_pair && has_children)) && pair_clear;
+  assign entry_push = held && !freeze && held_pair && !held_bad && !entry_full
+                      && (!(held_close || has_children) || child_ready);
+  assign advance = held_pair ? entry_push : (child_valid && child_ready);
   assign child_leaf = held_leaf;
   assign child_nullable = held_child_nullable;
   assign child_close = held_close;
-  assign child_start = held_close ? 11'd0 : held_start;
-  assign child_end = held_close ? held_child_count : held_end;
+  assign child_range = held_pair && has_children;
+  assign child_start = held_start;
+  assign child_end = held_end;
+  assign child_count = held_child_count;
   assign leaf_start = held_start;
   assign leaf_length = held_length;
-  assign error = held && !freeze && !held_close && held_bad;
+  assign error = held && !freeze && held_pair && held_bad;
 
   always_ff @(posedge clk) begin
     if (clear) begin

@@ -18,14 +18,18 @@ module offset_window
   input  logic beat_valid,
   output logic beat_ready,
 
-  // Child ranges, or the close of a batch with its list count in command_end
+  // Child ranges, and the close of a batch with its list count, alone or
+  // after the batch's last range
   input  logic command_valid,
   output logic command_ready,
   input  logic command_close,
+  input  logic command_range,
   input  logic [10:0] command_start,
   input  logic [10:0] command_end,
+  input  logic [10:0] command_count,
 
-  // One offset pair a list, and a marker for each close
+  // One offset pair a list. A close rides on the last pair of its range
+  // (list_close with list_last), or comes alone when it has no range.
   output logic list_valid,
   input  logic list_ready,
   output logic list_close,
@@ -37,7 +41,7 @@ module offset_window
 );
 
   localparam int COMMANDS = 4;
-  localparam int WORDS = 3;
+  localparam int WORDS = 4;
   localparam int RING_BEATS = OFFSET_ENTRIES / 16;
 
   logic clear;
@@ -59,14 +63,16 @@ module offset_window
   logic command_push;
   logic fetch_full;
   logic output_full;
+  logic close_waiting;
+  logic [10:0] close_word;
 
   assign base_word = {push_base, 3'b000};
-  assign command_beats = command_end[10:4] + 7'd1;
+  assign command_beats = command_count[10:4] + 7'd1;
   assign next_base = push_base + 8'(command_beats);
   assign command_seek = batch_fresh || (command_start != pushed_end);
-  assign command_first_word = command_close ? {next_base, 3'b000} : base_word + 11'(command_start[10:1]);
+  assign command_first_word = command_range ? base_word + 11'(command_start[10:1]) : {next_base, 3'b000};
   assign command_last_word = base_word + 11'(command_end[10:1]);
-  assign command_ready = !fetch_full && !output_full;
+  assign command_ready = !fetch_full && !output_full && !close_waiting;
   assign command_push = command_valid && command_ready;
 
   always_ff @(posedge clk) begin
@@ -110,6 +116,31 @@ module offset_window
     pushed_end <= command_end;
   end
 
+  // A close that comes with a range enters the fetch queue a cycle after
+  // it, and the port waits for that cycle
+  logic close_word_clk;
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      close_waiting <= 1'b0;
+    end else if (command_push) begin
+      close_waiting <= command_close && command_range;
+    end else if (!fetch_full) begin
+      close_waiting <= 1'b0;
+    end
+  end
+
+  clock_gate u_clock_gate_close_word (
+    .clk(clk),
+    .enable(command_push),
+    .test_enable(scan_en),
+    .gated_clk(close_word_clk)
+  );
+
+  always_ff @(posedge close_word_clk) begin
+    close_word <= {next_base, 3'b000};
+  end
+
   // Fetch side
   logic [23:0] fetch_head;
   logic fetch_have;
@@ -149,8 +180,9 @@ module offset_window
     .clk(clk),
     .scan_en(scan_en),
     .clear(clear),
-    .push(command_push),
-    .push_data({command_close, command_seek, command_first_word, command_last_word}),
+    .push(command_push || (close_waiting && !fetch_full)),
+    .push_data(close_waiting ? {2'b11, close_word, 11'd0}
+                             : {!command_range, command_seek, command_first_word, command_last_word}),
     .pop(fetch_pop),
     .head(fetch_head),
     .head_valid(fetch_have),
@@ -179,6 +211,28 @@ module offset_window
 
   assign occupancy = word_count + 3'(inflight_count);
 
+  // The reads keep one word slot spare. A batch's close frees it for the next
+  // batch's first words, while the closed batch's last list still waits for
+  // its two words. Reading that far ahead all the time would take more write
+  // cycles from the stager.
+  logic spare_word;
+  logic close_done;
+  logic room_single;
+  logic room_double;
+
+  assign room_single = occupancy < 3'(WORDS - 1) || (spare_word && occupancy == 3'(WORDS - 1));
+  assign room_double = occupancy < 3'(WORDS - 2) || (spare_word && occupancy == 3'(WORDS - 2));
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      spare_word <= 1'b0;
+    end else if (fetch_close_now) begin
+      spare_word <= 1'b1;
+    end else if (close_done) begin
+      spare_word <= 1'b0;
+    end
+  end
+
   // Each macro is read at most every other cycle, which leaves the other
   // cycles to the stager's writes. Both are read at once only to re-seek.
   always_comb begin
@@ -186,10 +240,9 @@ module offset_window
     read_double = 1'b0;
     if (fetch_have && !fetch_close && !nothing_left) begin
       if (fetch_seek && !fetch_started && first_word != fetch_last && !read_even_last
-          && !read_odd_last && first_available && second_available && occupancy <= 3'(WORDS - 2)) begin
+          && !read_odd_last && first_available && second_available && room_double) begin
         read_double = 1'b1;
-      end else if ((first_word[0] ? !read_odd_last : !read_even_last) && first_available
-                   && occupancy < 3'(WORDS)) begin
+      end else if ((first_word[0] ? !read_odd_last : !read_even_last) && first_available && room_single) begin
         read_single = 1'b1;
       end
     end
@@ -276,10 +329,11 @@ module offset_window
   end
 
   // Output side, with its own copy of the commands
-  logic [23:0] output_slot [COMMANDS];
+  logic [24:0] output_slot [COMMANDS];
   logic [2:0] output_count;
   logic output_pop;
   logic output_have;
+  logic output_range;
   logic output_close;
   logic output_seek;
   logic [10:0] output_start;
@@ -300,11 +354,13 @@ module offset_window
   logic [31:0] pair_start;
   logic [31:0] pair_end;
 
-  logic [23:0] command_entry;
-  logic [23:0] output_stay [COMMANDS];
-  logic [23:0] output_move [COMMANDS];
+  logic [24:0] command_entry;
+  logic [24:0] output_stay [COMMANDS];
+  logic [24:0] output_move [COMMANDS];
 
-  assign command_entry = {command_close, command_seek, command_start, command_end - 11'd1};
+  // A lone close is marked as a seek, since the batch after it starts afresh
+  assign command_entry = {command_range, command_close, command_seek || !command_range, command_start,
+                          command_end - 11'd1};
   assign output_full = (output_count == 3'(COMMANDS));
 
   always_ff @(posedge clk) begin
@@ -337,12 +393,13 @@ module offset_window
   end
 
   assign output_have = (output_count != 3'd0);
+  assign output_range = output_slot[0][24];
   assign output_close = output_slot[0][23];
   assign output_seek = output_slot[0][22];
   assign output_start = output_slot[0][21:11];
   assign output_final = output_slot[0][10:0];
   assign following_have = (output_count >= 3'd2);
-  assign following_seek = output_slot[1][22] || output_slot[1][23];
+  assign following_seek = output_slot[1][22];
 
   assign list_index = output_started ? output_list : output_start;
   assign list_next = list_index + 11'd1;
@@ -350,10 +407,11 @@ module offset_window
 
   // The word holding the last end offset of a range stays at the head until
   // the next range shows whether it starts there, and a re-seek drops it.
-  assign drop_stale = output_have && stale && !output_started && (output_close || output_seek);
+  // A range that closes its batch drops that word with its last list.
+  assign drop_stale = output_have && stale && !output_started && output_seek;
 
-  assign emit_close = output_have && output_close && out_space;
-  assign emit_list = output_have && !output_close && !drop_stale && out_space
+  assign emit_close = output_have && !output_range && out_space;
+  assign emit_list = output_have && output_range && !drop_stale && out_space
                      && (list_index[0] ? word_count >= 3'd2 : word_count >= 3'd1);
 
   // Odd lists take their start from one word and their end from the next
@@ -365,11 +423,12 @@ module offset_window
     if (drop_stale) begin
       word_pop = 2'd1;
     end else if (emit_list) begin
-      word_pop = 2'(list_index[0]) + 2'(list_final && following_have && following_seek);
+      word_pop = 2'(list_index[0]) + 2'(list_final && (output_close || (following_have && following_seek)));
     end
   end
 
   assign output_pop = emit_close || (emit_list && list_final);
+  assign close_done = output_pop && output_close;
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -377,7 +436,7 @@ module offset_window
     end else if (emit_close || drop_stale) begin
       stale <= 1'b0;
     end else if (emit_list) begin
-      stale <= list_final && !following_have;
+      stale <= list_final && !following_have && !output_close;
     end
   end
 
@@ -404,7 +463,7 @@ module offset_window
     end
   end
 
-  assign out_entry = emit_close ? {1'b1, 1'b0, 64'd0} : {1'b0, list_final, pair_end, pair_start};
+  assign out_entry = emit_close ? {1'b1, 1'b0, 64'd0} : {output_close && list_final, list_final, pair_end, pair_start};
 
   // Output queue toward the list reader
   logic [65:0] out_head;
@@ -555,7 +614,8 @@ module offset_window
     .bist_fail(bist_fail[1])
   );
 
-  assign idle = !output_have && word_count == 3'd0 && inflight_count == 2'd0 && !out_valid && !staging_full;
+  assign idle = !output_have && word_count == 3'd0 && inflight_count == 2'd0 && !out_valid && !staging_full
+                && !close_waiting;
 
   // Checks, off while either reset is asserted
   a_occupancy : assert property (@(posedge clk) disable iff (!core_reset_n || datapath_reset)
