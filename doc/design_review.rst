@@ -353,7 +353,8 @@ locked clocks, uncertainties, port budgets and modes. They found no fault there.
 Deviations
 ----------
 
-Back-to-back batches run at the requirement's cost exactly (``+test=rate``), and the mixed workload at 100.8% of it.
+Back-to-back batches run within 105% of the requirement's cost (``+test=rate``; short batches of one-cycle lists
+at it exactly, ``runs/rate_01.rst``), and the mixed workload at 100.4% of it.
 Two costs remain outside the rule, and the interface states both.
 
 .. list-table::

@@ -283,8 +283,8 @@ One walker cycle is spent on each null list, each empty list, and each descent i
 innermost; an innermost list of n leaves takes ceil(n / ``SLOTS``) cycles, its descent folded into the first. Pops are free.
 The model's cycle count of a batch is the sum of these. A batch also takes a start-up, from its header to its first
 pair, of about 7 cycles at D = 1 and up to about 30 at D = 4, which overlaps the previous batch when the batches come
-back to back. A batch's close takes no cycle of its own, so back-to-back batches run at the model's count at every
-depth and nullability. Two costs lie outside the model. The start-up is paid in full after the block has been idle. A batch
+back to back. A batch's close takes no cycle of its own, so back-to-back batches run within 105% of the model's count
+at every depth and nullability. Two costs lie outside the model. The start-up is paid in full after the block has been idle. A batch
 whose null lists skip more child lists at one depth than about four times its model cycles runs at that depth's
 offset write rate (16 offsets in 4 cycles), because its offsets cannot be written faster than they are skipped. ``SLOTS`` is 8 (``levelgen_pkg``). The level port carries at most 8 pairs a beat, so the rate inside
 innermost lists is min(``SLOTS``, 8) leaf slots a cycle.

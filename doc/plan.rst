@@ -141,8 +141,7 @@ together with its flags (null, empty, innermost, last child).
 A null list over a non-empty range therefore still costs one cycle. At D = 4 a skip needs chained reads (the depth-1
 offsets give the depth-2 position, which gives the depth-3 position), but these run while the walker is still on
 earlier lists. A reader reads at least one list a cycle, even across re-seeks, and the walker takes at most one list a
-cycle. The queues stay ahead once they have filled at the start of a batch, and that start-up of a few cycles overlaps
-the previous batch when batches come back to back. Any cost that the RTL leaves beyond the model is measured by the
+cycle. The start-up of a batch overlaps the previous batch when batches come back to back. Any cost that the RTL leaves beyond the model is measured by the
 directed D = 4 cases and listed as a deviation in levelgen design review.
 
 Note that the readers and windows hand on at most one list or chunk a cycle, which is also the walker's rate. A unit

@@ -57,7 +57,7 @@ Runs
      - 160 random batches each, all segment orders, ingest gaps, random ``tready`` on both outputs with
        single-cycle drops and stalls of up to 25 cycles
      - R1, R2
-   * - ``+test=phase,empty,malformed,rate``
+   * - ``+test=phase,empty,malformed,rate,counter_clear``
      - ``cfg_phase`` from power-up on the other parity and ``rst_n`` released on either parity with every register
        checked, batches of no rows and of no value between normal ones, every row of the error table followed by a
        soft reset and a good batch, and back-to-back batches held to 105% of the model's cycles from the end of
@@ -242,8 +242,8 @@ Simulators
 
 The sign-off command runs the twelve runs in Verilator. ``make bench`` runs them in the four-state simulator, and
 ``make random-start`` from random start states with seeds 1 to 4 (``RANDOM_STARTS``). Tools, section Steps, names
-the simulator of each. A run takes under 1.5 s in the four-state simulator and under 0.4 s in Verilator, 3.1 s for
-all twelve, and the longest, each resets run, lasts about 39,000 cycles.
+the simulator of each. The longest run is the fourth, whose
+``counter_clear`` test ends at cycle 185,925; the resets runs end near cycle 38,000 and the others sooner.
 
 Open points
 -----------
@@ -252,7 +252,3 @@ Open points
   still held the port 4 cycles, because the drain handshake takes that long, and the traffic after it still passed.
 * The ``first_repetition`` cases need the header check of levelgen interface, section Errors, in the RTL. Without
   it the ``phase,empty,malformed,rate`` run fails at ``first_repetition 3 at D 2``, whose batch goes through.
-* The short back-to-back groups of the ``rate`` test fail on the current RTL, which loses cycles at each batch
-  boundary. At D = 1 with the list and the leaf nullable, batches of 16, 32 and 64 rows of 8 leaves end 21, 37 and 69
-  cycles apart (model 16, 32 and 64), 16 rows with nothing nullable take 17, and the nullable groups at D = 2
-  and D = 4 take 21 (model 18 and 19).
