@@ -363,7 +363,7 @@ Two costs remain outside the rule, and the interface states both.
      - Cost
      - Cause
    * - A batch after the block has been idle
-     - its start-up, from the header to the first pair, about 7 cycles at D = 1 and about 30 at D = 4
+     - its start-up, from the accepted header to the first level beat, as levelgen interface, section Rate gives it
      - each depth's reader needs its first offsets before the walk can begin
    * - Null lists that skip more child lists at one depth than about four times the batch's model cycles
      - the batch runs at that depth's offset write rate, 16 offsets in 4 cycles; 139% of the model in a chain of

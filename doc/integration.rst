@@ -410,7 +410,7 @@ figure.
      - No dynamic drop or current density was judged.
      - signoff_12
    * - the cost model
-     - A batch after the block has been idle pays its start-up in full (about 7 cycles at D = 1 and 30 at D = 4).
+     - A batch after the block has been idle pays its start-up in full (levelgen interface, section Rate).
        Null lists that skip more child lists at one depth than about four times the batch's model cycles run at that
        depth's offset write rate, 139% of the model in a chain of null lists at D = 4. levelgen design review,
        section Deviations gives both, and the mixed workload runs at 100.8% of the model.

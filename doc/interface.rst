@@ -118,7 +118,8 @@ outputs:
    output has not yet ended, so both outputs end the same number of batches.
 4. If a batch is open at the ingest port (a beat of it was accepted and its ``tlast`` beat was not), the port accepts
    and discards beats up to and including that batch's ``tlast`` beat. It does not accept the next batch's header
-   while the soft reset lasts.
+   while the soft reset lasts. An illegal beat among those that a soft reset discards may set its ``ERROR`` bit, but it
+   does not halt the block.
 5. When all three ports are done and at least 4 cycles have passed, the datapath leaves reset and
    ``CTRL.soft_reset`` reads 0.
 
@@ -193,7 +194,7 @@ The header beat holds:
      - offset m\ :sub:`d` of depth ``d``
    * - others
      -
-     - ignored, as are the words of depths ``d >= D``
+     - ignored, as are bits 31:4 of word 1 and the words of depths ``d >= D``
 
 The list counts are m\ :sub:`0` = R and m\ :sub:`d+1` = ``last_offset[d] - first_offset[d]``, and the leaf count is
 L = m\ :sub:`D`. A batch may hold at most 1,023 lists at any depth and 1,024 leaves. The offsets are Arrow offsets:
@@ -265,12 +266,12 @@ Value stream
 
 Lane k of ``m_value_tdata`` (bits 32k+31:32k) holds a 32-bit value, and ``tkeep`` marks lanes in groups of four bytes,
 filled from lane 0. The values are the leaf values whose leaf is present (validity bit 1, or leaf not nullable) and
-whose enclosing lists are all walked, in walk order. A beat before the batch's last may hold fewer than 16 values,
-because a value must reach the port within 6 cycles of its read from the value window (cycles in which the port holds
-a beat with ``m_value_tready`` low are not counted). The batch's last beat has ``tlast`` and holds 0 to 16 values.
-Every batch ends the value stream with a ``tlast`` beat, so both outputs carry the same number of batches. Lanes
-outside ``tkeep`` are zero. While ``m_value_tvalid`` is 0, ``m_value_tdata``, ``m_value_tkeep`` and ``m_value_tlast``
-are undefined and must be ignored.
+whose enclosing lists are all walked, in walk order. A beat before the batch's last holds 1 to 16 values. It may hold
+fewer than 16 because a value must reach the port within 6 cycles of its read from the value window (cycles in which
+the port holds a beat with ``m_value_tready`` low are not counted). The batch's last beat has ``tlast`` and holds 0
+to 16 values. Every batch ends the value stream with a ``tlast`` beat, so both outputs carry the same number of
+batches. Lanes outside ``tkeep`` are zero. While ``m_value_tvalid`` is 0, ``m_value_tdata``, ``m_value_tkeep``
+and ``m_value_tlast`` are undefined and must be ignored.
 
 Each output's pins are driven from a two-entry queue through a 2:1 multiplexer whose select is a register, so every
 output pin changes only after a rising edge of ``clk``. ``tvalid`` and the data of an offered beat do not change until
@@ -281,22 +282,33 @@ Rate
 
 One walker cycle is spent on each null list, each empty list, and each descent into a non-empty list that is not
 innermost; an innermost list of n leaves takes ceil(n / ``SLOTS``) cycles, its descent folded into the first. Pops are free.
-The model's cycle count of a batch is the sum of these. A batch also takes a start-up, from its header to its first
-pair, of about 7 cycles at D = 1 and up to about 30 at D = 4, which overlaps the previous batch when the batches come
-back to back. Two costs lie outside the model. The start-up is paid in full after the block has been idle. A batch
-whose null lists skip more child lists at one depth than about four times its model cycles runs at that depth's
-offset write rate (16 offsets in 4 cycles), because its offsets cannot be written faster than they are skipped. ``SLOTS`` is 8 (``levelgen_pkg``). The level port carries at most 8 pairs a beat, so the rate inside
-innermost lists is min(``SLOTS``, 8) leaf slots a cycle.
+The model's cycle count of a batch is the sum of these. A batch also takes a start-up, which overlaps the previous
+batch when the batches come back to back. Two costs lie outside the model. The start-up is paid in full after the
+block has been idle. The ports then show it from the edge that accepts the header to the edge that accepts the
+batch's first level beat. For a batch of one leaf whose segments follow the header one beat a cycle, it is about 17
+cycles at D = 1, 22 at D = 2, 27 at D = 3 and 32 at D = 4. A batch whose null lists skip more child lists at one depth
+than about four times its model cycles runs at that depth's offset write rate (16 offsets in 4 cycles), because its
+offsets cannot be written faster than they are skipped. ``SLOTS`` is 8 (``levelgen_pkg``). The level port carries at
+most 8 pairs a beat, so the rate inside innermost lists is min(``SLOTS``, 8) leaf slots a cycle.
 
 Errors
 ------
 
-An error sets its bit in ``ERROR`` and halts the block: ``s_ingest_tready`` falls and the walker stops. The level
-output finishes only a beat that it is offering. The value output may still send the values that its pipeline holds,
-at most three beats. Both outputs then carry a prefix of the batch's pairs and values, and a soft reset closes the
-batch on both (see Resets) and ends the halt. A batch whose header fails the ``capacity``, ``schema`` or
-``first_repetition`` check never reaches the walker, so neither output carries any beat of it, before or after the
-soft reset. An offsets error stops the level pairs at or before the bad list.
+An error sets its bit in ``ERROR`` and halts the block at the same edge of ``clk``, E, which for a kind error is two
+edges after its beat is accepted. ``irq`` rises at the first edge of ``clk_cfg`` after E. ``s_ingest_tready`` falls and
+the walker stops. The level output finishes only a beat that it is offering. The value output still sends the values
+that it holds, at most nine beats accepted after E. These are the two beats of its output queue and up to seven beats
+that the packer makes of the 15 values that it may hold and of the groups, up to 8 values each, in the compactor's
+three-entry group queue and its issued, read and select registers. The packer sends a partial beat when a value would
+otherwise reach the port late, so a group can leave in a beat of its own. Groups leave in walk order, each once the
+value beats that hold its values have been written into the value window.
+
+Both outputs then carry a prefix of the batch's pairs and values, and a soft reset closes the batch on both (see
+Resets) and ends the halt. Clearing the bit in ``ERROR`` does not end the halt. Only a soft reset or ``rst_n`` does. A
+batch whose header fails the ``capacity``, ``schema`` or ``first_repetition`` check never reaches the walker, so
+neither output carries any beat of it, before or after the soft reset. An offsets error stops the level pairs at or
+before the bad list. A beat that falls under several rules of the table sets the bit of at least one of them, and
+which ones it sets is free.
 
 .. list-table::
    :header-rows: 1
@@ -310,7 +322,7 @@ soft reset. An offsets error stops the level pairs at or before the bad list.
    * - 1
      - ``header``
      - a batch's first beat is not a header, a header comes inside a batch, or a header's ``first_repetition`` is
-       above D
+       above D. A header inside a batch starts no batch, so neither output carries a beat of the batch that it heads.
    * - 2
      - ``length``
      - a segment gets more beats than its length, a beat comes for a segment that the schema leaves out, or
@@ -322,8 +334,8 @@ soft reset. An offsets error stops the level pairs at or before the bad list.
    * - 4
      - ``offsets``
      - a walked non-null list's end offset is below its start offset, its range leaves the header's first and last
-       offsets, or it starts below the end of the previous walked list at its depth; offsets inside a range skipped
-       by a null list, and a null list's own offsets, are not checked
+       offsets, or it starts below the end of the previous walked non-null list at its depth. Offsets inside a
+       range skipped by a null list, and a null list's own offsets, are not checked.
    * - 5
      - ``schema``
      - ``SCHEMA.depth`` is 0 or above 4 when a header is accepted
@@ -338,10 +350,10 @@ soft reset. An offsets error stops the level pairs at or before the bad list.
 Registers
 ---------
 
-All registers are 32 bits at 4-byte aligned addresses. Unmapped and unaligned addresses read 0 and ignore writes, and every
-response is OKAY. Write strobes select bytes. The port handles one write and one read at a time and raises
-``awready`` and ``wready`` once both the address and the data have arrived. A read and a write to the same register
-in the same cycle return the value before the write.
+All registers are 32 bits at 4-byte aligned addresses. Bits without a field read 0 and ignore writes. Unmapped and
+unaligned addresses read 0 and ignore writes, and every response is OKAY. Write strobes select bytes. The port handles
+one write and one read at a time and raises ``awready`` and ``wready`` once both the address and the data have arrived.
+A read and a write to the same register in the same cycle return the value before the write.
 
 .. list-table::
    :header-rows: 1
@@ -372,7 +384,7 @@ in the same cycle return the value before the write.
      - RO
      - 0x0000_0001
      - bit 0 ``idle`` (no batch or beat anywhere in the block); bit 1 ``halted``; bit 2 ``soft_reset``; bit 3
-       ``bist_running``; bit 4 ``bist_done``
+       ``bist_running``; bit 4 ``bist_done`` (the same flag as ``BIST_STATUS.done``)
    * - 0x010
      - ``ERROR``
      - W1C
@@ -424,6 +436,12 @@ in the same cycle return the value before the write.
      - 0
      - bits 16:0, 1 for each macro that failed the last run
 
+A read handshaked at the edge R shows ``STATUS.idle`` and ``STATUS.halted`` as they stood after the edge R - 1.
+``halted`` is set at the edge at which an error sets its ``ERROR`` bit, and it is cleared three edges after the edge W
+of the ``CTRL`` write that starts a soft reset, so a read from W + 4 on shows it clear. ``idle`` falls at the edge after
+the ingest port accepts a beat into an idle block, and it rises at the edge after an output accepts the beat that
+leaves the block empty.
+
 Counters
 ~~~~~~~~
 
@@ -469,7 +487,8 @@ Releases
 cleared by ``rst_n`` only. Release 1.2 reads 0x4C47_0101 and has ``CTRL.clear_counters``. Software must check that the
 revision is 1 or more before it relies on the clear.
 
-Where two requests meet on one register or resource, the outcome is as follows.
+Where two requests meet on one register or resource, the outcome is as follows. W is the edge of ``clk`` at which the
+write's handshake is sampled.
 
 .. list-table::
    :header-rows: 1
@@ -478,18 +497,31 @@ Where two requests meet on one register or resource, the outcome is as follows.
      - Outcome
    * - a read and a write of the same register in the same cycle
      - the read returns the value before the write
-   * - an error event and a W1C write that clears its ``ERROR`` bit in the same cycle
-     - the bit stays set
+   * - a read handshaked at a later edge of ``clk_cfg`` than a write of the same register
+     - the read returns the register as the write left it
+   * - an error event and a W1C write of ``ERROR`` that clears its bit
+     - the write clears the bit of an event that the block has recorded by W, and the bit stays set for one recorded
+       at W + 1 or later. Every error is recorded at least two edges after the beat behind it, so the bit stays set if
+       that beat is accepted at W - 1 or later. For an earlier beat the outcome is free, except in a block that was
+       idle before the beat, where a kind, header or schema error is recorded exactly two edges after it and is
+       cleared if the beat is accepted at W - 2 or earlier. ``bist_done`` is recorded three edges before the edge I
+       that first samples ``irq`` high with ``IRQ_ENABLE`` bit 8 set, so a write at I - 3 or later clears it and one
+       at I - 5 or earlier leaves it set.
    * - a counter read while the counter is incremented
      - the read returns the value before the increment
    * - ``BIST_CTRL.start`` while a batch is in the block, while ``CTRL.enable`` is 1, or while a soft reset runs
      - the start is ignored and ``ERROR.bist_refused`` is set
+   * - ``BIST_CTRL.start`` during a BIST run
+     - the start is ignored and sets no ``ERROR`` bit
    * - ``CTRL.soft_reset`` during a BIST run
      - the soft reset starts when the run has ended; the run is not cut short
    * - ``CTRL.enable`` cleared in the middle of a batch
-     - the port stops accepting beats; the beats already accepted are walked and sent
+     - the port stops accepting beats, though a beat may still be accepted at W + 1 and none from W + 2 on. The
+       beats already accepted are walked and sent
    * - ``SCHEMA`` written while a batch is in the block
      - the batch keeps the schema sampled at its header; the next header takes the new value
+   * - ``SCHEMA`` written as a header is accepted
+     - a header accepted at W or earlier takes the old value, and one accepted at W + 1 or later takes the new one
    * - a beat accepted at W + 2, the edge at which ``CTRL.clear_counters`` acts
      - the beat is not counted; a beat at W + 3 is
    * - a counter read handshaked at W + 2
@@ -516,12 +548,14 @@ checkerboard background, so each word of a macro is written ten times and read t
 is 0 while it runs. The run takes 5,120 cycles plus a few of pipeline, compares its last read, then sets
 ``BIST_STATUS.done``, ``BIST_PASS``, ``BIST_FAIL`` and ``ERROR.bist_done``, and resets the datapath, whose memory
 contents it has overwritten. A start written while the datapath is not idle, while ``CTRL.enable`` is 1 or while a
-soft reset runs is ignored and sets ``ERROR.bist_refused``. A start written during a run is ignored.
+soft reset runs is ignored and sets ``ERROR.bist_refused``. A halted block is not idle, so a start is refused until a
+soft reset has ended the halt. A start written during a run is ignored and sets no ``ERROR`` bit.
 
 The controller steps through addresses 0 to 255 for all macros at once, and a collar whose macro has fewer words
-skips the higher addresses, so the run lasts as long as the deepest macro needs. The testbench (``+test=bist``)
-measures 5,131 cycles of ``clk`` from the cycle in which the port takes the ``BIST_CTRL`` write to the rise of ``irq``
-with ``IRQ_ENABLE`` bit 8 set, on the RTL and on the routed netlists of route_05, route_11 and eco_01.
+skips the higher addresses, so the run lasts as long as the deepest macro needs. With ``IRQ_ENABLE`` bit 8 set,
+``irq`` is first sampled high at edge W + 5,131 of ``clk``, W being the edge that samples the ``BIST_CTRL`` write's
+handshake. The testbench (``+test=bist``) measures this on the RTL and on the routed netlists of route_05, route_11
+and eco_01.
 
 Each macro has the same bit in ``BIST_PASS`` and ``BIST_FAIL``. The instance paths are those of the netlist, and the
 position is the macro's lower-left corner in the routed layout of releases 1.1 and 1.2 (route_11 and eco_01, die

@@ -141,9 +141,9 @@ together with its flags (null, empty, innermost, last child).
 A null list over a non-empty range therefore still costs one cycle. At D = 4 a skip needs chained reads (the depth-1
 offsets give the depth-2 position, which gives the depth-3 position), but these run while the walker is still on
 earlier lists. A reader reads at least one list a cycle, even across re-seeks, and the walker takes at most one list a
-cycle. The queues therefore stay ahead once they have filled at the start of a batch. That start-up of a few cycles
-overlaps the previous batch when batches come back to back. Any cost that the RTL leaves beyond the model is measured
-by the directed D = 4 cases and listed as a deviation in levelgen design review.
+cycle. The queues therefore stay ahead once they have filled at the start of a batch. That start-up (levelgen
+interface, section Rate) overlaps the previous batch when batches come back to back. Any cost that the RTL leaves
+beyond the model is measured by the directed D = 4 cases and listed as a deviation in levelgen design review.
 
 Stack step
 ~~~~~~~~~~
@@ -294,8 +294,11 @@ offset readers check each walked range (offset errors). The bits are listed in l
 error runs as follows:
 
 #. The unit that finds it sets its ``ERROR`` bit, and ``irq`` rises if the bit is enabled.
-#. The block halts. ``s_ingest_tready`` falls, the walker stops, and each output finishes only a beat that it is
-   offering.
+#. The block halts. ``s_ingest_tready`` falls, the walker stops and the slot evaluator offers no more pairs or
+   groups. The level output finishes only a beat that it is offering. The value compactor has no halt input, so it
+   drains what it already holds: each group in its queue and its issued, read and select registers leaves once its
+   rows have been written, the packer sends its held values, and the output queue empties. That is at most nine
+   beats after the edge of the halt (levelgen interface, section Errors).
 #. Software reads ``ERROR``, clears it and writes ``CTRL.soft_reset``, which ends the halt.
 
 The schema is sampled when a header is accepted and travels with that batch in the header queue. Each unit uses the
