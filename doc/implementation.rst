@@ -150,7 +150,9 @@ Floorplan
 The die (339.12 x 153.36 um) and the core (334.80 x 149.04 um, one 2.16 um step inside it) are constants in
 ``flow/config.mk`` for release 1.1, derived in the plan (section Core size) by ``scripts/outline.py`` from the
 synthesized netlist. Both sides are whole multiples of 2.16 um, which is eight rows and 45 M4 tracks, so that a
-macro snapped to that grid keeps its pins on track. The gated netlist fills 53.2% of the core. The same script
+macro snapped to that grid keeps its pins on track. The outline was sized from the gated netlist before the scan
+swap (53.2% of the core). Placement starts from the floorplan's database, with scan flops and tap cells, which fills
+58.41% of the core in the grade (route_22). The same script
 scales each window's channel from release 1.0's by the window's own cell area::
 
     python3 scripts/outline.py build/synth/count.txt --lef-dir $FLOW_HOME/platforms/asap7/lef \
@@ -241,9 +243,9 @@ The placed report (``flow/report_placed.tcl``) stops the flow on an unconstraine
 constraint that matches nothing, a macro outside the core, off the grid, turned or overlapping
 another's halo, a supply pin on no net, a broken supply net, or an illegal placement.
 ``scripts/check_layout.py`` then holds the placed DEF and ``flow/config.mk`` to the targets:
-53% utilization at the start, 1.5 um halos, macro orientation and channels, pin sides, order
-and pitch, 16 chains within 5% of each other, and signals on M2 to M7. Its failing case is kept
-in ``tests/``.
+53% utilization at the start of placement (every instance of the floorplan DEF over the core),
+1.5 um halos, macro orientation and channels, pin sides, order and pitch, 16 chains within 5% of
+each other, and signals on M2 to M7. Its failing cases are kept in ``tests/``.
 
 Scan flush
 ----------

@@ -561,6 +561,12 @@ core                        334.80 x 149.04      2.246     49,899       53.2%
 
 The die and core of 1.1 are constants of the flow and of the integration notes, as 1.0's were.
 
+The rule counts the synthesized netlist, before the floorplan swaps every flop for its scan twin, which is 0.27 um
+wider at every size and threshold (1.08 to 1.35 um at x1). Placement starts from the floorplan's database, with the
+scan flops and the tap cells, and that is what the layout check counts. The grade's netlist starts there at 58.41% of
+1.1's core (cells 5,836, scan flops 8,620, taps 167 and macros 14,522 um2, route_22). The limits keep 1.1's die, so
+the grade misses the specification's 53%, and ``signoff/pending`` lists the item with that figure.
+
 Bands and tiles
 ~~~~~~~~~~~~~~~
 

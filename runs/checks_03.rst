@@ -4,11 +4,11 @@ checks_03: exceptions and timed paths at the SRAM macro pins
 The BIST mode used to hold every BIST select register at 1, so no at-speed mode timed the path from a select
 through its collar multiplexer into the macro, which a run uses from its first operation. ``bist.sdc`` now leaves the
 selects free, and ``make macro-exceptions`` checks the macro pins of func and bist on a layout database. It ran on
-the baseline placement that main built at 15:55 UTC
-(``/work/main/build/flow/results/asap7/levelgen/base/3_place.odb``), read in place, and on that build's routed
+the placement of a build of ``507b20f`` (``build/flow/results/asap7/levelgen/base/3_place.odb`` of another
+checkout), read in place, and on that build's routed
 ``6_final.odb``::
 
-    make macro-exceptions CPUS=7 THREADS=1 MACRO_EXCEPTIONS_ODB=/work/main/build/flow/results/asap7/levelgen/base/3_place.odb
+    make macro-exceptions CPUS=7 THREADS=1 MACRO_EXCEPTIONS_ODB=BUILD/flow/results/asap7/levelgen/base/3_place.odb
 
 Both modes passed on the placed database::
 
