@@ -350,6 +350,78 @@ capacities at the largest batch, the handover between batches, the walker step's
 the BIST cycle count, the scan chain length, the macro area and core size, the south pin count and pitch, and the
 locked clocks, uncertainties, port budgets and modes. They found no fault there.
 
+Review of the batch close (release 1.3)
+---------------------------------------
+
+The batch close of release 1.3 was reviewed from the requirements, levelgen plan, section Look-ahead readers, and
+levelgen interface, section Rate. Each failing case was sent twelve times back to back in a scratch copy of the rate
+test on the merged RTL, and the figures are its cycles a batch, measured as the rate test measures them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 78 16
+
+   * - Id
+     - Finding
+     - Severity
+   * - B1
+     - At D = 1 with a nullable leaf, a batch whose last list is null or empty loses two cycles at every batch
+       boundary (18 cycles against the model's 16).
+     - medium
+   * - B2
+     - With a nullable leaf, a batch whose last leaf chunk spans two validity words loses two cycles at every
+       boundary (35 cycles against 33).
+     - low
+   * - B3
+     - A short batch with more beats than model cycles runs at the ingest port's beat rate, far above 105% of the
+       model.
+     - medium
+
+**B1.** Take D = 1 with the list and the leaf nullable, and batches of 15 lists of 8 leaves followed by a null list
+(model 16). The last leaf range is list 14's, and it carries no close, because the reader learns that the batch ends
+only when it reads list 15. The close then reaches the leaf feed and the leaf validity window alone. The window
+spends a cycle on it and reads word 0 of the next segment only after it, which is the cost that the change removed
+for every other batch. Twelve such batches take 18.00 cycles a batch, 112.5% of the model. An empty last list, a
+null one over 8 leaves, and an empty last list with only the leaf nullable all give 18.00 as well. With nothing
+nullable the empty-last batch runs at 16.00, and at D = 2 a null last inner list runs at the model's 18. Note that
+the plan's rule that an offset window sends a close alone only for a batch with no range at its depth does not hold
+here either, since the close goes alone below every null or empty last list. The fix is to mark a leaf range as the
+batch's last when its end equals the header's ``last_offset`` of the innermost depth, which covers trailing empty
+lists and null lists over empty ranges, and to let a close that arrives alone start the read of word 0 without
+taking a chunk slot. If the RTL is kept, the interface must list the case as a cost outside the model. Either way the
+groups above belong in the rate test, where they fail today.
+
+Covered by: Not covered. No group of the rate test ends a batch in a null or empty list.
+
+**B2.** Take D = 1 with only the leaf nullable, and batches of one list of 6 leaves followed by 32 lists of 8
+(model 33). The last list holds leaves 254 to 261, so its one chunk is served from both word registers (words 0
+and 1). The batch's last range ends in the next word, never in the current one, so the early read does not start and
+word 0 of the next segment is read after the close. Twelve such batches take 35.00 cycles a batch (106.1%), where 32
+aligned lists of 8 take 32.00. The loss stays at two cycles, so it breaks the 105% bound only below 40 model cycles,
+and a straddle at D = 1 needs at least 33 (one list of 6 and 64 of 8 run at 67.00, 103.1% of 65). With nothing
+nullable the same batch runs at 33.00. The fix is to start the read also when the last range ends in the next word,
+a cycle before the last chunk, and to load its data into the word register that the last chunk frees.
+
+Covered by: Not covered. The rate groups' lists of 8 leaves start at bit 0 and never cross a word.
+
+**B3.** Take D = 1 with the list and the leaf nullable, and batches of 4 lists of 8 leaves (model 4). Each batch has
+6 beats: the header, one offset beat, a validity beat for each level and two value beats. The ingest port takes at
+most one beat a cycle, so a long stream of these batches needs at least 6 cycles a batch, 150% of the model. Twelve
+back to back took 5.0 to 5.1 cycles a batch in two runs (125 to 127%), because the port's buffer had taken beats
+ahead of the first batch's end. At D = 4 with every level nullable, one row with one list at each depth and 8
+leaves is 11 beats for 4 model cycles. A batch with no rows has a model count of 0 and still takes two beats and a
+``tlast`` beat on each output.
+The rate test's case generator already refuses a group with more beats than model cycles, but the interface states
+the bound at every depth and nullability. The fix is to say in levelgen interface, section Rate, that back-to-back
+batches run within 105% of the larger of the model's count and the batch's beat count, with value beats no more
+than two cycles apart.
+
+Covered by: Not covered. No rate group has more beats than model cycles.
+
+The review found no fault for a null last inner list at D = 2, or for an empty last list and a straddling last chunk
+with nothing nullable. Soft resets and error halts in the cycle of a close, schema and depth changes between
+back-to-back batches, and a next segment that wraps a window's ring were not worked through.
+
 Deviations
 ----------
 
