@@ -425,8 +425,9 @@ back-to-back batches, and a next segment that wraps a window's ring were not wor
 Deviations
 ----------
 
-Back-to-back batches run within 105% of the requirement's cost (``+test=rate``; short batches of one-cycle lists
-at it exactly, ``runs/rate_01.rst``), and the mixed workload at 100.4% of it.
+Back-to-back batches run within 105% of the requirement's cost, or of their beat count where that is larger
+(``+test=rate``; short batches of one-cycle lists at the cost exactly, ``runs/rate_01.rst``), and the mixed workload
+at 100.4% of it.
 Two costs remain outside the rule, and the interface states both.
 
 .. list-table::

@@ -284,7 +284,9 @@ One walker cycle is spent on each null list, each empty list, and each descent i
 innermost; an innermost list of n leaves takes ceil(n / ``SLOTS``) cycles, its descent folded into the first. Pops are free.
 The model's cycle count of a batch is the sum of these. A batch also takes a start-up, which overlaps the previous
 batch when the batches come back to back. A batch's close takes no cycle of its own, so back-to-back batches run
-within 105% of the model's count at every depth and nullability. Two costs lie outside the model. The start-up is
+within 105% of the larger of the model's count and the batch's beat count at every depth and nullability, when no
+two value beats are offered more than two cycles apart. The beat count bounds short batches because the ingest port
+takes at most one beat a cycle. Two costs lie outside the model. The start-up is
 paid in full after the block has been idle. The ports then show it from the edge that accepts the header to the edge
 that accepts the batch's first level beat. For a batch of one leaf whose segments follow the header one beat a
 cycle, it is about 17 cycles at D = 1, 22 at D = 2, 27 at D = 3 and 32 at D = 4. A batch whose null lists skip more
