@@ -60,9 +60,11 @@ Runs
    * - ``+test=phase,empty,malformed,rate,counter_clear``
      - ``cfg_phase`` from power-up on the other parity and ``rst_n`` released on either parity with every register
        checked, batches of no rows and of no value between normal ones, every row of the error table followed by a
-       soft reset and a good batch, and back-to-back batches held to 105% of the model's cycles from the end of
-       each group's first batch. The groups are batches of null lists sent four times and short batches of
-       one-cycle lists at D = 1, 2 and 4, with and without nullable levels, sent twelve times.
+       soft reset and a good batch, and back-to-back batches held to 105% of the model's cycles, or of the
+       batch's beats where it has more, from the end of each group's first batch. The groups are batches of null
+       lists sent four times and short batches of one-cycle lists at D = 1, 2 and 4, with and without nullable
+       levels, sent twelve times. Among the short ones are batches that end in a null or empty list, batches whose
+       last list of 8 leaves straddles two value words, and batches of 4 lists with 6 beats.
      - R6, R9, R12, R16, the errors, ``first_repetition`` above D, the rate back to back
    * - ``+test=resets``, seeds 1, 3, 4, 13 and 15
      - The resets, listed in the next section

@@ -2286,14 +2286,17 @@ module levelgen_tb;
     $display("workload: %0d batches, %0d model cycles, %0d measured", batch_count, model_cycles, measured);
   endtask
 
-  // A group passes when its batches after the first end within 105% of the model's cycles each. The figures are
-  // printed for every group before any failure, because the eighth failure ends the run.
+  // A group passes when its batches after the first end within 105% of the model's cycles each, or of the batch's
+  // beats where it has more, because the ingest port takes one beat a cycle. The figures are printed for every group
+  // before any failure, because the eighth failure ends the run.
   task automatic test_rate();
     int group_first;
     int group_last;
     int batches;
+    int bound;
     longint span;
     longint model_span;
+    string figures;
     string slow [$];
     load_cases("rate");
     start_block();
@@ -2308,11 +2311,19 @@ module levelgen_tb;
       if (group_last > group_first) begin
         batches = group_last - group_first;
         span = done_cycle[group_last] - done_cycle[group_first];
-        model_span = longint'(batches) * batch_cycles(group_first);
-        $display("RATE %s model %0d measured %0.2f per batch", padded(batch_name(group_first), 32),
-                 batch_cycles(group_first), real'(span) / real'(batches));
+        bound = batch_cycles(group_first);
+        figures = $sformatf("model %0d", bound);
+        if (batch_beats(group_first) != bound) begin
+          figures = $sformatf("%s beats %0d", figures, batch_beats(group_first));
+        end
+        if (batch_beats(group_first) > bound) begin
+          bound = batch_beats(group_first);
+        end
+        model_span = longint'(batches) * bound;
+        $display("RATE %s %s measured %0.2f per batch", padded(batch_name(group_first), 32), figures,
+                 real'(span) / real'(batches));
         if (span * 100 > model_span * 105) begin
-          slow.push_back($sformatf("%s: %0d cycles for %0d batches back to back, %0.1f%% of the model's %0d",
+          slow.push_back($sformatf("%s: %0d cycles for %0d batches back to back, %0.1f%% of the bound's %0d",
                                    batch_name(group_first), span, batches, 100.0 * real'(span) / real'(model_span),
                                    model_span));
         end

@@ -497,7 +497,7 @@ def skipped_lists(schema, rows):
 
 def rate_set(rng):
     """Batches whose walker cost is held to the cost rule, each sent four times back to back, or twelve times for the
-    short ones."""
+    short ones. A batch with more beats than model cycles is held to its beat count instead."""
     cases = CaseSet("rate")
     group = 0
 
@@ -529,23 +529,25 @@ def rate_set(rng):
     add(Batch(four, [single_chain(rng, 4) for _ in range(60)], name="D4 singles", seed=3))
 
     # Short batches of one-cycle lists, twelve back to back
-    def add_back_to_back(schema, rows, widths):
+    def add_twelve(name, schema, rows):
         nonlocal group
         group += 1
-        name = f"{schema!r} {rows} row{'s' if rows > 1 else ''} of {'x'.join(str(width) for width in widths)}"
         if len(name) > 32:
             raise AssertionError(f"{name}: longer than 32 characters")
-        batch = Batch(schema, [branch(rng, widths) for _ in range(rows)], name=name, seed=rng.getrandbits(32))
+        batch = Batch(schema, rows, name=name, seed=rng.getrandbits(32))
         for copy in range(12):
             entry = cases.add(batch, "interleaved", CHAINED, group=group, rng=rng)
         lists = sum(batch.columns.count(depth) for depth in range(schema.depth))
         if entry.result.cycles != lists:
             raise AssertionError(f"{name}: {entry.result.cycles} cycles for {lists} lists")
-        if len(entry.beats) > entry.result.cycles:
-            raise AssertionError(f"{name}: {len(entry.beats)} beats for {entry.result.cycles} cycles")
         gap = model.value_beat_gap(entry.beats)
         if gap > 2:
             raise AssertionError(f"{name}: value beats {gap} apart")
+        return entry
+
+    def add_back_to_back(schema, rows, widths):
+        name = f"{schema!r} {rows} row{'s' if rows > 1 else ''} of {'x'.join(str(width) for width in widths)}"
+        return add_twelve(name, schema, [branch(rng, widths) for _ in range(rows)])
 
     one = Schema(1, (True,), True)
     for rows in (16, 32, 64, 128):
@@ -556,6 +558,25 @@ def rate_set(rng):
     for nullable in (True, False):
         add_back_to_back(Schema(2, (nullable,) * 2, nullable), 2, (8, 8))
         add_back_to_back(Schema(4, (nullable,) * 4, nullable), 1, (1, 1, 16, 8))
+
+    # A null or empty last list, whose leaf range ends before the batch does
+    leaf_only = Schema(1, (False,), True)
+    add_twelve(f"{one!r} 15x8 then null", one, [values(rng, 8) for _ in range(15)] + [None])
+    add_twelve(f"{one!r} 15x8 then empty", one, [values(rng, 8) for _ in range(15)] + [[]])
+    add_twelve(f"{one!r} 15x8 then null over 8", one, [values(rng, 8) for _ in range(15)] + [Null(values(rng, 8))])
+    add_twelve(f"{leaf_only!r} 15x8 then empty", leaf_only, [values(rng, 8) for _ in range(15)] + [[]])
+    two = Schema(2, (True, True), True)
+    add_twelve(f"{two!r} 8x8, 7x8 then null", two,
+               [[values(rng, 8) for _ in range(8)], [values(rng, 8) for _ in range(7)], None])
+
+    # A last list that straddles two value words, after a list of 6
+    for schema in (leaf_only, one):
+        add_twelve(f"{schema!r} 6 then 32x8", schema, [values(rng, 6)] + [values(rng, 8) for _ in range(32)])
+
+    # More beats than model cycles, which the ingest port's beat a cycle bounds
+    entry = add_back_to_back(one, 4, (8,))
+    if len(entry.beats) <= entry.result.cycles:
+        raise AssertionError(f"{entry.name}: {len(entry.beats)} beats for {entry.result.cycles} cycles")
     return cases
 
 
