@@ -151,19 +151,31 @@ that cycle. The close of a batch is the one such item, so we never give it a cyc
 for it to ride on:
 
 - The front sends depth 0 its row range and the close as one command.
-- An offset window sets the close flag on the last pair of a closing range. It sends a close alone only for a batch
-  with no range at its depth.
+- An offset window sets the close flag on the last pair of a closing range.
 - A list reader hands on that pair's entry, its child range and the close in the same cycle, and the leaf feed passes
   the range and the close on together.
-- A bitmap window closes on the last chunk of the closing range. As soon as it sees that the batch's last range ends in
-  its current word, in the arriving register or at the head of the queue, it reads word 0 of the next batch's segment
-  into its next-word register. The next batch then finds its first word in place.
+- A close goes alone only where it has nothing to ride on. That is the case below a batch whose last list is null or
+  empty, since that list has no child range, and for a batch with no range at a depth. The close then reaches every
+  deeper window and the leaf feed alone.
+- A bitmap window closes on the last chunk of the closing range, or takes a close that comes alone from its queue. As
+  soon as it sees that the batch's last range ends in its current word, it reads word 0 of the next batch's segment
+  into its next-word register, and the next batch finds its first word in place. It looks for the last range, or for
+  a close that comes alone, in the arriving register as well as at the head of the queue. For a close that comes
+  alone it compares the last word of the latest range that it queued for the batch. The close may leave the queue
+  while that read is still in flight, and the word then goes straight to the current-word register.
+- When the batch's last range ends in the next word (a list of leaves 254 to 261, for example), both word registers
+  are in use up to the last chunk. The window then reads word 0 a cycle before that chunk, when the range waits in the
+  arriving register behind the last chunk of the range before it, or is at the head of the queue with its last chunk
+  waiting. The word is loaded into the current-word register if the close comes in the cycle that it arrives, and is
+  dropped otherwise. This read is tried once a batch, so a missed guess costs the stager at most one write cycle, and
+  the next batch then reads word 0 itself.
 - An offset window reads one word further ahead after a close, for the next batch's first words, while the closed
   batch's last list still holds its two words. It does not read that far ahead all the time because every extra read
   takes a write cycle from the stager.
 
 A D = 1 batch of 16 lists of 8 leaves, with the list and the leaf nullable, then takes 16 cycles back to back, as
-the model gives.
+the model gives. So do batches that end in a null or empty list, and batches whose last list crosses from one word of
+the validity bitmap to the next.
 
 Stack step
 ~~~~~~~~~~

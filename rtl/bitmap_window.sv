@@ -101,6 +101,24 @@ module bitmap_window
     end
   end
 
+  // Last word of the open batch's latest range in the queue
+  logic pushed_any;
+  logic [2:0] pushed_last_word;
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      pushed_any <= 1'b0;
+      pushed_last_word <= '0;
+    end else if (arriving_valid && !command_full) begin
+      if (arriving_close) begin
+        pushed_any <= 1'b0;
+      end else if (arriving_range) begin
+        pushed_any <= 1'b1;
+        pushed_last_word <= arriving_last_bit[10:8];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (clear) begin
       arriving_valid <= 1'b0;
@@ -174,17 +192,35 @@ module bitmap_window
   logic current_hit;
   logic next_usable;
   logic last_in_current;
+  logic last_in_next;
   logic arriving_in_current;
+  logic arriving_in_next;
+  logic alone_in_current;
   logic [255:0] read_data;
 
   assign current_hit = current_valid && current_tag == chunk_word;
   assign next_usable = next_valid && !next_fresh && next_tag == current_tag + 3'd1;
   assign last_in_current = current_valid && current_tag == head_last_word;
+  assign last_in_next = next_usable && head_last_word == current_tag + 3'd1;
 
   // A batch's last range that waits in the arriving register with no close
   // ahead of it belongs to the current word's batch
   assign arriving_in_current = arriving_valid && arriving_close && arriving_range && queued_closes == 3'd0
                                && current_valid && {1'b0, arriving_end} <= {4'(current_tag) + 4'd1, 8'd0};
+
+  // The same for a close that comes alone, after ranges that end in the
+  // current word or after none
+  assign alone_in_current = arriving_valid && arriving_close && !arriving_range && queued_closes == 3'd0
+                            && (!pushed_any || (current_valid && pushed_last_word == current_tag));
+
+  // A batch's last range of one chunk that ends in the next word, with the
+  // queue about to hand it to the chunk cut. Chunks of one bit never span two
+  // words, so the narrow windows leave this out.
+  assign arriving_in_next = WIDTH > 1 && arriving_valid && arriving_close && arriving_range && queued_closes == 3'd0
+                            && next_usable && (!command_have || chunk_tail)
+                            && arriving_end - arriving_start <= 11'(WIDTH)
+                            && {1'b0, arriving_end} > {4'(current_tag) + 4'd1, 8'd0}
+                            && {1'b0, arriving_end} <= {4'(current_tag) + 4'd2, 8'd0};
 
   logic emit;
   logic out_space;
@@ -211,6 +247,9 @@ module bitmap_window
   logic inflight;
   logic inflight_next;
   logic inflight_fresh;
+  logic inflight_straddle;
+  logic straddle_tried;
+  logic straddle_try;
   logic [2:0] inflight_tag;
   logic read_current;
   logic read_next;
@@ -226,6 +265,7 @@ module bitmap_window
                         && written_beats > $signed({5'd0, chunk_word[2:1]});
   assign read_next = !read_current && !inflight && current_valid && !next_usable && !next_fresh && !shift_alone
                      && !(command_have && head_close && (!head_range || last_in_current)) && !arriving_in_current
+                     && !alone_in_current
                      && written_beats > $signed({5'd0, read_tag[2:1]});
   assign read_tag = read_current ? chunk_word : current_tag + 3'd1;
 
@@ -233,10 +273,20 @@ module bitmap_window
   // of the next segment is read into the next word, so that the next batch
   // finds it in place. A read in the close's own cycle goes to the current
   // word.
-  assign batch_in_current = (command_have && head_close && head_range && last_in_current) || arriving_in_current;
+  assign batch_in_current = (command_have && head_close && head_range && last_in_current) || arriving_in_current
+                            || alone_in_current || (command_have && head_close && !head_range);
+
+  // When the last range ends in the next word, both words stay in use up to
+  // the close. The read is then made a cycle before the last chunk, once a
+  // batch, and its word is taken into the current word only if the close
+  // comes as it arrives. Otherwise it is dropped, and the next batch reads
+  // word 0 itself.
+  assign straddle_try = WIDTH > 1 && !straddle_tried && !batch_in_current
+                        && ((command_have && head_close && head_range && chunk_tail && last_in_next) || arriving_in_next);
   assign fresh_beats = (queued_closes != 3'd0) ? head_beats : arriving_beats;
-  assign read_fresh = batch_in_current && !inflight && !next_fresh && written_beats > $signed({5'd0, fresh_beats});
-  assign close_now = command_have && head_close && !head_range && !inflight;
+  assign read_fresh = (batch_in_current || straddle_try) && !inflight && !next_fresh
+                      && written_beats > $signed({5'd0, fresh_beats});
+  assign close_now = command_have && head_close && !head_range && (!inflight || inflight_fresh);
   assign close_fire = close_now || close_on_emit;
   assign command_pop = (emit && chunk_tail) || close_now;
 
@@ -254,6 +304,8 @@ module bitmap_window
       inflight <= 1'b0;
       inflight_next <= 1'b0;
       inflight_fresh <= 1'b0;
+      inflight_straddle <= 1'b0;
+      straddle_tried <= 1'b0;
       inflight_tag <= '0;
       current_valid <= 1'b0;
       next_valid <= 1'b0;
@@ -263,8 +315,15 @@ module bitmap_window
       low_beat <= '0;
     end else begin
       inflight <= read_current || read_next || read_fresh;
-      inflight_next <= read_next || (read_fresh && !read_current && !close_on_emit);
-      inflight_fresh <= read_fresh && !read_current && !close_on_emit;
+      inflight_next <= read_next || (read_fresh && !read_current && !close_fire && !straddle_try);
+      inflight_fresh <= read_fresh && !read_current && !close_fire && !straddle_try;
+      inflight_straddle <= read_fresh && !read_current && !close_fire && straddle_try;
+
+      if (close_fire) begin
+        straddle_tried <= 1'b0;
+      end else if (read_fresh && straddle_try && !read_current) begin
+        straddle_tried <= 1'b1;
+      end
       inflight_tag <= (read_current || read_next) ? read_tag : 3'd0;
 
       // The chunk registers load on emit, too late for a clock gate
@@ -275,12 +334,12 @@ module bitmap_window
       end
 
       if (close_fire) begin
-        current_valid <= inflight_fresh || next_fresh;
+        current_valid <= inflight_fresh || inflight_straddle || next_fresh;
         current_tag <= '0;
         next_valid <= 1'b0;
         next_fresh <= 1'b0;
         low_beat <= '0;
-      end else if (inflight && !inflight_next) begin
+      end else if (inflight && !inflight_next && !inflight_straddle) begin
         current_valid <= 1'b1;
         current_tag <= inflight_tag;
         low_beat <= inflight_tag[2:1];
@@ -327,9 +386,9 @@ module bitmap_window
   end
 
   always_ff @(posedge clk) begin
-    if (inflight && (!inflight_next || (inflight_fresh && close_on_emit))) begin
+    if (inflight && ((!inflight_next && !inflight_straddle) || ((inflight_fresh || inflight_straddle) && close_fire))) begin
       current_data <= read_data;
-    end else if (close_on_emit || (!inflight && (shift_on_emit || shift_alone))) begin
+    end else if (close_fire || (!inflight && (shift_on_emit || shift_alone))) begin
       current_data <= next_data;
     end
   end
