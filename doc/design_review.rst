@@ -385,13 +385,14 @@ for every other batch. Twelve such batches take 18.00 cycles a batch, 112.5% of 
 null one over 8 leaves, and an empty last list with only the leaf nullable all give 18.00 as well. With nothing
 nullable the empty-last batch runs at 16.00, and at D = 2 a null last inner list runs at the model's 18. Note that
 the plan's rule that an offset window sends a close alone only for a batch with no range at its depth does not hold
-here either, since the close goes alone below every null or empty last list. The fix is to mark a leaf range as the
-batch's last when its end equals the header's ``last_offset`` of the innermost depth, which covers trailing empty
-lists and null lists over empty ranges, and to let a close that arrives alone start the read of word 0 without
-taking a chunk slot. If the RTL is kept, the interface must list the case as a cost outside the model. Either way the
-groups above belong in the rate test, where they fail today.
+here either, since the close goes alone below every null or empty last list. Fix: a bitmap window keeps the last word of the newest range that it has queued for the open batch. When a
+close that comes alone reaches its arriving register and every range of the batch ends in the current word, or the
+batch has none, the window reads word 0 of the next segment at once, and at the latest in the cycle that takes the
+close. The close may leave the queue while that read is in flight, and the word goes straight into the current-word
+register. All four batches above then run at 16.00 cycles, and the D = 2 batch whose last row is null at 18.00.
 
-Covered by: Not covered. No group of the rate test ends a batch in a null or empty list.
+Covered by: the rate test's groups ``15x8 then null``, ``then empty``, ``then null over 8``, the leaf-only
+``15x8 then empty`` and ``D2/nn/n 8x8, 7x8 then null`` (``+test=rate``, ``runs/rate_01.rst``).
 
 **B2.** Take D = 1 with only the leaf nullable, and batches of one list of 6 leaves followed by 32 lists of 8
 (model 33). The last list holds leaves 254 to 261, so its one chunk is served from both word registers (words 0
@@ -399,10 +400,13 @@ and 1). The batch's last range ends in the next word, never in the current one, 
 word 0 of the next segment is read after the close. Twelve such batches take 35.00 cycles a batch (106.1%), where 32
 aligned lists of 8 take 32.00. The loss stays at two cycles, so it breaks the 105% bound only below 40 model cycles,
 and a straddle at D = 1 needs at least 33 (one list of 6 and 64 of 8 run at 67.00, 103.1% of 65). With nothing
-nullable the same batch runs at 33.00. The fix is to start the read also when the last range ends in the next word,
-a cycle before the last chunk, and to load its data into the word register that the last chunk frees.
+nullable the same batch runs at 33.00. Fix: the leaf validity window reads word 0 of the next segment one cycle before the last chunk when the batch's
+last range ends in the next word, and loads it into the current-word register if the close comes in the cycle that
+it arrives. Otherwise the word is dropped and the next batch reads it as before, so a wrong guess costs at most one
+write cycle a batch. The list-level windows have 1-bit chunks, which never span two words. Both batches above then
+run at 33.00 cycles.
 
-Covered by: Not covered. The rate groups' lists of 8 leaves start at bit 0 and never cross a word.
+Covered by: the rate test's groups ``D1/-/n 6 then 32x8`` and ``D1/n/n 6 then 32x8`` (``+test=rate``).
 
 **B3.** Take D = 1 with the list and the leaf nullable, and batches of 4 lists of 8 leaves (model 4). Each batch has
 6 beats: the header, one offset beat, a validity beat for each level and two value beats. The ingest port takes at
@@ -412,11 +416,11 @@ ahead of the first batch's end. At D = 4 with every level nullable, one row with
 leaves is 11 beats for 4 model cycles. A batch with no rows has a model count of 0 and still takes two beats and a
 ``tlast`` beat on each output.
 The rate test's case generator already refuses a group with more beats than model cycles, but the interface states
-the bound at every depth and nullability. The fix is to say in levelgen interface, section Rate, that back-to-back
-batches run within 105% of the larger of the model's count and the batch's beat count, with value beats no more
-than two cycles apart.
+the bound at every depth and nullability. Fix: levelgen interface, section Rate, states that back-to-back batches run within 105% of the larger of the
+model's count and the batch's beat count, with no two value beats more than two cycles apart, and the rate test
+holds every group to that bound.
 
-Covered by: Not covered. No rate group has more beats than model cycles.
+Covered by: the rate test's group ``D1/n/n 4 rows of 8`` (6 beats for 4 model cycles, 5.18 cycles a batch).
 
 The review found no fault for a null last inner list at D = 2, or for an empty last list and a straddling last chunk
 with nothing nullable. Soft resets and error halts in the cycle of a close, schema and depth changes between
