@@ -67,8 +67,8 @@ The groups of 64 and 128 rows of 8 leaves stay a little above the model because 
 window's write port busy in every cycle (two rows a beat, one row a cycle), so any cycle that the port loses at a
 batch boundary is not made up. They stay within the 105% bound. The workload run went from 6,627 to 6,598 cycles
 (100.8% to 100.4% of the model, ``inner_rate`` 7.835 to 8.000). All twelve runs, the 48 random-start runs and the
-reset check passed on the merged RTL. No group then ended a batch in a null or empty list, where the close has no range to ride on; the review below
-found that case.
+reset check passed on the merged RTL. No group then ended a batch in a null or empty list, where the close has no
+range to ride on. The review below found that case.
 
 Review findings
 ---------------
