@@ -10,7 +10,12 @@ draw changed with the RTL, and the score now meets both bars::
 
 That is 26 of 30 caught (86.7%, bar 85%) and 19 of 20 in control logic (95%, bar 70%), with 19 mutants set aside
 by the command's rule (idle RAM pins, unused reads, word order or scan mode) and redrawn. The pending row of the
-mutant score was removed in ``3eea87f``.
+mutant score was removed in ``3eea87f``, and the same CI run on a clean checkout of ``01ceda8`` then gave::
+
+    PASS  mutants      2 of 2 items passed, 753 s
+
+The whole sign-off signoff_14, which had read the pending list before the row was removed, drew the same mutants
+with the same survivors and failed only on the row.
 
 Survivors
 ---------

@@ -56,3 +56,10 @@ route_21,1470f3c,placement and routed timing repairs to GDS (four threads; sign-
 signoff_12,d2701e2 (route_21),whole sign-off with --record on route_21: 28 passed; mutants open (25 of 30),87631,14930.2,23110,4.0,,39.4,0.0,7.3,139,0,signoff_12.rst
 signoff_13,63b05f1 (route_21),release run from a clean checkout: 29 passed; mutants failed (25 of 30),87631,14930.2,23110,4.0,,39.4,0.0,7.3,139,0,signoff_13.rst
 macro_01,b22415c,exceptions and timed paths at the macro pins in func and bist on the baseline placement,,,,,,,,,,,checks_03.rst
+rate_01,9b583e6,rate test's back-to-back groups on the batch-close RTL: every group within 105% and the short ones at the model,,,,,,,,,,,rate_01.rst
+place_09,8fbc0da,first batch-close change with the free BIST selects,87744,15079.7,23643,6.3,59.3,24.4,0.0,,,,route_23.rst
+route_22,8fbc0da,first batch-close change to GDS (superseded by the review's fixes; not signed off),,,,,,,,8.9,159,0,route_23.rst
+place_10,9b583e6,batch-close change with the review's fixes,87786,15068.1,23669,6.6,59.3,16.4,0.0,,,,route_23.rst
+route_23,9b583e6,batch-close change with the review's fixes to GDS (four threads),91031,15504.8,23669,3.9,,32.6,0.0,8.5,150,0,route_23.rst
+mutants_05,01ceda8,mutant check in CI's sign-off run: 26 of 30 and 19 of 20,,,,,,,,,,,mutants_05.rst
+signoff_14,563930e (route_23),whole sign-off with --record on route_23: 28 passed; mutants failed on the stale pending row alone,91031,15504.8,23669,3.9,,40.8,0.0,8.4,150,0,signoff_14.rst
