@@ -112,13 +112,15 @@ Both sessions together take 7 s on the placed database and 9 s on the routed one
 Not checked
 -----------
 
-- The whole sign-off command was not run on the new ``bist.sdc``. Its timing of the bist mode was only approximated
-  with the layout timer's report above. OpenROAD, which the command runs, read both files on the placed DEF and set
-  19 case analyses in func (the two test ports and 17 selects) and 2 in bist.
+- When this record was written the sign-off command had not run on the new ``bist.sdc``. It then ran its slack
+  check on the same routed block with ``--only slack,sdc,constrained,exceptions`` (54 of 54 items passed; the run
+  was stopped after that check), and the whole sign-off signoff_14 on route_23 passed slack, sdc, constrained,
+  exceptions and clocks in every mode, with ``make macro-exceptions`` passing on its final database
+  (``runs/signoff_14.rst``).
 - The timed-path half looks at setup paths only. Hold on these paths is left to the sign-off command, and a
   hold-only exception is caught by the exception half alone.
 - The exception half errs towards a failure. A clock in an exception's list counts as reaching every macro pin,
   and lists that each reach some macro pin count even when no single path passes through all of them.
 - The shift mode is not checked, since it times the macro pins at 10 ns with the enables held off.
-- The hand-off ``levelgen_bist.sdc`` was written only with made-up arrivals, to see that it keeps the new
-  variable ahead of the functional constraints.
+- The hand-off ``levelgen_bist.sdc`` of signoff_14's views loads in the view check with the new variable ahead of
+  the functional constraints.
