@@ -13,10 +13,11 @@ budgets are release 1.1's, the register map and every cycle at the ports are rel
 outline, pins and supply pins must equal 1.1's. Inside, the output streams are driven from two-entry queues
 (levelgen plan, section Speed grade at 1.2 GHz), which the ports show only as the same cycles as before.
 
-Release 1.3 is not signed off: the sign-off command passed every check of its whole run (signoff_12, on the routed
-block route_21) but the mutant score, which stays open with the testbench held at release 1.2's. The layout figures
-below are release 1.3's, from route_21 and signoff_12, except where a row names release 1.1's route_11: the pin
-positions and supply straps, which the grade keeps equal to 1.1's.
+Release 1.3 is not signed off, because no release run was made on its block. The sign-off command's whole run on
+the routed block route_23 (signoff_14) failed only on the pending row of the mutant score, which the run had read at
+its start, while the mutant check itself met both bars. Every other check passed. The layout figures below are
+release 1.3's, from route_23 and signoff_14, except where a row names release 1.1's route_11: the pin positions and
+supply straps, which the grade keeps equal to 1.1's.
 Release 1.2 is commit ``79824a4``, release 1.1 ``e610ebe`` and release 1.0 ``a9fa14d``, and each builds and signs off
 from its own checkout, release 1.2's views by ``make eco-views`` there.
 
@@ -100,9 +101,10 @@ core edges. A register input that uses its 940 ps would then be captured one cor
 arrives.
 
 The timing models give the insertion delay from the ``clk`` pin to the block's clock sinks, at the least input slew,
-and the sign-off command counts a mean latency of 266.3 ps at SS with 16.2 ps of skew over the registers
-(signoff_12; release 1.1: 353.0 and 73.2 ps). The port budgets count from the mean clock arrival at our registers, so the chip's tree must clock the NoC station's and
-the encoder's registers at about that time, or take the difference out of its share.
+and the sign-off command counts a mean latency of 268.7 ps at SS with 25.9 ps of skew over the registers
+(signoff_14; release 1.1: 353.0 and 73.2 ps). The port budgets count from the mean clock arrival at our registers,
+so the chip's tree must clock the NoC station's and the encoder's registers at about that time, or take the
+difference out of its share.
 
 .. list-table::
    :header-rows: 1
@@ -112,17 +114,17 @@ the encoder's registers at about that time, or take the difference out of its sh
      - Latest sink (ps)
      - Run
    * - SS, 0.63 V, 100 C
-     - 218.2
-     - 280.9
-     - views of route_21 (signoff_12)
+     - 220.8
+     - 292.4
+     - views of route_23 (signoff_14)
    * - TT, 0.70 V, 25 C
-     - 168.0
-     - 219.8
-     - views of route_21 (signoff_12)
+     - 163.7
+     - 229.0
+     - views of route_23 (signoff_14)
    * - FF, 0.77 V, 0 C
-     - 136.4
-     - 190.1
-     - views of route_21 (signoff_12)
+     - 131.0
+     - 195.5
+     - views of route_23 (signoff_14)
 
 Both resets are synchronous, and levelgen interface, section Resets gives what each clears and when the ports come
 back.
@@ -217,8 +219,8 @@ M8 and M9 carry nothing but the grid. The 16 pairs are centred on the core, on t
 
 The static drop is limited to 3% of the 0.7 V supply (21 mV) on each rail, from the chip's supply down to the cells,
 and the block's grid and the chip's grid above the M9 pins share it. The sign-off command feeds each net over all of
-its M9 pins, so the chip must reach every strap. The drop was computed at 200.0 mW (TT, the workload's activity on
-the final netlist at 833 ps), about 286 mA at 0.7 V, of which the macros take 165.2 mW in the sign-off command's count
+its M9 pins, so the chip must reach every strap. The drop was computed at 201.0 mW (TT, the workload's activity on
+the final netlist at 833 ps), about 287 mA at 0.7 V, of which the macros take 165.3 mW in the sign-off command's count
 (see Estimates). Release 1.2 drew 176.1 mW at 941 ps, and release 1.0 199.1 mW before the clock gates.
 
 .. list-table::
@@ -233,12 +235,12 @@ the final netlist at 833 ps), about 286 mA at 0.7 V, of which the macros take 16
      - 11.8 mV (1.68%)
      - 9.2 mV (1.32%)
      - ``u_value_window.u_lane_1.u_macro`` (302.908, 64.464)
-     - route_21, sign-off ``ir`` (signoff_12)
+     - route_23, sign-off ``ir`` (signoff_14)
    * - VSS
      - 12.6 mV (1.80%)
      - 8.4 mV (1.20%)
      - ``u_value_window.u_lane_3.u_macro`` (332.716, 64.08)
-     - route_21, sign-off ``ir`` (signoff_12)
+     - route_23, sign-off ``ir`` (signoff_14)
 
 The plan aimed the block at about 2% and left the split to integration. Both rails stay within that aim, so the chip
 has at least 1.20% for its own grid, and the worst point lies at the east end of the value window, where the four
@@ -258,24 +260,25 @@ inverted output and no link holds an inverter, so a chain of odd length inverts.
      - Flops each
      - ``scan_out`` against ``scan_in``
      - Run
-   * - 0, 1, 3, 4, 6, 8, 9, 11, 12, 14
-     - 1,444
+   * - 3, 6, 9, 12, 15
+     - 1,480
      - the same
-     - route_21, ``make scan-flush`` (signoff_12)
-   * - 2, 5, 7, 10, 13, 15
-     - 1,445
+     - route_23, ``make scan-flush`` (signoff_14)
+   * - 0, 1, 2, 4, 5, 7, 8, 10, 11, 13, 14
+     - 1,479
      - inverted
-     - route_21, ``make scan-flush`` (signoff_12)
+     - route_23, ``make scan-flush`` (signoff_14)
 
 ``test_mode`` holds the register clock's gate open, so ``clk_cfg`` follows every edge of ``clk`` and the register
 port's flops shift with the rest. ``scan_en`` is the test enable of the 151 functional clock gates, so in shift every
-gated flop sees every edge too, and in capture each gate follows its functional enable. Chain 0 starts on them and runs on into flops on ``clk``. ``scan_en`` selects every
-flop's scan input and holds the chip, write and read enables of all 17 macros at 0. The wrappers have no bypass, so in
-a capture cycle (``scan_en`` 0) the macros run as in function, and a pattern generator must take their outputs as
-unknown. In functional use both inputs must be 0.
+gated flop sees every edge too, and in capture each gate follows its functional enable. The register port's 66 flops
+lie together in chain 5, between flops on ``clk``. ``scan_en`` selects every flop's scan input and holds the chip,
+write and read enables of all 17 macros at 0. The wrappers have no bypass, so in a capture cycle (``scan_en`` 0) the
+macros run as in function, and a pattern generator must take their outputs as unknown. In functional use both inputs
+must be 0.
 
 The scan flush of the routed netlist shifted a pattern through all 16 chains and saw the 34 macro enable pins stay at
-0 for 2,922 cycles (route_21). Shift timing at SS met with +5.51 ns and hold at FF with +7.3 ps (signoff_12, sign-off
+0 for 2,992 cycles (route_23). Shift timing at SS met with +5.47 ns and hold at FF with +8.4 ps (signoff_14, sign-off
 ``slack``).
 
 Memory BIST
@@ -311,7 +314,7 @@ interface, section Memory BIST. A run goes as follows.
      - the failing macros' bits
 
 The run takes 5,120 cycles of March C- on the 256-word macros and a few of pipeline. The testbench measures 5,131
-cycles of ``clk`` (4.27 us at 833 ps) from the register write to ``irq``, on the RTL and on the routed netlist of route_21,
+cycles of ``clk`` (4.27 us at 833 ps) from the register write to ``irq``, on the RTL and on the routed netlist of route_23,
 where all 17 macros passed. A stuck bit in any one macro fails exactly that macro's bit (``+test=bist_fault``). The
 run resets the datapath when it ends, because it has overwritten the memories. A soft reset written during a run
 waits until the run has ended.
@@ -386,40 +389,41 @@ figure.
    * - SRAM timing
      - The macros' views are typical only and serve SS and FF alike, with 0.90 and 1.10 derates on their arcs
        (218 ps access, 50 ps setup and hold). Every path through a macro is an estimate.
-     - signoff_12
+     - signoff_14
    * - SRAM power
      - The sign-off command adds the specification's figure at 1.2 GHz (4.6 mW for each ``fakeram_256x64``, 6.8 mW
        for each ``fakeram7_64x256``, 5.7 mW for each ``fakeregfile_128x64``) on top of each macro's Liberty power. The
-       macros then draw 165.2 mW against the specification's 93.6 mW, and the drop above is judged with that sum.
-     - route_21, sign-off ``power`` (signoff_12)
+       macros then draw 165.3 mW against the specification's 93.6 mW, and the drop above is judged with that sum.
+     - route_23, sign-off ``power`` (signoff_14)
    * - DRC
      - The deck ran on the sign-off command's sample of 109 of the die's 544 windows and found no violation in the
-       judged rules. 97,645 markers in 14 rules that stock blocks also break were not judged, and the SRAMs were taken
+       judged rules. 96,265 markers in 15 rules that stock blocks also break were not judged, and the SRAMs were taken
        as their LEF pins.
-     - signoff_12 on route_21
+     - signoff_14 on route_23
    * - LVS and antenna
      - ASAP7 has no LVS deck and no antenna rules. The GDS's metal was traced to the cells' pins.
-     - signoff_12
+     - signoff_14
    * - equivalence
      - The final netlist was proved equal to the RTL with ``scan_en`` and ``test_mode`` at 0 and without the scan
-       outputs: 695 outputs, the next states, clocks and resets of 23,110 registers and 2,509 macro inputs.
-     - signoff_12
+       outputs: 695 outputs, the next states of 23,669 registers, the clocks and resets of 23,664 of them, and
+       2,509 macro inputs.
+     - signoff_14
    * - scan
      - The flush ran without delays. No test patterns were generated and no fault coverage was measured. Capture at
        speed was not timed, since ``scan_en`` is constant in the functional and BIST modes, and the shift mode was
        not searched for crossings.
-     - route_21, signoff_12
+     - route_23, signoff_14
    * - static drop only
      - No dynamic drop or current density was judged.
-     - signoff_12
+     - signoff_14
    * - the cost model
      - A batch after the block has been idle pays its start-up in full (levelgen interface, section Rate).
        Null lists that skip more child lists at one depth than about four times the batch's model cycles run at that
        depth's offset write rate, 139% of the model in a chain of null lists at D = 4. levelgen design review,
-       section Deviations gives both, and the mixed workload runs at 100.8% of the model.
+       section Deviations gives both, and the mixed workload runs at 100.4% of the model.
      - ``+test=workload``
    * - SRAM clock lead
      - Each SRAM has a repeated clock branch that clocks it ahead of its registers at SS for hold at the macro
-       inputs: 28.2 ps on average at SS, from 18.2 to 36.0 ps, with no macro behind its registers. Hold at the
-       macros' inputs is met by 18.8 ps or more at FF.
-     - route_21 (``make clock-report``)
+       inputs: 28.0 ps on average at SS, from 12.3 to 39.2 ps, with no macro behind its registers. Hold at the
+       macros' inputs is met by 18.7 ps or more at FF.
+     - route_23 (``make clock-report``)
