@@ -270,7 +270,7 @@ inverted output and no link holds an inverter, so a chain of odd length inverts.
      - route_23, ``make scan-flush`` (signoff_14)
 
 ``test_mode`` holds the register clock's gate open, so ``clk_cfg`` follows every edge of ``clk`` and the register
-port's flops shift with the rest. ``scan_en`` is the test enable of the 151 functional clock gates, so in shift every
+port's flops shift with the rest. ``scan_en`` is the test enable of the 197 functional clock gates, so in shift every
 gated flop sees every edge too, and in capture each gate follows its functional enable. The register port's 66 flops
 lie together in chain 5, between flops on ``clk``. ``scan_en`` selects every flop's scan input and holds the chip,
 write and read enables of all 17 macros at 0. The wrappers have no bypass, so in a capture cycle (``scan_en`` 0) the
