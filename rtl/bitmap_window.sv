@@ -368,7 +368,9 @@ module bitmap_window
 
   // Word data. The shift into the current word follows the chunk cut's
   // carry, which settles too late for a clock gate, so that word keeps its
-  // multiplexer.
+  // multiplexer. The early read of word 0 before a straddling last chunk does
+  // not hold the shift back, as the tags take it too, and its data is dropped
+  // unless the close comes as it arrives.
   logic next_load;
   logic next_clk;
 
@@ -388,7 +390,7 @@ module bitmap_window
   always_ff @(posedge clk) begin
     if (inflight && ((!inflight_next && !inflight_straddle) || ((inflight_fresh || inflight_straddle) && close_fire))) begin
       current_data <= read_data;
-    end else if (close_fire || (!inflight && (shift_on_emit || shift_alone))) begin
+    end else if (close_fire || ((!inflight || inflight_straddle) && (shift_on_emit || shift_alone))) begin
       current_data <= next_data;
     end
   end
