@@ -241,6 +241,7 @@ module ingest_stager
   logic beat_accepted;
   logic [ENTRIES-1:0] entry_taken;
   logic [ENTRIES-1:0] ready_next;
+  logic [ENTRIES-1:0] value_next;
   logic [ENTRIES-1:0] offerable_next;
   logic [ENTRIES-1:0] target_segment_next;
   logic [ENTRIES-1:0] busy_next;
@@ -1028,9 +1029,12 @@ module ingest_stager
   // Other offers are a guess that the window frees its staging register in
   // time. The value and bitmap windows write a beat in two cycles, so they are
   // guessed first. A window offered a beat now may be taking it, so it gets no
-  // offer in the next cycle. Among the beats that may be offered, a certain
-  // one goes before a guess, and the oldest goes first within each class,
-  // which keeps each window's beats in order.
+  // offer in the next cycle. A value beat goes first of all, even as a guess,
+  // because the value window's write port must take a beat every other cycle
+  // at the full rate, and the other windows then still get every second
+  // cycle. Among the other beats, a certain one goes before a guess, and the
+  // oldest goes first within each class, which keeps each window's beats in
+  // order.
   //
   // Everything the choice needs is set up a cycle ahead in registers: which
   // beats may be offered (decoded segment beats, and the beat being decoded
@@ -1054,8 +1058,10 @@ module ingest_stager
     logic [ENTRIES-1:0] older_member;
     logic older_ready;
     logic older_ready_or_fast;
+    logic older_value;
     for (int i = 0; i < ENTRIES; i++) begin
       ready_next[i] = |(entry_window[i] & window_open);
+      value_next[i] = entry_window[i][VALUE_WINDOW];
       offerable_next[i] = entry_valid[i] && entry_segment[i] && !entry_taken[i]
                           && (entry_decoded[i] || (decode_target[i] && segment_fire));
       target_segment_next[i] = decode_kept[i] && entry_segment[i];
@@ -1074,9 +1080,13 @@ module ingest_stager
       for (int i = 0; i < ENTRIES; i++) begin
         logic better;
         logic same;
-        better = (ready_next[j] && !ready_next[i])
-                 || (!ready_next[j] && !ready_next[i] && entry_fast[j] && !entry_fast[i]);
-        same = (ready_next[j] == ready_next[i]) && (ready_next[j] || (entry_fast[j] == entry_fast[i]));
+        better = (value_next[j] && !value_next[i])
+                 || (!value_next[j] && !value_next[i] && ready_next[j] && !ready_next[i])
+                 || (!value_next[j] && !value_next[i] && !ready_next[j] && !ready_next[i]
+                     && entry_fast[j] && !entry_fast[i]);
+        same = (value_next[j] && value_next[i])
+               || (!value_next[j] && !value_next[i] && (ready_next[j] == ready_next[i])
+                   && (ready_next[j] || (entry_fast[j] == entry_fast[i])));
         beaten_next[j][i] = (j != i) && (better || (same && older_next[j][i]));
       end
     end
@@ -1086,13 +1096,18 @@ module ingest_stager
     older_member = offerable_next & ~busy_next;
     older_ready = |(older_member & ready_next);
     older_ready_or_fast = |(older_member & (ready_next | entry_fast));
+    older_value = |(older_member & value_next);
     arrival_wins_next = '0;
     for (int w = 0; w < WINDOWS; w++) begin
-      arrival_wins_next[WINDOW_KIND[w]] = (frozen || !pick_window[w])
-                                          && (!(|older_member)
-                                              || (window_open[w] && !older_ready)
-                                              || (FAST_WINDOWS[w] && !window_open[w]
-                                                  && !older_ready_or_fast));
+      if (w == VALUE_WINDOW) begin
+        arrival_wins_next[WINDOW_KIND[w]] = (frozen || !pick_window[w]) && !older_value;
+      end else begin
+        arrival_wins_next[WINDOW_KIND[w]] = (frozen || !pick_window[w]) && !older_value
+                                            && (!(|older_member)
+                                                || (window_open[w] && !older_ready)
+                                                || (FAST_WINDOWS[w] && !window_open[w]
+                                                    && !older_ready_or_fast));
+      end
     end
   end
 
