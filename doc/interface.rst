@@ -288,8 +288,10 @@ within 105% of the larger of the model's count and the batch's beat count at eve
 two value beats are offered more than two cycles apart. The beat count bounds short batches because the ingest port
 takes at most one beat a cycle. Two costs lie outside the model. The start-up is
 paid in full after the block has been idle. The ports then show it from the edge that accepts the header to the edge
-that accepts the batch's first level beat. For a batch of one leaf whose segments follow the header one beat a
-cycle, it is about 17 cycles at D = 1, 22 at D = 2, 27 at D = 3 and 32 at D = 4. A batch whose null lists skip more
+that accepts the batch's first level beat. For a batch of one row with one list at every depth and one leaf, whose
+segments follow the header one beat a cycle (offsets, then validity, then leaf validity, then values), it is about 17
+cycles at D = 1, 22 at D = 2, 27 at D = 3 and 32 at D = 4 for a schema with no nullable level, and up to 10 cycles
+more with nullable levels (22, 28, 35 and 42 with every level nullable). A batch whose null lists skip more
 child lists at one depth than about four times its model cycles runs at that depth's offset write rate (16 offsets
 in 4 cycles), because its offsets cannot be written faster than they are skipped. ``SLOTS`` is 8
 (``levelgen_pkg``). The level port carries at most 8 pairs a beat, so the rate inside innermost lists is
