@@ -50,8 +50,10 @@ Runs
    * - ``+test=directed,ring_wrap``
      - Every nullable combination at D = 1 to 4, null lists over non-empty ranges at each depth, empty and
        single-element lists, long lists at unaligned starts, sparse values, the largest batches, offsets near
-       2\ :sup:`31`, split rows, schema changes between back-to-back batches, the walker's cycles of every batch,
-       then the value ring wrap under a stall (below)
+       2\ :sup:`31`, split rows, schema changes between back-to-back batches, batches whose last list starts the
+       second validity word right after a null list (each sent twice back to back at D = 1 and 2, with a list
+       ending on bit 256 as the control, then random ones back to back in the serial, interleaved, reverse and
+       shuffled orders), the walker's cycles of every batch, then the value ring wrap under a stall (below)
      - R5, R8, R12, R13, the cost model, the value stall at the ring wrap
    * - ``+test=random +seed=1``, ``+seed=2``
      - 160 random batches each, all segment orders, ingest gaps, random ``tready`` on both outputs with

@@ -304,7 +304,61 @@ def directed(rng):
     for depth in range(1, 4):
         batch, beats = late_offsets(rng, depth)
         add(batch, beats=beats)
+
+    # Last list in the second validity word right after a null list, each batch twice back to back, and a list
+    # ending on bit 256 in place of the null list as the control
+    one = Schema(1, (True,), True)
+    for full in (31, 30, 29):
+        rows = [values(rng, 8) for _ in range(full)] + [Null(values(rng, 256 - 8 * full)), last_at_256(rng)]
+        batch = Batch(one, rows, name=f"{one!r} {full}x8, null, 5 at 256", seed=rng.getrandbits(32))
+        add(batch, order="serial")
+        add(batch, MEASURE | CHAINED, order="serial")
+    two = Schema(2, (True, True), True)
+    rows = [[values(rng, 8) for _ in range(8)] for _ in range(3)]
+    rows.append([values(rng, 8) for _ in range(7)] + [Null(values(rng, 8)), last_at_256(rng)])
+    batch = Batch(two, rows, name=f"{two!r} 31x8, null, 5 at 256", seed=rng.getrandbits(32))
+    add(batch, order="serial")
+    add(batch, MEASURE | CHAINED, order="serial")
+    batch = Batch(one, [values(rng, 8) for _ in range(32)] + [last_at_256(rng)], name=f"{one!r} 32x8, 5 at 256",
+                  seed=rng.getrandbits(32))
+    add(batch, order="serial")
+    add(batch, MEASURE | CHAINED, order="serial")
+
+    # The same at random, sixteen batches back to back for each schema, taking the ORDERS in turn
+    for schema, null_rows in ((one, 0.0), (two, 0.5), (Schema(2, (False, True), True), 0.0)):
+        for index in range(16):
+            rows = late_last_list(rng, schema, rng.random() < null_rows)
+            batch = Batch(schema, rows, name=f"{schema!r} last at 256, {index}", seed=rng.getrandbits(32))
+            add(batch, MEASURE | CHAINED if index else MEASURE, order=orders[index % len(orders)])
     return cases
+
+
+def last_at_256(rng):
+    """Five leaves, the second and fourth null."""
+    return [rng.getrandbits(32), None, rng.getrandbits(32), None, rng.getrandbits(32)]
+
+
+def late_last_list(rng, schema, null_row):
+    """Random D = 1 or D = 2 rows whose last list holds leaves from 256 on, right after a null list over a
+    non-empty range of leaves that ends at 255. At D = 2 the null list is a row (null_row) or an inner list. The
+    list before the null list holds leaves, and the last list is one chunk of 2 to 8 leaves with a null among them,
+    so that bits read from the wrong word show."""
+    width = rng.randint(1, 32)
+    before = rng.randint(1, 8)
+    lists = flat_rows(rng, 256 - width - before) + [values(rng, before)]
+    last = [None if rng.random() < 0.3 else rng.getrandbits(32) for _ in range(rng.randint(2, 8))]
+    last[rng.randrange(len(last))] = None
+    if schema.depth == 1:
+        return lists + [Null(values(rng, width)), last]
+    rows = []
+    while lists:
+        take = rng.randint(1, 6)
+        rows.append(lists[:take])
+        lists = lists[take:]
+    if null_row:
+        cut = rng.randint(0, width - 1)
+        return rows + [Null([values(rng, cut), values(rng, width - cut)]), [last]]
+    return rows + [[Null(values(rng, width)), last]]
 
 
 def values(rng, count):
