@@ -56,8 +56,8 @@ Runs
        shuffled orders), the walker's cycles of every batch, then the value ring wrap under a stall (below)
      - R5, R8, R12, R13, the cost model, the value stall at the ring wrap
    * - ``+test=random +seed=1``, ``+seed=2``
-     - 160 random batches each, all segment orders, ingest gaps, random ``tready`` on both outputs with
-       single-cycle drops and stalls of up to 25 cycles
+     - 160 random batches each, in the serial, interleaved, reverse and shuffled orders, ingest gaps, random
+       ``tready`` on both outputs with single-cycle drops and stalls of up to 25 cycles
      - R1, R2
    * - ``+test=phase,empty,malformed,rate,counter_clear``
      - ``cfg_phase`` from power-up on the other parity and ``rst_n`` released on either parity with every register
@@ -66,7 +66,10 @@ Runs
        batch's beats where it has more, from the end of each group's first batch. The groups are batches of null
        lists sent four times and short batches of one-cycle lists at D = 1, 2 and 4, with and without nullable
        levels, sent twelve times. Among the short ones are batches that end in a null or empty list, batches whose
-       last list of 8 leaves straddles two value words, and batches of 4 lists with 6 beats.
+       last list of 8 leaves straddles two value words, and batches of 4 lists with 6 beats. Every group that can
+       keep its value beats two apart across batches comes again from an idle block with twice the batches, once
+       with a value beat right after the header and then in every second beat, and once with the other beats put
+       at random into the gaps between value beats.
      - R6, R9, R12, R16, the errors, ``first_repetition`` above D, the rate back to back
    * - ``+test=resets``, seeds 1, 3, 4, 13 and 15
      - The resets, listed in the next section

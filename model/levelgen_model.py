@@ -343,12 +343,15 @@ def merge(parts, order, rng):
             merged.append((kind, parts[kind][position[kind]]))
             position[kind] += 1
         return merged
-    if order != "interleaved":
+    others = [kind for kind in kinds if kind != KIND_VALUES]
+    if order == "scattered":
+        return scattered(parts, others, rng)
+    if order not in ("interleaved", "value first"):
         raise ValueError(f"unknown segment order {order}")
 
-    # Value beats go in every second slot while other beats remain, so that they come at most two cycles apart
-    others = [kind for kind in kinds if kind != KIND_VALUES]
-    last_was_value = True
+    # Value beats go in every second slot while other beats remain, so that they come at most two cycles apart. In
+    # the value first order a value beat comes straight after the header.
+    last_was_value = order == "interleaved"
     while any(position[kind] < len(parts[kind]) for kind in kinds):
         values_left = KIND_VALUES in position and position[KIND_VALUES] < len(parts[KIND_VALUES])
         waiting = [kind for kind in others if position[kind] < len(parts[kind])]
@@ -359,6 +362,31 @@ def merge(parts, order, rng):
         merged.append((kind, parts[kind][position[kind]]))
         position[kind] += 1
         last_was_value = kind == KIND_VALUES
+    return merged
+
+
+def scattered(parts, others, rng):
+    """Value beats in order, with the other beats shuffled among their segments and each put in a gap of its own
+    between two value beats, so that the batch starts and ends on a value beat. Beats that find no free gap go last."""
+    values = parts.get(KIND_VALUES, [])
+    pool = [kind for kind in others for _ in parts[kind]]
+    rng.shuffle(pool)
+    gaps = sorted(rng.sample(range(1, len(values)), min(len(pool), max(len(values) - 1, 0))))
+    position = {kind: 0 for kind in others}
+    merged = []
+
+    def take(kind):
+        beat = parts[kind][position[kind]]
+        position[kind] += 1
+        merged.append((kind, beat))
+
+    for index, beat in enumerate(values):
+        if gaps and gaps[0] == index:
+            gaps.pop(0)
+            take(pool.pop(0))
+        merged.append((KIND_VALUES, beat))
+    for kind in pool:
+        take(kind)
     return merged
 
 
@@ -404,7 +432,7 @@ def segment_beat_count(kind, count):
 
 
 def value_beat_gap(beats):
-    """Longest distance in beats between two value beats of one batch."""
+    """Longest distance in beats between two value beats, in one batch or in batches sent back to back."""
     places = [index for index, (kind, _, _) in enumerate(beats) if kind == KIND_VALUES]
     return max((later - earlier for earlier, later in zip(places, places[1:])), default=0)
 
@@ -617,6 +645,14 @@ def selftest():
     # Interleaving keeps value beats at most two apart
     wide = Batch(Schema(1, (True,), True), [list(range(64))] * 16)
     expect("interleaved gap", value_beat_gap(wide.beats("interleaved")), 2)
+
+    # Value first and scattered keep value beats two apart across back-to-back batches too
+    short = Batch(Schema(1, (True,), True), [list(range(8))] * 16)
+    expect("value first order", [kind for kind, _, _ in short.beats("value first")],
+           [0, 10, 1, 10, 5, 10, 9, 10, 1, 10, 10, 10, 10])
+    expect("value first gap, back to back", value_beat_gap(short.beats("value first") * 3), 2)
+    expect("scattered gap, back to back", value_beat_gap(short.beats("scattered", random.Random(1)) * 3), 2)
+    expect("interleaved gap, back to back", value_beat_gap(short.beats("interleaved") * 3), 3)
 
     # Counter clear: LEVEL_PAIRS at 0x0030_0A10 on an idle lane, CTRL = 0x5 taken at W
     w = 1000

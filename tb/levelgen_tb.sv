@@ -6,10 +6,10 @@ module levelgen_tb;
   import levelgen_pkg::*;
 
   // Case memories
-  localparam int MAX_BEATS = 16384;
-  localparam int MAX_PAIRS = 131072;
-  localparam int MAX_VALUES = 131072;
-  localparam int MAX_BATCHES = 1024;
+  localparam int MAX_BEATS = 32768;
+  localparam int MAX_PAIRS = 524288;
+  localparam int MAX_VALUES = 524288;
+  localparam int MAX_BATCHES = 2048;
 
   // Scoreboard and received data, all rings
   localparam int QUEUE_SIZE = 4096;
