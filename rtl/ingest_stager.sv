@@ -1,4 +1,4 @@
-// Ingest stager. Beats from the ingest port land in a four-entry buffer at the
+// Ingest stager. Beats from the ingest port land in a six-entry buffer at the
 // pins and are decoded in arrival order against their batch header, with the
 // kind of a beat read from one register at the tuser pins in the cycle after
 // it arrives. Each beat is then offered to its window through one broadcast
@@ -58,7 +58,7 @@ module ingest_stager
   output logic stager_idle
 );
 
-  localparam int ENTRIES = 4;
+  localparam int ENTRIES = 6;
   localparam int WINDOWS = 10;
   localparam int VALUE_WINDOW = 9;
   localparam int QUEUE = 2;
