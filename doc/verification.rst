@@ -69,7 +69,8 @@ Runs
        last list of 8 leaves straddles two value words, and batches of 4 lists with 6 beats. Every group that can
        keep its value beats two apart across batches comes again from an idle block with twice the batches, once
        with a value beat right after the header and then in every second beat, and once with the other beats put
-       at random into the gaps between value beats.
+       at random into the gaps between value beats. Groups with at least five offset beats at one depth come a third
+       time with the other beats in segment order, one in each gap, so their offset beats are two beats apart.
      - R6, R9, R12, R16, the errors, ``first_repetition`` above D, the rate back to back
    * - ``+test=resets``, seeds 1, 3, 4, 13 and 15
      - The resets, listed in the next section

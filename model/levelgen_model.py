@@ -346,6 +346,8 @@ def merge(parts, order, rng):
     others = [kind for kind in kinds if kind != KIND_VALUES]
     if order == "scattered":
         return scattered(parts, others, rng)
+    if order == "packed":
+        return packed(parts, others)
     if order not in ("interleaved", "value first"):
         raise ValueError(f"unknown segment order {order}")
 
@@ -388,6 +390,19 @@ def scattered(parts, others, rng):
     for kind in pool:
         take(kind)
     return merged
+
+
+def packed(parts, others):
+    """A value beat, then the other beats in segment order, each between two value beats, so that the offset beats of
+    one depth come two beats apart, as densely as value beats two apart allow."""
+    values = parts.get(KIND_VALUES, [])
+    pool = [(kind, beat) for kind in others for beat in parts[kind]]
+    merged = []
+    for beat in values:
+        merged.append((KIND_VALUES, beat))
+        if pool:
+            merged.append(pool.pop(0))
+    return merged + pool
 
 
 def ingest_beats(columns, order="serial", rng=None, garbage=False):

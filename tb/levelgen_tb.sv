@@ -6,7 +6,7 @@ module levelgen_tb;
   import levelgen_pkg::*;
 
   // Case memories
-  localparam int MAX_BEATS = 32768;
+  localparam int MAX_BEATS = 40960;
   localparam int MAX_PAIRS = 524288;
   localparam int MAX_VALUES = 524288;
   localparam int MAX_BATCHES = 2048;
