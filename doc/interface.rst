@@ -210,7 +210,7 @@ described.
 The column schema comes from ``SCHEMA`` and is sampled when the header beat is accepted, so a change applies from the
 next batch on.
 
-``s_ingest_tready`` is registered. It is 1 while the port's four-beat buffer has a free entry, the block is not
+``s_ingest_tready`` is registered. It is 1 while the port's six-beat buffer has a free entry, the block is not
 halted and not in reset, no BIST run is active and ``CTRL.enable`` is 1, except that it also accepts the beats that a
 soft reset discards (see Resets). The value window writes one row of 8 values
 a cycle, which equals the full rate, so long batches reach the full rate only when the DMA interleaves the segments so
@@ -285,8 +285,8 @@ innermost; an innermost list of n leaves takes ceil(n / ``SLOTS``) cycles, its d
 The model's cycle count of a batch is the sum of these. A batch also takes a start-up, which overlaps the previous
 batch when the batches come back to back. A batch's close takes no cycle of its own, so back-to-back batches run
 within 105% of the larger of the model's count and the batch's beat count at every depth and nullability, when no
-two value beats are offered more than two cycles apart. The beat count bounds short batches because the ingest port
-takes at most one beat a cycle. Two costs lie outside the model. The start-up is
+two value beats are offered more than two cycles apart, across batch boundaries too. The beat count bounds short
+batches because the ingest port takes at most one beat a cycle. Two costs lie outside the model. The start-up is
 paid in full after the block has been idle. The ports then show it from the edge that accepts the header to the edge
 that accepts the batch's first level beat. For a batch of one row with one list at every depth and one leaf, whose
 segments follow the header one beat a cycle (offsets, then validity, then leaf validity, then values), it is about 17
