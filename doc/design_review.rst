@@ -429,9 +429,10 @@ back-to-back batches, and a next segment that wraps a window's ring were not wor
 Deviations
 ----------
 
-Back-to-back batches run within 105% of the requirement's cost, or of their beat count where that is larger
-(``+test=rate``; short batches of one-cycle lists at the cost exactly, ``runs/rate_01.rst``), and the mixed workload
-at 100.4% of it.
+Back-to-back batches run within 105% of the requirement's cost, or of their beat count where that is larger, in the
+interleaved, value first, scattered and packed orders (``+test=rate``, ``runs/rate_02.rst``). Most groups run at
+the cost exactly, and the densest, 128 lists of 8 with offset beats two beats apart, at 103.9%. The mixed workload runs
+at 100.4% of the cost.
 Two costs remain outside the rule, and the interface states both.
 
 .. list-table::

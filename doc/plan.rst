@@ -167,7 +167,8 @@ for it to ride on:
   are in use up to the last chunk. The window then reads word 0 a cycle before that chunk, when the range waits in the
   arriving register behind the last chunk of the range before it, or is at the head of the queue with its last chunk
   waiting. The word is loaded into the current-word register if the close comes in the cycle that it arrives, and is
-  dropped otherwise. This read is tried once a batch, so a missed guess costs the stager at most one write cycle, and
+  dropped otherwise. While that read is in flight, the current word still takes the next word's data when the chunk
+  cut moves on, together with its tag. This read is tried once a batch, so a missed guess costs the stager at most one write cycle, and
   the next batch then reads word 0 itself.
 - An offset window reads one word further ahead after a close, for the next batch's first words, while the closed
   batch's last list still holds its two words. It does not read that far ahead all the time because every extra read
@@ -317,6 +318,15 @@ This is why the interface lets segments interleave at beat granularity and why e
 its window. A window that is busy writing then holds up no beat for the others. The staging of the value window holds
 at least two beats, which covers the cycle in which the port takes another segment's beat. The rate figures are
 measured with value beats no more than two cycles apart.
+
+The stager offers a value beat ahead of every other beat, even when it only guesses that the value window will have
+freed a staging register by then. The value window gets no offer in the cycle after one, so the other windows still
+get every second cycle. The DMA may also send the other beats densely. Take the same batches with each other beat in
+segment order between two value beats: the nine offset beats then come two beats apart, while the offset window
+writes one in at least 4 cycles (8 words over its two macros, more while its reader takes macro cycles). By the last
+offset beat about four are waiting. The port's buffer therefore has six entries, so that the waiting offset beats
+never fill it and the value beats keep flowing. Back to back, these batches take about 146 cycles each with four
+entries, 136 with five and 133 with six (``runs/rate_02.rst``).
 
 Errors, schema changes, soft reset and BIST
 -------------------------------------------
