@@ -63,3 +63,6 @@ place_10,9b583e6,batch-close change with the review's fixes,87786,15068.1,23669,
 route_23,9b583e6,batch-close change with the review's fixes to GDS (four threads),91031,15504.8,23669,3.9,,32.6,0.0,8.5,150,0,route_23.rst
 mutants_05,01ceda8,mutant check in CI's sign-off run: 26 of 30 and 19 of 20,,,,,,,,,,,mutants_05.rst
 signoff_14,563930e (route_23),whole sign-off with --record on route_23: 28 passed; mutants failed on the stale pending row alone,91031,15504.8,23669,3.9,,40.8,0.0,8.4,150,0,signoff_14.rst
+place_11,e7909bd,value-first offer with four port entries (routed to GDS and not signed off),88320,15086.0,23669,3.9,59.3,17.1,0.0,,60,0,route_24.rst
+place_12,941f691,six-entry port buffer,90717,15568.1,24863,5.3,60.3,26.0,0.0,,,,route_24.rst
+route_24,941f691,six-entry port buffer to GDS (four threads),96123,16258.0,24863,4.5,,42.3,0.0,9.1,184,0,route_24.rst
