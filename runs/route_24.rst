@@ -53,7 +53,11 @@ The cell area rose by 753 um2 against route_23, about 120 um2 of it in hold buff
 port entries' 1,194 flops and their clock gates. The hold repair after the tree found 2,247 failing endpoints (1,752 on the four-entry build) and added 1,910 buffers, and the
 repair after global routing added 1,744 more for 112 endpoints. Traced back from the final netlist, 1,530 of the
 3,680 hold buffers lie on paths from the ``s_ingest_tdata`` pins and their input buffers, which now load six
-registers each, and the rest are spread over the readers, queues and staging registers. The grade's plan puts the
+registers each, and the rest are spread over the readers, queues and staging registers. The entries' clocks arrive
+about 25 ps after the reference register of the port budgets at FF (192 to 197 ps against 169 ps), so each of those
+paths needs some delay. On two pins read at FF, the repair after the tree left +24 ps with two buffers, and the
+repair after global routing added a third ahead of the pin's input buffer, which ends the paths at +35 to +44 ps.
+That third buffer looks like more than the paths need, and it was not looked into further. The grade's plan puts the
 hold buffers under 1.5% of the cell area, and route_24 misses that at 1.89%. The requirement's 10% is met. The cell
 area stays under the grade's goal of 16,500 um2 by 242 um2.
 
