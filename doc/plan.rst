@@ -168,8 +168,8 @@ for it to ride on:
   arriving register behind the last chunk of the range before it, or is at the head of the queue with its last chunk
   waiting. The word is loaded into the current-word register if the close comes in the cycle that it arrives, and is
   dropped otherwise. While that read is in flight, the current word still takes the next word's data when the chunk
-  cut moves on, together with its tag. This read is tried once a batch, so a missed guess costs the stager at most one write cycle, and
-  the next batch then reads word 0 itself.
+  cut moves on, together with its tag. This read is tried once a batch, so a missed guess costs the stager at most
+  one write cycle, and the next batch then reads word 0 itself.
 - An offset window reads one word further ahead after a close, for the next batch's first words, while the closed
   batch's last list still holds its two words. It does not read that far ahead all the time because every extra read
   takes a write cycle from the stager.

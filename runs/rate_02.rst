@@ -132,6 +132,29 @@ for 64, 16.09 and 16.13 for 16, 32.26 for 32, 33.96 and 34.35 for 33), the value
 33.65) and packed 128x8 (132.96, 103.9%). Five entries were tried in a scratch copy: value first 128x8 ran at 130.87
 and a scratch order like packed at 135.91, above the bound, so the port has six.
 
+Random probe
+------------
+
+A scratch probe (not committed) sent about 149,000 random back-to-back batches through the testbench's scoreboard on
+the RTL of ``bdfe6b2``: D = 1 to 4, every nullable combination, null and empty lists before a batch's last list,
+last lists that start in or straddle the next validity, value or offset word, schema changes, random ``tready`` and
+ingest gaps, in all seven orders. Every run passed. On ``240cdf1`` the same sets failed at a late last list. It then
+sent 3,360 random groups of eight batches in the value first, scattered and packed orders and held them to the rate
+bound. 59 were above 105% of the larger of the model's count and the beat count, none of them because of this
+round's changes (61 were above it with the bitmap fix alone, and no group ran more than 1% slower than there):
+
+- 18 groups hold most of their values under null lists, so their value beats need more cycles than the model and
+  the beat count give, two cycles a beat in the value window. All 18 run within 105% of twice their value beats,
+  and the interface's bound now counts them.
+- 10 groups skip more child lists at one depth than four times their model cycles, the deviation that the
+  interface already states.
+- 31 groups exceed the bound for other reasons, most by one to three cycles over a small model. A cut-down case at
+  D = 1 with nothing nullable (7 leaves, an empty list and 29 leaves, eight times in a batch, 16 batches) runs at
+  56.00 cycles a batch against 48 in the value first, interleaved and serial orders alike, and at 40 without the
+  empty list. One D = 3 batch (model 171, 87 beats, 60 of them value beats) ran at 208.00 in the scattered order and
+  at 171.00 in the others. Neither cause was traced. Both are listed in the design review's Deviations and stated in
+  the interface, and no test holds them.
+
 The workload is unchanged at 6,598 cycles (100.4% of the model) and 8.000 slots a cycle, and the start-up after idle
 is as the interface gives it. Not run: orders with gaps in the ingest stream, and groups whose batches have more
 other beats than value beats, which no order keeps two apart.

@@ -50,8 +50,9 @@ rate test's packed and value first orders still failed on that RTL (``runs/rate_
      - 96,123 / 16,258 um2 / 4.5%
 
 The cell area rose by 753 um2 against route_23, about 120 um2 of it in hold buffers and most of the rest in the two
-port entries' 1,194 flops and their clock gates. The hold repair after the tree found 2,247 failing endpoints (1,752 on the four-entry build) and added 1,910 buffers, and the
-repair after global routing added 1,744 more for 112 endpoints. Traced back from the final netlist, 1,530 of the
+port entries' 1,194 flops and their clock gates. The hold repair after the tree found 2,247 failing endpoints (1,752
+on the four-entry build) and added 1,910 buffers, and the repair after global routing added 1,744 more for 112
+endpoints. Traced back from the final netlist, 1,530 of the
 3,680 hold buffers lie on paths from the ``s_ingest_tdata`` pins and their input buffers, which now load six
 registers each, and the rest are spread over the readers, queues and staging registers. The entries' clocks arrive
 about 25 ps after the reference register of the port budgets at FF (192 to 197 ps against 169 ps), so each of those
