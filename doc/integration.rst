@@ -7,17 +7,20 @@ compacted leaf values to its encoder on two output streams. It is flat, in ASAP7
 and a register port on half that rate. The ports, registers and stream rules are in levelgen interface.
 
 Release 1.3 is the 1.2 GHz speed grade: a core clock of 833 ps at SS and a register port at 1,666 ps, so the chip's
-register bus runs at 600 MHz beside it. For the chip it changes the clock rates, the timing models and the power, and
-nothing else at the block's edge: the outline, the pin positions and their order, the supply pins and the port
-budgets are release 1.1's, the register map and every cycle at the ports are release 1.2's, and the hand-off LEF's
-outline, pins and supply pins must equal 1.1's. Inside, the output streams are driven from two-entry queues
-(levelgen plan, section Speed grade at 1.2 GHz), which the ports show only as the same cycles as before.
+register bus runs at 600 MHz beside it. For the chip it changes the clock rates, the timing models, the power and the
+ingest port's buffer, and nothing else at the block's edge: the outline, the pin positions and their order, the
+supply pins and the port budgets are release 1.1's, the register map and the stream rules are release 1.2's, and the
+hand-off LEF's outline, pins and supply pins must equal 1.1's. Inside, the output streams are driven from two-entry
+queues (levelgen plan, section Speed grade at 1.2 GHz), which the ports show only as the same cycles as before. The
+ingest port buffers six beats where release 1.2 buffered four, so ``s_ingest_tready`` can stay 1 for up to two more
+beats when the windows are busy, and the stager offers value beats ahead of the others (levelgen plan, section Ingest
+rate).
 
-Release 1.3 is not signed off, because no release run was made on its block. The sign-off command's whole run on
-the routed block route_23 (signoff_14) failed only on the pending row of the mutant score, which the run had read at
-its start, while the mutant check itself met both bars. Every other check passed. The layout figures below are
-release 1.3's, from route_23 and signoff_14, except where a row names release 1.1's route_11: the pin positions and
-supply straps, which the grade keeps equal to 1.1's.
+Release 1.3 is not signed off until a release run passes on its block. The sign-off command's whole run on the
+routed block route_24 (signoff_15) passed every check that applies, and the project's own checks passed with the
+starting utilization left open (59.69% against the specification's 53%). The layout figures below are release
+1.3's, from route_24 and signoff_15, except where a row names release 1.1's route_11: the pin positions and supply
+straps, which the grade keeps equal to 1.1's.
 Release 1.2 is commit ``79824a4``, release 1.1 ``e610ebe`` and release 1.0 ``a9fa14d``, and each builds and signs off
 from its own checkout, release 1.2's views by ``make eco-views`` there.
 
@@ -101,8 +104,8 @@ core edges. A register input that uses its 940 ps would then be captured one cor
 arrives.
 
 The timing models give the insertion delay from the ``clk`` pin to the block's clock sinks, at the least input slew,
-and the sign-off command counts a mean latency of 268.7 ps at SS with 25.9 ps of skew over the registers
-(signoff_14; release 1.1: 353.0 and 73.2 ps). The port budgets count from the mean clock arrival at our registers,
+and the sign-off command counts a mean latency of 277.7 ps at SS with 24.3 ps of skew over the registers
+(signoff_15; release 1.1: 353.0 and 73.2 ps). The port budgets count from the mean clock arrival at our registers,
 so the chip's tree must clock the NoC station's and the encoder's registers at about that time, or take the
 difference out of its share.
 
@@ -114,17 +117,17 @@ difference out of its share.
      - Latest sink (ps)
      - Run
    * - SS, 0.63 V, 100 C
-     - 220.8
-     - 292.4
-     - views of route_23 (signoff_14)
+     - 227.2
+     - 304.0
+     - views of route_24 (signoff_15)
    * - TT, 0.70 V, 25 C
-     - 163.7
-     - 229.0
-     - views of route_23 (signoff_14)
+     - 177.4
+     - 237.0
+     - views of route_24 (signoff_15)
    * - FF, 0.77 V, 0 C
-     - 131.0
-     - 195.5
-     - views of route_23 (signoff_14)
+     - 149.9
+     - 203.9
+     - views of route_24 (signoff_15)
 
 Both resets are synchronous, and levelgen interface, section Resets gives what each clears and when the ports come
 back.
@@ -219,8 +222,8 @@ M8 and M9 carry nothing but the grid. The 16 pairs are centred on the core, on t
 
 The static drop is limited to 3% of the 0.7 V supply (21 mV) on each rail, from the chip's supply down to the cells,
 and the block's grid and the chip's grid above the M9 pins share it. The sign-off command feeds each net over all of
-its M9 pins, so the chip must reach every strap. The drop was computed at 201.0 mW (TT, the workload's activity on
-the final netlist at 833 ps), about 287 mA at 0.7 V, of which the macros take 165.3 mW in the sign-off command's count
+its M9 pins, so the chip must reach every strap. The drop was computed at 203.1 mW (TT, the workload's activity on
+the final netlist at 833 ps), about 290 mA at 0.7 V, of which the macros take 165.2 mW in the sign-off command's count
 (see Estimates). Release 1.2 drew 176.1 mW at 941 ps, and release 1.0 199.1 mW before the clock gates.
 
 .. list-table::
@@ -235,15 +238,15 @@ the final netlist at 833 ps), about 287 mA at 0.7 V, of which the macros take 16
      - 11.8 mV (1.68%)
      - 9.2 mV (1.32%)
      - ``u_value_window.u_lane_1.u_macro`` (302.908, 64.464)
-     - route_23, sign-off ``ir`` (signoff_14)
+     - route_24, sign-off ``ir`` (signoff_15)
    * - VSS
-     - 12.6 mV (1.80%)
-     - 8.4 mV (1.20%)
+     - 12.7 mV (1.81%)
+     - 8.3 mV (1.19%)
      - ``u_value_window.u_lane_3.u_macro`` (332.716, 64.08)
-     - route_23, sign-off ``ir`` (signoff_14)
+     - route_24, sign-off ``ir`` (signoff_15)
 
 The plan aimed the block at about 2% and left the split to integration. Both rails stay within that aim, so the chip
-has at least 1.20% for its own grid, and the worst point lies at the east end of the value window, where the four
+has at least 1.19% for its own grid, and the worst point lies at the east end of the value window, where the four
 register files draw most of the block's current.
 
 Scan
@@ -260,25 +263,25 @@ inverted output and no link holds an inverter, so a chain of odd length inverts.
      - Flops each
      - ``scan_out`` against ``scan_in``
      - Run
-   * - 3, 6, 9, 12, 15
-     - 1,480
+   * - 1 to 15
+     - 1,554
      - the same
-     - route_23, ``make scan-flush`` (signoff_14)
-   * - 0, 1, 2, 4, 5, 7, 8, 10, 11, 13, 14
-     - 1,479
+     - route_24, ``make scan-flush`` (signoff_15)
+   * - 0
+     - 1,553
      - inverted
-     - route_23, ``make scan-flush`` (signoff_14)
+     - route_24, ``make scan-flush`` (signoff_15)
 
 ``test_mode`` holds the register clock's gate open, so ``clk_cfg`` follows every edge of ``clk`` and the register
-port's flops shift with the rest. ``scan_en`` is the test enable of the 197 functional clock gates, so in shift every
+port's flops shift with the rest. ``scan_en`` is the test enable of the 209 functional clock gates, so in shift every
 gated flop sees every edge too, and in capture each gate follows its functional enable. The register port's 66 flops
-lie together in chain 5, between flops on ``clk``. ``scan_en`` selects every flop's scan input and holds the chip,
+lie together in chain 6, between flops on ``clk``. ``scan_en`` selects every flop's scan input and holds the chip,
 write and read enables of all 17 macros at 0. The wrappers have no bypass, so in a capture cycle (``scan_en`` 0) the
 macros run as in function, and a pattern generator must take their outputs as unknown. In functional use both inputs
 must be 0.
 
 The scan flush of the routed netlist shifted a pattern through all 16 chains and saw the 34 macro enable pins stay at
-0 for 2,992 cycles (route_23). Shift timing at SS met with +5.47 ns and hold at FF with +8.4 ps (signoff_14, sign-off
+0 for 3,140 cycles (route_24). Shift timing at SS met with +5.45 ns and hold at FF with +9.0 ps (signoff_15, sign-off
 ``slack``).
 
 Memory BIST
@@ -314,7 +317,7 @@ interface, section Memory BIST. A run goes as follows.
      - the failing macros' bits
 
 The run takes 5,120 cycles of March C- on the 256-word macros and a few of pipeline. The testbench measures 5,131
-cycles of ``clk`` (4.27 us at 833 ps) from the register write to ``irq``, on the RTL and on the routed netlist of route_23,
+cycles of ``clk`` (4.27 us at 833 ps) from the register write to ``irq``, on the RTL and on the routed netlist of route_24,
 where all 17 macros passed. A stuck bit in any one macro fails exactly that macro's bit (``+test=bist_fault``). The
 run resets the datapath when it ends, because it has overwritten the memories. A soft reset written during a run
 waits until the run has ended.
@@ -389,41 +392,42 @@ figure.
    * - SRAM timing
      - The macros' views are typical only and serve SS and FF alike, with 0.90 and 1.10 derates on their arcs
        (218 ps access, 50 ps setup and hold). Every path through a macro is an estimate.
-     - signoff_14
+     - signoff_15
    * - SRAM power
      - The sign-off command adds the specification's figure at 1.2 GHz (4.6 mW for each ``fakeram_256x64``, 6.8 mW
        for each ``fakeram7_64x256``, 5.7 mW for each ``fakeregfile_128x64``) on top of each macro's Liberty power. The
-       macros then draw 165.3 mW against the specification's 93.6 mW, and the drop above is judged with that sum.
-     - route_23, sign-off ``power`` (signoff_14)
+       macros then draw 165.2 mW against the specification's 93.6 mW, and the drop above is judged with that sum.
+     - route_24, sign-off ``power`` (signoff_15)
    * - DRC
      - The deck ran on the sign-off command's sample of 109 of the die's 544 windows and found no violation in the
-       judged rules. 96,265 markers in 15 rules that stock blocks also break were not judged, and the SRAMs were taken
+       judged rules. 99,139 markers in 14 rules that stock blocks also break were not judged, and the SRAMs were taken
        as their LEF pins.
-     - signoff_14 on route_23
+     - signoff_15 on route_24
    * - LVS and antenna
      - ASAP7 has no LVS deck and no antenna rules. The GDS's metal was traced to the cells' pins.
-     - signoff_14
+     - signoff_15
    * - equivalence
      - The final netlist was proved equal to the RTL with ``scan_en`` and ``test_mode`` at 0 and without the scan
-       outputs: 695 outputs, the next states of 23,669 registers, the clocks and resets of 23,664 of them, and
+       outputs: 695 outputs, the next states of 24,863 registers, the clocks and resets of 24,858 of them, and
        2,509 macro inputs.
-     - signoff_14
+     - signoff_15
    * - scan
      - The flush ran without delays. No test patterns were generated and no fault coverage was measured. Capture at
        speed was not timed, since ``scan_en`` is constant in the functional and BIST modes, and the shift mode was
        not searched for crossings.
-     - route_23, signoff_14
+     - route_24, signoff_15
    * - static drop only
      - No dynamic drop or current density was judged.
-     - signoff_14
+     - signoff_15
    * - the cost model
-     - A batch after the block has been idle pays its start-up in full (levelgen interface, section Rate).
+     - A batch after the block has been idle pays its start-up in full, about 17 cycles at D = 1 to 32 at D = 4
+       with no nullable level and up to 42 with every level nullable (levelgen interface, section Rate).
        Null lists that skip more child lists at one depth than about four times the batch's model cycles run at that
        depth's offset write rate, 139% of the model in a chain of null lists at D = 4. levelgen design review,
        section Deviations gives both, and the mixed workload runs at 100.4% of the model.
      - ``+test=workload``
    * - SRAM clock lead
      - Each SRAM has a repeated clock branch that clocks it ahead of its registers at SS for hold at the macro
-       inputs: 28.0 ps on average at SS, from 12.3 to 39.2 ps, with no macro behind its registers. Hold at the
-       macros' inputs is met by 18.7 ps or more at FF.
-     - route_23 (``make clock-report``)
+       inputs: 25.7 ps on average at SS, from 16.0 to 36.4 ps, with no macro behind its registers. Hold at the
+       macros' inputs is met by 17.8 ps or more at FF.
+     - route_24 (``make clock-report``)
