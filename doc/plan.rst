@@ -374,10 +374,12 @@ Speed grade at 1.2 GHz
 
 The chip's faster bin runs its column-writer lanes at 1.2 GHz, so release 1.3 is this block at 833 ps at SS
 (0.63 V, 100 C), with hold at FF and the same uncertainties and derates. Its function is release 1.2's, with the
-counter clear and ``ID`` 0x4C47_0101, and every cycle that the testbench checks at the ports and registers stays as
-it was: the walker's step closes in one cycle, a value-window read reaches the value port in at most 6 cycles, and
-the workload run keeps its rate (7.835 slots a cycle) and its cost (100.8% of the model). The die, the pins and
-their order, the supply pins and the row plan are release 1.1's, so the chip swaps views without replanning.
+counter clear and ``ID`` 0x4C47_0101. The walker's step closes in one cycle and a value-window read reaches the value
+port in at most 6 cycles, as before. The grade's later changes to the readers, the windows and the stager (sections
+Look-ahead readers and Ingest rate) run back-to-back batches at the model's cost, so the workload runs at 8.000 slots
+a cycle and 100.4% of the model (release 1.2: 7.835 and 100.8%), and the ingest port holds six beats (release 1.2:
+four). The die, the pins and their order, the supply pins and the row plan are release 1.1's, so the chip swaps
+views without replanning.
 
 The port budgets are absolute, so the 108 ps that the shorter period takes come out of the block's side of every
 port path and out of every register-to-register path (section Timing budgets). Release 1.2's RTL placed at 833 ps
