@@ -16,7 +16,7 @@ ingest port buffers six beats where release 1.2 buffered four, so ``s_ingest_tre
 beats when the windows are busy, and the stager offers value beats ahead of the others (levelgen plan, section Ingest
 rate).
 
-Release 1.3 is not signed off until a release run passes on its block. The sign-off command's whole run on the
+The release run signoff_16 of the sign-off command passed on route_24's block. The sign-off command's whole run on the
 routed block route_24 (signoff_15) passed every check that applies, and the project's own checks passed with the
 starting utilization left open (59.69% against the specification's 53%). The layout figures below are release
 1.3's, from route_24 and signoff_15, except where a row names release 1.1's route_11: the pin positions and supply

@@ -63,4 +63,4 @@ for this RTL. Survivor 106 was already listed in ``runs/mutants_05.rst``, and no
 them in this round.
 
 The cell area and power rose with the six port entries and their hold buffers (``runs/route_24.rst``) and stay
-within the grade's goals. A release run (``--release``) of the command on the same block followed this one.
+within the grade's goals. The release run signoff_16 (``--release``) of the command on the same block followed this one and passed.
