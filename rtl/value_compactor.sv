@@ -254,8 +254,9 @@ module value_compactor
   end
 
   // Window reads. A macro that needs two rows for the head group reads the
-  // lower one in the tick before, either for the previous group or in an
-  // extra tick of its own, and the select takes that row from the previous
+  // lower one in the tick before, for the previous group, in a tick in which
+  // no group goes, or in an extra tick of its own, and the select takes that
+  // row from the previous
   // read register. Reuse needs the earlier read to be no older than one tick
   // that the port counted, or the value could start the select a cycle late.
   //
@@ -291,12 +292,23 @@ module value_compactor
   assign head_from_incoming = pop ? (queue_count == 2'd1) : (queue_count == 2'd0);
   assign gap_clear_next = (gap == 3'd0) && !counted;
 
+  // A tick in which no head group goes, as after a walker step without a
+  // group, reads the lower row of each macro that the next head needs twice.
+  // It reads a row of the last tick again, or a new row once the head's rows
+  // are written. Such a group would otherwise split and hold the walker.
+  logic [3:0] early_read;
+  logic [3:0] early_needed;
+
+  assign early_needed = queue_valid[0] ? (READ_AHEAD ? queue[0].needed : queue[0].both)
+                                       : (READ_AHEAD ? incoming.needed : incoming.both);
+
   always_comb begin
     for (int m = 0; m < 4; m++) begin
       logic [2:0] high_meets_row;
       logic [2:0] last_meets_row;
       logic high_meets_next;
       logic last_meets_incoming;
+      logic last_meets_head;
       for (int o = 0; o < 3; o++) begin
         high_meets_row[o] = queue[0].high_row[m] == incoming_rows[o][6:0];
         last_meets_row[o] = last_row[m] == incoming_rows[o][6:0];
@@ -304,8 +316,11 @@ module value_compactor
       high_meets_next = head_from_incoming ? high_meets_row[incoming.low_offset[m]]
                                            : (queue[0].high_row[m] == queue[1].low_row[m]);
       last_meets_incoming = last_read[m] && last_meets_row[incoming.low_offset[m]];
+      last_meets_head = last_read[m] && (last_row[m] == queue[0].low_row[m]);
+      early_read[m] = tick && !clear && early_needed[m]
+                      && (queue_valid[0] ? (last_meets_head || written_now[0]) : (push && last_meets_incoming));
       if (tick) begin
-        low_ready_next[m] = tick_read[m] && (split || read_ahead[m] || high_meets_next);
+        low_ready_next[m] = head_go ? (tick_read[m] && (split || read_ahead[m] || high_meets_next)) : early_read[m];
       end else if (head_from_incoming) begin
         low_ready_next[m] = gap_clear_next && last_meets_incoming;
       end else begin
@@ -332,7 +347,7 @@ module value_compactor
                                     & {4{queue_valid[1] & queue_written[1]}}) : 4'd0;
 
   always_comb begin
-    tick_read = '0;
+    tick_read = early_read;
     if (head_go) begin
       if (split) begin
         tick_read = READ_AHEAD ? queue[0].needed : queue[0].both;
@@ -341,7 +356,9 @@ module value_compactor
       end
     end
     for (int m = 0; m < 4; m++) begin
-      if (split) begin
+      if (!head_go) begin
+        tick_row[m] = queue_valid[0] ? queue[0].low_row[m] : last_row[m];
+      end else if (split) begin
         tick_row[m] = queue[0].low_row[m];
       end else if (read_ahead[m]) begin
         tick_row[m] = queue[1].low_row[m];
