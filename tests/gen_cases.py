@@ -665,6 +665,38 @@ def rate_set(rng):
             for entry in entries:
                 entry.name = name
             check_value_gap(name, entries)
+
+    # Leaves after an empty or null list, twelve back to back from idle
+    # These groups come last so that the cases above keep their random draws. Across a batch boundary the header and
+    # offset beats put the value beats up to five apart, which these batches can take because their value beats are
+    # written in fewer cycles than the walk takes.
+    def after_gaps(lead, gap):
+        rows = []
+        for _ in range(8):
+            rows += [values(rng, lead), gap, values(rng, 29)]
+        return rows
+
+    chains = []
+    for lead in (7, 8):
+        chains.append((Schema(1), after_gaps(lead, []), f"8x({lead},[],29)"))
+    for lead in (7, 8):
+        chains.append((Schema(1, (True,)), after_gaps(lead, None), f"8x({lead},null,29)"))
+    for lead in (7, 8):
+        chains.append((Schema(2), [after_gaps(lead, [])], f"8x({lead},[],29)"))
+    for order in ("serial", "interleaved"):
+        for schema, rows, shape in chains:
+            group += 1
+            name = f"{schema!r} {shape} {order}"
+            if len(name) > 32 or name in names:
+                raise AssertionError(f"{name}: longer than 32 characters or not unique")
+            names.add(name)
+            batch = Batch(schema, rows, name=name, seed=rng.getrandbits(32))
+            entries = [cases.add(batch, order, CHAINED if copy else 0, group=group, rng=rng) for copy in range(12)]
+            beats = [kind for kind, _, _ in entries[0].beats]
+            if max(len(beats), 2 * beats.count(model.KIND_VALUES)) >= entries[0].result.cycles:
+                raise AssertionError(f"{name}: the model's {entries[0].result.cycles} cycles do not bound the batch")
+            if model.value_beat_gap(entries[0].beats) > 2:
+                raise AssertionError(f"{name}: value beats {model.value_beat_gap(entries[0].beats)} apart")
     return cases
 
 
