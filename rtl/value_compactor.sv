@@ -292,15 +292,14 @@ module value_compactor
   assign head_from_incoming = pop ? (queue_count == 2'd1) : (queue_count == 2'd0);
   assign gap_clear_next = (gap == 3'd0) && !counted;
 
-  // A tick in which no head group goes, as after a walker step without a
-  // group, reads the lower row of each macro that the next head needs twice.
-  // It reads a row of the last tick again, or a new row once the head's rows
-  // are written. Such a group would otherwise split and hold the walker.
+  // A tick in which the head group waits for its rows, as after a walker
+  // step without a group, reads the lower row of each macro that the head
+  // needs twice once those rows are written. The head then leaves in one tick
+  // where it would otherwise split and hold the walker.
   logic [3:0] early_read;
-  logic [3:0] early_needed;
 
-  assign early_needed = queue_valid[0] ? (READ_AHEAD ? queue[0].needed : queue[0].both)
-                                       : (READ_AHEAD ? incoming.needed : incoming.both);
+  assign early_read = {4{tick & ~clear & queue_valid[0] & written_now[0]}}
+                      & (READ_AHEAD ? queue[0].needed : queue[0].both);
 
   always_comb begin
     for (int m = 0; m < 4; m++) begin
@@ -308,7 +307,6 @@ module value_compactor
       logic [2:0] last_meets_row;
       logic high_meets_next;
       logic last_meets_incoming;
-      logic last_meets_head;
       for (int o = 0; o < 3; o++) begin
         high_meets_row[o] = queue[0].high_row[m] == incoming_rows[o][6:0];
         last_meets_row[o] = last_row[m] == incoming_rows[o][6:0];
@@ -316,9 +314,6 @@ module value_compactor
       high_meets_next = head_from_incoming ? high_meets_row[incoming.low_offset[m]]
                                            : (queue[0].high_row[m] == queue[1].low_row[m]);
       last_meets_incoming = last_read[m] && last_meets_row[incoming.low_offset[m]];
-      last_meets_head = last_read[m] && (last_row[m] == queue[0].low_row[m]);
-      early_read[m] = tick && !clear && early_needed[m]
-                      && (queue_valid[0] ? (last_meets_head || written_now[0]) : (push && last_meets_incoming));
       if (tick) begin
         low_ready_next[m] = head_go ? (tick_read[m] && (split || read_ahead[m] || high_meets_next)) : early_read[m];
       end else if (head_from_incoming) begin
@@ -356,9 +351,7 @@ module value_compactor
       end
     end
     for (int m = 0; m < 4; m++) begin
-      if (!head_go) begin
-        tick_row[m] = queue_valid[0] ? queue[0].low_row[m] : last_row[m];
-      end else if (split) begin
+      if (split || !head_go) begin
         tick_row[m] = queue[0].low_row[m];
       end else if (read_ahead[m]) begin
         tick_row[m] = queue[1].low_row[m];
