@@ -683,21 +683,57 @@ def rate_set(rng):
         chains.append((Schema(1, (True,)), after_gaps(lead, None), f"8x({lead},null,29)"))
     for lead in (7, 8):
         chains.append((Schema(2), [after_gaps(lead, [])], f"8x({lead},[],29)"))
-    for order in ("serial", "interleaved"):
-        for schema, rows, shape in chains:
-            group += 1
-            name = f"{schema!r} {shape} {order}"
-            if len(name) > 32 or name in names:
-                raise AssertionError(f"{name}: longer than 32 characters or not unique")
-            names.add(name)
-            batch = Batch(schema, rows, name=name, seed=rng.getrandbits(32))
-            entries = [cases.add(batch, order, CHAINED if copy else 0, group=group, rng=rng) for copy in range(12)]
-            beats = [kind for kind, _, _ in entries[0].beats]
-            if max(len(beats), 2 * beats.count(model.KIND_VALUES)) >= entries[0].result.cycles:
-                raise AssertionError(f"{name}: the model's {entries[0].result.cycles} cycles do not bound the batch")
-            if model.value_beat_gap(entries[0].beats) > 2:
-                raise AssertionError(f"{name}: value beats {model.value_beat_gap(entries[0].beats)} apart")
+
+    def send_chains(chains, odd_length=None):
+        nonlocal group
+        for order in ("serial", "interleaved"):
+            for schema, rows, shape in chains:
+                group += 1
+                name = f"{schema!r} {shape} {order}"
+                if len(name) > 32 or name in names:
+                    raise AssertionError(f"{name}: longer than 32 characters or not unique")
+                names.add(name)
+                batch = Batch(schema, rows, name=name, seed=rng.getrandbits(32))
+                if odd_length:
+                    check_odd_lanes(batch, odd_length)
+                entries = [cases.add(batch, order, CHAINED if copy else 0, group=group, rng=rng)
+                           for copy in range(12)]
+                beats = [kind for kind, _, _ in entries[0].beats]
+                if max(len(beats), 2 * beats.count(model.KIND_VALUES)) >= entries[0].result.cycles:
+                    raise AssertionError(f"{name}: the model's {entries[0].result.cycles} cycles do not bound the "
+                                         "batch")
+                if model.value_beat_gap(entries[0].beats) > 2:
+                    raise AssertionError(f"{name}: value beats {model.value_beat_gap(entries[0].beats)} apart")
+
+    send_chains(chains)
+
+    # Leaves after a null list over leaves and after a descent, twelve back to back from idle
+    # The null list skips 4 leaves and the D = 2 rows alternate 7 and 29 leaves, so every list of 29 starts at lane 3
+    # or 7 and its first group needs both value rows of one macro right after a walker step that sends no group.
+    rows = []
+    for _ in range(8):
+        rows += [values(rng, 7), Null(values(rng, 4)), values(rng, 29)]
+    chains = [(Schema(1, (True,)), rows, "8x(7,n(4),29)")]
+    rows = []
+    for _ in range(8):
+        rows += [[values(rng, 7)], [values(rng, 29)]]
+    chains.append((Schema(2), rows, "8x([7],[29])"))
+    send_chains(chains, odd_length=29)
     return cases
+
+
+def check_odd_lanes(batch, length):
+    """Refuse a batch in which an innermost list of this many leaves starts at an even lane of a value row, a lane
+    being the leaf index modulo 8."""
+    depth = batch.schema.depth - 1
+    offsets = batch.columns.offsets[depth]
+    starts = [start - offsets[0] for start, end, valid in zip(offsets, offsets[1:], batch.columns.validity[depth])
+              if valid and end - start == length]
+    if not starts:
+        raise AssertionError(f"{batch.name}: no list of {length} leaves")
+    even = [start for start in starts if start % 2 == 0]
+    if even:
+        raise AssertionError(f"{batch.name}: lists of {length} leaves start at even lanes (leaves {even})")
 
 
 def short_name(name):
