@@ -433,8 +433,7 @@ Back-to-back batches run within 105% of the requirement's cost, or of their beat
 where that is larger, in the interleaved, value first, scattered and packed orders (``+test=rate``,
 ``runs/rate_02.rst``). Most groups run at the cost exactly, and the densest, 128 lists of 8 with offset beats two
 beats apart, at 103.9%. The mixed workload runs at 100.4% of the cost.
-The costs below remain outside the rule, and the interface states each of them. The last one was found by a
-scratch probe of random back-to-back groups (``runs/rate_02.rst``) and has no test that holds it.
+The costs below remain outside the rule, and the interface states each of them.
 
 .. list-table::
    :header-rows: 1
@@ -449,10 +448,6 @@ scratch probe of random back-to-back groups (``runs/rate_02.rst``) and has no te
      - the batch runs at that depth's offset write rate, 16 offsets in 4 cycles; 139% of the model in a chain of
        null lists at D = 4 with live ingest
      - each 256 x 64 offset macro writes two offsets a cycle, and skipped offsets must still be written
-   * - A list of leaves after an empty or null list that follows a list ending inside a value row, at D = 1
-     - up to one cycle for each such list; 7 leaves, an empty list and 29 leaves, eight times in a batch, run at 56
-       cycles against the model's 48 in every order, as they did before the value-first offer (``240cdf1``)
-     - not traced
 
 The walker's step also differs from the plan in where the 32-bit compare sits. The readers compare each list's offsets
 when they read them and hand the walker last-child and last-chunk flags, so the step itself is a choice among four

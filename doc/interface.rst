@@ -281,27 +281,24 @@ Rate
 ----
 
 One walker cycle is spent on each null list, each empty list, and each descent into a non-empty list that is not
-innermost; an innermost list of n leaves takes ceil(n / ``SLOTS``) cycles, its descent folded into the first. Pops are free.
-The model's cycle count of a batch is the sum of these. A batch also takes a start-up, which overlaps the previous
-batch when the batches come back to back. A batch's close takes no cycle of its own, so back-to-back batches run
-within 105% of the largest of the model's count, the batch's beat count and twice its value beats, at every depth and
-nullability, when the ingest beats come in an order that keeps the walk fed. No two value beats may be offered more
-than two cycles apart, across batch boundaries too, and each offset or validity beat must be offered before every
-value beat that holds a leaf which the walk reaches after the first list or leaf that the beat describes. The value
-window writes a beat in two cycles, which is the walk's own rate, so the ingest cannot run ahead of the walk, and
-cycles that the walk spends waiting for a late offset or validity beat are not made up. The beat count bounds short
-batches because the ingest port takes at most one beat a cycle, and the value beats bound batches whose values lie
-mostly under null lists. One shape is known to exceed this bound. A list of leaves that follows an empty or null
-list, after a list that ends inside a value row, can cost one cycle more at D = 1 (7 leaves, an empty list and 29
-leaves, eight times in a batch, run at 116.7% of the model). Two costs lie outside the model. The start-up is
-paid in full after the block has been idle. The ports then show it from the edge that accepts the header to the edge
-that accepts the batch's first level beat. For a batch of one row with one list at every depth and one leaf, whose
-segments follow the header one beat a cycle (offsets, then validity, then leaf validity, then values), it is about 17
-cycles at D = 1, 22 at D = 2, 27 at D = 3 and 32 at D = 4 for a schema with no nullable level, and up to 10 cycles
-more with nullable levels (22, 28, 35 and 42 with every level nullable). A batch whose null lists skip more
-child lists at one depth than about four times its model cycles runs at that depth's offset write rate (16 offsets
-in 4 cycles), because its offsets cannot be written faster than they are skipped. ``SLOTS`` is 8
-(``levelgen_pkg``). The level port carries at most 8 pairs a beat, so the rate inside innermost lists is
+innermost; an innermost list of n leaves takes ceil(n / ``SLOTS``) cycles, its descent folded into the first. Pops are
+free. The model's cycle count of a batch is the sum of these. A batch also takes a start-up, which overlaps the
+previous batch when the batches come back to back. A batch's close takes no cycle of its own, so back-to-back batches
+run within 105% of the largest of the model's count, the batch's beat count and twice its value beats, at every depth
+and nullability, when the ingest beats come in an order that keeps the walk fed. No two value beats may be offered more
+than two cycles apart, across batch boundaries too, and each offset or validity beat must be offered before every value
+beat that holds a leaf which the walk reaches after the first list or leaf that the beat describes. The value window
+writes a beat in two cycles, which is the walk's own rate, so the ingest cannot run ahead of the walk, and cycles that
+the walk spends waiting for a late offset or validity beat are not made up. The beat count bounds short batches because
+the ingest port takes at most one beat a cycle, and the value beats bound batches whose values lie mostly under null
+lists. Two costs lie outside the model. The start-up is paid in full after the block has been idle. The ports then show
+it from the edge that accepts the header to the edge that accepts the batch's first level beat. For a batch of one row
+with one list at every depth and one leaf, whose segments follow the header one beat a cycle (offsets, then validity,
+then leaf validity, then values), it is about 17 cycles at D = 1, 22 at D = 2, 27 at D = 3 and 32 at D = 4 for a schema
+with no nullable level, and up to 10 cycles more with nullable levels (22, 28, 35 and 42 with every level nullable). A
+batch whose null lists skip more child lists at one depth than about four times its model cycles runs at that depth's
+offset write rate (16 offsets in 4 cycles), because its offsets cannot be written faster than they are skipped.
+``SLOTS`` is 8 (``levelgen_pkg``). The level port carries at most 8 pairs a beat, so the rate inside innermost lists is
 min(``SLOTS``, 8) leaf slots a cycle.
 
 Errors

@@ -194,24 +194,28 @@ Value path
 
 The value compactor reads the rows of each leaf group from the value window as the group leaves its queue. Each of the
 four macros holds two lanes of every row and has its own read port, so a group of up to eight slots needs at most two
-rows of any macro. A macro that needs two rows reads the lower one in the tick before, either for the previous group
-or in an extra tick of its own, and the select takes that row from the previous read register. The select picks up to
-``SLOTS`` present values from the 16 lanes of the current and the previous read in one step, which does both the lane
-alignment and the null compaction. The packer sends its beat when it is full, at the end of a batch, or when its
-oldest value would otherwise reach the port more than 6 cycles after its first read. An assertion in the value path
-checks the age of every value.
+rows of any macro. A macro that needs two rows reads the lower one in the tick before, for the previous group, in a
+tick in which the group waits at the head of the queue, or in an extra tick of its own, and the select takes that row
+from the previous read register. The select picks up to ``SLOTS`` present values from the 16 lanes of the current and
+the previous read in one step, which does both the lane alignment and the null compaction. The packer sends its beat
+when it is full, at the end of a batch, or when its oldest value would otherwise reach the port more than 6 cycles
+after its first read. An assertion in the value path checks the age of every value.
 
 A macro's read data are valid only in the cycle after a read, as in the kit's models, and are unknown after any cycle
 without one. The read register takes a macro's word only in the cycle after a read of it. The compactor's pipeline
 moves in every cycle (a tick) except while the output queue holds two beats. In those stall cycles it reads the rows of
 the last tick again, so that the read register finds the same word at the macro outputs in the first tick after the
-stall. A value's age counts from its first read, so the repeated reads of a stall do not reset it. The compactor reads
-nothing in a tick without a group.
+stall. A value's age counts from its first read, so the repeated reads of a stall do not reset it.
+
+A group that reaches an empty queue, as after a walker step without a group (an empty or null list, a descent), waits
+at least one tick at the head, since the queue learns a cycle after the group arrives that its rows are written. In that tick
+the compactor reads the group's lower rows of the macros that it needs twice, once they are written, so the group
+leaves in the next tick without an extra one. The compactor reads nothing in a tick without a group.
 
 Take a list of 24 present leaves that starts at lane 3 of row r. Its three groups need rows r and r + 1, then r + 1
 and r + 2, then r + 2 and r + 3. Macro 1 holds lanes 2 and 3 and needs two rows for every group. The first group
-takes an extra tick in which macro 1 reads row r alone, and each later group finds its lower row of macro 1 in the
-read for the group before.
+enters an empty queue, and in the tick in which it waits there macro 1 reads row r alone. Each later group finds its
+lower row of macro 1 in the read for the group before.
 
 ===== ============ ============= ============= ============ =============== ===============
 cycle window read  macro outputs read register select       packer          output queue

@@ -71,6 +71,10 @@ Runs
        with a value beat right after the header and then in every second beat, and once with the other beats put
        at random into the gaps between value beats. Groups with at least five offset beats at one depth come a third
        time with the other beats in segment order, one in each gap, so their offset beats are two beats apart.
+       Last come lists of 7 or 8 leaves, an empty list, a null list or a null list over 4 leaves, and 29 leaves,
+       eight times in a batch at D = 1 and in one row at D = 2, and D = 2 rows of one list alternating 7 and 29
+       leaves, so that each list of 29 starts at an odd lane after a walker step without a group. Each comes twelve
+       times in the serial and in the interleaved order, held to the model's cycles.
      - R6, R9, R12, R16, the errors, ``first_repetition`` above D, the rate back to back
    * - ``+test=resets``, seeds 1, 3, 4, 13 and 15
      - The resets, listed in the next section
