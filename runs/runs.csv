@@ -68,3 +68,6 @@ place_12,941f691,six-entry port buffer,90717,15568.1,24863,5.3,60.3,26.0,0.0,,,,
 route_24,941f691,six-entry port buffer to GDS (four threads),96123,16258.0,24863,4.5,,42.3,0.0,9.1,184,0,route_24.rst
 signoff_15,bdfe6b2 (route_24),whole sign-off with --record on route_24: SIGNOFF PASS with 29 passed and make signoff PASS,96123,16258.0,24863,4.5,,41.0,0.0,9.0,184,0,signoff_15.rst
 signoff_16,bdfe6b2 (route_24),release run (--release) of the command on signoff_15's build: SIGNOFF PASS with 30 passed,96123,16258.0,24863,4.5,,41.0,0.0,9.0,184,0,signoff_16.rst
+place_13,8cea54f,first form of the compactor's early read (routed to GDS and not signed off),90516,15775.9,24863,6.9,60.7,21.3,0.0,,,,route_25.rst
+place_14,759772e,compactor's early read,91059,15849.6,24863,4.2,60.9,33.2,0.0,,,,route_25.rst
+route_25,759772e,compactor's early read to GDS (four threads),93745,16127.9,24863,4.6,,47.7,0.0,7.3,188,0,route_25.rst
