@@ -426,13 +426,49 @@ The review found no fault for a null last inner list at D = 2, or for an empty l
 with nothing nullable. Soft resets and error halts in the cycle of a close, schema and depth changes between
 back-to-back batches, and a next segment that wraps a window's ring were not worked through.
 
+Review of the compactor's early read (release 1.3)
+--------------------------------------------------
+
+The value compactor's early read (``759772e``) was reviewed from levelgen plan, section Value path, the interface and
+the change, with scratch simulations of 18 random sets of 150 batches in six orders, with ingest gaps and random
+``tready``, and of shapes chosen to make early reads common. The review found the change sound: no early read touched
+a row that was unwritten or already released, at batch boundaries and at the ring's wrap included, ``a_low_ready``
+and the age assertions held, and a clear right after an early read left no trace. It found one older fault, which
+the change neither causes nor mends.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 78 16
+
+   * - Id
+     - Finding
+     - Severity
+   * - V1
+     - A leaf group queued two laps of the value window's ring ahead of the release pointer is taken as written and
+       reads another batch's row, so wrong values leave the value port.
+     - high
+
+**V1.** The compactor numbers value-window rows with 8 bits, two laps of the 128-row ring, and decides that a
+group's rows are written by measuring them from the release pointer. Take D = 1 with the list nullable and three
+batches back to back, repeated: Y with 126 lists of 8 values and a null list over its last 16 leaves, Z with one
+null list over all 1,024 leaves, and A with a null list over 1,015 leaves and a list of 9 values in rows 126 and 127.
+With random ``tready`` on the value port, Y's rows are still held when the walker has skipped Z and A's last list
+comes to the queue 256 rows ahead of the release pointer, before its rows are written. The test sees those rows as
+written, and A's first values come out as Y's values under its null list (batch 80 of 180 in one run). The release
+1.3 RTL before the early read (``6b4a1ee``) fails the same way, and with ``tready`` held high the same batches pass.
+No assertion sees it, since ``a_written`` uses the same 8-bit arithmetic. A fix must either carry the lap from the
+walker to the queue with enough bits, or stop the walker from giving out a group more than a lap ahead of the
+release pointer. Neither was made in this round.
+
+Covered by: nothing in the bench yet. The case was run only in scratch simulations.
+
 Deviations
 ----------
 
 Back-to-back batches run within 105% of the requirement's cost, or of their beat count or twice their value beats
-where that is larger, in the interleaved, value first, scattered and packed orders (``+test=rate``,
-``runs/rate_02.rst``). Most groups run at the cost exactly, and the densest, 128 lists of 8 with offset beats two
-beats apart, at 103.9%. The mixed workload runs at 100.4% of the cost.
+where that is larger, in the serial, interleaved, value first, scattered and packed orders (``+test=rate``,
+``runs/rate_02.rst``, ``runs/rate_03.rst``). Most groups run at the cost exactly, and the densest, 128 lists of 8
+with offset beats two beats apart, at 103.9%. The mixed workload runs at 100.4% of the cost.
 The costs below remain outside the rule, and the interface states each of them.
 
 .. list-table::
