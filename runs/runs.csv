@@ -71,3 +71,4 @@ signoff_16,bdfe6b2 (route_24),release run (--release) of the command on signoff_
 place_13,8cea54f,first form of the compactor's early read (routed to GDS and not signed off),90516,15775.9,24863,6.9,60.7,21.3,0.0,,,,route_25.rst
 place_14,759772e,compactor's early read,91059,15849.6,24863,4.2,60.9,33.2,0.0,,,,route_25.rst
 route_25,759772e,compactor's early read to GDS (four threads),93745,16127.9,24863,4.6,,47.7,0.0,7.3,188,0,route_25.rst
+signoff_17,1b23cd5 (route_25),whole sign-off with --record on route_25: SIGNOFF PASS with 28 passed and make signoff PASS,93745,16127.9,24863,4.6,,55.7,0.0,7.2,188,0,signoff_17.rst
