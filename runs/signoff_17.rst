@@ -1,5 +1,5 @@
 signoff_17: the whole sign-off on route_25's block, writing the record
-=====================================================================
+======================================================================
 
 signoff_17 is ``make signoff SIGNOFF_ARGS=--record THREADS=4`` on a clean clone of ``1b23cd5`` with an empty build
 folder, at 4 threads for the flow and ``-j 4`` for the sign-off command, on CPUs 7 to 14. It rebuilt route_25's
