@@ -846,6 +846,27 @@ def ring_set(rng):
     return cases
 
 
+def lap_set():
+    """D = 1 triples of batches that each fill one lap of the value ring with 1,024 leaves. Y sends 1,008 values, Z
+    none because a null list holds all of its leaves, and A sends nine at the end of its lap. Every leaf holds a tag
+    for its batch, the triple and its leaf index, so a value read from the wrong row shows whose row it was."""
+    cases = CaseSet("lap")
+    schema = Schema(1, (True,), False)
+
+    def tagged(tag, triple, first, count):
+        return [tag << 24 | triple << 16 | index for index in range(first, first + count)]
+
+    for triple in range(4):
+        chained = CHAINED if triple else 0
+        rows = [tagged(0xBB, triple, 8 * row, 8) for row in range(126)] + [Null(tagged(0xEE, triple, 1008, 16))]
+        cases.add(Batch(schema, rows, name=f"lap {triple} Y 126x8, null over 16"), "serial", chained)
+        rows = [Null(tagged(0xDD, triple, 0, 1024))]
+        cases.add(Batch(schema, rows, name=f"lap {triple} Z null over 1024"), "serial", CHAINED)
+        rows = [Null(tagged(0xCC, triple, 0, 1015)), tagged(0xAA, triple, 1015, 9)]
+        cases.add(Batch(schema, rows, name=f"lap {triple} A null over 1015, 9"), "serial", CHAINED)
+    return cases
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default=str(ROOT / "tests" / "cases"), help="folder for the case files")
@@ -862,6 +883,7 @@ def main():
         workload_set(random.Random(7)),
         rate_set(random.Random(8)),
         ring_set(random.Random(9)),
+        lap_set(),
     ]
     for cases in sets:
         cases.write(folder)
