@@ -35,7 +35,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=directed,ring_wrap", "+test=random +seed=1", "+test=random +seed=2",
+    "plusargs": ["+test=directed,ring_wrap,value_lap", "+test=random +seed=1", "+test=random +seed=2",
                  "+test=phase,empty,malformed,rate,counter_clear",
                  "+test=resets", "+test=resets +seed=3", "+test=resets +seed=4", "+test=resets +seed=13",
                  "+test=resets +seed=15", "+test=bist",

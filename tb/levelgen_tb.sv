@@ -145,6 +145,7 @@ module levelgen_tb;
   int period_ps;
   int cycle_limit;
   int errors;
+  int failure_limit;
 
   // Case data
   logic [519:0] beat_memory [MAX_BEATS];
@@ -177,7 +178,9 @@ module levelgen_tb;
   int drive_batch;
   int unsigned random_drive;
 
-  // Output ready
+  // Output ready: 0 always, 1 random drops and stalls on both ports, or the value port alone paced by value_lap
+  localparam int READY_VALUE_FIFTH = 2;
+  localparam int READY_VALUE_RANDOM = 3;
   int ready_mode;
   int unsigned random_level;
   int unsigned random_value;
@@ -309,7 +312,7 @@ module levelgen_tb;
       $display("BENCH FAIL");
     end
     $error("%s", message);
-    if (errors >= 8) begin
+    if (errors >= failure_limit) begin
       $finish;
     end
   endtask
@@ -970,11 +973,11 @@ module levelgen_tb;
     record_tally();
 
     // Output ready, with single-cycle drops and longer stalls in the random mode
-    if (ready_mode != 0 && level_hold == 0) begin
+    if (ready_mode == 1 && level_hold == 0) begin
       random_level = shuffle(random_level);
       level_hold = ready_hold(random_level);
     end
-    if (ready_mode != 0 && value_hold == 0) begin
+    if (ready_mode == 1 && value_hold == 0) begin
       random_value = shuffle(random_value);
       value_hold = ready_hold(random_value);
     end
@@ -983,6 +986,14 @@ module levelgen_tb;
     end
     level_ready = level_hold == 0 && level_admits();
     value_ready = value_hold == 0 && value_admits();
+
+    // Value port alone, one cycle in five
+    if (ready_mode == READY_VALUE_FIFTH) begin
+      value_ready = value_ready && cycle % 5 == 0;
+    end else if (ready_mode == READY_VALUE_RANDOM) begin
+      random_value = shuffle(random_value);
+      value_ready = value_ready && random_value % 1000 < 200;
+    end
     if (level_hold > 0) begin
       level_hold--;
     end
@@ -1461,6 +1472,29 @@ module levelgen_tb;
       fail($sformatf("ring_wrap: %0d of %0d stalls were placed", stalls_placed, stalls));
     end
     $display("ring_wrap: %0d stalls placed around ring crossings", stalls_placed);
+  endtask
+
+  // Value rows two laps ahead of the rows being read. Each triple is a batch of values, a batch whose 1,024 leaves
+  // all lie under a null list, and a batch whose nine values end its lap, back to back while the value port takes a
+  // beat in one cycle of five, first regularly and then, from a fresh reset, at random. Every value of a wrong batch
+  // is reported, so each part gets its own allowance of 64 failures and the random part runs even when the regular
+  // one has failed.
+  task automatic test_value_lap();
+    int errors_at_start;
+    load_cases("lap");
+    for (int part = 0; part < 2; part++) begin
+      errors_at_start = errors;
+      failure_limit = errors + 64;
+      rewind_at_reset = 1'b1;
+      start_block();
+      ready_mode = part == 0 ? READY_VALUE_FIFTH : READY_VALUE_RANDOM;
+      run_batches(0, batch_count - 1, 40000);
+      check_counters("value_lap");
+      check_quiet("value_lap");
+      $display("value_lap: %s, %0d batches, %0d values, %0d failures", part == 0 ? "value tready one cycle in five"
+               : "value tready at random, one cycle in five", batch_count, count_values, errors - errors_at_start);
+    end
+    failure_limit = 8;
   endtask
 
   task automatic test_random();
@@ -3423,6 +3457,7 @@ module levelgen_tb;
     case (name)
       "directed": test_directed();
       "ring_wrap": test_ring_wrap();
+      "value_lap": test_value_lap();
       "random": test_random();
       "empty": test_empty();
       "malformed": test_malformed();
@@ -3466,6 +3501,7 @@ module levelgen_tb;
     // The phase test starts cfg_phase on the other parity from power-up
     parity = tests[0] == "phase" ? 1 : 0;
     errors = 0;
+    failure_limit = 8;
     cycle = 0;
     cycle_limit = 0;
     cfg_phase = parity[0];
