@@ -64,9 +64,9 @@ module depth_walker
   output logic [3:0] step_definition,
   output logic [3:0] step_null_definition,
   output logic [SLOTS-1:0] step_present,
-  output logic [10:0] step_address,
+  output logic [VALUE_ADDRESS_BITS-1:0] step_address,
   output logic step_last,
-  output logic [7:0] step_next_row,
+  output logic [VALUE_ROW_BITS-1:0] step_next_row,
 
   // Idle flags of the units around the walker
   input  logic [DEPTHS-1:0] offset_window_idle,
@@ -75,11 +75,13 @@ module depth_walker
 
   output logic batch_started,
   output logic walker_idle,
-  output logic error_offsets
+  output logic error_offsets,
+
+  // Rows given to batches since the clear, for a check in the value compactor
+  output logic [31:0] value_row_total
 );
 
-  // Value rows count on a ring of VALUE_ENTRIES / 8 rows with a wrap bit
-  localparam int ROW_BITS = $clog2(VALUE_ENTRIES / 8) + 1;
+  localparam int ROW_BITS = VALUE_ROW_BITS;
 
   logic clear;
   logic halt_held;
@@ -220,8 +222,8 @@ module depth_walker
 
   // A batch takes two value rows for every 16 leaves or part of 16. The part
   // goes in as the carry of the one add, rather than as an add of its own.
-  assign next_value_row = {value_row[ROW_BITS-1:1] + leaf_count[ROW_BITS+2:4] + (ROW_BITS - 1)'(|leaf_count[3:0]),
-                           value_row[0]};
+  assign next_value_row = {value_row[ROW_BITS-1:1] + (ROW_BITS - 1)'(leaf_count[10:4])
+                           + (ROW_BITS - 1)'(|leaf_count[3:0]), value_row[0]};
 
   // Setup pushes, and the command for depth 0
   logic [DEPTHS-1:0] setup_ready;
@@ -248,6 +250,15 @@ module depth_walker
       value_row <= '0;
     end else if (setup_push) begin
       value_row <= next_value_row;
+    end
+  end
+
+  // The same count in full width. Nothing reads it but the compactor's check.
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      value_row_total <= '0;
+    end else if (setup_push) begin
+      value_row_total <= value_row_total + 32'(ROW_BITS'(next_value_row - value_row));
     end
   end
 
@@ -595,7 +606,7 @@ module depth_walker
                               : batch_leaf_definition;
       step_null_definition <= batch_leaf_null_definition;
       step_present <= (!fire_empty && leaf_step) ? chunk_present : '0;
-      step_address <= {batch_row, 3'b000} + ((!fire_empty && leaf_step) ? chunk_position : 11'd0);
+      step_address <= {batch_row, 3'b000} + VALUE_ADDRESS_BITS'((!fire_empty && leaf_step) ? chunk_position : 11'd0);
       step_last <= fire_empty || batch_end;
       step_next_row <= batch_next_row;
     end

@@ -148,9 +148,9 @@ module levelgen
   logic [3:0] step_definition;
   logic [3:0] step_null_definition;
   logic [SLOTS-1:0] step_present;
-  logic [10:0] step_address;
+  logic [VALUE_ADDRESS_BITS-1:0] step_address;
   logic step_last;
-  logic [7:0] step_next_row;
+  logic [VALUE_ROW_BITS-1:0] step_next_row;
 
   // Slot evaluator to the output units
   logic pairs_valid;
@@ -160,17 +160,18 @@ module levelgen
   logic pairs_last;
   logic group_valid;
   logic group_ready;
-  logic [10:0] group_address;
+  logic [VALUE_ADDRESS_BITS-1:0] group_address;
   logic [SLOTS-1:0] group_mask;
   logic group_last;
-  logic [7:0] group_next_row;
+  logic [VALUE_ROW_BITS-1:0] group_next_row;
 
   // Value window and compactor
   logic [3:0] value_read_enable;
   logic [3:0][6:0] value_read_row;
   logic [3:0][63:0] value_read_data;
-  logic [7:0] value_write_pointer;
-  logic [7:0] value_release_pointer;
+  logic [VALUE_ROW_BITS-1:0] value_write_pointer;
+  logic [VALUE_ROW_BITS-1:0] value_release_pointer;
+  logic [31:0] value_row_total;
   logic value_release_step;
 
   // Idle and batch flags
@@ -611,7 +612,8 @@ module levelgen
     .evaluator_idle,
     .batch_started,
     .walker_idle,
-    .error_offsets
+    .error_offsets,
+    .value_row_total
   );
 
   slot_evaluator u_slot_evaluator (
@@ -708,6 +710,7 @@ module levelgen
     .write_pointer(value_write_pointer),
     .release_pointer(value_release_pointer),
     .release_step(value_release_step),
+    .walker_row_total(value_row_total),
     .m_value_tdata,
     .m_value_tkeep,
     .m_value_tlast,

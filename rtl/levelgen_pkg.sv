@@ -13,6 +13,17 @@ package levelgen_pkg;
   localparam int MAX_LISTS = 1023;
   localparam int MAX_LEAVES = 1024;
 
+  // Value window row numbers. They run on past the 128-row ring so that every
+  // row in flight, from the walker's next batch row down to the release
+  // pointer, has its own number. That span is at most the ring, the value
+  // beats buffered ahead of it (six stager entries and two staging registers,
+  // two rows each) and one whole batch.
+  localparam int VALUE_RING_ROWS = VALUE_ENTRIES / 8;
+  localparam int VALUE_BUFFERED_ROWS = 2 * (6 + 2);
+  localparam int VALUE_ROWS_AHEAD = 2 * VALUE_RING_ROWS + VALUE_BUFFERED_ROWS;
+  localparam int VALUE_ROW_BITS = $clog2(VALUE_ROWS_AHEAD + 1);
+  localparam int VALUE_ADDRESS_BITS = VALUE_ROW_BITS + 3;
+
   // Segment kinds on s_ingest_tuser
   localparam logic [3:0] KIND_HEADER = 4'd0;
   localparam logic [3:0] KIND_OFFSETS0 = 4'd1;

@@ -19,9 +19,9 @@ module slot_evaluator
   input  logic [3:0] step_definition,
   input  logic [3:0] step_null_definition,
   input  logic [SLOTS-1:0] step_present,
-  input  logic [10:0] step_address,
+  input  logic [VALUE_ADDRESS_BITS-1:0] step_address,
   input  logic step_last,
-  input  logic [7:0] step_next_row,
+  input  logic [VALUE_ROW_BITS-1:0] step_next_row,
 
   // Level pairs to the level packer
   output logic pairs_valid,
@@ -33,10 +33,10 @@ module slot_evaluator
   // Leaf groups to the value compactor
   output logic group_valid,
   input  logic group_ready,
-  output logic [10:0] group_address,
+  output logic [VALUE_ADDRESS_BITS-1:0] group_address,
   output logic [SLOTS-1:0] group_mask,
   output logic group_last,
-  output logic [7:0] group_next_row,
+  output logic [VALUE_ROW_BITS-1:0] group_next_row,
 
   output logic evaluator_idle
 );

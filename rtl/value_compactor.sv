@@ -20,18 +20,19 @@ module value_compactor
   // Leaf groups from the walker
   input  logic group_valid,
   output logic group_ready,
-  input  logic [10:0] group_address,
+  input  logic [VALUE_ADDRESS_BITS-1:0] group_address,
   input  logic [SLOTS-1:0] group_mask,
   input  logic group_last,
-  input  logic [7:0] group_next_row,
+  input  logic [VALUE_ROW_BITS-1:0] group_next_row,
 
   // Value window
   output logic [3:0] read_enable,
   output logic [3:0][6:0] read_row,
   input  logic [3:0][63:0] read_data,
-  input  logic [7:0] write_pointer,
-  output logic [7:0] release_pointer,
+  input  logic [VALUE_ROW_BITS-1:0] write_pointer,
+  output logic [VALUE_ROW_BITS-1:0] release_pointer,
   output logic release_step,
+  input  logic [31:0] walker_row_total,
 
   // Value stream
   output logic [511:0] m_value_tdata,
@@ -60,10 +61,10 @@ module value_compactor
     logic [SLOTS-1:0][RANK_BITS-1:0] rank;
     logic [3:0] count;
     logic [2:0] lane;
-    logic [7:0] base_row;
+    logic [VALUE_ROW_BITS-1:0] base_row;
     logic last;
-    logic [7:0] next_row;
-    logic [7:0] top_row;
+    logic [VALUE_ROW_BITS-1:0] next_row;
+    logic [VALUE_ROW_BITS-1:0] top_row;
     logic [3:0] needed;
     logic [3:0] both;
     logic [3:0][1:0] low_offset;
@@ -110,12 +111,12 @@ module value_compactor
   // which are summed beside the need logic. Each slot also gets its rank
   // among the present slots, its place in the compacted group.
   group_entry_t incoming;
-  logic [2:0][7:0] incoming_rows;
+  logic [2:0][VALUE_ROW_BITS-1:0] incoming_rows;
 
   always_comb begin
     logic [23:0] placed;
     logic [3:0][2:0] need;
-    logic [2:0][7:0] row_plus;
+    logic [2:0][VALUE_ROW_BITS-1:0] row_plus;
     logic [1:0] top_offset;
     logic [3:0] present;
     present = '0;
@@ -131,12 +132,12 @@ module value_compactor
       end
     end
     for (int o = 0; o < 3; o++) begin
-      row_plus[o] = group_address[10:3] + 8'(o);
+      row_plus[o] = group_address[VALUE_ADDRESS_BITS-1:3] + VALUE_ROW_BITS'(o);
     end
 
     incoming.mask = group_mask;
     incoming.lane = group_address[2:0];
-    incoming.base_row = group_address[10:3];
+    incoming.base_row = group_address[VALUE_ADDRESS_BITS-1:3];
     incoming.last = group_last;
     incoming.next_row = group_next_row;
     for (int m = 0; m < 4; m++) begin
@@ -168,13 +169,13 @@ module value_compactor
 
   assign push = group_valid & group_ready;
 
-  // A row is written when it lies before the write pointer in ring order
-  // counted from the release pointer, which no queued row is behind, so the
-  // test holds even when a row is more than half a ring ahead of the write
-  // pointer. The three compares below stand in for the two distances from
-  // the release pointer: the row and the write pointer either sit on the
-  // same side of it, and then the plain order decides, or the one that
-  // does not wrap comes first.
+  // A row is written when it lies before the write pointer, counted from the
+  // release pointer, which no queued row is behind. Row numbers cover every
+  // row in flight, so a group a whole ring or more ahead of the write pointer
+  // is never taken for a written one. The three compares below stand in for
+  // the two distances from the release pointer: the row and the write pointer
+  // either sit on the same side of it, and then the plain order decides, or
+  // the one that does not wrap comes first.
   logic write_unwrapped;
 
   assign write_unwrapped = write_pointer >= release_pointer;
@@ -395,7 +396,7 @@ module value_compactor
   // never past the write pointer, and the batch's last group moves the
   // target to the next batch's first row. Those rows stay until the next
   // tick, since a stall reads them again and a released row can be written.
-  logic [7:0] release_target;
+  logic [VALUE_ROW_BITS-1:0] release_target;
   logic release_hold;
   logic release_target_load;
   logic release_target_clk;
@@ -447,7 +448,7 @@ module value_compactor
     if (clear) begin
       release_pointer <= '0;
     end else begin
-      release_pointer <= release_pointer + 8'd1;
+      release_pointer <= release_pointer + 1'b1;
     end
   end
 
@@ -1019,6 +1020,7 @@ module value_compactor
   end
 
   // Checks
+  logic [31:0] release_total;
   logic [3:0] low_ready_reference;
   logic [QUEUE-1:0] written_reference;
 
@@ -1027,10 +1029,24 @@ module value_compactor
       low_ready_reference[m] = last_read[m] && (last_row[m] == queue[0].low_row[m]) && (gap == 3'd0);
     end
     for (int e = 0; e < QUEUE; e++) begin
-      written_reference[e] = 8'(queue[e].top_row - release_pointer) < 8'(write_pointer - release_pointer);
+      written_reference[e] = VALUE_ROW_BITS'(queue[e].top_row - release_pointer)
+                             < VALUE_ROW_BITS'(write_pointer - release_pointer);
     end
   end
 
+  // Released rows in full width, against the walker's count of rows given
+  // out, so that a row number running past the span fails the check below
+  // rather than aliasing
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      release_total <= '0;
+    end else if (release_step) begin
+      release_total <= release_total + 32'd1;
+    end
+  end
+
+  a_row_span : assert property (@(posedge clk) disable iff (!core_reset_n || clear || drain || datapath_reset)
+                                walker_row_total - release_total <= 32'(VALUE_ROWS_AHEAD));
   a_pack_shift : assert property (@(posedge clk) disable iff (!core_reset_n || clear)
                                   pack_shift == (pack_last ? 4'd0 : pack_count));
   a_full : assert property (@(posedge clk) disable iff (!core_reset_n || clear)

@@ -23,9 +23,9 @@ module value_window
   input  logic [3:0][6:0] read_row,
   output logic [3:0][63:0] read_data,
 
-  // Ring pointers, row count with a wrap bit
-  output logic [7:0] write_pointer,
-  input  logic [7:0] release_pointer,
+  // Ring pointers, in row numbers that run on past the ring
+  output logic [VALUE_ROW_BITS-1:0] write_pointer,
+  input  logic [VALUE_ROW_BITS-1:0] release_pointer,
   input  logic release_step
 );
 
@@ -157,7 +157,7 @@ module value_window
       write_pointer <= '0;
     end else begin
       row_half <= ~row_half;
-      write_pointer <= write_pointer + 8'd1;
+      write_pointer <= write_pointer + 1'b1;
     end
   end
 
@@ -219,12 +219,15 @@ module value_window
   );
 
   // Checks
+  logic [VALUE_ROW_BITS-1:0] pointer_distance;
+
+  assign pointer_distance = write_pointer - release_pointer;
+
   a_release_behind_write : assert property (@(posedge clk) disable iff (!core_reset_n || clear_q)
-                                            8'(write_pointer - release_pointer) <= 8'd128);
+                                            pointer_distance <= VALUE_ROW_BITS'(VALUE_RING_ROWS));
   a_fill : assert property (@(posedge clk) disable iff (!core_reset_n || clear_q)
-                            fill == 8'(write_pointer - release_pointer));
+                            VALUE_ROW_BITS'(fill) == pointer_distance);
   a_ring_full : assert property (@(posedge clk) disable iff (!core_reset_n || clear_q)
-                                 ring_full == ((write_pointer[7] != release_pointer[7])
-                                               && (write_pointer[6:0] == release_pointer[6:0])));
+                                 ring_full == (pointer_distance == VALUE_ROW_BITS'(VALUE_RING_ROWS)));
 
 endmodule
