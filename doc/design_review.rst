@@ -416,9 +416,10 @@ ahead of the first batch's end. At D = 4 with every level nullable, one row with
 leaves is 11 beats for 4 model cycles. A batch with no rows has a model count of 0 and still takes two beats and a
 ``tlast`` beat on each output.
 The rate test's case generator already refuses a group with more beats than model cycles, but the interface states
-the bound at every depth and nullability. Fix: levelgen interface, section Rate, states that back-to-back batches run within 105% of the larger of the
-model's count and the batch's beat count, with no two value beats more than two cycles apart, and the rate test
-holds every group to that bound.
+the bound at every depth and nullability. Fix: levelgen interface, section Rate, bounds back-to-back batches by the
+beat count as well as the model's count, and by at least 5 cycles a batch with two cycles more than those counts,
+since the stager sizes and queues one header before it decodes the next. The rate test holds its groups to 105% of
+the largest of the model's count, the beat count and twice the value beats.
 
 Covered by: the rate test's group ``D1/n/n 4 rows of 8`` (6 beats for 4 model cycles, 5.18 cycles a batch).
 

@@ -183,13 +183,10 @@ load of 4 fF on every output, so a larger load or a weaker driver eats into the 
 
 The ingest inputs come from the NoC station's output registers. The station must keep each beat steady until it is
 taken, send all beats of one batch before any beat of the next, and take ``s_ingest_tready``, which is registered,
-within its 425 ps. The full rate of 8 leaf slots a cycle also needs the DMA to interleave a batch's segments, so that
-no two value beats are more than two cycles apart, and to send each offset or validity beat before every value beat
-that holds a leaf which the walk reaches after the first list or leaf that the beat describes. A beat that comes
-later stops the walk until it is written, and the value window cannot catch up the lost cycles, since it writes a
-value beat in two cycles, at the walk's own rate (levelgen interface, section Rate). With the segments sent one after
-another, the plan counts about
-30 idle cycles of the value window's write port in a batch of 128 lists of 8 leaves, and about 6.4 leaves a cycle.
+within its 425 ps. The full rate of 8 leaf slots a cycle also needs the DMA to interleave a batch's segments in the
+order that levelgen interface, section Rate, gives, which also states the bound on back-to-back batches. With the
+segments sent one after another, the plan counts about 30 idle cycles of the value window's write port in a batch of
+128 lists of 8 leaves, and about 6.4 leaves a cycle.
 
 The page encoder takes both outputs and pairs them by batch, since every batch ends both streams with a ``tlast``
 beat. Each ``tready`` loads only the select, count and valid registers of the block's output queue, and leaves the

@@ -214,8 +214,7 @@ next batch on.
 halted and not in reset, no BIST run is active and ``CTRL.enable`` is 1, except that it also accepts the beats that a
 soft reset discards (see Resets). The value window writes one row of 8 values
 a cycle, which equals the full rate, so long batches reach the full rate only when the DMA interleaves the segments so
-that value beats are not held back behind a long run of other beats. The rate figures are measured with value beats
-no more than two cycles apart.
+that value beats are not held back behind a long run of other beats (see Rate).
 
 Levels
 ------
@@ -284,14 +283,16 @@ One walker cycle is spent on each null list, each empty list, and each descent i
 innermost; an innermost list of n leaves takes ceil(n / ``SLOTS``) cycles, its descent folded into the first. Pops are
 free. The model's cycle count of a batch is the sum of these. A batch also takes a start-up, which overlaps the
 previous batch when the batches come back to back. A batch's close takes no cycle of its own, so back-to-back batches
-run within 105% of the largest of the model's count, the batch's beat count and twice its value beats, at every depth
-and nullability, when the ingest beats come in an order that keeps the walk fed. No two value beats may be offered more
-than two cycles apart, across batch boundaries too, and each offset or validity beat must be offered before every value
-beat that holds a leaf which the walk reaches after the first list or leaf that the beat describes. The value window
-writes a beat in two cycles, which is the walk's own rate, so the ingest cannot run ahead of the walk, and cycles that
-the walk spends waiting for a late offset or validity beat are not made up. The beat count bounds short batches because
-the ingest port takes at most one beat a cycle, and the value beats bound batches whose values lie mostly under null
-lists. Two costs lie outside the model. The start-up is paid in full after the block has been idle. The ports then show
+run within 105% of the larger of 5 cycles and two cycles more than the largest of the model's count, the batch's beat
+count and twice its value beats, at every depth and nullability, when the ingest beats come in an order that keeps the
+walk fed. That order has two rules. Each offset or validity beat must be offered before every value beat that holds a
+leaf which the walk reaches after the first list or leaf that the beat describes. No two value beats may be offered
+more than two cycles apart, except that the header and the beats that the first rule puts before a batch's first value
+beat come between that beat and the previous batch's last one. The value window writes a beat in two cycles, which is
+the walk's own rate, so the ingest cannot run ahead of the walk, and cycles that the walk spends waiting for a late
+offset or validity beat are not made up. The beat count bounds short batches because the ingest port takes at most one
+beat a cycle, and the value beats bound batches whose values lie mostly under null lists. A batch takes at least 5
+cycles, because the stager sizes and queues one header before it decodes the next. Two costs lie outside the model. The start-up is paid in full after the block has been idle. The ports then show
 it from the edge that accepts the header to the edge that accepts the batch's first level beat. For a batch of one row
 with one list at every depth and one leaf, whose segments follow the header one beat a cycle (offsets, then validity,
 then leaf validity, then values), it is about 17 cycles at D = 1, 22 at D = 2, 27 at D = 3 and 32 at D = 4 for a schema
