@@ -449,19 +449,23 @@ the change neither causes nor mends.
        reads another batch's row, so wrong values leave the value port.
      - high
 
-**V1.** The compactor numbers value-window rows with 8 bits, two laps of the 128-row ring, and decides that a
-group's rows are written by measuring them from the release pointer. Take D = 1 with the list nullable and three
+**V1.** The compactor numbered value-window rows with 8 bits, two laps of the 128-row ring, and decided that a
+group's rows were written by measuring them from the release pointer. Take D = 1 with the list nullable and three
 batches back to back, repeated: Y with 126 lists of 8 values and a null list over its last 16 leaves, Z with one
 null list over all 1,024 leaves, and A with a null list over 1,015 leaves and a list of 9 values in rows 126 and 127.
 With random ``tready`` on the value port, Y's rows are still held when the walker has skipped Z and A's last list
-comes to the queue 256 rows ahead of the release pointer, before its rows are written. The test sees those rows as
-written, and A's first values come out as Y's values under its null list (batch 80 of 180 in one run). The release
-1.3 RTL before the early read (``6b4a1ee``) fails the same way, and with ``tready`` held high the same batches pass.
-No assertion sees it, since ``a_written`` uses the same 8-bit arithmetic. A fix must either carry the lap from the
-walker to the queue with enough bits, or stop the walker from giving out a group more than a lap ahead of the
-release pointer. Neither was made in this round.
+comes to the queue 256 rows ahead of the release pointer, before its rows are written. The test saw those rows as
+written, and A's first values came out as Y's values under its null list (batch 80 of 180 in one run). The release
+1.3 RTL before the early read (``6b4a1ee``) failed the same way, and with ``tready`` held high the same batches
+passed.
+No assertion saw it, since ``a_written`` used the same 8-bit arithmetic. Fix: value-window row numbers carry 9 bits
+in the walker, the step and group addresses, the group queue, the release target and both ring pointers. A row in
+flight is at most 272 rows ahead of the release pointer (levelgen plan, section Value path), which 9 bits tell
+apart. The assertion ``a_row_span`` checks that span in 32 bits, from the walker's count of rows given out and the
+compactor's count of rows released.
 
-Covered by: nothing in the bench yet. The case was run only in scratch simulations.
+Covered by: the bench's ``value_lap`` test, which sends the three batches with value ``tready`` 1 in one cycle of
+every five and then at random with a probability of 0.2 a cycle (``+test=directed,ring_wrap,value_lap``).
 
 Deviations
 ----------

@@ -427,12 +427,6 @@ figure.
        depth's offset write rate, 139% of the model in a chain of null lists at D = 4. levelgen design review,
        section Deviations gives both, and the mixed workload runs at 100.4% of the model.
      - ``+test=workload``
-   * - value window ring
-     - Wrong values can leave the value port when the encoder stalls it while the walker skips more than a lap of
-       the 128-row ring under null lists (for example a batch that is one null list over 1,024 leaves between two
-       others), since the compactor numbers rows with two laps only. Not fixed in release 1.3 (levelgen design
-       review, finding V1).
-     - scratch simulation
    * - SRAM clock lead
      - Each SRAM has a repeated clock branch that clocks it ahead of its registers at SS for hold at the macro
        inputs: 31.0 ps on average at SS, from 20.8 to 38.9 ps, with no macro behind its registers. Hold at the

@@ -47,14 +47,15 @@ Runs
    * - Run
      - What it checks
      - Covers
-   * - ``+test=directed,ring_wrap``
+   * - ``+test=directed,ring_wrap,value_lap``
      - Every nullable combination at D = 1 to 4, null lists over non-empty ranges at each depth, empty and
        single-element lists, long lists at unaligned starts, sparse values, the largest batches, offsets near
        2\ :sup:`31`, split rows, schema changes between back-to-back batches, batches whose last list starts the
        second validity word right after a null list (each sent twice back to back at D = 1 and 2, with a list
        ending on bit 256 as the control, then random ones back to back in the serial, interleaved, reverse and
-       shuffled orders), the walker's cycles of every batch, then the value ring wrap under a stall (below)
-     - R5, R8, R12, R13, the cost model, the value stall at the ring wrap
+       shuffled orders), the walker's cycles of every batch, then the value ring wrap under a stall and value rows
+       two laps of the ring ahead of the release pointer (below)
+     - R5, R8, R12, R13, the cost model, the value stall at the ring wrap, the value-row span
    * - ``+test=random +seed=1``, ``+seed=2``
      - 160 random batches each, in the serial, interleaved, reverse and shuffled orders, ingest gaps, random
        ``tready`` on both outputs with single-cycle drops and stalls of up to 25 cycles
@@ -185,6 +186,24 @@ outside the testbench, placed these stalls from 10 cycles before to 3 cycles aft
 group would have read the window without the stall, which is 7 cycles before to 6 cycles after the group enters the
 compactor's queue. Each odd lane has stalls starting before, at and after that read, and in 11 of the 48 the
 compactor's pipeline was already stalled when the group entered the queue.
+
+Value rows two laps ahead
+-------------------------
+
+The ``lap`` cases hold four triples of D = 1 batches with the list nullable, each sent in the serial order one beat
+a cycle. Y has 126 lists of 8 values and a null list over its last 16 leaves, Z is one null list over all 1,024
+leaves, and A is a null list over 1,015 leaves and a list of the last 9, which lie in A's value rows 126 and 127.
+Every leaf value carries its batch, triple and leaf index, so a value from the wrong batch shows where it came
+from. With ``m_value_tready`` held low, the walker skips Z and A's first list while Y's rows wait at the port, and
+A's last group reaches the compactor about two laps of the 128-row ring ahead of the release pointer. The
+``value_lap`` test sends the triples with ``m_value_tready`` 1 in one cycle of every five and, after a reset, with it
+1 at random with a probability of 0.2 a cycle, seeded from ``+seed``. The level port is always ready.
+
+On the RTL before the value rows got 9 bits (``ac68324``), every A batch failed in both parts, its values coming out
+as Z's hidden leaves 1,015 to 1,023 or, at random ``tready``, as Y's. With ``tready`` 1 in every cycle or every
+third cycle the same triples passed. The compactor's ``a_row_span`` assertion checks the span that the 9-bit row
+numbers rely on. The lap cases reach 270 rows of the 272 that it allows, which a scratch copy with the bound set to
+269 showed by failing.
 
 Mutant 99 of the sign-off's mutant check leaves the compactor's ``last_row`` at its power-up value. In the RTL of the
 sign-off run on ``route_03`` that register feeds only ``low_ready``, and a ``low_ready`` computed during a stall is
