@@ -460,9 +460,12 @@ written, and A's first values came out as Y's values under its null list (batch 
 passed.
 No assertion saw it, since ``a_written`` used the same 8-bit arithmetic. Fix: value-window row numbers carry 9 bits
 in the walker, the step and group addresses, the group queue, the release target and both ring pointers. A row in
-flight is at most 272 rows ahead of the release pointer (levelgen plan, section Value path), which 9 bits tell
-apart. The assertion ``a_row_span`` checks that span in 32 bits, from the walker's count of rows given out and the
-compactor's count of rows released.
+flight is at most 270 rows ahead of the release pointer (levelgen plan, section Value path), which 9 bits tell
+apart. The assertion ``a_row_span`` checks that span in 32 bits against 272, from the walker's count of rows given
+out and the compactor's count of rows released. A scratch review of the change worked the bound through the stager's
+entries and every unit's clear, and ran stress sets of lap-sized, deep, small and malformed batches in six orders
+with eight patterns of value ``tready``, soft resets and random start states. The span reached 270 rows and never
+more, the assertion held, and every value came from a present leaf in order.
 
 Covered by: the bench's ``value_lap`` test, which sends the three batches with value ``tready`` 1 in one cycle of
 every five and then at random with a probability of 0.2 a cycle (``+test=directed,ring_wrap,value_lap``).

@@ -215,16 +215,19 @@ leaves in the next tick without an extra one. The compactor reads nothing in a t
 The walker gives each batch its value rows when it takes the header, two for every 16 leaves, and the compactor takes a
 group's rows as written when they lie between its release pointer and the value window's write pointer. The walker
 skips a null list in one cycle whatever its child range, so while the value port is held it can run far ahead of the
-values. Its next batch row is at most 272 rows ahead of the release pointer. The write pointer is at most the ring's
-128 rows ahead of it, a header is accepted only after every value beat of the batches before it, of which at most
-eight (16 rows) still wait in the stager's six entries and the window's two staging registers, and a batch takes at
-most 128 rows. Row numbers, the group queue's rows, the release target and both pointers therefore carry 9 bits (512
-rows), and only the lower 7 address the macros. Take three batches at D = 1 behind a held value port. Y holds 1,008
-values in rows 0 to 125, Z is one null list over 1,024 leaves in rows 128 to 255, and A ends in a list of 9 values
-in rows 382 and 383. The walker reaches A's last list a few cycles after A's header, while the release pointer is
-still in Y's rows. With 8-bit row numbers, rows 382 and 383 would read as rows 126 and 127, which lie behind the
-write pointer, so A's group would read the hidden values of Y or Z in those macro rows. An assertion in the compactor checks the span in 32 bits, as the walker's count of rows given
-out less the compactor's count of rows released.
+values. Its next batch row is at most 270 rows ahead of the release pointer. The write pointer is at most the ring's
+128 rows ahead of it, and a batch takes at most 128 rows. A header is taken only after every value beat of the
+batches before it, and it holds one of the stager's six entries when it is taken, so at most seven of those beats
+(14 rows) still wait in the other five entries and the window's two staging registers. Row numbers, the group
+queue's rows, the release target and both pointers therefore carry 9 bits (512 rows), and only the lower 7 address
+the macros. An assertion in the compactor checks the span in 32 bits, as the walker's count of rows given out less
+the compactor's count of rows released, against 272 rows, which also counts the header's entry as a value beat.
+
+Take three batches at D = 1 behind a held value port. Y holds 1,008 values in rows 0 to 125, Z is one null list over
+1,024 leaves in rows 128 to 255, and A ends in a list of 9 values in rows 382 and 383. The walker reaches A's last
+list a few cycles after A's header, while the release pointer is still in Y's rows. With 8-bit row numbers, rows 382
+and 383 would read as rows 126 and 127, which lie behind the write pointer, so A's group would read the hidden values
+of Y or Z in those macro rows. The testbench's lap cases reach the full span of 270 rows.
 
 Take a list of 24 present leaves that starts at lane 3 of row r. Its three groups need rows r and r + 1, then r + 1
 and r + 2, then r + 2 and r + 3. Macro 1 holds lanes 2 and 3 and needs two rows for every group. The first group

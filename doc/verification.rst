@@ -281,5 +281,10 @@ Open points
 
 * The soft reset's minimum of 4 cycles cannot be seen apart at the ports. A sequencer shortened to 1 or 2 cycles
   still held the port 4 cycles, because the drain handshake takes that long, and the traffic after it still passed.
+* After a soft reset, the scoreboard takes a batch that comes out as a prefix of a dropped batch for that batch.
+  When a dropped batch and the next one both have no values and the next one's pairs are a prefix of the dropped
+  one's, every later output is then counted one batch off and the run fails with right data. The ``resets`` test
+  uses batches of at least 4 values, which never meet this. It was seen only in a scratch stress run of 600 small
+  batches with soft resets at random points.
 * The ``first_repetition`` cases need the header check of levelgen interface, section Errors, in the RTL. Without
   it the ``phase,empty,malformed,rate`` run fails at ``first_repetition 3 at D 2``, whose batch goes through.

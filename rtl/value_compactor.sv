@@ -170,9 +170,11 @@ module value_compactor
   assign push = group_valid & group_ready;
 
   // A row is written when it lies before the write pointer, counted from the
-  // release pointer, which no queued row is behind. Row numbers cover every
-  // row in flight, so a group a whole ring or more ahead of the write pointer
-  // is never taken for a written one. The three compares below stand in for
+  // release pointer, which no queued group that reads is behind. Row numbers
+  // cover every row in flight, so a group a whole ring or more ahead of the
+  // write pointer is never taken for a written one. A group without values
+  // that closes a batch keeps the batch's first row, which can lie behind the
+  // release pointer, but it reads nothing. The three compares below stand in for
   // the two distances from the release pointer: the row and the write pointer
   // either sit on the same side of it, and then the plain order decides, or
   // the one that does not wrap comes first.
