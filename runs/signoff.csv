@@ -4,20 +4,20 @@ levelgen,bench_cycles,6596
 levelgen,bench_inner_rate,8
 levelgen,bench_model_cycles_pct,100.4
 levelgen,bench_slots,8
-levelgen,cell_area_um2,16127.9
+levelgen,cell_area_um2,16148.7
 levelgen,core_area_um2,49898.6
 levelgen,die_area_um2,52007.4
 levelgen,die_aspect,2.21127
 levelgen,excepted_endpoints,0
 levelgen,exceptions,3
-levelgen,hold_slack_ns,0.007222
+levelgen,hold_slack_ns,0.002619
 levelgen,inner_rate_share,1
 levelgen,period_ns,0.833
-levelgen,power_mw,202.363
-levelgen,setup_slack_ns,0.055667
-levelgen,synth_cells,81050
-levelgen,timed_endpoints,157774
-levelgen,wire_length_um,959137
+levelgen,power_mw,202.68
+levelgen,setup_slack_ns,0.060337
+levelgen,synth_cells,81120
+levelgen,timed_endpoints,157912
+levelgen,wire_length_um,1.01077e+06
 levelgen-eco,bench_bist_cycles,5131
 levelgen-eco,bench_cycles,6627
 levelgen-eco,bench_inner_rate,7.835
