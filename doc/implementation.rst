@@ -152,7 +152,7 @@ The die (339.12 x 153.36 um) and the core (334.80 x 149.04 um, one 2.16 um step 
 synthesized netlist. Both sides are whole multiples of 2.16 um, which is eight rows and 45 M4 tracks, so that a
 macro snapped to that grid keeps its pins on track. The outline was sized from the gated netlist before the scan
 swap (53.2% of the core). Placement starts from the floorplan's database, with scan flops and tap cells, which fills
-59.80% of the core in the grade (route_25). The same script
+59.78% of the core in the grade (route_26). The same script
 scales each window's channel from release 1.0's by the window's own cell area::
 
     python3 scripts/outline.py build/synth/count.txt --lef-dir $FLOW_HOME/platforms/asap7/lef \

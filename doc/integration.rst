@@ -16,12 +16,12 @@ ingest port buffers six beats where release 1.2 buffered four, so ``s_ingest_tre
 beats when the windows are busy, and the stager offers value beats ahead of the others (levelgen plan, section Ingest
 rate).
 
-The sign-off command's whole run on the routed block route_25 (signoff_17) passed every check that applies, and the
-project's own checks passed with the starting utilization left open (59.80% against the specification's 53%). The
-release run of the command passed on route_24's block (signoff_16) and was not repeated on route_25, which differs
-from it only in the value compactor's read schedule. The layout figures below are release 1.3's, from route_25 and
-signoff_17, except where a row names release 1.1's route_11: the pin positions and supply straps, which the grade
-keeps equal to 1.1's.
+The sign-off command's whole run on the routed block route_26 (signoff_18) passed every check that applies, and the
+project's own checks passed with the starting utilization left open (59.78% against the specification's 53%). The
+release run of the command passed on route_24's block (signoff_16) and was not repeated on route_25 or route_26,
+which differ from it in the value compactor's read schedule and in the width of the value window's row numbers. The
+layout figures below are release 1.3's, from route_26 and signoff_18, except where a row names release 1.1's
+route_11: the pin positions and supply straps, which the grade keeps equal to 1.1's.
 Release 1.2 is commit ``79824a4``, release 1.1 ``e610ebe`` and release 1.0 ``a9fa14d``, and each builds and signs off
 from its own checkout, release 1.2's views by ``make eco-views`` there.
 
@@ -105,8 +105,8 @@ core edges. A register input that uses its 940 ps would then be captured one cor
 arrives.
 
 The timing models give the insertion delay from the ``clk`` pin to the block's clock sinks, at the least input slew,
-and the sign-off command counts a mean latency of 270.5 ps at SS with 22.5 ps of skew over the registers
-(signoff_17; release 1.1: 353.0 and 73.2 ps). The port budgets count from the mean clock arrival at our registers,
+and the sign-off command counts a mean latency of 266.2 ps at SS with 29.1 ps of skew over the registers
+(signoff_18; release 1.1: 353.0 and 73.2 ps). The port budgets count from the mean clock arrival at our registers,
 so the chip's tree must clock the NoC station's and the encoder's registers at about that time, or take the
 difference out of its share.
 
@@ -118,17 +118,17 @@ difference out of its share.
      - Latest sink (ps)
      - Run
    * - SS, 0.63 V, 100 C
-     - 221.9
-     - 292.7
-     - views of route_25 (signoff_17)
+     - 216.8
+     - 295.2
+     - views of route_26 (signoff_18)
    * - TT, 0.70 V, 25 C
-     - 168.3
-     - 229.6
-     - views of route_25 (signoff_17)
+     - 167.0
+     - 238.4
+     - views of route_26 (signoff_18)
    * - FF, 0.77 V, 0 C
-     - 135.5
-     - 198.8
-     - views of route_25 (signoff_17)
+     - 139.5
+     - 209.3
+     - views of route_26 (signoff_18)
 
 Both resets are synchronous, and levelgen interface, section Resets gives what each clears and when the ports come
 back.
@@ -240,12 +240,12 @@ the final netlist at 833 ps), about 289 mA at 0.7 V, of which the macros take 16
      - 11.7 mV (1.68%)
      - 9.3 mV (1.32%)
      - ``u_value_window.u_lane_1.u_macro`` (302.908, 64.464)
-     - route_25, sign-off ``ir`` (signoff_17)
+     - route_26, sign-off ``ir`` (signoff_18)
    * - VSS
      - 12.7 mV (1.81%)
      - 8.3 mV (1.19%)
      - ``u_value_window.u_lane_3.u_macro`` (332.716, 64.08)
-     - route_25, sign-off ``ir`` (signoff_17)
+     - route_26, sign-off ``ir`` (signoff_18)
 
 The plan aimed the block at about 2% and left the split to integration. Both rails stay within that aim, so the chip
 has at least 1.19% for its own grid, and the worst point lies at the east end of the value window, where the four
@@ -265,14 +265,14 @@ inverted output and no link holds an inverter, so a chain of odd length inverts.
      - Flops each
      - ``scan_out`` against ``scan_in``
      - Run
-   * - 1 to 15
-     - 1,554
+   * - 2, 5, 7, 10, 13 and 15
+     - 1,556
      - the same
-     - route_25, ``make scan-flush`` (signoff_17)
-   * - 0
-     - 1,553
+     - route_26, ``make scan-flush`` (signoff_18)
+   * - the other ten
+     - 1,555
      - inverted
-     - route_25, ``make scan-flush`` (signoff_17)
+     - route_26, ``make scan-flush`` (signoff_18)
 
 ``test_mode`` holds the register clock's gate open, so ``clk_cfg`` follows every edge of ``clk`` and the register
 port's flops shift with the rest. ``scan_en`` is the test enable of the 209 functional clock gates, so in shift every
@@ -283,7 +283,7 @@ macros run as in function, and a pattern generator must take their outputs as un
 must be 0.
 
 The scan flush of the routed netlist shifted a pattern through all 16 chains and saw the 34 macro enable pins stay at
-0 for 3,140 cycles (route_25). Shift timing at SS met with +5.46 ns and hold at FF with +7.2 ps (signoff_17, sign-off
+0 for 3,144 cycles (route_26). Shift timing at SS met with +5.42 ns and hold at FF with +4.1 ps (signoff_18, sign-off
 ``slack``).
 
 Memory BIST
@@ -319,7 +319,7 @@ interface, section Memory BIST. A run goes as follows.
      - the failing macros' bits
 
 The run takes 5,120 cycles of March C- on the 256-word macros and a few of pipeline. The testbench measures 5,131
-cycles of ``clk`` (4.27 us at 833 ps) from the register write to ``irq``, on the RTL and on the routed netlist of route_25,
+cycles of ``clk`` (4.27 us at 833 ps) from the register write to ``irq``, on the RTL and on the routed netlist of route_26,
 where all 17 macros passed. A stuck bit in any one macro fails exactly that macro's bit (``+test=bist_fault``). The
 run resets the datapath when it ends, because it has overwritten the memories. A soft reset written during a run
 waits until the run has ended.
@@ -394,32 +394,32 @@ figure.
    * - SRAM timing
      - The macros' views are typical only and serve SS and FF alike, with 0.90 and 1.10 derates on their arcs
        (218 ps access, 50 ps setup and hold). Every path through a macro is an estimate.
-     - signoff_17
+     - signoff_18
    * - SRAM power
      - The sign-off command adds the specification's figure at 1.2 GHz (4.6 mW for each ``fakeram_256x64``, 6.8 mW
        for each ``fakeram7_64x256``, 5.7 mW for each ``fakeregfile_128x64``) on top of each macro's Liberty power. The
        macros then draw 165.3 mW against the specification's 93.6 mW, and the drop above is judged with that sum.
-     - route_25, sign-off ``power`` (signoff_17)
+     - route_26, sign-off ``power`` (signoff_18)
    * - DRC
      - The deck ran on the sign-off command's sample of 109 of the die's 544 windows and found no violation in the
-       judged rules. 99,093 markers in 14 rules that stock blocks also break were not judged, and the SRAMs were taken
+       judged rules. 99,168 markers in 14 rules that stock blocks also break were not judged, and the SRAMs were taken
        as their LEF pins.
-     - signoff_17 on route_25
+     - signoff_18 on route_26
    * - LVS and antenna
      - ASAP7 has no LVS deck and no antenna rules. The GDS's metal was traced to the cells' pins.
-     - signoff_17
+     - signoff_18
    * - equivalence
      - The final netlist was proved equal to the RTL with ``scan_en`` and ``test_mode`` at 0 and without the scan
-       outputs: 695 outputs, the next states, clocks and resets of all 24,863 registers, and 2,509 macro inputs.
-     - signoff_17
+       outputs: 695 outputs, the next states, clocks and resets of all 24,886 registers, and 2,509 macro inputs.
+     - signoff_18
    * - scan
      - The flush ran without delays. No test patterns were generated and no fault coverage was measured. Capture at
        speed was not timed, since ``scan_en`` is constant in the functional and BIST modes, and the shift mode was
        not searched for crossings.
-     - route_25, signoff_17
+     - route_26, signoff_18
    * - static drop only
      - No dynamic drop or current density was judged.
-     - signoff_17
+     - signoff_18
    * - the cost model
      - A batch after the block has been idle pays its start-up in full, about 17 cycles at D = 1 to 32 at D = 4
        with no nullable level and up to 42 with every level nullable (levelgen interface, section Rate).
@@ -429,6 +429,6 @@ figure.
      - ``+test=workload``
    * - SRAM clock lead
      - Each SRAM has a repeated clock branch that clocks it ahead of its registers at SS for hold at the macro
-       inputs: 31.0 ps on average at SS, from 20.8 to 38.9 ps, with no macro behind its registers. Hold at the
-       macros' inputs is met by 22.9 ps or more at FF.
-     - route_25 (``make clock-report``)
+       inputs: 29.1 ps on average at SS, from 19.3 to 39.4 ps, with no macro behind its registers. Hold at the
+       macros' inputs is met by 21.1 ps or more at FF.
+     - route_26 (``make clock-report``)

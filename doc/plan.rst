@@ -608,8 +608,8 @@ The die and core of 1.1 are constants of the flow and of the integration notes, 
 
 The rule counts the synthesized netlist, before the floorplan swaps every flop for its scan twin, which is 0.27 um
 wider at every size and threshold (1.08 to 1.35 um at x1). Placement starts from the floorplan's database, with the
-scan flops and the tap cells, and that is what the layout check counts. The grade's netlist starts there at 59.80% of
-1.1's core (cells 6,077, scan flops 9,076, taps 167 and macros 14,522 um2, route_25). The limits keep 1.1's die, so
+scan flops and the tap cells, and that is what the layout check counts. The grade's netlist starts there at 59.78% of
+1.1's core (cells 6,068, scan flops 9,073, taps 167 and macros 14,522 um2, route_26). The limits keep 1.1's die, so
 the grade misses the specification's 53%, and ``signoff/pending`` lists the item with that figure.
 
 Bands and tiles

@@ -74,3 +74,4 @@ route_25,759772e,compactor's early read to GDS (four threads),93745,16127.9,2486
 signoff_17,1b23cd5 (route_25),whole sign-off with --record on route_25: SIGNOFF PASS with 28 passed and make signoff PASS,93745,16127.9,24863,4.6,,55.7,0.0,7.2,188,0,signoff_17.rst
 place_15,fd89d34,value-row numbers in 9 bits,91428,15775.4,24886,4.3,60.7,33.4,0.0,,,,route_26.rst
 route_26,fd89d34,value-row numbers in 9 bits to GDS (four threads),93918,16148.7,24886,5.2,,51.5,0.0,6.4,142,0,route_26.rst
+signoff_18,4bf0fab (route_26),whole sign-off with --record on route_26: SIGNOFF PASS with 28 passed and make signoff PASS,93918,16148.7,24886,5.2,,60.3,0.0,2.6,142,0,signoff_18.rst
