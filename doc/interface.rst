@@ -292,7 +292,8 @@ beat come between that beat and the previous batch's last one. The value window 
 the walk's own rate, so the ingest cannot run ahead of the walk, and cycles that the walk spends waiting for a late
 offset or validity beat are not made up. The beat count bounds short batches because the ingest port takes at most one
 beat a cycle, and the value beats bound batches whose values lie mostly under null lists. A batch takes at least 5
-cycles, because the stager sizes and queues one header before it decodes the next. Two costs lie outside the model. The start-up is paid in full after the block has been idle. The ports then show
+cycles, because the stager sizes and queues one header before it decodes the next. Two costs lie outside the model.
+The start-up is paid in full after the block has been idle. The ports then show
 it from the edge that accepts the header to the edge that accepts the batch's first level beat. For a batch of one row
 with one list at every depth and one leaf, whose segments follow the header one beat a cycle (offsets, then validity,
 then leaf validity, then values), it is about 17 cycles at D = 1, 22 at D = 2, 27 at D = 3 and 32 at D = 4 for a schema
