@@ -74,3 +74,9 @@ The mutant survivors are again 13 (the BIST controller's drain count), 14 (the d
 for them in this round.
 
 Commits after ``4bf0fab`` change documents and one comment of the value compactor.
+
+A release run (``make signoff SIGNOFF_ARGS=--release THREADS=4``) on a clean clone of ``0777ea3``, which holds this
+record, rebuilt the same final DEF byte for byte. It was stopped after 2 hours and 54 minutes, before the command's
+verdict, to end the session's work in time. Of the command's checks, 27 had passed (every one that applies except
+``faults`` and ``record``, which were still running) and none had failed. That is no release result, and the
+release run stays as signoff_16 on route_24.
